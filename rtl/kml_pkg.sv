@@ -63,7 +63,7 @@ package kml_pkg;
     logic begin_flag;
     logic end_flag;
     logic [10:0] length;
-    logic [23:0] sequence;
+    logic [23:0] sequence_number;
   } descriptor_t;
 
   // Verdict link word, 64 bits
@@ -80,7 +80,7 @@ package kml_pkg;
     logic begin_flag;
     logic end_flag;
     logic spare;
-    logic [23:0] sequence;
+    logic [23:0] sequence_number;
   } verdict_t;
 
 endpackage
