@@ -15,7 +15,9 @@
     "rtl/kml_hold_queue.sv",
     "rtl/kml_verdict_queue.sv",
     "rtl/kml_injector.sv",
+    "rtl/kml_tracker_zero_search.sv",
     "rtl/kml_tracker.sv",
+    "rtl/kml_statistics_pipeline.sv",
     "rtl/kml_statistics.sv",
     "rtl/kml_regfile.sv",
     "rtl/kml_axi_slave.sv",
@@ -23,24 +25,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.0, "target_ns": 12.0},
-    {"port": "aclk", "period_ns": 24.0, "target_ns": 24.0}
+    {
+      "port": "clk",
+      "period_ns": 12.0,
+      "target_ns": 12.0
+    },
+    {
+      "port": "aclk",
+      "period_ns": 24.0,
+      "target_ns": 24.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "aresetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "kimberlite_tb",
-    "files": ["tb/kml_model_pkg.sv", "tb/kimberlite_tb.sv"],
-    "inc": [],
+    "files": [
+      "tb/kml_model_pkg.sv",
+      "tb/kml_stimulus_pkg.sv",
+      "tb/kimberlite_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=deframer",
+      "+test=tracker",
+      "+test=injector",
+      "+test=registers"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/kml_model_pkg.sv",
-  "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/kimberlite_func.sdc"]},
-  "goal": {"figure": "bench_fragments_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/kimberlite_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_fragments_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

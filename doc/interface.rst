@@ -62,8 +62,9 @@ Resets
 the injector, the tracker, the statistics, the register file and the verdict
 link. ``aresetn`` resets the AXI domain: the AXI4-Lite slave and ``irq``.
 Each pin passes through a two-stage synchronizer in its own domain, for
-assertion and for release, so its effect starts two edges of its clock after
-the pin changes.
+assertion and for release. The registers behind it take their reset values
+at the third rising edge of that clock after the pin falls, and leave reset
+at the third rising edge after it rises.
 
 ========  ===================  ================================================
 reset     minimum low time     effect
@@ -134,7 +135,10 @@ After destuffing, a frame is parsed as PPP in HDLC-like framing:
    * long: ``B E 0 0 0 0 0 0``, then three bytes of sequence, most
      significant first (24-bit sequence).
 
-The length of a frame is its number of destuffed bytes without the FCS.
+The length of a frame is its number of destuffed bytes without the FCS. The
+control byte and the reserved bits of the MP header are not checked. A
+protocol field that is cut short by the FCS makes the frame not MP, and an
+MP header that is cut short makes it a format error.
 
 Each closed frame gets one status:
 
@@ -182,6 +186,7 @@ bits    field        meaning
 
 For frames that are not fragments, fields that the frame does not have
 (rule, slot, B, E, sequence, and bundle for unmapped channels) are 0. The
+short bit is the channel entry's format bit for every frame. The
 action is discard for abort, FCS error and format error, and pass for not MP
 and unmapped frames.
 
@@ -282,7 +287,10 @@ is therefore timed out, 64N to 128N cycles after it became a hole, with N
 the interval. A fragment that moves E past the mark clears it.
 
 A bundle restart (``BUNDLE_COMMAND``) makes the bundle unsynchronized and
-clears its window and mark. Its counters are unchanged.
+clears its window, its mark and its expected number (which then reads 0).
+Its counters are unchanged. The sweep takes the sequence format of the
+bundle's most recent fragment. A window slide that passes over received
+numbers only, and a visit that times nothing out, change no counter.
 
 Statistics
 ----------
@@ -317,7 +325,8 @@ result.
 Register map
 ------------
 
-Addresses are byte addresses of 32-bit registers. Reads of addresses that are
+Addresses are byte addresses of 32-bit registers, and address bits 1:0 are
+ignored. Reads of addresses that are
 not listed, and writes to read-only or unlisted addresses, get SLVERR, and a
 write with SLVERR changes nothing. Reserved bits read as 0 and are ignored on
 write. Access types: RW read and write, RO read only, RC read only and cleared
@@ -337,8 +346,10 @@ offset   name                type  reset        fields
                                                 (0 to 512), [15:11] verdict-queue occupancy
 0x0010   IRQ_STATUS          W1C   0            [0] verdict_overflow, [1] hold_overflow
 0x0014   IRQ_ENABLE          RW    0            same bits; ``irq`` = OR of enabled status bits
-0x0018   VERDICT_OVERFLOW    RC    0            verdicts dropped for a full queue
-0x001C   HOLD_OVERFLOW       RC    0            delays passed for a full hold queue
+0x0018   VERDICT_OVERFLOW    RC    0            verdicts dropped for a full queue,
+                                                saturating
+0x001C   HOLD_OVERFLOW       RC    0            delays passed for a full hold queue,
+                                                saturating
 0x0020   SWEEP_INTERVAL      RW    4096         [15:0] cycles between sweep visits, 0 stops
                                                 the sweep
 0x0024   LFSR_SEED           RW    0x00000001   writing reloads the LFSR (see below)
@@ -409,7 +420,12 @@ s[i] = x[t-1-i] before an advance. An advance of K = 16 x ``RULES`` steps
 the old state: x[t+j] = s[488-j] XOR s[520-j]. Afterwards s[i] = x[t+K-1-i].
 Rule r's draw is the 16-bit value whose bit j is x[t+16r+j]. Writing
 LFSR_SEED with value V sets s[i] = V[i mod 32] for every i, and a seed of 0
-is taken as 1. The LFSR advances only for fragments that reach the rules.
+is taken as 1 (the register still reads 0). The LFSR advances only for
+fragments that reach the rules.
+
+An overflow counted in the same cycle as a read of its counter stays in the
+counter, and an overflow in the same cycle as a write-one-to-clear of its
+IRQ_STATUS bit leaves the bit set.
 
 AXI4-Lite behaviour
 -------------------

@@ -402,6 +402,7 @@ module kml_deframer
   logic descriptor_load;
   logic descriptor_clk;
   logic fragment;
+  logic desc_mapped;
   frame_status_t desc_status;
   logic [7:0] desc_channel;
   logic [5:0] desc_bundle;
@@ -430,6 +431,7 @@ module kml_deframer
   end
 
   always_ff @(posedge descriptor_clk) begin
+    desc_mapped <= update_mapped;
     desc_status <= close_status;
     desc_channel <= update_channel;
     desc_bundle <= update_mapped ? update_bundle : 6'd0;
@@ -447,6 +449,6 @@ module kml_deframer
   end
 
   // Packed in field order, reserved bits first
-  assign desc = {9'd0, desc_status, desc_channel, desc_bundle, desc_short, desc_begin, desc_end, desc_length, desc_sequence};
+  assign desc = {8'd0, desc_mapped, desc_status, desc_channel, desc_bundle, desc_short, desc_begin, desc_end, desc_length, desc_sequence};
 
 endmodule

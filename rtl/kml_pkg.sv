@@ -55,7 +55,8 @@ package kml_pkg;
 
   // Fragment descriptor, 64 bits
   typedef struct packed {
-    logic [8:0] reserved;
+    logic [7:0] reserved;
+    logic mapped;
     frame_status_t status;
     logic [7:0] channel;
     logic [5:0] bundle;
