@@ -196,9 +196,10 @@ that samples the closing flag to the first rising edge at which ``vd_valid``
 is high with that verdict, is 6 cycles.
 
 A held fragment later gets one release word: ``release`` = 1, action pass,
-and the slot, channel, bundle, format, flags and sequence of its verdict.
-Releases use the link only in cycles in which no verdict is waiting, and come
-in the order of the holds.
+status 0, ``rule_hit`` and rule 0, and the slot, channel, bundle, format,
+flags and sequence of its verdict. Releases use the link only in cycles in
+which no verdict is waiting, and come in the order of the holds. A release
+follows even when its hold verdict was lost to a full verdict queue.
 
 Flow control. Verdicts wait in a queue of 16 entries behind the output
 register. The buffer manager must keep ``vd_ready`` low for at most 16
@@ -211,7 +212,7 @@ Injector rules
 --------------
 
 The injector holds ``RULES`` rule entries (``CONFIG.rules`` gives the number,
-16 in this build). Only fragments are matched. Rule *r* matches a fragment
+12 in this build). Only fragments are matched. Rule *r* matches a fragment
 when it is enabled and each enabled match field holds:
 
 * bundle: the fragment's bundle equals ``bundle``;
@@ -231,9 +232,17 @@ gives a hold verdict with the next hold-queue slot. Hold time is counted in
 ticks of 64 cycles by a 14-bit tick counter that starts at 0 when the
 initialization pass ends. A fragment held in tick T becomes due in tick
 T + ``delay`` (modulo 2^14), and its release is sent in the first cycle from
-then on in which it is at the head of the queue and the link is free. With no firing rule, or with ``CONTROL.inject`` clear, the
-fragment passes. A rule's match counter counts its matches and its action
-counter the fragments whose action it decided.
+then on in which it is at the head of the queue and the link is free. The
+hold's tick is the tick of the cycle after the verdict is decided, and an
+entry is due while (tick - due tick) modulo 2^14 is below 2^13. The link is
+free when no verdict is being decided, the verdict queue is empty and the
+output register is empty or being taken. The earliest release comes 4
+cycles after its hold verdict. With no firing rule the fragment passes. A rule's match counter counts its
+matches and its action counter the fragments whose action it decided (a
+delay passed for a full hold queue included). With ``CONTROL.inject`` clear
+every fragment passes with ``rule_hit`` 0, and the rules still count matches,
+advance their every-Nth counts and draw from the LFSR, but count no
+actions.
 
 Random draws. A 521-bit Fibonacci LFSR with the primitive trinomial
 x^521 + x^32 + 1 advances by 16 x ``RULES`` steps for every fragment that
@@ -389,8 +398,8 @@ offset   name          type  reset  fields
 =======  ============  ====  =====  ===================================================
 
 Writing RULE_CONTROL, NTH or the match fields restarts the rule's every-Nth
-count. A write to a rule takes effect for fragments that reach the rules at
-least 2 cycles after the write reaches the core. A fragment that reaches the
+count. A write to a rule takes effect for fragments whose descriptor reaches the
+injector after the cycle in which the write request reaches the rule. A fragment that reaches the
 rules in the same cycle is matched with the old setting; it is never matched
 with a mix of old and new fields of one register.
 
@@ -419,8 +428,9 @@ s[i] = x[t-1-i] before an advance. An advance of K = 16 x ``RULES`` steps
 (K at most 489) produces the K bits x[t] to x[t+K-1] in one cycle, each from
 the old state: x[t+j] = s[488-j] XOR s[520-j]. Afterwards s[i] = x[t+K-1-i].
 Rule r's draw is the 16-bit value whose bit j is x[t+16r+j]. Writing
-LFSR_SEED with value V sets s[i] = V[i mod 32] for every i, and a seed of 0
-is taken as 1 (the register still reads 0). The LFSR advances only for
+LFSR_SEED with value V sets s[i] = V[i mod 32] XOR C[i] for every i, where
+C[i] is bit 31 of (i + 1) x 0x9E3779B9 modulo 2^32. A seed of 0 is taken as
+1 (the register still reads 0). The LFSR advances only for
 fragments that reach the rules.
 
 An overflow counted in the same cycle as a read of its counter stays in the

@@ -2,7 +2,7 @@
 package kml_pkg;
 
   // Build options
-  parameter int RULES = 16;
+  parameter int RULES = 12;
   parameter int CHANNELS = 256;
   parameter int BUNDLES = 64;
   parameter int HOLD_DEPTH = 512;
