@@ -291,12 +291,27 @@ visit it records the highest received number in the window (the mark). At
 the next visit, if the mark is still in the window, every number below it
 that has not been received is timed out: each counts as one timeout, and E
 moves past the mark and past every received number that follows it without
-a gap. A number that is missing at one visit and still missing at the next
-is therefore timed out, 64N to 128N cycles after it became a hole, with N
-the interval. A fragment that moves E past the mark clears it.
+a gap. The new mark is taken after these timeouts. A fragment that moves E
+past the mark clears it.
 
-A bundle restart (``BUNDLE_COMMAND``) makes the bundle unsynchronized and
-clears its window, its mark and its expected number (which then reads 0).
+A hole is a number not yet received while a later one has been. A hole that
+is still missing at the next visit after it became a hole is timed out
+there, so 64N to 128N cycles after it became a hole, with N the interval.
+For example, with E = 7 and a visit, then fragment 8, then a visit, number 7
+became a hole after the first visit and is timed out at the third. A visit
+waits for a free tracker slot, and register accesses take free slots before
+it. The longest wait is 258 cycles, which moves both bounds by that much. A
+visit that falls due while the previous one still waits is merged with it,
+which can only happen for N below 259.
+
+N must be chosen above 4L for fragments of L bytes on member channels that
+get one byte every 256 cycles, so that ordinary reordering between links
+never times out. The default of 4,096 covers fragments of up to 1,024 bytes.
+
+A bundle restart (``BUNDLE_COMMAND``) takes effect in its own tracker slot,
+in pipeline order with the fragments and visits around it. It makes the
+bundle unsynchronized and clears its window, its mark and its expected number
+(which then reads 0).
 Its counters are unchanged. The sweep takes the sequence format of the
 bundle's most recent fragment. A window slide that passes over received
 numbers only, and a visit that times nothing out, change no counter.
@@ -414,8 +429,8 @@ offset              type  content, bundle b
 0x1400 + 16b + 4k   RC    BYTES of class k
 0x1800 + 16b + 4k   RC    k = 0 LOSSES, 1 TIMEOUTS, 2 FCS, 3 FORMAT
 0x1C00 + 4b         RC    [5:0] maximum reorder depth
-0x1D00 + 4b         RO    [23:0] expected sequence, [24] synchronized,
-                          [25] mark valid
+0x1D00 + 4b         RO    [23:0] expected sequence (bits 23:12 read 0 in the
+                          short format), [24] synchronized, [25] mark valid
 ==================  ====  ================================================
 
 LFSR

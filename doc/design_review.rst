@@ -1,0 +1,117 @@
+Kimberlite-MLM design review
+============================
+
+The plan was reviewed against the statement of work by reviewers who had no
+part in it. They worked concrete cases through it and reported only faults
+that they could show with a failing case. R1 to R14 come from the review of
+the first plan, covering ordinary operation, limits and mode changes, and
+budgets. R15 to R18 come from the second review, of the later changes to the
+architecture. Every fix below is in the design specification or the interface
+specification, and no requirement was eased.
+
+The testbench runs named below are: workload, idle, resets, and the directed
+runs deframer, tracker, rules, queues (hold and verdict queue) and registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - A fragment that slides its window and is dropped by a rule needs four counter updates (fragments, bytes, losses, drops). With four counters per SRAM two fall in one SRAM, and back-to-back closes leave no spare cycle, so a count is lost.
+     - S0 holds fragments by class, S1 bytes by class, S2 losses, timeouts, FCS and format errors. Each tracker slot touches one row per SRAM in one stage. Drops are counted per rule in the injector.
+     - tracker run: back-to-back closes of one bundle, every fragment beyond the window and dropped, all counters checked against the model
+   * - R2
+     - serious
+     - The MP header does not show its sequence format. After protocol 0x3D the bytes C0 A5 21 45 read as short 0x0A5 or long 0xA52145, and short-format wrap (expected 0xFFE, fragment 0x001) is classed late in 24-bit arithmetic.
+     - A short-format bit per channel in the channel table, carried in the descriptor. The tracker takes the offset modulo 4096 for it.
+     - deframer run: both formats on one channel after remapping; tracker run: short-format wrap from 0xFFE to 0x001
+   * - R3
+     - serious
+     - A sweep step in every empty cycle visits each bundle every 64 to 77 cycles and ages a hole in under 2 us, while a member channel gets one byte in 256 cycles. A 100-byte fragment overtaken by a 40-byte one is timed out, then classed late.
+     - The sweep visits one bundle every N cycles (a register). A hole ages out after two visits, 64N to 128N cycles.
+     - tracker run: cross-link reordering at the default N with no timeout, and a real hole aging out at the stated time; rules model
+   * - R4
+     - serious
+     - One LFSR value compared with every rule's rate makes a lower rule fire only where a higher one fires (10% drop and 5% delay on one channel give no delays), and draws shifted by one bit make drops come in pairs.
+     - Each rule draws its own 16 bits of a wide LFSR, which advances by a whole draw per rule for every fragment. The seed is a register.
+     - rules run: two overlapping random rules, measured rates within statistical bounds, every verdict predicted by the model
+   * - R5
+     - serious
+     - A delayed fragment gets either no verdict within 8 cycles or two transfers. With closes every cycle, ``vd_ready`` low for 10 cycles overflows an output register and an 8-entry queue.
+     - Every closed frame gets one verdict within 8 cycles, hold included, and a held fragment later gets a release naming its slot. A 16-entry verdict queue, a stated ``vd_ready`` bound, and a sticky overflow count with ``irq`` beyond it.
+     - queues run: 16 low cycles of ``vd_ready`` during 256 back-to-back closes lose nothing, 17 lose one with the count and ``irq``; rules run: delay and release
+   * - R6
+     - serious
+     - Idle flags on every channel keep about 780 registers clocking (about 4.5 mW) against about 13 mW at full load, over 30%.
+     - Flags outside a frame are dropped at the input stage, the sweep is paced, and each unit's clock branch has a gate near the root.
+     - idle run, and the idle-power script on the final netlist with extracted parasitics: ratio at most 15%
+   * - R7
+     - serious
+     - The 0.6 ns of loop slack kept for the change order is less than one derated mux2 at the slow corner (0.62 to 0.83 ns), so the changed revision would miss 12.0 ns.
+     - The loop ends in a keep mux whose select is decoded early, and the change order adds one term to that select. The routed base keeps 1.5 ns on the select and 0.6 ns on the loop.
+     - routed base timing report of the keep select and the loop; the change order's sign-off
+   * - R8
+     - serious
+     - ``irq`` registered on the core clock but budgeted on ``aclk`` is launched at 12 ns and captured at 24 ns with 12 ns outside, about -1.5 ns.
+     - ``irq`` is registered on ``aclk``, fed from the core over a synchronous path.
+     - sign-off timing of ``irq`` in func
+   * - R9
+     - serious
+     - ``scan_in`` and ``scan_out`` have no delays, so the stitched chains leave unconstrained ports in both modes.
+     - The scan ports get 16 ns each way on the shift clocks, and ``scan_en`` and ``test_mode`` are held by case analysis.
+     - CI flow through placement and the early sign-off run on the scan-stitched database
+   * - R10
+     - serious
+     - After initialization every bundle expects 0, so a long-format sender at 0x0A1F30 counts about 663,000 losses, and with the change order's bit set its window never moves.
+     - A synchronized flag per bundle in T0. An unsynchronized bundle takes its first fragment's number plus one as expected, classes it in-order and counts no loss. Software can restart a bundle.
+     - tracker run: first fragment after reset in both formats and a restart; the change order's bench with its bit set; rules model
+   * - R11
+     - serious
+     - An AXI reset during a pending read lets the core's old answer pair with the next request, so that read returns the wrong counter and the cleared value is lost.
+     - A four-phase handshake of request and answer levels. The slave raises a request only while the answer is low.
+     - resets run: ``aresetn`` pulsed in each cycle of a pending read and write, then an access in the first cycle after the reset
+   * - R12
+     - serious
+     - Asynchronous assertion of one domain's reset clears request, address and data flops at a time unrelated to the other clock, so the core can take a half-cleared write.
+     - Each reset is asserted and released through its own synchronizer, so every reset-launched transition starts at a clock edge and is timed.
+     - resets run: each reset asserted in each cycle of a transfer between the clocks, from a random start state, with no stray write
+   * - R13
+     - minor
+     - Port 1's address pins sit on three sides of the macro, and the 512x32's ``clk0`` on the left, so the first plan's pin sides were wrong.
+     - Pin sides come from the LEF, every macro has a channel on all four sides, and the tracker SRAMs' two upper address bits are tied.
+     - CI floorplan check, which reads the pin sides from the LEF
+   * - R14
+     - minor
+     - A tree can meet 0.6 ns of skew while the input registers near the clock pin sit 0.55 ns off the mean, failing the sign-off port skew bound of 0.5 ns with macros.
+     - Registers on port paths stay within 0.4 ns of their clock's mean arrival at every corner.
+     - clock script's report of the port-register spread per clock and corner; sign-off port skew
+   * - R15
+     - serious
+     - After an AXI reset, the core's answer to an old request can complete a new one: the slave leaves reset and raises a request while the old answer is still high.
+     - A core ``busy`` level, high from taking a request until its answer has fallen. The slave raises a request only while ``busy`` and ``answer`` are low, and ``aresetn`` has a minimum of 4 ``aclk`` cycles.
+     - resets run: an AXI reset while the core is held up by a counter read during back-to-back closes, then a new read right after the reset, whose answer must belong to it
+   * - R16
+     - serious
+     - Neighbouring rules reused the same random numbers one descriptor apart. With the LFSR advanced 16 bits per fragment, rule r+1 drew for each fragment what rule r had drawn for the one before.
+     - The 521-bit LFSR with the trinomial x^521 + x^32 + 1 advances by 16 x ``RULES`` bits per fragment, and each rule draws 16 of the bits that entered in that advance.
+     - rules run: no correlation between rule 0 and rule 1 at a lag of one fragment, and every draw predicted bit for bit by the model
+   * - R17
+     - serious
+     - Verdicts were lost although the buffer manager kept ``vd_ready`` low for at most 16 consecutive cycles. Two such runs with a short gap during back-to-back closes fill the queue beyond 16.
+     - The bound counts every cycle with ``vd_ready`` low since ``vd_valid`` was last low.
+     - queues run: two runs of closes with a short gap whose low cycles add up past 16, and the same up to exactly 16
+   * - R18
+     - serious
+     - The sweep removed one hole at a time, so a bundle with many holes (every second fragment missing) kept its holes far beyond 128N cycles.
+     - The sweep mark: every hole below the mark recorded at the previous visit times out at once.
+     - tracker run: a two-link bundle with every second fragment missing, all holes timed out together by the second visit; rules model
+
+The first review left one budget open: the 3% IR budget could not be checked
+without a strap pitch. The design specification now derives an estimate from
+a chosen pitch, and the power-grid run record gives the measured drop.

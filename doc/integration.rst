@@ -1,0 +1,172 @@
+Kimberlite-MLM integration notes
+================================
+
+Kimberlite-MLM is one hard macro of about 2,620 x 2,220 um that sits between
+the channelized framer (west) and the capture buffer manager (east), with
+its register interface toward the fabric (south). It is placed and routed
+flat in sky130hd and delivered as GDS, LEF, Liberty, a netlist, SPEF and
+SDC, in a base revision and a change-order revision with the same outline
+and pins. The outline is fixed at RTL freeze. Ports and registers are given
+in the interface specification, and the structure behind them in the design
+specification. These notes list what the chip top must provide and what it
+can rely on.
+
+Clocks
+------
+
+======  ============  ============  =======================================
+port    functional    scan shift    notes
+======  ============  ============  =======================================
+clk     83.3 MHz      25 MHz        core clock
+aclk    41.7 MHz      25 MHz        ``clk`` divided by 2, same generator
+======  ============  ============  =======================================
+
+The two clocks must come from one generator, with the rising edges of
+``aclk`` aligned to every other rising edge of ``clk`` at the pins. The block
+times all paths between them as synchronous and has no synchronizer between
+the domains, so an offset between the pins adds directly to those paths.
+Inside the block each tree has an insertion delay of at most 3.5 ns at the
+slow corner, and the two trees' mean insertion delays are matched within
+0.6 ns. The top should therefore deliver the two pins with their edges
+aligned within its own clock skew budget for synchronous blocks.
+
+Both clocks must run whenever a reset is applied, because the resets are
+synchronized inside the block.
+
+Resets
+------
+
+=========  ========  ==================  ===========================================
+pin        edge      minimum low time    effect
+=========  ========  ==================  ===========================================
+rst_n      west      4 ``clk`` cycles    core domain: every unit, the statistics
+                                         and the register file
+aresetn    south     4 ``aclk`` cycles   AXI domain: the AXI4-Lite slave and ``irq``
+=========  ========  ==================  ===========================================
+
+Both pins are asynchronous inputs. Each passes through a two-stage
+synchronizer on its own clock, for assertion and for release, so the reset
+acts two edges after the pin changes. The resets are independent, and either
+can be applied alone, at any time:
+
+* After ``rst_n`` is released, the core runs a 256-cycle initialization pass
+  (``STATUS.init_done`` rises at its end). Until then framer bytes are
+  ignored, ``vd_valid`` is low, and the AXI slave holds its ready outputs
+  low. A frame in progress at a core reset is lost without a verdict.
+* While ``aresetn`` is low, every AXI ready and valid output and ``irq`` are
+  low. The framer path and the verdict link keep running. A register access
+  that the core had already taken is still completed (a write takes effect, a
+  clear-on-read clears) but gets no response.
+
+In ``test_mode`` both reset pins act directly, without the synchronizers.
+
+Pins and timing budgets
+-----------------------
+
+=====================  =====  =========  =====================================  ==========
+interface              edge   clock      budget outside the block               load
+=====================  =====  =========  =====================================  ==========
+``fr_valid``,          west   clk        4.8 ns input delay                     
+``fr_chan``,
+``fr_data``
+``vd_valid``,          east   clk        5.4 ns output delay, 5.4 ns input      10 fF
+``vd_data``,                             delay on ``vd_ready``
+``vd_ready``
+``s_axi_*``            south  aclk       12 ns each way                         20 fF
+``irq``                south  aclk       12 ns                                  20 fF
+``scan_en``,           north  shift      16 ns each way in shift mode           10 fF
+``test_mode``,
+``scan_in``,
+``scan_out``
+``clk``, ``rst_n``     west
+``aclk``, ``aresetn``  south
+=====================  =====  =========  =====================================  ==========
+
+Every input is budgeted as driven by ``sky130_fd_sc_hd__buf_4``. Every output
+is driven from a register of its own clock. The registers on port paths sit
+within 0.4 ns of their clock's mean arrival at every corner, so the budgets
+hold against the clock at the pins. ``irq`` is a level, active high,
+registered on ``aclk``.
+
+Verdict link
+------------
+
+The verdict link is a 64-bit valid/ready interface on ``clk``. The framer
+cannot be stalled, so the block cannot hold back verdicts for long. The
+buffer manager must keep ``vd_ready`` low for at most 16 cycles in total
+since the last cycle in which ``vd_valid`` was low. Note that this counts
+every low cycle since then, not only consecutive ones. Within that bound no
+verdict is lost. Beyond it, a verdict that finds the 16-entry queue full is
+dropped, ``VERDICT_OVERFLOW`` counts it and ``IRQ_STATUS.verdict_overflow``
+is set.
+
+Uncontended, a verdict follows the closing flag by 6 cycles, within the
+8-cycle budget of the buffer manager's cut-through buffer. Each closed frame
+gets exactly one verdict, in closing order. A held fragment later gets one
+release word, sent only in cycles in which no verdict is waiting.
+
+AXI4-Lite
+---------
+
+The slave handles one access at a time and is timed on ``aclk``. A read of
+a statistics counter can wait up to 256 ``clk`` cycles for a cycle in which
+its SRAM is free, so the fabric must not time out an access in less than
+that. Unlisted addresses return SLVERR.
+
+Power
+-----
+
+The block's supply pins ``VDD`` and ``VSS`` are its met5 horizontal straps,
+1.6 um wide with one of each net every 27.2 um, which run across the whole
+block and meet the top's straps. Signals use met1 to met4 only. The
+block holds its own static drop within 3% per rail (54 mV at 1.80 V) from
+its met5 pins to the cells, with 4 mW in every SRAM, so the top's drop adds
+to that. Estimated current at full load is about 29 mA per rail: about 13 mW
+of standard cells and 40 mW for the ten SRAMs. In idle (flags on every
+channel, AXI quiet) the standard cells take at most 15% of their full-load
+power.
+
+SRAMs
+-----
+
+The block contains ten OpenRAM macros from the sky130 kit:
+
+========================================  =====  =============================
+macro                                     count  instances
+========================================  =====  =============================
+``sky130_sram_1kbyte_1rw1r_32x256_8``     8      ``u_deframer`` (D0, D1),
+                                                 ``u_tracker`` (T0 to T2),
+                                                 ``u_statistics`` (S0 to S2)
+``sky130_sram_2kbyte_1rw1r_32x512_8``     2      ``u_injector.u_hold_queue``
+                                                 (Q0, Q1)
+========================================  =====  =============================
+
+Their supply pins (``vccd1``, ``vssd1``) connect to the block's grid, so the
+top makes no connection to them. The kit gives typical Liberty only, so the
+block's timing derates their arcs by 10%, and power and timing figures that
+rest on them are estimates. The macros have no reset and no built-in test;
+their contents are written by the initialization pass after each core reset.
+The block contains no other hard IP.
+
+Scan
+----
+
+Full scan uses eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]`` on the
+north edge. The AXI domain's registers are on chains of their own. For shift,
+set ``test_mode`` and ``scan_en`` high and run both clocks at 25 MHz with the
+same edge alignment as in functional mode. ``test_mode`` enables every clock
+gate and makes both reset pins act directly. In functional use
+``test_mode`` and ``scan_en`` must be tied low.
+
+What the top must provide
+-------------------------
+
+* ``clk`` and ``aclk`` from one generator, ``aclk`` = ``clk`` / 2, rising
+  edges aligned at the pins.
+* Resets with the minimum low times above, with both clocks running.
+* A buffer manager that keeps the ``vd_ready`` bound.
+* An AXI4-Lite master on ``aclk`` that waits at least 256 ``clk`` cycles
+  before timing out an access.
+* ``test_mode`` and ``scan_en`` low in functional use.
+* Power straps onto the block's met5 pins, with the top's own drop added to
+  the block's 3%.
