@@ -193,7 +193,8 @@ and unmapped frames.
 Every frame that the deframer closes gets exactly one verdict, in the order
 in which the frames closed. The uncontended latency, from the rising edge
 that samples the closing flag to the first rising edge at which ``vd_valid``
-is high with that verdict, is 6 cycles.
+is high with that verdict, is 6 cycles, so the buffer manager can take the
+verdict at the 7th edge.
 
 A held fragment later gets one release word: ``release`` = 1, action pass,
 status 0, ``rule_hit`` and rule 0, and the slot, channel, bundle, format,

@@ -52,7 +52,7 @@ module kml_channel_table (
   logic config_write;
   logic [9:0] config_value;
 
-  assign address_error = (reg_address[13:10] != 4'b0001) || (reg_address[1:0] != 2'b00);
+  assign address_error = reg_address[13:10] != 4'b0001;
   assign access_channel = reg_address[9:2];
   assign config_write = reg_request & reg_write & ~address_error & ~init_active;
   assign config_value = reset_n ? {reg_write_data[11:8], reg_write_data[5:0]} : 10'd0;

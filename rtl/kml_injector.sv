@@ -132,8 +132,7 @@ module kml_injector
   assign rule_index = reg_address[10:5];
   assign request_index = reg_address[4:2];
   assign request_ok = reg_request & ~init_active;
-  assign address_error = (reg_address[1:0] != 2'd0) | (rule_index >= 6'(RULES))
-                         | (reg_write & (request_index[2:1] == 2'b11));
+  assign address_error = (rule_index >= 6'(RULES)) | (reg_write & (request_index[2:1] == 2'b11));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -1,0 +1,1775 @@
+// Test sequences of the Kimberlite-MLM testbench, included by its top
+
+//----------------------------------------------------------------------
+// Common stimulus
+
+// Stop generating and let every channel finish its frame
+task automatic stop_traffic();
+  traffic(0);
+  drain();
+endtask
+
+// Frames of several channels with their bytes interleaved, so that their
+// closing flags fall on consecutive cycles
+function automatic void send_interleaved(int channels[$], kml_frame frames[$]);
+  byte_queue_t lines[$];
+  int longest;
+  longest = 0;
+  foreach (frames[i]) begin
+    lines.push_back(frames[i].line());
+    longest = (lines[i].size() > longest) ? lines[i].size() : longest;
+  end
+  foreach (lines[i]) begin
+    while (lines[i].size() < longest) begin
+      lines[i].push_front(8'h7E);
+    end
+  end
+  for (int j = 0; j < longest; j++) begin
+    foreach (lines[i]) begin
+      sequence_queue.push_back('{channel: channels[i][7:0], data: lines[i][j]});
+    end
+  end
+endfunction
+
+task automatic send_fragment(int channel, logic [23:0] sequence_number, int payload_length = 4);
+  kml_frame frame;
+  frame = fragment(channel, sequence_number, payload_length);
+  send_sequence(channel, frame);
+endtask
+
+// The shortest fragment: ACFC, PFC and no payload
+task automatic send_small(int channel, logic [23:0] sequence_number);
+  kml_frame frame;
+  frame = fragment(channel, sequence_number, 0);
+  frame.compress_address = 1;
+  frame.compress_protocol = 1;
+  send_sequence(channel, frame);
+endtask
+
+function automatic void open_channels(int channels[$]);
+  foreach (channels[i]) begin
+    send_flag(channels[i]);
+  end
+endfunction
+
+task automatic all_channels(int bundle_of_channel, bit short_format, bit fcs32);
+  for (int c = 0; c < CHANNELS; c++) begin
+    channel_entry(c, (bundle_of_channel < 0) ? (c % BUNDLES) : bundle_of_channel, 1, 1, fcs32, short_format);
+  end
+endtask
+
+//----------------------------------------------------------------------
+// Burst of back-to-back closes: every channel, one bundle, one round
+
+int burst_rate_worst = 1000000;
+
+task automatic burst_round(logic [23:0] sequences[CHANNELS]);
+  kml_frame frames [CHANNELS];
+  bit present [CHANNELS];
+  for (int c = 0; c < CHANNELS; c++) begin
+    frames[c] = fragment(c, sequences[c], 6);
+    present[c] = 1;
+  end
+  send_aligned(frames, present);
+  wait_aligned();
+endtask
+
+// Verdict rate over a burst: verdicts taken between the first and the last
+// one of the burst, per thousand cycles
+task automatic measure_burst(int expected);
+  longint unsigned start_taken;
+  longint unsigned first_edge;
+  longint unsigned deadline;
+  int rate;
+  start_taken = verdicts_taken;
+  deadline = cycle + 20000;
+  while (verdicts_taken == start_taken && cycle < deadline) begin
+    @(posedge clk);
+  end
+  first_edge = last_verdict_edge;
+  while (verdicts_taken < start_taken + longint'(expected) && cycle < deadline) begin
+    @(posedge clk);
+  end
+  if (verdicts_taken < start_taken + longint'(expected)) begin
+    fail("burst verdicts missing");
+    return;
+  end
+  rate = int'((1000 * longint'(expected)) / (last_verdict_edge - first_edge + 1));
+  note($sformatf("burst of %0d closes: verdicts from %0d to %0d, %0d per 1000 cycles", expected, first_edge, last_verdict_edge, rate));
+  burst_rate_worst = (rate < burst_rate_worst) ? rate : burst_rate_worst;
+endtask
+
+//----------------------------------------------------------------------
+// Workload: all channels at one byte per cycle, then bursts of one bundle
+
+task automatic workload_rules();
+  rule_entry(0, 0, .bundle(3), .nth(5));
+  rule_entry(1, 1, .rate(16'h0CCD));
+  rule_entry(2, 2, .rate(16'h0A00), .low(0), .high(24'hFFFFFF), .delay(2));
+  rule_entry(3, 0, .channel(17), .rate(16'h4000));
+  rule_entry(4, 2, .bundle(10), .nth(3), .delay(0));
+  rule_entry(5, 0, .low(24'h000100), .high(24'h0001FF));
+  rule_entry(6, 1, .bundle(20), .channel(20));
+  rule_entry(7, 2, .bundle(33), .rate(16'h8000), .delay(5));
+  write_register(ADDRESS_LFSR_SEED, 32'h1234_ABCD);
+  write_register(ADDRESS_CONTROL, 1);
+  write_register(ADDRESS_IRQ_ENABLE, 3);
+endtask
+
+task automatic test_workload();
+  logic [23:0] sequences [CHANNELS];
+  logic [23:0] base;
+  logic [31:0] data;
+  int phase_cycles;
+  phase_cycles = 50000;
+  void'($value$plusargs("cycles=%d", phase_cycles));
+  watchdog_cycles = phase_cycles + 200000;
+  start_up();
+
+  // Channel map: bundle c mod 64, odd bundles short, FCS-32 on half of each
+  // bundle's links, one unmapped and one disabled channel
+  for (int c = 0; c < CHANNELS; c++) begin
+    channel_entry(c, c % BUNDLES, c != 254, c != 255, (c / BUNDLES) % 2, (c % BUNDLES) % 2);
+  end
+  workload_rules();
+
+  // Sustained traffic
+  start_senders();
+  framer_mode = FRAMER_ROUND;
+  ready_random = 1;
+  traffic(1);
+  $display("FIGURE load_start_ns %0d", longint'($realtime));
+  for (int part = 0; part < 10; part++) begin
+    cycles(phase_cycles / 10);
+    check_register(ADDRESS_FRAGMENTS + 14'(16 * random.range(0, 63)));
+    check_register(ADDRESS_BYTES + 14'(16 * random.range(0, 63) + 4 * random.range(0, 3)));
+  end
+  $display("FIGURE load_end_ns %0d", longint'($realtime));
+  stop_traffic();
+  ready_random = 0;
+  wait_releases();
+
+  // Bursts: every channel on bundle 40, closes on 256 consecutive cycles
+  framer_mode = FRAMER_QUIET;
+  for (int c = 0; c < CHANNELS; c++) begin
+    channel_entry(c, 40, 1, 1, 0, 0);
+  end
+  framer_mode = FRAMER_ROUND;
+  cycles(2 * CHANNELS);
+
+  // In order
+  base = model.window_synchronized[40] ? model.window_expected[40] : 24'h00F000;
+  for (int c = 0; c < CHANNELS; c++) begin
+    sequences[c] = base + 24'(c);
+  end
+  burst_round(sequences);
+  measure_burst(CHANNELS);
+
+  // Reordered in pairs, a duplicate, a late one and a slide in every group
+  base = base + 24'd256;
+  for (int c = 0; c < CHANNELS; c++) begin
+    sequences[c] = base + 24'(c ^ 1);
+    if (c % 8 == 7) begin
+      sequences[c] = sequences[c - 1];
+    end
+    if (c % 32 == 13) begin
+      sequences[c] = base - 24'd10;
+    end
+    if (c == 100) begin
+      sequences[c] = base + 24'd180;
+    end
+  end
+  burst_round(sequences);
+  measure_burst(CHANNELS);
+
+  // Random offsets around the window
+  drain();
+  base = model.window_expected[40];
+  for (int c = 0; c < CHANNELS; c++) begin
+    sequences[c] = base + 24'(c / 2) + 24'(random.range(0, 90)) - 24'd20;
+  end
+  burst_round(sequences);
+  measure_burst(CHANNELS);
+  drain();
+  wait_releases();
+
+  // Unrelated 24-bit numbers on every channel, so that each channel's upper
+  // sequence bits differ from its neighbours' while their headers interleave
+  for (int c = 0; c < CHANNELS; c++) begin
+    sequences[c] = 24'(random.next());
+  end
+  burst_round(sequences);
+  measure_burst(CHANNELS);
+  drain();
+  wait_releases();
+
+  // Every fragment beyond the window and dropped by rule 0
+  rule_entry(0, 0, .bundle(40));
+  base = model.window_expected[40];
+  for (int c = 0; c < CHANNELS; c++) begin
+    sequences[c] = base + 24'(64 * (c + 1)) + 24'd70;
+  end
+  burst_round(sequences);
+  measure_burst(CHANNELS);
+  drain();
+  wait_releases();
+
+  // Every counter
+  check_all_bundles();
+  check_rule_counters();
+  check_globals();
+  check_irq();
+
+  if (latency_samples == 0) begin
+    fail("no uncontended verdict was measured");
+  end
+  $display("FIGURE fragments_per_kcycle %0d", burst_rate_worst);
+  $display("FIGURE flag_to_verdict_cycles %0d", latency_max);
+  if (burst_rate_worst < 1000) begin
+    fail($sformatf("back-to-back closes gave %0d verdicts per 1000 cycles", burst_rate_worst));
+  end
+endtask
+
+//----------------------------------------------------------------------
+// Idle: flags on every channel, rules armed, sweep running, AXI quiet
+
+task automatic test_idle();
+  int idle_cycles;
+  idle_cycles = 20000;
+  void'($value$plusargs("cycles=%d", idle_cycles));
+  watchdog_cycles = idle_cycles + 80000;
+  start_up();
+  for (int c = 0; c < CHANNELS; c++) begin
+    channel_entry(c, c % BUNDLES, 1, 1, (c / BUNDLES) % 2, (c % BUNDLES) % 2);
+  end
+  workload_rules();
+
+  // Some traffic first on one link of every bundle, so that the windows
+  // hold state, then flags on every channel
+  start_senders();
+  round_size = BUNDLES;
+  round_pointer = 0;
+  framer_mode = FRAMER_ROUND;
+  traffic(1, 0, BUNDLES - 1);
+  cycles(6000);
+  stop_traffic();
+  wait_releases();
+  round_size = CHANNELS;
+  cycles(500);
+
+  $display("FIGURE idle_start_ns %0d", longint'($realtime));
+  cycles(idle_cycles);
+  $display("FIGURE idle_end_ns %0d", longint'($realtime));
+  if (model.verdicts.size() != 0 || verdicts_taken != model.frames_closed) begin
+    fail("verdicts during the idle window");
+  end
+
+  check_all_bundles();
+  check_globals();
+endtask
+
+//----------------------------------------------------------------------
+// Deframer: escapes, aborts, FCS, ACFC, PFC, statuses, lengths, remapping
+
+task automatic test_deframer();
+  kml_frame frame;
+  byte_queue_t line;
+  int channels[$];
+  kml_frame frames[$];
+  watchdog_cycles = 120000;
+  start_up();
+  write_register(ADDRESS_SWEEP_INTERVAL, 0);
+  channel_entry(1, 1, 1, 1, 0, 0);
+  channel_entry(2, 2, 1, 1, 1, 1);
+  channel_entry(3, 3, 1, 0, 0, 0);
+  channel_entry(4, 4, 1, 1, 0, 1);
+  channel_entry(5, 5, 1, 1, 1, 0);
+  channel_entry(7, 7, 1, 1, 0, 0);
+  framer_mode = FRAMER_SEQUENCE;
+
+  // Leave hunting, with flags back to back
+  open_channels('{1, 2, 3, 4, 5, 7, 1, 1, 2});
+
+  // ACFC and PFC in both formats and both FCS
+  for (int form = 0; form < 4; form++) begin
+    for (int c = 1; c <= 5; c++) begin
+      if (c == 3) begin
+        continue;
+      end
+      frame = fragment(c, 24'(16 * form + c), 5 + form);
+      frame.compress_address = form[0];
+      frame.compress_protocol = form[1];
+      send_sequence(c, frame);
+    end
+  end
+
+  // Escapes: flag and escape bytes in header, payload and FCS, and every
+  // byte escaped (including 0x7D 0x7D)
+  frame = fragment(1, 24'h7E7D7E, 0);
+  frame.payload = '{8'h7E, 8'h7D, 8'h11, 8'h5D, 8'h5E, 8'h20, 8'h00, 8'h7E};
+  send_sequence(1, frame);
+  frame = fragment(2, 24'h07E, 0);
+  frame.payload = '{8'h7D, 8'h7D, 8'h7E, 8'h03};
+  frame.escape_extra = 1;
+  send_sequence(2, frame);
+  for (int i = 0; i < 12; i++) begin
+    frame = fragment(1 + (i % 2), 24'(100 + i), random.range(1, 20));
+    frame.escape_extra = (i % 3 == 0);
+    send_sequence(1 + (i % 2), frame);
+  end
+  send_bytes(4, escaped_everything(fragment(4, 24'h05D, 3)));
+
+  // Aborts, each followed by a spare flag
+  frame = fragment(1, 24'd300, 8);
+  frame.abort_after = 5;
+  send_sequence(1, frame);
+  send_flag(1);
+  frame = fragment(2, 24'd301, 8);
+  frame.abort_after = 1;
+  send_sequence(2, frame);
+  send_flag(2);
+  frame = fragment(5, 24'd302, 8);
+  frame.abort_after = 12;
+  send_sequence(5, frame);
+  send_flag(5);
+
+  // FCS errors
+  frame = fragment(1, 24'd310, 6);
+  frame.corrupt_fcs = 1;
+  send_sequence(1, frame);
+  frame = fragment(2, 24'd311, 6);
+  frame.corrupt_fcs = 1;
+  send_sequence(2, frame);
+  frame = fragment(5, 24'd312, 6);
+  frame.corrupt_fcs = 1;
+  send_sequence(5, frame);
+
+  // Not MP
+  frame = fragment(1, 0, 10);
+  frame.multilink = 0;
+  frame.protocol = 16'h0021;
+  send_sequence(1, frame);
+  frame = fragment(2, 0, 10);
+  frame.multilink = 0;
+  frame.protocol = 16'h0021;
+  frame.compress_protocol = 1;
+  frame.compress_address = 1;
+  send_sequence(2, frame);
+  frame = fragment(4, 0, 10);
+  frame.multilink = 0;
+  frame.protocol = 16'hC021;
+  send_sequence(4, frame);
+  frame = fragment(5, 0, 3);
+  frame.multilink = 0;
+  frame.protocol = 16'h003F;
+  frame.compress_protocol = 1;
+  send_sequence(5, frame);
+
+  // Unmapped channel: fragment, not MP, FCS error, too short
+  send_sequence(3, fragment(3, 24'h000123, 4));
+  frame = fragment(3, 0, 4);
+  frame.multilink = 0;
+  frame.protocol = 16'h0057;
+  send_sequence(3, frame);
+  frame = fragment(3, 24'h000124, 4);
+  frame.corrupt_fcs = 1;
+  send_sequence(3, frame);
+  frame = new();
+  frame.raw = 1;
+  send_sequence(3, frame);
+
+  // Too short: no content, and headers cut short
+  frame = new();
+  frame.raw = 1;
+  send_sequence(1, frame);
+  frame = new();
+  frame.raw = 1;
+  frame.fcs32 = 1;
+  send_sequence(5, frame);
+  frame = fragment(1, 24'h123456, 0);
+  frame.header_cut = 3;
+  send_sequence(1, frame);
+  frame = fragment(1, 24'h123456, 0);
+  frame.header_cut = 0;
+  frame.compress_address = 1;
+  frame.compress_protocol = 1;
+  send_sequence(1, frame);
+  frame = fragment(4, 24'h000456, 0);
+  frame.header_cut = 1;
+  send_sequence(4, frame);
+  frame = fragment(2, 24'h000457, 0);
+  frame.header_cut = 1;
+  send_sequence(2, frame);
+  frame = fragment(4, 24'h000458, 0);
+  send_sequence(4, frame);
+
+  // Protocol cut short by the FCS: not MP; an address alone: not MP
+  frame = new();
+  frame.raw = 1;
+  frame.raw_content = '{8'hFF, 8'h03, 8'h00};
+  send_sequence(1, frame);
+  frame = new();
+  frame.raw = 1;
+  frame.raw_content = '{8'hFF, 8'h03};
+  send_sequence(1, frame);
+  frame = new();
+  frame.raw = 1;
+  frame.raw_content = '{8'hFF};
+  frame.fcs32 = 1;
+  send_sequence(5, frame);
+  frame = new();
+  frame.raw = 1;
+  frame.raw_content = '{8'h00};
+  send_sequence(4, frame);
+
+  // The control byte and the MP header's reserved bits are not checked
+  frame = fragment(1, 24'h00ABCD, 3);
+  frame.control = 8'h13;
+  frame.reserved_bits = 6'h2A;
+  send_sequence(1, frame);
+  frame = fragment(4, 24'h000BCD, 3);
+  frame.reserved_bits = 6'h03;
+  send_sequence(4, frame);
+  frame = fragment(2, 24'h000ACE, 2);
+  frame.reserved_bits = 6'h02;
+  frame.compress_protocol = 1;
+  send_sequence(2, frame);
+
+  // Longest frame and one byte more
+  frame = fragment(1, 24'd400, 2047 - 8);
+  send_sequence(1, frame);
+  frame = fragment(5, 24'd401, 2047 - 8);
+  send_sequence(5, frame);
+  frame = fragment(1, 24'd402, 2048 - 8);
+  send_sequence(1, frame);
+  frame = fragment(5, 24'd403, 2048 - 8 + 1000);
+  send_sequence(5, frame);
+  drain();
+
+  // Channels interleaved byte by byte, closing on consecutive cycles
+  for (int round = 0; round < 4; round++) begin
+    channels = '{1, 2, 4, 5};
+    frames = {};
+    foreach (channels[i]) begin
+      frames.push_back(fragment(channels[i], 24'(500 + 4 * round + i), random.range(2, 12)));
+    end
+    if (round == 2) begin
+      frames[1].corrupt_fcs = 1;
+      frames[3].abort_after = 3;
+    end
+    send_interleaved(channels, frames);
+    if (round == 2) begin
+      send_flag(5);
+    end
+  end
+  drain();
+
+  // Remapping between frames to the other format: C0 A5 21 45 reads as long
+  // 0xA52145, then as short 0x0A5 with payload 21 45
+  frame = new();
+  frame.raw = 1;
+  frame.raw_content = '{8'hFF, 8'h03, 8'h00, 8'h3D, 8'hC0, 8'hA5, 8'h21, 8'h45, 8'h10};
+  send_sequence(7, frame);
+  drain();
+  framer_mode = FRAMER_QUIET;
+  channel_entry(7, 8, 1, 1, 0, 1);
+  framer_mode = FRAMER_SEQUENCE;
+  send_flag(7);
+  send_sequence(7, frame);
+  drain();
+  framer_mode = FRAMER_QUIET;
+  channel_entry(7, 9, 1, 1, 1, 0);
+  framer_mode = FRAMER_SEQUENCE;
+  send_flag(7);
+  frame.fcs32 = 1;
+  send_sequence(7, frame);
+  drain();
+
+  // Disabled channel: nothing; enabled: hunts for a flag first
+  send_sequence(6, fragment(6, 24'd1, 4));
+  drain();
+  framer_mode = FRAMER_QUIET;
+  channel_entry(6, 6, 1, 1, 0, 0);
+  framer_mode = FRAMER_SEQUENCE;
+  send_bytes(6, '{8'h11, 8'h22});
+  send_sequence(6, fragment(6, 24'd2, 4));
+  send_sequence(6, fragment(6, 24'd3, 4));
+  drain();
+
+  // Disabled in the middle of a frame: the frame is lost, the channel hunts
+  frame = fragment(6, 24'd4, 10);
+  line = frame.line();
+  for (int i = 0; i < 6; i++) begin
+    send_bytes(6, '{line[i]});
+  end
+  drain();
+  framer_mode = FRAMER_QUIET;
+  channel_entry(6, 6, 0, 1, 0, 0);
+  channel_entry(6, 6, 1, 1, 0, 0);
+  framer_mode = FRAMER_SEQUENCE;
+  for (int i = 6; i < line.size(); i++) begin
+    send_bytes(6, '{line[i]});
+  end
+  send_sequence(6, fragment(6, 24'd5, 4));
+  drain();
+
+  for (int b = 1; b <= 9; b++) begin
+    check_bundle(b);
+  end
+  check_globals();
+endtask
+
+// Every byte of the line escaped
+function automatic byte_queue_t escaped_everything(kml_frame frame);
+  byte_queue_t plain;
+  byte_queue_t line;
+  plain = frame.line();
+  line = {};
+  for (int i = 0; i + 1 < plain.size(); i++) begin
+    if (plain[i] == 8'h7D) begin
+      line.push_back(plain[i]);
+      line.push_back(plain[i + 1]);
+      i++;
+    end else begin
+      line.push_back(8'h7D);
+      line.push_back(plain[i] ^ 8'h20);
+    end
+  end
+  line.push_back(8'h7E);
+  return line;
+endfunction
+
+//----------------------------------------------------------------------
+// Tracker: synchronization, restart, wrap, slides, duplicates, late,
+// back-to-back closes of one bundle, and the sweep
+
+task automatic test_tracker();
+  int channels[$];
+  kml_frame frames[$];
+  logic [31:0] data;
+  logic [1:0] response;
+  logic [23:0] expected;
+  longint unsigned hole_edge;
+  longint unsigned seen_edge;
+  longint unsigned visit_edge;
+  int interval;
+  watchdog_cycles = 150000;
+  start_up();
+  write_register(ADDRESS_SWEEP_INTERVAL, 0);
+  channel_entry(10, 10, 1, 1, 0, 0);
+  channel_entry(11, 11, 1, 1, 0, 1);
+  channel_entry(12, 12, 1, 1, 1, 1);
+  channel_entry(13, 13, 1, 1, 0, 0);
+  channel_entry(14, 14, 1, 1, 0, 1);
+  channel_entry(16, 16, 1, 1, 0, 0);
+  channel_entry(30, 16, 1, 1, 1, 0);
+  for (int c = 20; c < 28; c++) begin
+    channel_entry(c, 15, 1, 1, c % 2, 0);
+  end
+  framer_mode = FRAMER_SEQUENCE;
+  open_channels('{10, 11, 12, 13, 14, 16, 30, 20, 21, 22, 23, 24, 25, 26, 27});
+
+  // First fragment after reset, both formats
+  check_register(ADDRESS_WINDOW + 14'(4 * 10));
+  send_fragment(10, 24'h0A1F30);
+  send_fragment(11, 24'h0007FF);
+  drain();
+  check_register(ADDRESS_WINDOW + 14'(4 * 10));
+  check_register(ADDRESS_WINDOW + 14'(4 * 11));
+
+  // Restart: unsynchronized again, counters kept
+  send_fragment(10, 24'h0A1F32);
+  drain();
+  write_register(ADDRESS_BUNDLE_COMMAND, 32'h0000_010A);
+  check_register(ADDRESS_WINDOW + 14'(4 * 10));
+  send_fragment(10, 24'h000123);
+  send_fragment(10, 24'h000124);
+  drain();
+  check_bundle(10);
+
+  // Short-format wrap: 0xFFE, then 0x001, then the two numbers between
+  send_fragment(12, 24'h000FFE);
+  send_fragment(12, 24'h000001);
+  send_fragment(12, 24'h000FFF);
+  send_fragment(12, 24'h000000);
+  send_fragment(12, 24'h000002);
+  drain();
+  check_bundle(12);
+
+  // Long-format wrap
+  send_fragment(10, 24'hFFFFFE);
+  send_fragment(10, 24'hFFFFFF);
+  send_fragment(10, 24'h000000);
+  send_fragment(10, 24'h000002);
+  send_fragment(10, 24'h000001);
+  drain();
+  check_bundle(10);
+
+  // Slides beyond the window with losses, duplicates and late ones
+  send_fragment(13, 24'd1000);
+  send_fragment(13, 24'd1005);
+  send_fragment(13, 24'd1010);
+  send_fragment(13, 24'd1071);
+  send_fragment(13, 24'd1010);
+  send_fragment(13, 24'd1071);
+  send_fragment(13, 24'd1000);
+  send_fragment(13, 24'd1007);
+  send_fragment(13, 24'd1008);
+  send_fragment(13, 24'd1008 + 24'd5000);
+  drain();
+  check_bundle(13);
+
+  // Edges of the half range, long format
+  expected = model.window_expected[13];
+  send_fragment(13, expected + 24'h7F_FFFF);
+  drain();
+  expected = model.window_expected[13];
+  send_fragment(13, expected + 24'h80_0000);
+  send_fragment(13, expected + 24'd63);
+  send_fragment(13, expected + 24'd64);
+  drain();
+  check_bundle(13);
+
+  // Edges of the half range, short format
+  expected = model.window_expected[12];
+  send_fragment(12, (expected + 24'd2047) & 24'hFFF);
+  drain();
+  expected = model.window_expected[12];
+  send_fragment(12, (expected + 24'd2048) & 24'hFFF);
+  send_fragment(12, (expected + 24'd200) & 24'hFFF);
+  send_fragment(12, (expected - 24'd1) & 24'hFFF);
+  drain();
+  check_bundle(12);
+
+  // Slides at many ring positions: numbers received beyond the slide stay
+  // received (duplicates), and filling the gap moves the window past them
+  for (int step = 0; step < 24; step++) begin
+    int first;
+    int second;
+    int shift;
+    expected = model.window_expected[13];
+    first = random.range(2, 40);
+    second = random.range(first + 1, 63);
+    shift = random.range(1, first - 1);
+    send_fragment(13, expected + 24'(first));
+    send_fragment(13, expected + 24'(second));
+    send_fragment(13, expected + 24'(63 + shift));
+    send_fragment(13, expected + 24'(second));
+    send_fragment(13, expected + 24'(first));
+    for (int n = shift; n < first; n++) begin
+      send_fragment(13, expected + 24'(n));
+    end
+    send_fragment(13, expected + 24'(random.range(70, 200)));
+  end
+  drain();
+  check_bundle(13);
+
+  // Slides over a half-full window at many ring positions: the numbers
+  // passed over leave the ring, the others stay, and filling the first gap
+  // moves the window past the run that follows it
+  for (int step = 0; step < 32; step++) begin
+    int shift;
+    expected = model.window_expected[13];
+    shift = random.range(1, 62);
+    for (int n = 1; n < 64; n++) begin
+      if (random.chance(50)) begin
+        send_small(13, expected + 24'(n));
+      end
+    end
+    send_small(13, expected + 24'(63 + shift));
+    send_small(13, expected + 24'(shift));
+    for (int n = 0; n < 4; n++) begin
+      send_small(13, expected + 24'(shift + random.range(1, 62)));
+      send_small(13, expected + 24'(64 + random.range(0, shift)));
+    end
+    if (step % 4 == 3) begin
+      send_small(13, expected + 24'(200 + random.range(0, 100)));
+    end
+  end
+  drain();
+  check_bundle(13);
+
+  // Reordering depth
+  send_fragment(14, 24'd40);
+  send_fragment(14, 24'd44);
+  send_fragment(14, 24'd43);
+  send_fragment(14, 24'd60);
+  send_fragment(14, 24'd42);
+  send_fragment(14, 24'd41);
+  send_fragment(14, 24'd45);
+  send_fragment(14, 24'd61);
+  drain();
+  check_bundle(14);
+
+  // Back-to-back closes of one bundle with every class in a row
+  expected = 24'h003000;
+  send_fragment(20, expected - 24'd1);
+  drain();
+  for (int group = 0; group < 8; group++) begin
+    channels = {};
+    frames = {};
+    for (int i = 0; i < 8; i++) begin
+      channels.push_back(20 + i);
+    end
+    case (group)
+      0: foreach (channels[i]) frames.push_back(fragment(channels[i], expected + 24'(i), 3));
+      1: foreach (channels[i]) frames.push_back(fragment(channels[i], expected + 24'(8 + (i ^ 1)), 3));
+      2: foreach (channels[i]) frames.push_back(fragment(channels[i], expected + 24'(16 + 7 - i), 2 + i));
+      3: foreach (channels[i]) frames.push_back(fragment(channels[i], expected + 24'(24 + ((i < 4) ? i : i - 4)), 3));
+      4: foreach (channels[i]) frames.push_back(fragment(channels[i], expected + 24'(28 + 70 * (i % 2) + i), 3));
+      5: foreach (channels[i]) frames.push_back(fragment(channels[i], expected + 24'(200 + 100 * i), 3));
+      6: foreach (channels[i]) frames.push_back(fragment(channels[i], expected + 24'(900 - 3 * i), 3));
+      default: foreach (channels[i]) frames.push_back(fragment(channels[i], expected + 24'(830 + i * 2), 3));
+    endcase
+    send_interleaved(channels, frames);
+  end
+  drain();
+  check_bundle(15);
+
+  // Sweep stopped: holes stay
+  cycles(5000);
+  check_bundle(13);
+  check_bundle(14);
+
+  // A hole ages out between 64 and 128 visit intervals after it appears
+  interval = 64;
+  send_fragment(16, 24'd5000);
+  drain();
+  write_register(ADDRESS_SWEEP_INTERVAL, interval);
+  send_fragment(16, 24'd5002);
+  drain();
+  hole_edge = model.last_flag_edge;
+  expected = model.window_expected[16];
+  poll_window(16, expected, 200 * interval, seen_edge, data);
+  note($sformatf("hole of bundle 16 timed out %0d cycles after it appeared, interval %0d", seen_edge - hole_edge, interval));
+  if (seen_edge - hole_edge < longint'(64 * interval) || seen_edge - hole_edge > longint'(128 * interval + 2 * interval + 64)) begin
+    fail($sformatf("hole timed out after %0d cycles, outside %0d to %0d", seen_edge - hole_edge, 64 * interval, 128 * interval));
+  end
+  visit_edge = seen_edge;
+  model.age(16, cycle);
+  check_register(ADDRESS_WINDOW + 14'(4 * 16));
+
+  // Two links, every second fragment missing: every hole times out at the
+  // second visit after the fragments, all at once
+  expected = model.window_expected[16];
+  for (int i = 0; i < 16; i++) begin
+    send_fragment((i % 2) ? 30 : 16, expected + 24'(2 * i + 1));
+  end
+  drain();
+  if (cycle > visit_edge + longint'(60 * interval)) begin
+    fail("the two-link fragments were not sent before the next visit");
+  end
+  check_register(ADDRESS_WINDOW + 14'(4 * 16));
+  poll_window(16, expected, 200 * interval, seen_edge, data);
+  if (data[23:0] != expected + 24'd32) begin
+    fail($sformatf("bundle 16 window moved to %h, expected every hole timed out at once (to %h)", data[23:0], expected + 24'd32));
+  end
+  note($sformatf("two-link holes timed out %0d cycles after the previous timeout", seen_edge - visit_edge));
+  if (seen_edge - visit_edge < longint'(127 * interval) || seen_edge - visit_edge > longint'(130 * interval + 64)) begin
+    fail($sformatf("two-link holes timed out %0d cycles after the previous visit, expected 128 intervals", seen_edge - visit_edge));
+  end
+  model.age(16, cycle);
+  visit_edge = seen_edge;
+
+  // A timeout moves the window past the mark only: numbers received after
+  // the mark was taken stay received. Visits of bundle 16 now fall about
+  // every 64 intervals after visit_edge.
+  expected = model.window_expected[16];
+  for (int i = 1; i <= 5; i++) begin
+    send_fragment(16, expected + 24'(i));
+  end
+  drain();
+  while (cycle < visit_edge + longint'(64 * interval + 4 * interval)) begin
+    @(posedge clk);
+  end
+  model.visit(16, cycle);
+  send_fragment(16, expected + 24'd7);
+  send_fragment(16, expected + 24'd8);
+  drain();
+  poll_window(16, expected, 200 * interval, seen_edge, data);
+  model.visit(16, cycle);
+  send_fragment(16, expected + 24'd7);
+  send_fragment(16, expected + 24'd6);
+  for (int i = 65; i < 70; i++) begin
+    send_fragment(16, expected + 24'(i));
+  end
+  drain();
+  if (cycle > seen_edge + longint'(60 * interval)) begin
+    fail("the fragments after the timeout came too late");
+  end
+  check_bundle(16);
+
+  // The same with the far end of the window filled after the mark
+  visit_edge = seen_edge;
+  expected = model.window_expected[16];
+  for (int i = 1; i <= 10; i++) begin
+    send_small(16, expected + 24'(i));
+  end
+  drain();
+  while (cycle < visit_edge + longint'(64 * interval + 4 * interval)) begin
+    @(posedge clk);
+  end
+  model.visit(16, cycle);
+  for (int i = 12; i < 64; i++) begin
+    if (i % 3 != 0) begin
+      send_small(16, expected + 24'(i));
+    end
+  end
+  drain();
+  poll_window(16, expected, 200 * interval, seen_edge, data);
+  model.visit(16, cycle);
+  send_small(16, expected + 24'd11);
+  for (int i = 12; i < 64; i += 3) begin
+    send_small(16, expected + 24'(i + 1));
+    send_small(16, expected + 24'(i));
+  end
+  send_small(16, expected + 24'd70);
+  drain();
+  check_bundle(16);
+
+  // Every other bundle had no traffic for two rounds of visits
+  cycles(130 * interval);
+  model.age_all(cycle);
+  write_register(ADDRESS_SWEEP_INTERVAL, 0);
+  for (int b = 10; b <= 16; b++) begin
+    check_bundle(b);
+  end
+  check_globals();
+endtask
+
+// Poll the window of a bundle until its expected number leaves the given
+// value; returns the edge at which the change was seen
+task automatic poll_window(input int b, input logic [23:0] from, input int limit, output longint unsigned seen,
+                           output logic [31:0] data);
+  logic [1:0] response;
+  longint unsigned deadline;
+  deadline = cycle + limit;
+  seen = 0;
+  while (cycle < deadline) begin
+    read_raw(ADDRESS_WINDOW + 14'(4 * b), data, response);
+    if (response != 2'b00) begin
+      fail("window read failed");
+      return;
+    end
+    if (data[23:0] != from) begin
+      seen = cycle;
+      return;
+    end
+  end
+  fail($sformatf("bundle %0d window stayed at %h for %0d cycles", b, from, limit));
+  seen = cycle;
+endtask
+
+//----------------------------------------------------------------------
+// Injector: priority, every-Nth, ranges, random rules, holds, flow control
+
+task automatic test_injector();
+  kml_frame frames [CHANNELS];
+  bit present [CHANNELS];
+  logic [31:0] data;
+  int count[4];
+  int pairs[4];
+  int total;
+  int rule_of[$];
+  logic [1:0] response;
+  logic [23:0] range_sequences[$];
+  int phase [3];
+  watchdog_cycles = 200000;
+  range_sequences = '{24'd99, 24'd100, 24'd150, 24'd200, 24'd201, 24'hFFFF00};
+  start_up();
+  write_register(ADDRESS_SWEEP_INTERVAL, 0);
+  all_channels(-1, 0, 0);
+  write_register(ADDRESS_CONTROL, 1);
+  write_register(ADDRESS_IRQ_ENABLE, 3);
+  framer_mode = FRAMER_ROUND;
+  cycles(2 * CHANNELS);
+  framer_mode = FRAMER_SEQUENCE;
+
+  // Priority: rule 0 drops channel 50, rule 1 duplicates its bundle
+  rule_entry(0, 0, .channel(50));
+  rule_entry(1, 1, .bundle(50 % BUNDLES));
+  for (int i = 0; i < 6; i++) begin
+    send_fragment(50, 24'(i * 2));
+    send_fragment(50 + BUNDLES, 24'(i * 2 + 1));
+  end
+  drain();
+  check_rule_counters();
+
+  // Every-Nth, restarted by a write, and N of 0 and 1
+  rule_off(0);
+  rule_off(1);
+  rule_entry(2, 0, .channel(52), .nth(3));
+  for (int i = 0; i < 8; i++) begin
+    send_fragment(52, 24'(i));
+  end
+  drain();
+  write_register(rule_address(2, RULE_NTH), 3);
+  for (int i = 8; i < 16; i++) begin
+    send_fragment(52, 24'(i));
+  end
+  drain();
+  write_register(rule_address(2, RULE_NTH), 1);
+  for (int i = 16; i < 19; i++) begin
+    send_fragment(52, 24'(i));
+  end
+  drain();
+  write_register(rule_address(2, RULE_NTH), 0);
+  for (int i = 19; i < 22; i++) begin
+    send_fragment(52, 24'(i));
+  end
+  drain();
+  check_rule_counters();
+  rule_off(2);
+
+  // Sequence range, both ends
+  rule_entry(3, 1, .channel(53), .low(100), .high(200));
+  foreach (range_sequences[i]) begin
+    send_fragment(53, range_sequences[i]);
+  end
+  drain();
+  check_rule_counters();
+  rule_off(3);
+
+  // Inject off: every fragment passes, the rules count matches and advance
+  // their every-Nth counts but count no actions
+  rule_entry(4, 0, .nth(3));
+  write_register(ADDRESS_CONTROL, 0);
+  for (int i = 0; i < 4; i++) begin
+    send_fragment(54, 24'(i));
+  end
+  drain();
+  write_register(ADDRESS_CONTROL, 1);
+  for (int i = 4; i < 8; i++) begin
+    send_fragment(54, 24'(i));
+  end
+  drain();
+  rule_off(4);
+  check_rule_counters();
+
+  // Two overlapping random rules on one bundle, short frames of a
+  // short-format channel to keep the run brief
+  framer_mode = FRAMER_QUIET;
+  channel_entry(55, 55, 1, 1, 0, 1);
+  framer_mode = FRAMER_SEQUENCE;
+  write_register(ADDRESS_LFSR_SEED, 32'hC0FF_EE01);
+  rule_entry(0, 0, .bundle(55), .rate(16'h2000));
+  rule_entry(1, 1, .bundle(55), .rate(16'h4000));
+  record_verdicts = 1;
+  recorded.delete();
+  for (int i = 0; i < 2000; i++) begin
+    send_small(55, 24'(i));
+    if (i % 200 == 199) begin
+      drain();
+    end
+  end
+  drain();
+  record_verdicts = 0;
+  check_rule_counters();
+  rule_of = {};
+  foreach (recorded[i]) begin
+    if (!recorded[i].release_flag) begin
+      rule_of.push_back(recorded[i].rule_hit ? int'(recorded[i].rule) : -1);
+    end
+  end
+  total = rule_of.size();
+  count = '{0, 0, 0, 0};
+  pairs = '{0, 0, 0, 0};
+  for (int i = 0; i < total; i++) begin
+    count[0] += (rule_of[i] == 0);
+    count[1] += (rule_of[i] == 1);
+    if (i + 1 < total) begin
+      count[2] += (rule_of[i] == 1);
+      pairs[2] += (rule_of[i] == 1 && rule_of[i + 1] == 0);
+      count[3] += (rule_of[i] == 0);
+      pairs[3] += (rule_of[i] == 0 && rule_of[i + 1] == 1);
+    end
+  end
+  check_rate("rule 0", count[0], total, 0.125);
+  check_rate("rule 1 where rule 0 did not fire", count[1], total - count[0], 0.25);
+  check_rate("rule 0 one fragment after rule 1", pairs[2], count[2], 0.125);
+  check_rate("rule 1 one fragment after rule 0", pairs[3], count[3], 0.25 * 0.875);
+  rule_off(0);
+  rule_off(1);
+
+  // Seed 0 is taken as 1, and reads 0
+  write_register(ADDRESS_LFSR_SEED, 0);
+  check_register(ADDRESS_LFSR_SEED);
+  rule_entry(5, 0, .channel(56), .rate(16'h8000));
+  for (int i = 0; i < 40; i++) begin
+    send_fragment(56, 24'(i), 1);
+  end
+  drain();
+  rule_off(5);
+
+  // Delays: released in the order of the holds, each after its delay
+  rule_entry(6, 2, .channel(57), .delay(4));
+  rule_entry(7, 2, .channel(58), .delay(1));
+  rule_entry(8, 2, .channel(59), .delay(0));
+  send_fragment(57, 24'd1);
+  send_fragment(58, 24'd1);
+  send_fragment(59, 24'd1);
+  send_fragment(58, 24'd2);
+  drain();
+  wait_releases();
+  send_fragment(59, 24'd2);
+  send_fragment(59, 24'd3);
+  send_fragment(58, 24'd3);
+  drain();
+  wait_releases();
+  check_register(ADDRESS_STATUS);
+
+  // Releases while the link is busy with back-to-back verdicts
+  for (int c = 0; c < CHANNELS; c++) begin
+    present[c] = 1;
+    frames[c] = fragment(c, 24'(1000 + c), 4);
+  end
+  send_fragment(59, 24'd10);
+  send_fragment(58, 24'd10);
+  drain();
+  framer_mode = FRAMER_ROUND;
+  send_aligned(frames, present);
+  wait_aligned();
+  drain();
+  wait_releases();
+  rule_off(6);
+  rule_off(7);
+  rule_off(8);
+
+  // vd_ready low for 16 cycles within 256 back-to-back closes: nothing lost
+  flow_burst(2000, 16, 0, 0, 0);
+  check_register(ADDRESS_VERDICT_OVERFLOW);
+  check_register(ADDRESS_IRQ_STATUS);
+  check_irq();
+
+  // 17 cycles: one verdict lost, counted, irq raised
+  losses_allowed = 1;
+  flow_burst(3000, 17, 0, 0, 0);
+  if (losses_seen != 1) begin
+    fail($sformatf("%0d verdicts lost with vd_ready low for 17 cycles, expected 1", losses_seen));
+  end
+  check_irq();
+  check_register(ADDRESS_IRQ_STATUS);
+  check_register(ADDRESS_VERDICT_OVERFLOW);
+  check_register(ADDRESS_VERDICT_OVERFLOW);
+  write_register(ADDRESS_IRQ_STATUS, 1);
+  check_irq();
+
+  // Two runs of closes with a short gap in which the link stays busy: the
+  // low cycles add up past 16 (10 + 11), and the backlog that the gap does
+  // not drain (10 - 4 + 11 = 17) loses one verdict
+  losses_allowed = 1;
+  losses_seen = 0;
+  flow_burst(4000, 10, 11, 4, 1);
+  if (losses_seen != 1) begin
+    fail($sformatf("%0d verdicts lost with 10 and 11 low cycles across a short gap, expected 1", losses_seen));
+  end
+  check_register(ADDRESS_VERDICT_OVERFLOW);
+  write_register(ADDRESS_IRQ_STATUS, 1);
+
+  // The same with a long gap: the link empties in between, nothing lost
+  losses_seen = 0;
+  flow_burst(5000, 10, 11, 40, 1);
+  if (losses_seen != 0) begin
+    fail("verdict lost although the link was idle between two runs of closes");
+  end
+  check_register(ADDRESS_VERDICT_OVERFLOW);
+  check_irq();
+
+  // Full hold queue: 512 holds, then delays pass and are counted
+  framer_mode = FRAMER_SEQUENCE;
+  rule_entry(9, 2, .channel(60), .delay(13'h1FFF));
+  model.status_exact = 1;
+  for (int i = 0; i < HOLD_DEPTH + 3; i++) begin
+    send_small(60, 24'(i));
+  end
+  drain();
+  check_register(ADDRESS_STATUS);
+  check_register(ADDRESS_HOLD_OVERFLOW);
+  check_irq();
+  check_register(ADDRESS_IRQ_STATUS);
+  write_register(ADDRESS_IRQ_STATUS, 2);
+  check_irq();
+  check_register(ADDRESS_HOLD_OVERFLOW);
+  check_rule_counters();
+  check_globals();
+  for (int b = 0; b < BUNDLES; b++) begin
+    check_register(ADDRESS_FRAGMENTS + 14'(16 * b));
+  end
+
+  // The tick counter restarts with every initialization pass
+  tick_phase(0, phase[0]);
+  tick_phase(37, phase[1]);
+  tick_phase(90, phase[2]);
+  if (phase[1] != phase[0] || phase[2] != phase[0]) begin
+    fail($sformatf("hold ticks do not restart with the initialization pass: phases %0d, %0d and %0d", phase[0], phase[1], phase[2]));
+  end
+endtask
+
+// Phase of the hold ticks against the end of a core reset: holds of delay 1
+// on every fourth of 80 channels close over 80 cycles, so a tick boundary
+// splits them, and the first release after the gap marks a boundary
+task automatic tick_phase(input int wait_before, output int phase);
+  kml_frame frames [CHANNELS];
+  bit present [CHANNELS];
+  longint unsigned boundary;
+  cycles(wait_before);
+  core_reset_request = 4;
+  @(posedge clk);
+  while (!rst_n) begin
+    @(posedge clk);
+  end
+  core_down = 1'b0;
+  wait_ready();
+  framer_mode = FRAMER_QUIET;
+  for (int c = 0; c < 80; c += 4) begin
+    channel_entry(c, 0, 1, 1, 0, 0);
+  end
+  rule_entry(0, 2, .bundle(0), .delay(1));
+  write_register(ADDRESS_CONTROL, 1);
+  round_size = 80;
+  round_pointer = 0;
+  framer_mode = FRAMER_ROUND;
+  cycles(2 * 80);
+  for (int c = 0; c < CHANNELS; c++) begin
+    present[c] = (c < 80 && c % 4 == 0);
+    frames[c] = fragment(c, 24'(c / 4), 2);
+  end
+  release_edges.delete();
+  send_aligned(frames, present);
+  wait_aligned();
+  drain();
+  wait_releases();
+  boundary = 0;
+  for (int i = 1; i < release_edges.size(); i++) begin
+    if (boundary == 0 && release_edges[i] > release_edges[i - 1] + 8) begin
+      boundary = release_edges[i];
+    end
+  end
+  if (boundary == 0) begin
+    fail("no tick boundary found among the releases");
+  end
+  phase = int'((boundary - core_rise_edge) % 64);
+  note($sformatf("releases after a tick boundary start %0d cycles after the core reset ended, %0d modulo 64",
+                 boundary - core_rise_edge, phase));
+  round_size = CHANNELS;
+endtask
+
+task automatic check_rate(string what, int hits, int trials, real expected);
+  real measured;
+  real bound;
+  if (trials < 50) begin
+    fail($sformatf("%s: only %0d trials", what, trials));
+    return;
+  end
+  measured = real'(hits) / real'(trials);
+  bound = 4.5 * $sqrt(expected * (1.0 - expected) / real'(trials));
+  note($sformatf("%s: %0d of %0d, rate %0.4f, expected %0.4f within %0.4f", what, hits, trials, measured, expected, bound));
+  if (measured < expected - bound || measured > expected + bound) begin
+    fail($sformatf("%s: rate %0.4f outside %0.4f +- %0.4f", what, measured, expected, bound));
+  end
+endtask
+
+// Back-to-back closes on every channel with vd_ready held low: first_low
+// cycles after 60 verdicts, then second_low cycles after the gap. A gap of
+// gap channels without a frame splits the closes into two runs.
+task automatic flow_burst(int base, int first_low, int second_low, int gap, bit split);
+  kml_frame frames [CHANNELS];
+  bit present [CHANNELS];
+  longint unsigned start_taken;
+  framer_mode = FRAMER_ROUND;
+  for (int c = 0; c < CHANNELS; c++) begin
+    present[c] = !(split && c >= 128 && c < 128 + gap);
+    frames[c] = fragment(c, 24'(base + c), 4);
+  end
+  send_aligned(frames, present);
+  wait_aligned();
+  start_taken = verdicts_taken;
+  while (verdicts_taken < start_taken + 60) begin
+    @(posedge clk);
+  end
+  ready_low_ticks = first_low;
+  if (split) begin
+    while (verdicts_taken < start_taken + 128 - 8) begin
+      @(posedge clk);
+    end
+    while (!(last_valid && round_pointer > 128 + gap + 16)) begin
+      @(posedge clk);
+    end
+    ready_low_ticks = second_low;
+  end
+  drain();
+endtask
+
+//----------------------------------------------------------------------
+// Registers: reset values, every register, SLVERR, AXI forms, clear on read
+
+task automatic test_registers();
+  logic [31:0] data;
+  logic [1:0] response;
+  axi_access write_first;
+  axi_access read_second;
+  logic [13:0] target;
+  int channels[$];
+  kml_frame frames[$];
+  logic [13:0] unlisted[$];
+  logic [13:0] read_only[$];
+  watchdog_cycles = 200000;
+  start_up();
+
+  // Reset values
+  check_globals();
+  check_register(ADDRESS_BUNDLE_COMMAND);
+  for (int c = 0; c < CHANNELS; c++) begin
+    check_register(ADDRESS_CHANNEL + 14'(4 * c));
+  end
+  for (int r = 0; r < RULES; r++) begin
+    for (int k = 0; k < 8; k++) begin
+      check_register(rule_address(r, k));
+    end
+  end
+  check_all_bundles();
+
+  // Every writable register, reserved bits set
+  write_register(ADDRESS_CONTROL, 32'hFFFF_FFFF);
+  check_register(ADDRESS_CONTROL);
+  write_register(ADDRESS_CONTROL, 32'hFFFF_FFFE);
+  check_register(ADDRESS_CONTROL);
+  write_register(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFD);
+  check_register(ADDRESS_IRQ_ENABLE);
+  write_register(ADDRESS_IRQ_ENABLE, 32'h0000_0002);
+  check_register(ADDRESS_IRQ_ENABLE);
+  check_irq();
+  write_register(ADDRESS_IRQ_STATUS, 32'hFFFF_FFFF);
+  check_register(ADDRESS_IRQ_STATUS);
+  write_register(ADDRESS_SWEEP_INTERVAL, 32'hABCD_1234);
+  check_register(ADDRESS_SWEEP_INTERVAL);
+  write_register(ADDRESS_SWEEP_INTERVAL, 0);
+  check_register(ADDRESS_SWEEP_INTERVAL);
+  write_register(ADDRESS_LFSR_SEED, 32'hDEAD_BEEF);
+  check_register(ADDRESS_LFSR_SEED);
+  write_register(ADDRESS_LFSR_SEED, 32'h8000_0000);
+  check_register(ADDRESS_LFSR_SEED);
+  write_register(ADDRESS_BUNDLE_COMMAND, 32'h0000_013F);
+  check_register(ADDRESS_BUNDLE_COMMAND);
+  for (int c = 0; c < CHANNELS; c++) begin
+    data = random.next();
+    write_register(ADDRESS_CHANNEL + 14'(4 * c), {data[31:12], 12'(c * 37 + 5)} | 32'h0000_00C0);
+  end
+  for (int c = 0; c < CHANNELS; c++) begin
+    check_register(ADDRESS_CHANNEL + 14'(4 * c));
+  end
+  for (int r = 0; r < RULES; r++) begin
+    for (int k = 0; k < 6; k++) begin
+      write_register(rule_address(r, k), random.next() & ((k == RULE_CONTROL) ? 32'hFFFF_FFFE : 32'hFFFF_FFFF));
+    end
+  end
+  for (int r = 0; r < RULES; r++) begin
+    for (int k = 0; k < 8; k++) begin
+      check_register(rule_address(r, k));
+    end
+  end
+  for (int r = 0; r < RULES; r++) begin
+    for (int k = 0; k < 6; k++) begin
+      write_register(rule_address(r, k), (k == RULE_CONTROL) ? 32'h0 : ~model.rule_register[r][k]);
+    end
+  end
+  for (int r = 0; r < RULES; r++) begin
+    for (int k = 0; k < 6; k++) begin
+      check_register(rule_address(r, k));
+    end
+  end
+  for (int c = 0; c < CHANNELS; c++) begin
+    write_register(ADDRESS_CHANNEL + 14'(4 * c), 0);
+  end
+
+  // Read-only, clear-on-read and unlisted addresses: SLVERR, nothing changes
+  read_only = '{ADDRESS_ID, ADDRESS_CONFIG, ADDRESS_STATUS, ADDRESS_VERDICT_OVERFLOW, ADDRESS_HOLD_OVERFLOW,
+                14'h1000, 14'h13FC, 14'h1400, 14'h17FC, 14'h1800, 14'h1BFC, 14'h1C00, 14'h1CFC, 14'h1D00, 14'h1DFC};
+  for (int r = 0; r < RULES; r += 5) begin
+    read_only.push_back(rule_address(r, RULE_MATCHES));
+    read_only.push_back(rule_address(r, RULE_ACTIONS));
+  end
+  foreach (read_only[i]) begin
+    write_register(read_only[i], 32'hFFFF_FFFF);
+  end
+  unlisted = '{14'h002C, 14'h0030, 14'h0100, 14'h03FC, 14'h1E00, 14'h1F00, 14'h2000, 14'h3000, 14'h3FFC};
+  if (32 * RULES < 14'h0800) begin
+    unlisted.push_back(ADDRESS_RULE + 14'(32 * RULES));
+    unlisted.push_back(ADDRESS_RULE + 14'(32 * RULES + 4));
+    unlisted.push_back(14'h0FFC);
+  end
+  foreach (unlisted[i]) begin
+    write_register(unlisted[i], 32'hFFFF_FFFF);
+    check_register(unlisted[i]);
+  end
+  check_globals();
+  for (int r = 0; r < RULES; r++) begin
+    for (int k = 0; k < 8; k++) begin
+      check_register(rule_address(r, k));
+    end
+  end
+  check_bundle(0);
+  check_bundle(63);
+
+  // Address bits 1:0 are ignored
+  write_register(ADDRESS_CONTROL + 14'd1, 32'h0000_0001);
+  check_register(ADDRESS_CONTROL + 14'd3);
+  write_register(ADDRESS_CONTROL + 14'd2, 32'h0000_0000);
+  check_register(ADDRESS_CONTROL);
+  write_register(ADDRESS_CHANNEL + 14'(4 * 5 + 1), 32'h0000_0A05);
+  check_register(ADDRESS_CHANNEL + 14'(4 * 5 + 2));
+  write_register(ADDRESS_CHANNEL + 14'(4 * 5 + 3), 32'h0000_0000);
+  write_register(rule_address(2, RULE_RATE) + 14'd3, 32'h0000_1234);
+  check_register(rule_address(2, RULE_RATE) + 14'd2);
+  check_register(ADDRESS_ID + 14'd1);
+  check_register(14'h002D);
+  write_register(14'h002E, 32'h1);
+  check_register(ADDRESS_FRAGMENTS + 14'd2);
+  check_register(ADDRESS_WINDOW + 14'd7);
+
+  // AXI forms: address before data, data before address, slow responses,
+  // and a write and a read presented together (the write goes first)
+  for (int form = 0; form < 6; form++) begin
+    axi_access access;
+    // A function call as a constructor argument reads as 0 in Verilator 5.046
+    target = rule_address(form, RULE_SEQ_LOW);
+    access = new(1, target, 32'h0055_0000 + form);
+    access.address_wait = (form == 1) ? 3 : (form == 4) ? 1 : 0;
+    access.data_wait = (form == 2) ? 3 : (form == 5) ? 2 : 0;
+    access.answer_wait = (form == 3) ? 4 : 0;
+    axi_run(access);
+    if (access.response != model.write(access.address, access.data)) begin
+      fail($sformatf("write form %0d answered %0d", form, access.response));
+    end
+    access = new(0, target, 0);
+    access.answer_wait = form;
+    axi_run(access);
+    if (model.check_read(access.address, access.read_data, access.response, 0) != "") begin
+      fail(model.check_read(access.address, access.read_data, access.response, 0));
+    end
+  end
+  target = rule_address(7, RULE_RATE);
+  write_first = new(1, target, 32'h0000_7777);
+  read_second = new(0, target, 0);
+  axi_push(write_first);
+  axi_run(read_second);
+  while (!write_first.done) begin
+    @(posedge clk);
+  end
+  if (write_first.response != model.write(write_first.address, write_first.data)) begin
+    fail("write presented with a read answered wrongly");
+  end
+  if (read_second.read_data != 32'h0000_7777) begin
+    fail($sformatf("read presented with a write gave %h, expected the written 7777 (the write goes first)", read_second.read_data));
+  end
+
+  // Clear on read while the counter is being updated: closes of one bundle
+  // on consecutive cycles while its counters are read and cleared
+  for (int c = 60; c < 68; c++) begin
+    channel_entry(c, 20, 1, 1, 0, 0);
+  end
+  framer_mode = FRAMER_SEQUENCE;
+  open_channels('{60, 61, 62, 63, 64, 65, 66, 67});
+  fork
+    begin
+      for (int group = 0; group < 60; group++) begin
+        channels = {};
+        frames = {};
+        for (int i = 0; i < 8; i++) begin
+          channels.push_back(60 + i);
+          frames.push_back(fragment(60 + i, 24'(8 * group + ((i % 3 == 0) ? i : i ^ 1)), random.range(1, 5)));
+        end
+        send_interleaved(channels, frames);
+      end
+    end
+    begin
+      for (int i = 0; i < 80; i++) begin
+        check_register(ADDRESS_FRAGMENTS + 14'(16 * 20 + 4 * (i % 2)));
+        check_register(ADDRESS_BYTES + 14'(16 * 20 + 4 * (i % 2)));
+      end
+    end
+  join
+  drain();
+  check_bundle(20);
+
+  // Writes to statistics that hold values: SLVERR, and nothing is cleared
+  for (int c = 60; c < 68; c++) begin
+    send_fragment(c, 24'(1000 + 7 * (c % 3) + c));
+  end
+  drain();
+  for (int k = 0; k < 4; k++) begin
+    write_register(ADDRESS_FRAGMENTS + 14'(16 * 20 + 4 * k), 32'hFFFF_FFFF);
+    write_register(ADDRESS_BYTES + 14'(16 * 20 + 4 * k), 32'hFFFF_FFFF);
+    write_register(ADDRESS_EVENTS + 14'(16 * 20 + 4 * k), 32'hFFFF_FFFF);
+  end
+  write_register(ADDRESS_DEPTH + 14'(4 * 20), 32'hFFFF_FFFF);
+  write_register(ADDRESS_WINDOW + 14'(4 * 20), 32'hFFFF_FFFF);
+  check_bundle(20);
+  check_bundle(20);
+  check_globals();
+endtask
+
+//----------------------------------------------------------------------
+// Resets: each alone in mid-traffic, minimum lengths alone and together,
+// asserted in every cycle of a transfer, and an AXI reset during a held read
+
+task automatic reset_setup();
+  framer_mode = FRAMER_QUIET;
+  for (int c = 0; c < 16; c++) begin
+    channel_entry(c, c % 4, 1, 1, c % 3 == 0, c % 2);
+  end
+  rule_entry(0, 0, .bundle(1), .nth(4));
+  rule_entry(1, 2, .bundle(2), .nth(2), .delay(1));
+  write_register(ADDRESS_CONTROL, 1);
+  write_register(ADDRESS_IRQ_ENABLE, 3);
+endtask
+
+// Generated traffic on 16 channels, each with a byte every 16 cycles
+task automatic reset_traffic(int length);
+  round_size = 16;
+  round_pointer = 0;
+  framer_mode = FRAMER_ROUND;
+  traffic(1, 0, 15);
+  cycles(length);
+endtask
+
+// A write and a read in the first cycle after a core reset ends
+task automatic first_access_after_core(int length);
+  axi_access write_now;
+  axi_access read_now;
+  longint unsigned rise;
+  core_reset_request = length;
+  @(posedge clk);
+  while (!rst_n) begin
+    @(posedge clk);
+  end
+  rise = core_rise_edge;
+  write_now = new(1, ADDRESS_SWEEP_INTERVAL, 32'h0000_0123);
+  read_now = new(0, ADDRESS_CONTROL, 0);
+  axi_push(write_now);
+  axi_push(read_now);
+  core_down = 1'b0;
+  while (!write_now.done || !read_now.done) begin
+    @(posedge clk);
+  end
+  if (write_now.start_edge > rise + 3 || read_now.start_edge > rise + 3) begin
+    fail("the first access did not start right after the reset");
+  end
+  if (write_now.lost || write_now.response != 2'b00 || read_now.lost || read_now.response != 2'b00 || read_now.read_data != 0) begin
+    fail($sformatf("first access after a core reset: write %0d, read %0d data %h", write_now.response, read_now.response, read_now.read_data));
+  end
+  if (write_now.answer_edge < rise + 250) begin
+    fail($sformatf("write answered %0d cycles after the core reset ended, inside the initialization pass", write_now.answer_edge - rise));
+  end
+  void'(model.write(ADDRESS_SWEEP_INTERVAL, 32'h0000_0123));
+  check_register(ADDRESS_SWEEP_INTERVAL);
+  check_globals();
+endtask
+
+// A read in the first cycle after an AXI reset ends; a read in flight is lost
+task automatic first_access_after_axi(int length, logic [13:0] address_in_flight, bit with_flight);
+  axi_access flight;
+  axi_access read_now;
+  string complaint;
+  if (with_flight) begin
+    flight = new(0, address_in_flight, 0);
+    axi_push(flight);
+    while (!flight.address_sent && !flight.done) begin
+      @(posedge clk);
+    end
+    cycles(2);
+  end
+  axi_reset_request = length;
+  @(posedge clk);
+  while (!aresetn) begin
+    @(posedge clk);
+  end
+  read_now = new(0, ADDRESS_ID, 0);
+  axi_push(read_now);
+  while (!read_now.done) begin
+    @(posedge clk);
+  end
+  if (read_now.lost || read_now.response != 2'b00 || read_now.read_data != ID_VALUE) begin
+    fail($sformatf("first read after an AXI reset: response %0d data %h", read_now.response, read_now.read_data));
+  end
+  if (with_flight) begin
+    if (flight.done && !flight.lost) begin
+      complaint = model.check_read(flight.address, flight.read_data, flight.response, certain_edge(flight));
+      if (complaint != "") begin
+        fail(complaint);
+      end
+    end else begin
+      model.lost_read(flight.address, certain_edge(flight));
+    end
+  end
+endtask
+
+task automatic test_resets();
+  watchdog_cycles = 300000;
+  start_up();
+  check_globals();
+  reset_setup();
+  start_senders();
+
+  // Core reset alone in mid-traffic, with verdicts in flight
+  reset_traffic(3000);
+  while (model.verdicts.size() < 2) begin
+    @(posedge clk);
+  end
+  first_access_after_core(6);
+  traffic(0);
+  reset_setup();
+  reset_traffic(3000);
+  traffic(0);
+  drain();
+
+  // AXI reset alone in mid-traffic, with a counter read in flight; irq
+  // (held high by hold overflows) must drop during the reset
+  fill_hold_queue(3);
+  check_irq();
+  reset_traffic(1500);
+  first_access_after_axi(4, ADDRESS_FRAGMENTS + 14'(16 * 1), 1);
+  reset_traffic(1500);
+  first_access_after_axi(6, ADDRESS_BYTES + 14'(16 * 2 + 4), 1);
+  check_irq();
+  traffic(0);
+  drain();
+  check_bundle(1);
+  check_bundle(2);
+
+  // Minimum lengths, alone and together
+  first_access_after_core(4);
+  first_access_after_axi(4, 0, 0);
+  core_reset_request = 4;
+  axi_reset_request = 4;
+  cycles(2);
+  while (!rst_n || !aresetn) begin
+    @(posedge clk);
+  end
+  core_down = 1'b0;
+  wait_ready();
+  check_globals();
+  reset_setup();
+  reset_traffic(2000);
+  traffic(0);
+  drain();
+  check_bundle(0);
+  check_bundle(3);
+
+  // Each reset asserted in each cycle of a write and of a read, over more
+  // cycles than an undisturbed access takes
+  transfer_length();
+  for (int kind = 0; kind < 3; kind++) begin
+    for (int operation = 0; operation < 2; operation++) begin
+      outcome = '{0, 0, 0, 0};
+      for (int offset = 0; offset < 18; offset++) begin
+        reset_in_transfer(kind, operation, offset);
+      end
+      note($sformatf("%s reset in a %s: %0d answered before it, %0d lost, %0d answered after it; %0d made", reset_names[kind],
+                     operation ? "read" : "write", outcome[0], outcome[1], outcome[2], outcome[3]));
+      for (int r = 0; r < RULES; r++) begin
+        for (int k = 0; k < 6; k++) begin
+          check_register(rule_address(r, k));
+        end
+      end
+    end
+  end
+
+  // AXI reset while a counter read waits for back-to-back closes
+  held_read_reset();
+endtask
+
+// Hold overflows with a delay that outlasts the run, to raise irq
+task automatic fill_hold_queue(int extra);
+  wait_releases();
+  framer_mode = FRAMER_SEQUENCE;
+  rule_entry(2, 2, .channel(15), .delay(13'h1FFF));
+  send_flag(15);
+  for (int i = 0; i < HOLD_DEPTH + extra - model.hold_count; i++) begin
+    send_small(15, 24'(i));
+  end
+  drain();
+  rule_off(2);
+  check_register(ADDRESS_HOLD_OVERFLOW);
+endtask
+
+// Outcomes of the accesses that a reset met: answered before it, lost,
+// answered after it, and writes made
+int outcome [4];
+string reset_names [3] = '{"AXI", "core", "both"};
+
+task automatic transfer_length();
+  axi_access access;
+  access = axi_submit(1, rule_address(3, RULE_SEQ_HIGH), 32'h0000_0042);
+  axi_wait(access);
+  judge(access);
+  note($sformatf("an undisturbed write takes %0d cycles from its first valid to its response", access.answer_edge - access.start_edge));
+  access = axi_submit(0, rule_address(3, RULE_SEQ_HIGH), 0);
+  axi_wait(access);
+  judge(access);
+  note($sformatf("an undisturbed read takes %0d cycles from its first valid to its response", access.answer_edge - access.start_edge));
+endtask
+
+// kind: 0 AXI reset, 1 core reset, 2 both
+task automatic reset_in_transfer(int kind, int operation, int offset);
+  axi_access access;
+  axi_access follow;
+  logic [31:0] old_value;
+  logic [31:0] new_value;
+  logic [31:0] seen;
+  logic [1:0] response;
+  logic [31:0] follow_expected;
+  bit core;
+  bit axi;
+  bit done_before;
+  logic [13:0] target;
+  logic [13:0] other;
+  core = (kind != 0);
+  axi = (kind != 1);
+  target = rule_address(3, RULE_SEQ_LOW);
+  other = rule_address(2, RULE_SEQ_HIGH);
+  old_value = 32'h0010_0000 + 32'(kind * 256 + operation * 64 + offset);
+  new_value = 32'h00A0_0000 + 32'(kind * 256 + operation * 64 + offset);
+  write_register(target, old_value);
+  write_register(other, 32'h005A_5A5A);
+  follow_expected = core ? 32'h0 : 32'h005A_5A5A;
+
+  access = new(operation == 0, target, new_value);
+  axi_push(access);
+  while (!access.started) begin
+    @(posedge clk);
+  end
+  cycles(offset);
+  done_before = access.done;
+  if (core) begin
+    core_reset_request = 4;
+  end
+  if (axi) begin
+    axi_reset_request = 4;
+  end
+  cycles(2);
+  while (!rst_n || !aresetn) begin
+    @(posedge clk);
+  end
+  follow = new(0, other, 0);
+  axi_push(follow);
+  core_down = 1'b0;
+  while (!follow.done || !access.done) begin
+    @(posedge clk);
+  end
+  if (follow.lost || follow.response != 2'b00 || follow.read_data != follow_expected) begin
+    fail($sformatf("reset %0d in cycle %0d of a %s: the next read gave %h (response %0d), expected %h", kind, offset,
+                   operation ? "read" : "write", follow.read_data, follow.response, follow_expected));
+  end
+
+  read_raw(target, seen, response);
+  if (access.done && !access.lost) begin
+    outcome[(access.answer_edge < (core ? core_fall_edge : axi_fall_edge)) ? 0 : 2]++;
+  end else begin
+    outcome[1]++;
+  end
+  outcome[3] += (operation == 0 && seen == new_value);
+  if (operation == 0) begin
+    if (seen != new_value && seen != (core ? 32'h0 : old_value)) begin
+      fail($sformatf("reset %0d in cycle %0d of a write: register holds %h, neither old %h nor new %h", kind, offset, seen,
+                     core ? 32'h0 : old_value, new_value));
+    end
+    if (access.done && !access.lost) begin
+      if (access.response != 2'b00) begin
+        fail($sformatf("reset %0d in cycle %0d of a write: response %0d", kind, offset, access.response));
+      end
+      if (!core && seen != new_value) begin
+        fail($sformatf("reset %0d in cycle %0d: write answered OKAY but not made", kind, offset));
+      end
+      if (core && access.answer_edge > core_rise_edge + 250 && seen != new_value) begin
+        fail($sformatf("reset %0d in cycle %0d: write answered after the initialization but not made", kind, offset));
+      end
+      if (core && access.answer_edge < core_fall_edge && seen != 0) begin
+        fail($sformatf("reset %0d in cycle %0d: write answered before the reset survived it", kind, offset));
+      end
+    end
+    if (seen == new_value) begin
+      void'(model.write(target, new_value));
+    end
+  end else begin
+    if (access.done && !access.lost) begin
+      if (access.response != 2'b00) begin
+        fail($sformatf("reset %0d in cycle %0d of a read: response %0d", kind, offset, access.response));
+      end else if (access.read_data != old_value && !(core && access.read_data == 0)) begin
+        fail($sformatf("reset %0d in cycle %0d of a read: data %h, expected %h", kind, offset, access.read_data, old_value));
+      end else if (core && access.answer_edge > core_rise_edge + 250 && access.read_data != 0) begin
+        fail($sformatf("reset %0d in cycle %0d of a read: answered after the initialization with old data", kind, offset));
+      end
+    end
+  end
+  check_register(target);
+  check_register(other);
+  check_register(rule_address(3, RULE_SEQ_HIGH));
+  check_register(rule_address(4, RULE_SEQ_LOW));
+  check_register(ADDRESS_CONTROL);
+endtask
+
+// An AXI reset while the core holds a FRAGMENTS read for back-to-back closes
+task automatic held_read_reset();
+  kml_frame frames [CHANNELS];
+  bit present [CHANNELS];
+  axi_access held;
+  axi_access next;
+  logic [23:0] base;
+  longint unsigned closes_edge;
+  string complaint;
+  framer_mode = FRAMER_QUIET;
+  channel_entry(9, 9, 1, 1, 0, 0);
+  framer_mode = FRAMER_SEQUENCE;
+  send_flag(9);
+  for (int i = 0; i < 7; i++) begin
+    send_fragment(9, 24'(i));
+  end
+  drain();
+  framer_mode = FRAMER_QUIET;
+  all_channels(5, 0, 0);
+  round_size = CHANNELS;
+  round_pointer = 0;
+  framer_mode = FRAMER_ROUND;
+  cycles(2 * CHANNELS);
+  base = 24'h000500;
+  for (int c = 0; c < CHANNELS; c++) begin
+    present[c] = 1;
+    frames[c] = fragment(c, base + 24'(c), 6);
+  end
+  send_aligned(frames, present);
+  wait_aligned();
+  closes_edge = aligned_start_edge + longint'(aligned_length - 1) * CHANNELS;
+  while (cycle < closes_edge + 16) begin
+    @(posedge clk);
+  end
+  held = new(0, ADDRESS_FRAGMENTS + 14'(16 * 5), 0);
+  axi_push(held);
+  while (!held.address_sent && !held.done) begin
+    @(posedge clk);
+  end
+  cycles(12);
+  if (held.done) begin
+    fail("the FRAGMENTS read was not held by back-to-back closes");
+  end
+  axi_reset_request = 4;
+  @(posedge clk);
+  while (!aresetn) begin
+    @(posedge clk);
+  end
+  next = new(0, ADDRESS_FRAGMENTS + 14'(16 * 9), 0);
+  axi_push(next);
+  while (!next.done) begin
+    @(posedge clk);
+  end
+  complaint = model.check_read(next.address, next.read_data, next.lost ? 2'b11 : next.response, certain_edge(next));
+  if (complaint != "") begin
+    fail({"read after an AXI reset during a held read: ", complaint});
+  end
+  note($sformatf("read held from %0d by closes from %0d to %0d; AXI reset at %0d; next read answered at %0d with %0d",
+                 held.request_edge, closes_edge, closes_edge + CHANNELS, axi_fall_edge, next.answer_edge, next.read_data));
+  model.lost_read(held.address, certain_edge(held));
+  drain();
+  check_bundle(5);
+  check_bundle(9);
+endtask
