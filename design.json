@@ -81,7 +81,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/kimberlite_func.sdc"
+      "constraints/kimberlite_flow.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,64 @@
+# Physical flow through placement, on OpenROAD-flow-scripts
+#
+# Each stage reruns from the saved database of the stage before whenever its
+# own settings or hooks change. Everything lands under $(BUILD)/flow.
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+FLOW_WORK := $(BUILD)/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/kimberlite/base
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
+
+FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SRAM_VIEWS := $(foreach sram,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8,\
+  $(BUILD)/views/$(sram).lef $(BUILD)/views/$(sram)_TT_1p8V_25C.lib)
+
+.PHONY: synth floorplan place check-floorplan placed-timing placement-image early ci-flow
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+place: $(FLOW_RESULTS)/3_place.odb
+
+$(SRAM_VIEWS) &: scripts/sram_views.tcl
+	tclsh scripts/sram_views.tcl $(BUILD)/views
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) design.json constraints/kimberlite_flow.sdc \
+    flow/config.mk flow/synth.mk $(SRAM_VIEWS)
+	$(ORFS) clean_synth
+	$(ORFS) synth
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/floorplan.mk flow/floorplan.tcl \
+    flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl flow/fastroute.tcl
+	$(ORFS) clean_floorplan
+	$(ORFS) floorplan
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/place.mk flow/pins.tcl flow/scan_stitch.tcl \
+    flow/global_connect.tcl
+	$(ORFS) clean_place
+	$(ORFS) place
+
+# Floorplan and scan targets on the placed database
+check-floorplan: $(FLOW_RESULTS)/3_place.odb
+	FLOW_RESULTS=$(FLOW_RESULTS) openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
+
+# Slack at both corners with the sign-off modes' constraints, worst paths by unit
+placed-timing: $(FLOW_RESULTS)/3_place.odb
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    MODE=$$mode CORNER=$$corner FLOW_RESULTS=$(FLOW_RESULTS) \
+	      openroad -no_init -no_splash -exit -threads 4 scripts/placed_timing.tcl \
+	      | tee $(FLOW_WORK)/placed_timing_$${mode}_$$corner.log | grep -v '^\[INFO'; \
+	  done; \
+	done
+
+# Placement picture for the records
+placement-image: $(FLOW_RESULTS)/3_place.odb
+	echo 'read_db $<; write_def $(FLOW_WORK)/3_place.def' | openroad -no_init -no_splash -exit
+	klayout -zz -r scripts/placement_image.py -rd layout=$(FLOW_WORK)/3_place.def -rd views=$(BUILD)/views -rd image=runs/placement.png
+
+early: $(FLOW_RESULTS)/3_place.odb
+	signoff run signoff/kimberlite.toml --early $<
+
+ci-flow: place check-floorplan early

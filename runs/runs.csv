@@ -1,0 +1,8 @@
+record,run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2
+synthesis-settings,stock ABC speed script,synth,-6.42,-1616.94,,,,592097
+synthesis-settings,ABC_AREA with adder map,synth,-6.27,-1022.14,,,,594554
+synthesis-settings,ABC_AREA -noabc with adder map,synth,-2.91,-48.38,,,,633002
+synthesis-settings,ABC_AREA -noabc no adder map (kept),synth,1.64,0,,,,621934
+first-placement,RULES 16,place,-0.114,-0.114,0.131,0,,777868
+placed-supplies,RULES 12,place,-0.032,-0.034,0.118,0,,711424
+committed-rtl-placement,RULES 12 commit 801c2de,place,-0.550,-2.266,0.131,0,,716563

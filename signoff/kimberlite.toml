@@ -1,0 +1,85 @@
+# Kimberlite-MLM sign-off configuration, as implemented
+include = "signoff/kimberlite.limits.toml"
+design = "design.json"
+patience = 3
+
+# aclk is clk divided by two outside the block, rising edges aligned
+related_clocks = [["core_clk", "axi_clk"]]
+
+[files]
+synth = "build/flow/results/sky130hd/kimberlite/base/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/kimberlite/base/6_final.odb"
+gds = "build/flow/results/sky130hd/kimberlite/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kimberlite_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kimberlite_shift.sdc"]
+
+# The LEFs are the flow's run-time copies with antenna gate areas on the inputs
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+# Scan ports: idle in functional use, with 40% of their clock's period outside
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.8]
+
+# Shift: 16 ns each way on the scan ports and the resets, which bypass their
+# synchronizers in test mode; the functional ports keep their outside delays
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "rst_n", "aresetn"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["fr_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.8]
+
+[[timing.port]]
+name = ["vd_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.4]
+output_ns = [0.0, 5.4]
+
+[[timing.port]]
+name = ["s_axi_*", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+
+[[timing.macro_pin]]
+name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
+reason = "the SRAM Liberty limits these inputs to 0.04 ns, which no driver meets at the slow corner; they are held to the SDC's max transition"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after floorplan and are stitched into eight chains after global placement; the scan ports stand in the RTL with the outputs tied low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each taken by a two-stage synchronizer (kml_reset_sync) in its own clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "in test mode the reset pins bypass their synchronizers and the tester drives them in step with the scan inputs"
