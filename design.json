@@ -15,7 +15,7 @@
     "rtl/kml_hold_queue.sv",
     "rtl/kml_verdict_queue.sv",
     "rtl/kml_injector.sv",
-    "rtl/kml_tracker_zero_search.sv",
+    "rtl/kml_tracker_loop.sv",
     "rtl/kml_tracker.sv",
     "rtl/kml_statistics_pipeline.sv",
     "rtl/kml_statistics.sv",

@@ -1,9 +1,10 @@
 // Reorder tracker. Every slot (a descriptor, a sweep visit or a register
 // access) reads its bundle's window from T0, T1 and T2, updates it in one
-// cycle and writes it back, with the last three updates bypassed. The receive
-// bitmap is a ring indexed by the low six sequence bits, so the update needs
-// decoders, priority encoders and masks but no shifter. Classes and counts
-// for the statistics are derived in the two stages after the loop.
+// cycle in kml_tracker_loop and writes it back, with the last three updates
+// bypassed. The receive bitmap is a ring indexed by the low six sequence
+// bits, so the update needs decoders, priority encoders and masks but no
+// shifter. Classes and counts for the statistics are derived in the two
+// stages after the loop.
 module kml_tracker
   import kml_pkg::*;
 (
@@ -33,6 +34,11 @@ module kml_tracker
   output logic stat_depth_valid,
   output logic [5:0] stat_depth
 );
+
+  // The loop works on slices of the window, each with its own bypass and
+  // case selects
+  localparam int SLICE_WIDTH = 8;
+  localparam int SLICES = 96 / SLICE_WIDTH;
 
   // Window of one bundle, T0 in bits 31:0, T1 and T2 above
   typedef struct packed {
@@ -93,33 +99,12 @@ module kml_tracker
     return result;
   endfunction
 
-  function automatic logic [5:0] encode(input logic [63:0] one_hot);
-    logic [5:0] result;
-    result = '0;
-    for (int i = 0; i < 64; i++) begin
-      if (one_hot[i]) begin
-        result = result | 6'(i);
-      end
-    end
-    return result;
-  endfunction
-
-  function automatic logic [5:0] highest_one(input logic [63:0] value);
-    logic [63:0] above;
-    above = value >> 1;
-    for (int step = 1; step < 64; step = step * 2) begin
-      above = above | (above >> step);
-    end
-    return encode(value & ~above);
-  endfunction
-
-  // Count tree, summed in pairs
-  function automatic logic [6:0] count_ones(input logic [63:0] value);
+  // Count tree, summed in pairs: ones in each group of eight, then the sum
+  // of the groups
+  function automatic logic [31:0] count_groups(input logic [63:0] value);
     logic [1:0] level1 [32];
     logic [2:0] level2 [16];
-    logic [3:0] level3 [8];
-    logic [4:0] level4 [4];
-    logic [5:0] level5 [2];
+    logic [31:0] result;
     for (int i = 0; i < 32; i++) begin
       level1[i] = {1'b0, value[2 * i]} + {1'b0, value[2 * i + 1]};
     end
@@ -127,32 +112,21 @@ module kml_tracker
       level2[i] = {1'b0, level1[2 * i]} + {1'b0, level1[2 * i + 1]};
     end
     for (int i = 0; i < 8; i++) begin
-      level3[i] = {1'b0, level2[2 * i]} + {1'b0, level2[2 * i + 1]};
+      result[4 * i +: 4] = {1'b0, level2[2 * i]} + {1'b0, level2[2 * i + 1]};
     end
+    return result;
+  endfunction
+
+  function automatic logic [6:0] sum_groups(input logic [31:0] counts);
+    logic [4:0] level4 [4];
+    logic [5:0] level5 [2];
     for (int i = 0; i < 4; i++) begin
-      level4[i] = {1'b0, level3[2 * i]} + {1'b0, level3[2 * i + 1]};
+      level4[i] = {1'b0, counts[8 * i +: 4]} + {1'b0, counts[8 * i + 4 +: 4]};
     end
     for (int i = 0; i < 2; i++) begin
       level5[i] = {1'b0, level4[2 * i]} + {1'b0, level4[2 * i + 1]};
     end
     return {1'b0, level5[0]} + {1'b0, level5[1]};
-  endfunction
-
-  // Offset subtract with a Kogge-Stone borrow tree, since it sits in the loop
-  function automatic logic [23:0] subtract_fast(input logic [23:0] minuend, input logic [23:0] subtrahend);
-    logic [23:0] propagate_bits;
-    logic [23:0] group_generate;
-    logic [23:0] group_propagate;
-    propagate_bits = ~(minuend ^ subtrahend);
-    group_generate = minuend & ~subtrahend;
-    group_generate[0] = group_generate[0] | propagate_bits[0];
-    group_propagate = propagate_bits;
-    group_propagate[0] = 1'b0;
-    for (int step = 1; step < 24; step = step * 2) begin
-      group_generate = group_generate | (group_propagate & (group_generate << step));
-      group_propagate = group_propagate & (group_propagate << step);
-    end
-    return propagate_bits ^ {group_generate[22:0], 1'b1};
   endfunction
 
   function automatic logic touches_window(input slot_kind_t kind);
@@ -161,6 +135,11 @@ module kml_tracker
 
   function automatic logic [23:0] sequence_wrap(input logic short_format, input logic [23:0] value);
     return short_format ? {12'd0, value[11:0]} : value;
+  endfunction
+
+  // Upper bits, above the six bits of a window position
+  function automatic logic [17:0] high_wrap(input logic short_format, input logic [17:0] value);
+    return short_format ? {12'd0, value[5:0]} : value;
   endfunction
 
   // ---------------------------------------------------------------------
@@ -411,7 +390,10 @@ module kml_tracker
   );
 
   // ---------------------------------------------------------------------
-  // Fetch stage: the read word is registered after one 2:1 bypass mux
+  // Fetch stage: the two older updates are merged into the read word as it
+  // is registered, so only the newest one stands in the loop. The SRAM data
+  // still pass a single 2:1 mux, since the other side is decided from
+  // registers.
 
   logic loop_valid;
   slot_kind_t loop_kind;
@@ -420,9 +402,13 @@ module kml_tracker
   logic [23:0] loop_sequence;
   logic [23:0] loop_next_expected;
   logic [23:0] loop_slide_base;
+  logic [17:0] loop_high_less_one;
+  logic [17:0] loop_high_less_two;
   logic [10:0] loop_length;
-  logic loop_from_update;
-  logic loop_from_history;
+  logic [SLICES-1:0] loop_fragment;
+  logic [SLICES-1:0] loop_sweep;
+  logic [SLICES-1:0] loop_inspect;
+  logic [63:0] loop_set_bit;
   logic loop_window_slot;
   logic loop_clock;
   logic fetch_clock;
@@ -430,10 +416,18 @@ module kml_tracker
   logic history_valid;
   logic [5:0] history_bundle;
   window_t history_window;
+  logic fetch_from_update;
   logic fetch_from_history;
+  window_t fetch_bypass_window;
+  logic read_from_update;
+  logic [SLICES-1:0] loop_from_update;
+  logic loop_offset_from_update;
 
-  // T0 to T2 were written from the history copy in the cycle of this read
+  // The newer of the two copies wins. T0 to T2 were written from the history
+  // copy in the cycle of this read, so the read data of that row are unknown.
+  assign fetch_from_update = update_valid & (update_bundle == read_bundle);
   assign fetch_from_history = history_valid & (history_bundle == read_bundle);
+  assign fetch_bypass_window = fetch_from_update ? update_window : history_window;
 
   kml_clock_gate u_fetch_gate (
     .clk(clk),
@@ -443,7 +437,7 @@ module kml_tracker
   );
 
   always_ff @(posedge fetch_clock) begin
-    fetch_window <= fetch_from_history ? history_window : table_read_window;
+    fetch_window <= (fetch_from_update | fetch_from_history) ? fetch_bypass_window : table_read_window;
   end
 
   always_ff @(posedge clk) begin
@@ -461,7 +455,6 @@ module kml_tracker
     .gated_clk(loop_clock)
   );
 
-  // Bypass selects for the loop, decided a cycle ahead
   always_ff @(posedge loop_clock) begin
     loop_kind <= read_kind;
     loop_bundle <= read_bundle;
@@ -470,199 +463,102 @@ module kml_tracker
     loop_next_expected <= sequence_wrap(read_short, read_sequence + 24'd1);
     loop_slide_base <= sequence_wrap(read_short, read_sequence - 24'd63);
     loop_length <= read_length;
-    loop_from_update <= loop_window_slot & (loop_bundle == read_bundle);
-    loop_from_history <= update_valid & (update_bundle == read_bundle);
+
+    // Upper bits of S - 64 and S - 128, for the window test
+    loop_high_less_one <= high_wrap(read_short, read_sequence[23:6] - 18'd1);
+    loop_high_less_two <= high_wrap(read_short, read_sequence[23:6] - 18'd2);
   end
 
   assign loop_window_slot = loop_valid & touches_window(loop_kind);
+  assign read_from_update = loop_window_slot & (loop_bundle == read_bundle);
+
+  // Bypass select and slot kind, one copy per slice of the window. The copies
+  // are kept apart in synthesis, so that no select in the loop has to be
+  // buffered to all 96 bits.
+  for (genvar k = 0; k < SLICES; k++) begin : g_slice_select
+    logic from_update;
+    logic fragment;
+    logic sweep;
+    logic inspect;
+
+    (* keep *)
+    always_ff @(posedge loop_clock) begin
+      from_update <= read_from_update;
+    end
+
+    (* keep *)
+    always_ff @(posedge loop_clock) begin
+      fragment <= read_kind == SLOT_FRAGMENT;
+    end
+
+    (* keep *)
+    always_ff @(posedge loop_clock) begin
+      sweep <= read_kind == SLOT_SWEEP;
+    end
+
+    (* keep *)
+    always_ff @(posedge loop_clock) begin
+      inspect <= read_kind == SLOT_INSPECT;
+    end
+
+    assign loop_from_update[k] = from_update;
+    assign loop_fragment[k] = fragment;
+    assign loop_sweep[k] = sweep;
+    assign loop_inspect[k] = inspect;
+  end
+
+  // A copy of its own for the choice of the offset flags
+  (* keep *)
+  always_ff @(posedge loop_clock) begin
+    loop_offset_from_update <= read_from_update;
+  end
+
+  // Bit of the fragment in the window ring, decoded a stage ahead
+  always_ff @(posedge loop_clock) begin
+    loop_set_bit <= (read_kind == SLOT_FRAGMENT) ? 64'd1 << read_sequence[5:0] : 64'd0;
+  end
 
   // ---------------------------------------------------------------------
   // Window update loop
 
   window_t current;
-  logic fragment;
-  logic sweep;
-  logic [5:0] expected_low;
-  logic [5:0] sequence_low;
-  logic [63:0] set_bit;
-  logic [63:0] received;
-  logic [23:0] difference;
-  logic [23:0] offset;
+  window_t window_next;
   logic late;
   logic in_window;
-  logic far;
   logic duplicate;
-  logic keep_window;
-  logic keep_select;
-  logic [17:0] expected_high;
-  logic [17:0] expected_high_next;
-  logic [5:0] advance_start;
-  logic [5:0] advance_position;
-  logic advance_wrapped;
-  logic [63:0] advance_run;
-  logic [5:0] slide_position;
-  logic slide_wrapped;
-  logic [63:0] slide_run;
-  logic [63:0] slide_clear;
-  logic slide_passes_mark;
-  logic [63:0] sweep_clear;
-  logic sweep_crosses;
-  logic [63:0] beyond_mark;
-  logic [63:0] hole_then_received;
+  logic far;
+  logic [23:0] offset;
   logic [5:0] highest;
   logic any_received;
-  window_t in_window_next;
-  window_t slide_next;
-  window_t far_next;
-  window_t first_next;
-  window_t sweep_next;
-  logic select_first;
-  logic select_in_window;
-  logic select_far;
-  logic select_slide;
-  window_t window_changed;
-  window_t window_next;
 
-  // Newest copy of the window
-  always_comb begin
-    if (loop_from_update) begin
-      current = update_window;
-    end else if (loop_from_history) begin
-      current = history_window;
-    end else begin
-      current = fetch_window;
-    end
-  end
-
-  assign fragment = loop_kind == SLOT_FRAGMENT;
-  assign sweep = loop_kind == SLOT_SWEEP;
-  assign expected_low = current.expected[5:0];
-  assign sequence_low = loop_sequence[5:0];
-  assign set_bit = fragment ? (64'd1 << sequence_low) : 64'd0;
-  assign received = current.bitmap | set_bit;
-
-  // Sequence offset
-  assign difference = subtract_fast(loop_sequence, current.expected);
-  assign offset = sequence_wrap(loop_short, difference);
-  assign late = loop_short ? difference[11] : difference[23];
-  assign in_window = loop_short ? (difference[11:6] == 6'd0) : (difference[23:6] == 18'd0);
-  assign far = loop_short ? (difference[11:7] != 5'd0) : (difference[23:7] != 17'd0);
-  assign duplicate = in_window & |(current.bitmap & set_bit);
-
-  // Keep select, kept apart from the data path so that it can take more terms
-  assign keep_window = late | duplicate;
-  assign keep_select = (loop_kind == SLOT_INSPECT) | (fragment & current.synchronized & keep_window);
-
-  assign expected_high = loop_short ? {12'd0, current.expected[11:6]} : current.expected[23:6];
-  assign expected_high_next = loop_short ? {12'd0, current.expected[11:6] + 6'd1} : current.expected[23:6] + 18'd1;
-
-  // Advance from E, or from the mark on a sweep visit
-  assign advance_start = sweep ? current.mark + 6'd1 : expected_low;
-
-  kml_tracker_zero_search u_advance_search (
-    .bits(received),
-    .start(advance_start),
-    .position(advance_position),
-    .wrapped(advance_wrapped),
-    .run(advance_run)
+  kml_tracker_loop #(
+    .SLICE_WIDTH(SLICE_WIDTH),
+    .SLICES(SLICES)
+  ) u_loop (
+    .from_update(loop_from_update),
+    .offset_from_update(loop_offset_from_update),
+    .fragment(loop_fragment),
+    .sweep(loop_sweep),
+    .inspect(loop_inspect),
+    .update_window(update_window),
+    .fetch_window(fetch_window),
+    .set_bit(loop_set_bit),
+    .short_format(loop_short),
+    .sequence_number(loop_sequence),
+    .high_less_one(loop_high_less_one),
+    .high_less_two(loop_high_less_two),
+    .next_expected(loop_next_expected),
+    .slide_base(loop_slide_base),
+    .current_window(current),
+    .next_window(window_next),
+    .late(late),
+    .in_window(in_window),
+    .duplicate(duplicate),
+    .far(far),
+    .offset(offset),
+    .highest(highest),
+    .any_received(any_received)
   );
-
-  // Advance from the new window start after a slide
-  kml_tracker_zero_search u_slide_search (
-    .bits(received),
-    .start(loop_next_expected[5:0]),
-    .position(slide_position),
-    .wrapped(slide_wrapped),
-    .run(slide_run)
-  );
-
-  // Highest received number, the sweep's next mark
-  always_comb begin
-    logic [63:0] below_expected;
-    below_expected = current.bitmap & ~at_or_above(expected_low);
-    any_received = |current.bitmap;
-    if (|below_expected) begin
-      highest = highest_one(below_expected);
-    end else begin
-      highest = highest_one(current.bitmap);
-    end
-  end
-
-  // Fragment inside the window. E passes the mark unless a number from E up
-  // to the mark is still missing, which is known before the search ends.
-  always_comb begin
-    in_window_next = current;
-    in_window_next.synchronized = 1'b1;
-    in_window_next.bitmap = received & ~advance_run;
-    in_window_next.expected = {advance_wrapped ? expected_high_next : expected_high, advance_position};
-    in_window_next.mark_valid = current.mark_valid & |(~received & ring_range_inclusive(expected_low, current.mark));
-  end
-
-  // Fragment beyond the window, old bits still inside the new one are kept
-  assign slide_clear = ring_range(expected_low, sequence_low);
-  assign slide_passes_mark = (current.mark - expected_low) <= (sequence_low - expected_low);
-
-  always_comb begin
-    slide_next = current;
-    slide_next.synchronized = 1'b1;
-    slide_next.bitmap = received & ~slide_clear & ~slide_run;
-    slide_next.expected = {slide_wrapped ? loop_next_expected[23:6] : loop_slide_base[23:6], slide_position};
-    slide_next.mark_valid = current.mark_valid & ~slide_passes_mark & |(~received & ring_range_inclusive(loop_next_expected[5:0], current.mark));
-  end
-
-  // Fragment 128 or more beyond E keeps nothing of the old window
-  always_comb begin
-    far_next = current;
-    far_next.synchronized = 1'b1;
-    far_next.bitmap = set_bit;
-    far_next.expected = loop_slide_base;
-    far_next.mark_valid = 1'b0;
-  end
-
-  // First fragment of an unsynchronized bundle
-  always_comb begin
-    first_next = current;
-    first_next.synchronized = 1'b1;
-    first_next.bitmap = '0;
-    first_next.expected = loop_next_expected;
-    first_next.mark_valid = 1'b0;
-  end
-
-  // Sweep visit: time out the holes below the mark, then mark the highest.
-  // A received number is left after the visit if one follows a hole beyond
-  // the mark, which needs no search result.
-  assign sweep_clear = current.mark_valid ? (ring_range_inclusive(expected_low, current.mark) | advance_run) : 64'd0;
-  assign sweep_crosses = current.mark + 6'd1 <= expected_low;
-  assign beyond_mark = ring_range(current.mark + 6'd1, expected_low);
-  assign hole_then_received = current.bitmap & ~{current.bitmap[62:0], current.bitmap[63]} & {beyond_mark[62:0], beyond_mark[63]};
-
-  always_comb begin
-    sweep_next = current;
-    sweep_next.bitmap = current.bitmap & ~sweep_clear;
-    sweep_next.mark = highest;
-    sweep_next.mark_valid = current.mark_valid ? |hole_then_received : any_received;
-    if (current.mark_valid) begin
-      sweep_next.expected = {(sweep_crosses | advance_wrapped) ? expected_high_next : expected_high, advance_position};
-    end
-  end
-
-  // Candidates merge in one AND-OR level, a restart selects none of them. A
-  // duplicate or late fragment selects one too, and the keep mux overrides it.
-  assign select_first = fragment & ~current.synchronized;
-  assign select_in_window = fragment & current.synchronized & in_window;
-  assign select_far = fragment & current.synchronized & ~in_window & far;
-  assign select_slide = fragment & current.synchronized & ~in_window & ~far;
-
-  always_comb begin
-    window_changed = ({96{sweep}} & sweep_next)
-                   | ({96{select_first}} & first_next)
-                   | ({96{select_in_window}} & in_window_next)
-                   | ({96{select_far}} & far_next)
-                   | ({96{select_slide}} & slide_next);
-  end
-
-  // Keep mux last
-  assign window_next = keep_select ? current : window_changed;
 
   // ---------------------------------------------------------------------
   // Update stage: drives the write port and the bypass
@@ -785,8 +681,8 @@ module kml_tracker
     classify_duplicate <= duplicate;
     classify_far <= far;
     classify_offset <= offset;
-    classify_expected_low <= expected_low;
-    classify_sequence_low <= sequence_low;
+    classify_expected_low <= current.expected[5:0];
+    classify_sequence_low <= loop_sequence[5:0];
     classify_highest <= highest;
     classify_any_received <= any_received;
     classify_mark <= current.mark;
@@ -801,7 +697,6 @@ module kml_tracker
   logic [5:0] highest_offset;
   logic reordered;
   fragment_class_t fragment_class;
-  logic [6:0] hole_span;
   logic [63:0] hole_mask;
   logic [63:0] holes;
   logic [23:0] count_base;
@@ -833,19 +728,19 @@ module kml_tracker
     end
   end
 
-  // Holes passed over: offsets below d - 63 on a slide, below the mark on a visit
+  // Holes passed over: offsets below d - 63 on a slide, below the mark on a
+  // visit. A slide that is not far passes the ring positions from E up to
+  // that of S, so the range ends are registers and no adder stands before
+  // the decode.
   always_comb begin
-    if (classify_slide) begin
-      hole_span = classify_far ? 7'd64 : {1'b0, classify_offset[5:0]} + 7'd1;
-    end else if (classify_timeout) begin
-      hole_span = {1'b0, classify_mark - classify_expected_low};
-    end else begin
-      hole_span = 7'd0;
-    end
-    if (hole_span[6]) begin
+    if (classify_slide && classify_far) begin
       hole_mask = '1;
+    end else if (classify_slide) begin
+      hole_mask = ring_range_inclusive(classify_expected_low, classify_sequence_low);
+    end else if (classify_timeout) begin
+      hole_mask = ring_range(classify_expected_low, classify_mark);
     end else begin
-      hole_mask = ring_range(classify_expected_low, classify_expected_low + hole_span[5:0]);
+      hole_mask = '0;
     end
   end
 
@@ -892,7 +787,7 @@ module kml_tracker
   logic [10:0] count_length;
   logic count_event;
   event_kind_t count_event_kind;
-  logic [63:0] count_holes;
+  logic [31:0] count_hole_groups;
   logic [23:0] count_base_value;
   logic [16:0] count_base_high_next_value;
   logic [7:0] count_low;
@@ -921,7 +816,7 @@ module kml_tracker
     count_length <= classify_length;
     count_event <= classify_event;
     count_event_kind <= classify_event_kind;
-    count_holes <= holes;
+    count_hole_groups <= count_groups(holes);
     count_base_value <= count_base;
     count_base_high_next_value <= count_base_high_next;
     count_depth_valid <= classify_fragment & (fragment_class == CLASS_REORDERED);
@@ -933,7 +828,8 @@ module kml_tracker
 
   logic output_clock;
 
-  assign count_low = {1'b0, count_base_value[6:0]} + {1'b0, count_ones(count_holes)};
+  // The holes were counted by groups of eight a stage earlier
+  assign count_low = {1'b0, count_base_value[6:0]} + {1'b0, sum_groups(count_hole_groups)};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
