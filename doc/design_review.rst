@@ -9,8 +9,8 @@ budgets. R15 to R18 come from the second review, of the later changes to the
 architecture. Every fix below is in the design specification or the interface
 specification, and no requirement was eased.
 
-The testbench runs named below are: workload, idle, resets, and the directed
-runs deframer, tracker, rules, queues (hold and verdict queue) and registers.
+The testbench runs named below are workload, idle, resets, deframer,
+tracker, injector (rules, hold queue and verdict queue) and registers.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +25,7 @@ runs deframer, tracker, rules, queues (hold and verdict queue) and registers.
      - serious
      - A fragment that slides its window and is dropped by a rule needs four counter updates (fragments, bytes, losses, drops). With four counters per SRAM two fall in one SRAM, and back-to-back closes leave no spare cycle, so a count is lost.
      - S0 holds fragments by class, S1 bytes by class, S2 losses, timeouts, FCS and format errors. Each tracker slot touches one row per SRAM in one stage. Drops are counted per rule in the injector.
-     - tracker run: back-to-back closes of one bundle, every fragment beyond the window and dropped, all counters checked against the model
+     - workload run: 256 back-to-back closes of one bundle, every fragment beyond the window and dropped, all counters checked against the model
    * - R2
      - serious
      - The MP header does not show its sequence format. After protocol 0x3D the bytes C0 A5 21 45 read as short 0x0A5 or long 0xA52145, and short-format wrap (expected 0xFFE, fragment 0x001) is classed late in 24-bit arithmetic.
@@ -40,12 +40,12 @@ runs deframer, tracker, rules, queues (hold and verdict queue) and registers.
      - serious
      - One LFSR value compared with every rule's rate makes a lower rule fire only where a higher one fires (10% drop and 5% delay on one channel give no delays), and draws shifted by one bit make drops come in pairs.
      - Each rule draws its own 16 bits of a wide LFSR, which advances by a whole draw per rule for every fragment. The seed is a register.
-     - rules run: two overlapping random rules, measured rates within statistical bounds, every verdict predicted by the model
+     - injector run: two overlapping random rules, measured rates within statistical bounds, every verdict predicted by the model
    * - R5
      - serious
      - A delayed fragment gets either no verdict within 8 cycles or two transfers. With closes every cycle, ``vd_ready`` low for 10 cycles overflows an output register and an 8-entry queue.
      - Every closed frame gets one verdict within 8 cycles, hold included, and a held fragment later gets a release naming its slot. A 16-entry verdict queue, a stated ``vd_ready`` bound, and a sticky overflow count with ``irq`` beyond it.
-     - queues run: 16 low cycles of ``vd_ready`` during 256 back-to-back closes lose nothing, 17 lose one with the count and ``irq``; rules run: delay and release
+     - injector run: 16 low cycles of ``vd_ready`` during 256 back-to-back closes lose nothing, 17 lose one with the count and ``irq``, delay and release
    * - R6
      - serious
      - Idle flags on every channel keep about 780 registers clocking (about 4.5 mW) against about 13 mW at full load, over 30%.
@@ -100,17 +100,45 @@ runs deframer, tracker, rules, queues (hold and verdict queue) and registers.
      - serious
      - Neighbouring rules reused the same random numbers one descriptor apart. With the LFSR advanced 16 bits per fragment, rule r+1 drew for each fragment what rule r had drawn for the one before.
      - The 521-bit LFSR with the trinomial x^521 + x^32 + 1 advances by 16 x ``RULES`` bits per fragment, and each rule draws 16 of the bits that entered in that advance.
-     - rules run: no correlation between rule 0 and rule 1 at a lag of one fragment, and every draw predicted bit for bit by the model
+     - injector run: no correlation between rule 0 and rule 1 at a lag of one fragment, and every draw predicted bit for bit by the model
    * - R17
      - serious
      - Verdicts were lost although the buffer manager kept ``vd_ready`` low for at most 16 consecutive cycles. Two such runs with a short gap during back-to-back closes fill the queue beyond 16.
      - The bound counts every cycle with ``vd_ready`` low since ``vd_valid`` was last low.
-     - queues run: two runs of closes with a short gap whose low cycles add up past 16, and the same up to exactly 16
+     - injector run: two runs of closes with a short gap whose low cycles add up past 16, and the same up to exactly 16
    * - R18
      - serious
      - The sweep removed one hole at a time, so a bundle with many holes (every second fragment missing) kept its holes far beyond 128N cycles.
      - The sweep mark: every hole below the mark recorded at the previous visit times out at once.
      - tracker run: a two-link bundle with every second fragment missing, all holes timed out together by the second visit; rules model
+
+Three more faults were found after the reviews, by tests and models, and are
+fixed the same way:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R19
+     - serious
+     - The LFSR seed was copied with a period of 32 bits, exactly the distance between the trinomial's taps, so the first 489 new bits were zero for any seed and a 10% random rule fired on 65% of the first fragments.
+     - The seed is scrambled with a fixed pattern as it is loaded (interface specification, LFSR).
+     - injector run: random rates from the first fragments after the seed is written
+   * - R20
+     - minor
+     - A hole that appears between two visits is still missing at the next visit but has not yet been seen by one, so the stated rule (missing at one visit and at the next) timed it out one visit early in the text, though not in the design.
+     - The interface specification states the rule as the design and the rules model have it (timed out at the next visit after it became a hole).
+     - tracker run: E = 7, a visit, fragment 8, two more visits; rules model
+   * - R21
+     - minor
+     - An FCS error on an unmapped channel reached the tracker with bundle 0, so it was counted on bundle 0.
+     - The descriptor carries the channel's mapped bit, and the tracker counts errored frames only on mapped channels.
+     - deframer run: errored frames on unmapped channels, counters of bundle 0 checked
 
 The first review left one budget open: the 3% IR budget could not be checked
 without a strap pitch. The design specification now derives an estimate from
