@@ -13,8 +13,8 @@ reads and clears over AXI4-Lite.
 
 The block is built in sky130hd for 83.3 MHz (12.0 ns) at the slow corner
 (ss, 1.60 V, 100 C). It has ten SRAM macros and, at the first synthesis,
-about 75,000 standard cells with 12 rules (the statement of work estimated
-35,000). It is one hard macro, placed and routed flat. Everything seen at the
+about 48,000 standard cells with 12 rules (the statement of work estimated
+35,000, and the channel table alone takes about 15,500). It is one hard macro, placed and routed flat. Everything seen at the
 ports and in the registers is given in the interface specification, and the
 signals between units in the unit interfaces. This document covers how the
 block is built and why.
