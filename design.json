@@ -67,6 +67,7 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
       "+test=deframer",
       "+test=tracker",
+      "+test=window",
       "+test=injector",
       "+test=registers"
     ]

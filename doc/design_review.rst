@@ -10,7 +10,8 @@ architecture. Every fix below is in the design specification or the interface
 specification, and no requirement was eased.
 
 The testbench runs named below are workload, idle, resets, deframer,
-tracker, injector (rules, hold queue and verdict queue) and registers.
+tracker, window (dense windows at every ring position, sweep visits and
+marks), injector (rules, hold queue and verdict queue) and registers.
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +111,7 @@ tracker, injector (rules, hold queue and verdict queue) and registers.
      - serious
      - The sweep removed one hole at a time, so a bundle with many holes (every second fragment missing) kept its holes far beyond 128N cycles.
      - The sweep mark: every hole below the mark recorded at the previous visit times out at once.
-     - tracker run: a two-link bundle with every second fragment missing, all holes timed out together by the second visit; rules model
+     - tracker run: a two-link bundle with every second fragment missing, all holes timed out together by the second visit; window run: 80 visits judged one by one; rules model
 
 Three more faults were found after the reviews, by tests and models, and are
 fixed the same way:
@@ -133,7 +134,7 @@ fixed the same way:
      - minor
      - A hole that appears between two visits is still missing at the next visit but has not yet been seen by one, so the stated rule (missing at one visit and at the next) timed it out one visit early in the text, though not in the design.
      - The interface specification states the rule as the design and the rules model have it (timed out at the next visit after it became a hole).
-     - tracker run: E = 7, a visit, fragment 8, two more visits; rules model
+     - tracker run: E = 7, a visit, fragment 8, then visits (E still 7 after the second, 9 after the third); window run; rules model
    * - R21
      - minor
      - An FCS error on an unmapped channel reached the tracker with bundle 0, so it was counted on bundle 0.

@@ -111,6 +111,15 @@ module kimberlite_tb;
   bit core_down = 1'b1;
   bit judging = 1'b0;
 
+  // Reset timing at the ports. The registers behind a pin take their reset
+  // at the third rising edge of their clock after it falls and leave it at
+  // the third after it rises, so the two edges after a fall still transfer.
+  bit strict_core_fall = 1'b0;
+  int strict_core_words = 0;
+  bit axi_reset_aligned = 1'b0;
+  int axi_high_rises = 1000;
+  longint unsigned first_accept_edge = 0;
+
   // Verdicts that may still appear after a core reset, in order
   expected_verdict_t optional_verdicts[$];
   longint unsigned optional_until = 0;
@@ -236,7 +245,7 @@ module kimberlite_tb;
       core_reset_left--;
     end
 
-    if (axi_reset_request > 0) begin
+    if (axi_reset_request > 0 && !(axi_reset_aligned && aclk == 1'b1)) begin
       if (aresetn) begin
         axi_fall_edge = clock_edge;
         axi_low_rises = 0;
@@ -244,13 +253,17 @@ module kimberlite_tb;
       aresetn = 1'b0;
       axi_reset_left = axi_reset_request;
       axi_reset_request = 0;
-    end else if (!aresetn && axi_reset_left == 0) begin
+    end else if (!aresetn && axi_reset_left == 0 && axi_reset_request == 0) begin
       aresetn = 1'b1;
       axi_rise_edge = clock_edge;
+      axi_high_rises = 0;
     end
     if (!aresetn && aclk == 1'b0) begin
       axi_reset_left--;
       axi_low_rises++;
+    end
+    if (aresetn && aclk == 1'b0 && axi_high_rises < 1000) begin
+      axi_high_rises++;
     end
   endfunction
 
@@ -333,6 +346,14 @@ module kimberlite_tb;
     if (!judging) begin
       last_valid = 1'b0;
       return;
+    end
+    if (strict_core_fall && !rst_n && clock_edge <= core_fall_edge + 2) begin
+      if (valid !== 1'b1 || !vd_ready || optional_verdicts.size() == 0 || word != optional_verdicts[0].word) begin
+        fail($sformatf("verdict link at edge %0d after rst_n fell: valid %b data %h, expected %s", clock_edge - core_fall_edge + 1,
+                       valid, word, (optional_verdicts.size() > 0) ? show(optional_verdicts[0].word) : "a verdict"));
+      end else begin
+        strict_core_words++;
+      end
     end
     if (core_held(clock_edge)) begin
       if (valid !== 1'b0) begin
@@ -512,6 +533,19 @@ module kimberlite_tb;
         fail("the AXI slave accepts a transfer while the core is in reset or initialization");
       end
     end
+    if (shake_aw || shake_w || shake_ar) begin
+      if (axi_high_rises <= 3) begin
+        fail($sformatf("AXI transfer accepted at aclk edge %0d after aresetn rose, before the slave leaves reset at the third",
+                       axi_high_rises));
+      end
+      if (clock_edge > core_rise_edge && clock_edge <= core_rise_edge + 2 + 255) begin
+        fail($sformatf("AXI transfer accepted at edge %0d after rst_n rose, inside the initialization pass that follows the third",
+                       clock_edge - core_rise_edge + 1));
+      end
+      if (first_accept_edge < core_rise_edge) begin
+        first_accept_edge = clock_edge;
+      end
+    end
     if (aresetn && clock_edge > axi_rise_edge + 8) begin
       if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, irq})) begin
         fail("AXI control output unknown");
@@ -551,7 +585,7 @@ module kimberlite_tb;
     bit writing;
     bit reading;
     rise = clock_edge - 1;
-    if (!aresetn) begin
+    if (!aresetn && axi_low_rises >= 3) begin
       if (write_access != null) begin
         write_access.lost = 1;
         write_access.done = 1;
@@ -627,7 +661,7 @@ module kimberlite_tb;
       read_access = null;
     end
 
-    while (axi_queue.size() > 0) begin
+    while (aresetn && axi_queue.size() > 0) begin
       if (axi_queue[0].write && (write_access == null)) begin
         write_access = axi_queue.pop_front();
         write_access.started = 1;
@@ -656,7 +690,9 @@ module kimberlite_tb;
       if (write_access.data_wait > 0) begin
         write_access.data_wait--;
       end
-      if (s_axi_bvalid && write_access.answer_wait > 0) begin
+      if (write_access.hold_answer && aresetn) begin
+        s_axi_bready = 1'b0;
+      end else if (s_axi_bvalid && write_access.answer_wait > 0) begin
         write_access.answer_wait--;
       end else begin
         s_axi_bready = write_access.answer_wait == 0;
@@ -670,7 +706,9 @@ module kimberlite_tb;
       if (read_access.address_wait > 0) begin
         read_access.address_wait--;
       end
-      if (s_axi_rvalid && read_access.answer_wait > 0) begin
+      if (read_access.hold_answer && aresetn) begin
+        s_axi_rready = 1'b0;
+      end else if (s_axi_rvalid && read_access.answer_wait > 0) begin
         read_access.answer_wait--;
       end else begin
         s_axi_rready = read_access.answer_wait == 0;
@@ -1198,7 +1236,7 @@ module kimberlite_tb;
     model = new();
     random = new(64'(seed) * 64'h2545_F491_4F6C_DD1D + 64'd7);
     ready_source = new(64'(seed) + 64'd99);
-    if (!(test_name inside {"workload", "idle", "resets", "deframer", "tracker", "injector", "registers"})) begin
+    if (!(test_name inside {"workload", "idle", "resets", "deframer", "tracker", "window", "injector", "registers"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1242,6 +1280,14 @@ module kimberlite_tb;
     wait (set_up);
     if (test_name == "tracker") begin
       test_tracker();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (test_name == "window") begin
+      test_window();
       end_run();
     end
   end

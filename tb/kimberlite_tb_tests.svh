@@ -485,6 +485,39 @@ task automatic test_deframer();
   send_sequence(7, frame);
   drain();
 
+  // Errored frames on unmapped channels count on no bundle: neither on
+  // bundle 0 nor on the bundle that the entry names (3 and 0 here)
+  framer_mode = FRAMER_QUIET;
+  channel_entry(8, 0, 1, 0, 1, 0);
+  framer_mode = FRAMER_SEQUENCE;
+  send_flag(8);
+  check_bundle(0);
+  check_bundle(3);
+  for (int c = 3; c <= 8; c += 5) begin
+    frame = fragment(c, 24'h000130, 6);
+    frame.corrupt_fcs = 1;
+    send_sequence(c, frame);
+    frame = fragment(c, 24'h000131, 6);
+    frame.abort_after = 4;
+    send_sequence(c, frame);
+    send_flag(c);
+    frame = fragment(c, 24'h000132, 0);
+    frame.header_cut = 2;
+    send_sequence(c, frame);
+    frame = new();
+    frame.raw = 1;
+    frame.fcs32 = (c == 8);
+    send_sequence(c, frame);
+    frame = new();
+    frame.raw = 1;
+    frame.fcs32 = (c == 8);
+    frame.raw_content = '{8'hFF, 8'h03, 8'h00, 8'h21, 8'h45, 8'h00};
+    send_sequence(c, frame);
+  end
+  drain();
+  check_bundle(0);
+  check_bundle(3);
+
   // Disabled channel: nothing; enabled: hunts for a flag first
   send_sequence(6, fragment(6, 24'd1, 4));
   drain();
@@ -553,7 +586,7 @@ task automatic test_tracker();
   longint unsigned seen_edge;
   longint unsigned visit_edge;
   int interval;
-  watchdog_cycles = 150000;
+  watchdog_cycles = 250000;
   start_up();
   write_register(ADDRESS_SWEEP_INTERVAL, 0);
   channel_entry(10, 10, 1, 1, 0, 0);
@@ -566,8 +599,20 @@ task automatic test_tracker();
   for (int c = 20; c < 28; c++) begin
     channel_entry(c, 15, 1, 1, c % 2, 0);
   end
+  for (int c = 100; c < 120; c++) begin
+    channel_entry(c, 40 + (c - 100) / 4, 1, 1, c % 3 == 0, c >= 104 && c < 108);
+  end
+  channel_entry(120, 17, 1, 1, 0, 0);
+  channel_entry(121, 33, 1, 1, 1, 0);
+  channel_entry(122, 49, 1, 1, 0, 0);
+  channel_entry(123, 18, 1, 1, 0, 0);
+  channel_entry(124, 18, 1, 1, 1, 0);
+  channel_entry(125, 45, 1, 1, 0, 0);
   framer_mode = FRAMER_SEQUENCE;
   open_channels('{10, 11, 12, 13, 14, 16, 30, 20, 21, 22, 23, 24, 25, 26, 27});
+  for (int c = 100; c < 126; c++) begin
+    send_flag(c);
+  end
 
   // First fragment after reset, both formats
   check_register(ADDRESS_WINDOW + 14'(4 * 10));
@@ -726,6 +771,9 @@ task automatic test_tracker();
   drain();
   check_bundle(15);
 
+  // Exact spacing between the fragments of one bundle
+  tracker_pipeline_cases();
+
   // Sweep stopped: holes stay
   cycles(5000);
   check_bundle(13);
@@ -834,7 +882,336 @@ task automatic test_tracker();
   for (int b = 10; b <= 16; b++) begin
     check_bundle(b);
   end
+
+  // Sweep visits one by one, and a sweep due in every free cycle
+  tracker_sweep_cases();
   check_globals();
+endtask
+
+// Closing flags at chosen cycles: the frames' other bytes go first, then
+// each closing flag at its offset, with bytes of a disabled channel in the
+// cycles between, so that no other tracker slot falls between the flags.
+localparam int FILLER_CHANNEL = 200;
+
+function automatic void send_timed(int channels[$], logic [23:0] sequences[$], int offsets[$]);
+  kml_frame frames[$];
+  byte_queue_t lines[$];
+  int longest;
+  int last;
+  int found;
+  foreach (channels[i]) begin
+    frames.push_back(fragment(channels[i], sequences[i], 1 + i));
+  end
+  foreach (frames[i]) begin
+    lines.push_back(frames[i].line());
+  end
+  longest = 0;
+  last = 0;
+  foreach (lines[i]) begin
+    longest = (lines[i].size() > longest) ? lines[i].size() : longest;
+    last = (offsets[i] > last) ? offsets[i] : last;
+  end
+  for (int j = 0; j < longest; j++) begin
+    foreach (lines[i]) begin
+      if (j + 1 < lines[i].size()) begin
+        sequence_queue.push_back('{channel: channels[i][7:0], data: lines[i][j]});
+      end
+    end
+  end
+  for (int t = 0; t <= last; t++) begin
+    found = -1;
+    foreach (offsets[i]) begin
+      if (offsets[i] == t) begin
+        found = i;
+      end
+    end
+    if (found >= 0) begin
+      sequence_queue.push_back('{channel: channels[found][7:0], data: 8'h7E});
+    end else begin
+      sequence_queue.push_back('{channel: 8'(FILLER_CHANNEL), data: 8'h00});
+    end
+  end
+endfunction
+
+// Cases from the tracker models' counterexamples that need exact spacing
+// between the fragments of one bundle. The sweep is stopped.
+task automatic tracker_pipeline_cases();
+  logic [23:0] e;
+
+  // Loop feedback: consecutive cycles, the first after reset, then every
+  // class back to back
+  send_timed('{100, 101}, '{24'h000500, 24'h000501}, '{0, 1});
+  drain();
+  check_register(ADDRESS_WINDOW + 14'(4 * 40));
+  send_timed('{100, 101, 102}, '{24'h000504, 24'h000503, 24'h000502}, '{0, 1, 2});
+  drain();
+  e = model.window_expected[40];
+  send_timed('{100, 101, 102, 103}, '{e + 24'd1, e + 24'd1, e - 24'd40, e + 24'd75}, '{0, 1, 2, 3});
+  drain();
+  e = model.window_expected[40];
+  send_timed('{100, 101, 102}, '{e + 24'd2, e + 24'd1, e}, '{0, 1, 2});
+  drain();
+  check_bundle(40);
+
+  // Bypass of the row being written: two fragments of one bundle 3 cycles
+  // apart with nothing between, the first after reset, then every distance
+  // from 1 to 5 with a class that depends on the first fragment's update
+  send_timed('{104, 105}, '{24'h000FFE, 24'h000FFF}, '{0, 3});
+  drain();
+  check_register(ADDRESS_WINDOW + 14'(4 * 41));
+  for (int gap = 1; gap <= 5; gap++) begin
+    e = model.window_expected[41];
+    send_timed('{104, 105}, '{short_number(e + 24'd1), e}, '{0, gap});
+    drain();
+    e = model.window_expected[41];
+    send_timed('{106, 107}, '{short_number(e + 24'd3), short_number(e + 24'd3)}, '{0, gap});
+    drain();
+    e = model.window_expected[41];
+    send_timed('{104, 105}, '{short_number(e + 24'd2), short_number(e + 24'd1)}, '{0, gap});
+    drain();
+    e = model.window_expected[41];
+    send_timed('{106, 107}, '{e, e}, '{0, gap});
+    drain();
+    e = model.window_expected[41];
+    send_timed('{104, 105}, '{short_number(e + 24'd80), short_number(e + 24'd80)}, '{0, gap});
+    drain();
+    check_bundle(41);
+  end
+
+  // Newest bypass source first: fragments of one bundle on cycles t, t+1
+  // and t+3, where the update of t+1 decides the class at t+3
+  send_fragment(108, 24'h001000);
+  drain();
+  for (int round = 0; round < 3; round++) begin
+    e = model.window_expected[42];
+    send_timed('{108, 109, 110}, '{e + 24'd2, e + 24'd3, e + 24'd3}, '{0, 1, 3});
+    drain();
+    send_timed('{108, 109, 110}, '{e + 24'd1, e, e + 24'd1}, '{0, 1, 3});
+    drain();
+    e = model.window_expected[42];
+    send_timed('{108, 109, 110}, '{e + 24'd70, e + 24'd71, e + 24'd70}, '{0, 1, 3});
+    drain();
+    check_bundle(42);
+  end
+
+  // A slide of one: S = E + 64, then S again (duplicate) and S - 1
+  // (reordered), spaced, back to back and 3 cycles apart, over an empty
+  // window and over one with E + 1 received
+  send_fragment(112, 24'h002000);
+  drain();
+  for (int form = 0; form < 6; form++) begin
+    e = model.window_expected[43];
+    if (form >= 3) begin
+      send_fragment(112, e + 24'd1);
+      drain();
+    end
+    case (form % 3)
+      0: begin
+        send_fragment(112, e + 24'd64);
+        send_fragment(113, e + 24'd64);
+        send_fragment(114, e + 24'd63);
+      end
+      1: send_timed('{112, 113, 114}, '{e + 24'd64, e + 24'd64, e + 24'd63}, '{0, 1, 2});
+      default: send_timed('{112, 113, 114}, '{e + 24'd64, e + 24'd64, e + 24'd63}, '{0, 3, 6});
+    endcase
+    drain();
+    check_bundle(43);
+  end
+
+  // Every ring position of E
+  ring_walk();
+
+  // Class and depth of each reordered fragment, read after each one
+  send_fragment(116, 24'h003000);
+  drain();
+  e = model.window_expected[44];
+  send_fragment(116, e + 24'd5);
+  drain();
+  foreach (reorder_steps[i]) begin
+    send_fragment(116, e + 24'(reorder_steps[i]));
+    drain();
+    check_bundle(44);
+  end
+  for (int round = 0; round < 4; round++) begin
+    e = model.window_expected[44];
+    send_timed('{116, 117, 118, 119}, '{e + 24'(9 + round), e + 24'd2, e + 24'(8 - round), e}, '{0, 1, 2 + round, 6});
+    drain();
+    check_bundle(44);
+  end
+endtask
+
+int reorder_steps[5] = '{1, 3, 0, 2, 4};
+
+// The window at every ring position of E: a restart and one fragment put E
+// at position p, a run of numbers after E arrives in descending order (each
+// reordered against the first), then E itself moves the window past the
+// run, or a slide passes part of it and the numbers that re-enter the ring
+// at the passed positions must be new again.
+task automatic ring_walk();
+  logic [23:0] e;
+  logic [23:0] base;
+  int run;
+  int passed;
+  base = 24'h5A0000 + 24'(64 * random.range(0, 1000));
+  for (int p = 0; p < 64; p++) begin
+    write_register(ADDRESS_BUNDLE_COMMAND, 32'h0000_012D);
+    e = base + 24'(64 * p + p);
+    send_small(125, e - 24'd1);
+    run = 1 + (p * 29 + 7) % 62;
+    for (int n = run; n >= 1; n--) begin
+      send_small(125, e + 24'(n));
+    end
+    case (p % 3)
+      0: send_small(125, e);
+      1: begin
+        passed = 1 + (p * 13) % (run + 1);
+        send_small(125, e + 24'(63 + passed));
+        for (int j = 0; j < passed; j++) begin
+          send_small(125, e + 24'(64 + j));
+        end
+      end
+      default: begin
+        passed = run + 1 + (p % 7);
+        send_small(125, e + 24'(63 + passed));
+        for (int j = passed - 1; j >= 0; j -= 3) begin
+          send_small(125, e + 24'(64 + j));
+        end
+        send_small(125, e + 24'(62 + passed));
+      end
+    endcase
+    drain(3000);
+    check_register(ADDRESS_WINDOW + 14'(4 * 45));
+    if (p % 8 == 7) begin
+      check_bundle(45);
+    end
+  end
+endtask
+
+function automatic logic [23:0] short_number(logic [23:0] value);
+  return {12'h000, value[11:0]};
+endfunction
+
+// Wait for an edge that the sweep cases planned, and complain when an
+// earlier step overran it
+task automatic wait_until(longint unsigned edge_number);
+  if (cycle > edge_number + 64) begin
+    fail($sformatf("sweep case step planned for edge %0d started at %0d", edge_number, cycle));
+  end
+  while (cycle < edge_number) begin
+    @(posedge clk);
+  end
+endtask
+
+// Sweep cases against the model, visit by visit. The first visit that
+// marks bundle 17 is found by polling its window (bit 25). Bundle b is then
+// visited (b - 17) x N cycles after each visit of bundle 17, so every step
+// acts 150 to 200 cycles after a visit and well before the next one.
+task automatic tracker_sweep_cases();
+  localparam int N = 64;
+  longint unsigned first;
+  longint unsigned visit;
+  logic [31:0] data;
+  logic [1:0] response;
+  kml_frame pair_frames[$];
+
+  // Bundle 17: E 0x101 and 0x102 received; bundle 33: E 0x201; bundle 49:
+  // E 7, all with the sweep stopped
+  send_fragment(120, 24'h000100);
+  send_fragment(120, 24'h000102);
+  send_fragment(121, 24'h000200);
+  send_fragment(122, 24'h000006);
+  drain();
+  check_register(ADDRESS_WINDOW + 14'(4 * 17));
+  check_register(ADDRESS_WINDOW + 14'(4 * 33));
+  check_register(ADDRESS_WINDOW + 14'(4 * 49));
+  write_register(ADDRESS_SWEEP_INTERVAL, N);
+  first = 0;
+  visit = cycle + 80 * N;
+  while (first == 0 && cycle < visit) begin
+    read_raw(ADDRESS_WINDOW + 14'(4 * 17), data, response);
+    if (response != 2'b00) begin
+      fail("window read failed");
+      return;
+    end
+    if (data[25]) begin
+      first = cycle;
+    end
+  end
+  if (first == 0) begin
+    fail("no sweep visit marked bundle 17");
+    return;
+  end
+  note($sformatf("bundle 17 marked by a visit before edge %0d", first));
+  model.visit(17, first);
+  model.window_mark_known[17] = 1;
+  check_register(ADDRESS_WINDOW + 14'(4 * 17));
+
+  // Bundle 33: mark M = 0x202 at its next visit, then fragment M + 64,
+  // whose slide passes the mark and sets the bit at its ring position
+  send_fragment(121, 24'h000202);
+  drain();
+  wait_until(first + 16 * N + 150);
+  model.visit(33, first + 16 * N);
+  send_fragment(121, 24'h000242);
+  drain();
+  model.window_mark_known[33] = 1;
+  check_register(ADDRESS_WINDOW + 14'(4 * 33));
+
+  // Bundle 49: E = 7, a visit, then fragment 8. Number 7 becomes a hole
+  // after that visit and is timed out at the third, not the second.
+  wait_until(first + 32 * N + 150);
+  model.visit(49, first + 32 * N);
+  send_fragment(122, 24'h000008);
+  drain();
+  model.window_mark_known[49] = 1;
+  check_register(ADDRESS_WINDOW + 14'(4 * 49));
+
+  // Two more rounds of visits. Bundle 17: the second visit times out 0x101
+  // and leaves no mark behind, the third changes nothing.
+  for (int round = 1; round <= 2; round++) begin
+    visit = first + longint'(round * 64 * N);
+    wait_until(visit + 200);
+    model.visit(17, visit);
+    check_bundle(17);
+    wait_until(visit + 16 * N + 200);
+    model.visit(33, visit + 16 * N);
+    check_bundle(33);
+    wait_until(visit + 32 * N + 200);
+    model.visit(49, visit + 32 * N);
+    check_bundle(49);
+  end
+  write_register(ADDRESS_SWEEP_INTERVAL, 0);
+
+  // A visit due in every free cycle must not hold back register accesses:
+  // SWEEP_INTERVAL of 1 under traffic on bundle 18, then a restart of
+  // bundle 17 and a read of its window
+  write_register(ADDRESS_SWEEP_INTERVAL, 1);
+  for (int i = 0; i < 40; i++) begin
+    pair_frames = {};
+    pair_frames.push_back(fragment(123, 24'h000700 + 24'(2 * i), 8));
+    pair_frames.push_back(fragment(124, 24'h000701 + 24'(2 * i), 8));
+    send_interleaved('{123, 124}, pair_frames);
+  end
+  cycles(300);
+  visit = cycle;
+  write_register(ADDRESS_BUNDLE_COMMAND, 32'h0000_0111);
+  check_register(ADDRESS_WINDOW + 14'(4 * 17));
+  note($sformatf("restart and window read with SWEEP_INTERVAL 1 under traffic took %0d cycles", cycle - visit));
+  if (sequence_queue.size() == 0) begin
+    fail("the traffic on bundle 18 ended before the register accesses");
+  end
+  drain();
+  write_register(ADDRESS_SWEEP_INTERVAL, 0);
+  cycles(200);
+  model.age_all(cycle);
+  for (int b = 17; b <= 18; b++) begin
+    check_bundle(b);
+  end
+  check_bundle(33);
+  check_bundle(49);
+  for (int b = 40; b <= 45; b++) begin
+    check_bundle(b);
+  end
 endtask
 
 // Poll the window of a bundle until its expected number leaves the given
@@ -1577,6 +1954,86 @@ task automatic test_resets();
 
   // AXI reset while a counter read waits for back-to-back closes
   held_read_reset();
+
+  // Reset timing at the ports
+  reset_edges();
+endtask
+
+// A pin that falls reaches the registers at the third rising edge of their
+// clock, so the two edges after the fall still transfer, and a pin that
+// rises releases them at the third edge, so nothing is accepted before.
+task automatic reset_edges();
+  kml_frame frames [CHANNELS];
+  bit present [CHANNELS];
+  longint unsigned start_taken;
+  axi_access held;
+
+  // rst_n falls in a run of back-to-back verdicts: the words at the edge of
+  // the fall and the two after it are the expected ones
+  framer_mode = FRAMER_ROUND;
+  round_size = CHANNELS;
+  for (int c = 0; c < CHANNELS; c++) begin
+    present[c] = 1;
+    frames[c] = fragment(c, 24'h000900 + 24'(c), 6);
+  end
+  send_aligned(frames, present);
+  wait_aligned();
+  start_taken = verdicts_taken;
+  while (verdicts_taken < start_taken + 100) begin
+    @(posedge clk);
+  end
+  strict_core_fall = 1;
+  strict_core_words = 0;
+  core_reset_request = 4;
+  @(posedge clk);
+  while (!rst_n) begin
+    @(posedge clk);
+  end
+  strict_core_fall = 0;
+  if (strict_core_words != 3) begin
+    fail($sformatf("%0d verdicts taken at the edge of the rst_n fall and the two after it, expected 3", strict_core_words));
+  end
+  core_down = 1'b0;
+
+  // The first access after the release waits for the initialization pass
+  first_accept_edge = 0;
+  wait_ready();
+  note($sformatf("first AXI transfer after rst_n rose accepted at edge %0d after it", first_accept_edge - core_rise_edge + 1));
+  framer_mode = FRAMER_QUIET;
+  drain();
+
+  // aresetn falls while a read response and then a write response wait for
+  // ready, which rises in time for the second aclk edge after the fall
+  for (int operation = 0; operation < 2; operation++) begin
+    held = new(operation == 1, ADDRESS_SWEEP_INTERVAL, 32'h0000_0234);
+    held.hold_answer = 1;
+    axi_push(held);
+    while (!(operation == 1 ? s_axi_bvalid === 1'b1 : s_axi_rvalid === 1'b1)) begin
+      @(posedge clk);
+    end
+    cycles(4);
+    axi_reset_aligned = 1;
+    axi_reset_request = 4;
+    @(posedge clk);
+    while (aresetn || axi_reset_request > 0) begin
+      @(posedge clk);
+    end
+    while (!aresetn) begin
+      @(posedge clk);
+    end
+    axi_reset_aligned = 0;
+    if (!held.done || held.lost) begin
+      fail($sformatf("%s response waiting when aresetn fell was not given in the two aclk edges after the fall",
+                     operation ? "write" : "read"));
+    end else begin
+      judge(held);
+    end
+
+    // An access presented right after the release is accepted from the
+    // fourth aclk edge on, which the bench checks at every edge
+    check_register(ADDRESS_SWEEP_INTERVAL);
+  end
+  check_globals();
 endtask
 
 // Hold overflows with a delay that outlasts the run, to raise irq
@@ -1772,4 +2229,245 @@ task automatic held_read_reset();
   drain();
   check_bundle(5);
   check_bundle(9);
+endtask
+
+//----------------------------------------------------------------------
+// Window: dense windows at every ring position, then marks at many ring
+// positions against fragments, slides and sweep visits
+
+// A full window but for one hole at offset h, E at ring position p: E
+// itself moves the window to the hole, then a slide passes the hole and
+// part of the run, and E moves past the rest. Every received number sits
+// beside a position boundary of some trial, so a bit cleared or kept in
+// error stops or moves E at the window read.
+task automatic dense_windows();
+  logic [23:0] base;
+  logic [23:0] e;
+  int hole;
+  int passed;
+  base = 24'h3C0000;
+  for (int p = 0; p < 64; p++) begin
+    write_register(ADDRESS_BUNDLE_COMMAND, 32'h0000_0100 + 32'(DENSE_BUNDLE));
+    e = base + 24'(64 * p + p);
+    send_small(DENSE_CHANNEL, e - 24'd1);
+    hole = 1 + (p * 37) % 63;
+    for (int n = 63; n >= 1; n--) begin
+      if (n != hole) begin
+        send_small(DENSE_CHANNEL, e + 24'(n));
+      end
+    end
+    send_small(DENSE_CHANNEL, e);
+    drain(3000);
+    check_register(ADDRESS_WINDOW + 14'(4 * DENSE_BUNDLE));
+    e = model.window_expected[DENSE_BUNDLE];
+    passed = 1 + (p * 23) % 63;
+    send_small(DENSE_CHANNEL, e + 24'(63 + passed));
+    drain(3000);
+    check_register(ADDRESS_WINDOW + 14'(4 * DENSE_BUNDLE));
+
+    // The numbers that re-enter the ring at the passed positions are new
+    for (int j = 0; j + 1 < passed; j++) begin
+      send_small(DENSE_CHANNEL, e + 24'(64 + j));
+    end
+    drain(3000);
+    check_register(ADDRESS_WINDOW + 14'(4 * DENSE_BUNDLE));
+    e = model.window_expected[DENSE_BUNDLE];
+    send_small(DENSE_CHANNEL, e);
+    send_small(DENSE_CHANNEL, e + 24'd1);
+    drain(3000);
+    check_register(ADDRESS_WINDOW + 14'(4 * DENSE_BUNDLE));
+    if (p % 4 == 3) begin
+      check_bundle(DENSE_BUNDLE);
+    end
+  end
+endtask
+
+localparam int DENSE_BUNDLE = 40;
+localparam int DENSE_CHANNEL = 140;
+
+// Eight bundles, N cycles apart in the visit order, each with its own
+// channel. After every visit of a bundle the bench reads its window (the
+// visit's timeouts and new mark), sends a few random fragments around E
+// and reads the window again, so the mark's bit 25 is judged after every
+// fragment pattern and each visit's timeouts are judged at the next.
+task automatic test_window();
+  localparam int N = 64;
+  localparam int ROUNDS = 10;
+  int bundles[8];
+  int b;
+  longint unsigned first;
+  longint unsigned deadline;
+  longint unsigned due;
+  logic [31:0] data;
+  logic [1:0] response;
+  watchdog_cycles = 250000;
+  start_up();
+  write_register(ADDRESS_SWEEP_INTERVAL, 0);
+  for (int j = 0; j < 8; j++) begin
+    bundles[j] = 2 + 8 * j;
+    channel_entry(bundles[j], bundles[j], 1, 1, j % 3 == 0, j % 2);
+  end
+  channel_entry(DENSE_CHANNEL, DENSE_BUNDLE, 1, 1, 0, 0);
+  framer_mode = FRAMER_SEQUENCE;
+  send_flag(DENSE_CHANNEL);
+  dense_windows();
+
+  for (int j = 0; j < 8; j++) begin
+    send_flag(bundles[j]);
+  end
+  for (int j = 0; j < 8; j++) begin
+    send_small(bundles[j], sweep_number(bundles[j], random.next()));
+  end
+  drain();
+  send_small(bundles[0], sweep_number(bundles[0], model.window_expected[bundles[0]] + 24'd2));
+  drain();
+
+  // The visit that marks the first bundle gives the phase of all eight
+  write_register(ADDRESS_SWEEP_INTERVAL, N);
+  first = 0;
+  deadline = cycle + 80 * N;
+  while (first == 0 && cycle < deadline) begin
+    read_raw(ADDRESS_WINDOW + 14'(4 * bundles[0]), data, response);
+    if (response == 2'b00 && data[25]) begin
+      first = cycle;
+    end
+  end
+  if (first == 0) begin
+    fail("no sweep visit marked the first bundle");
+    return;
+  end
+
+  for (int k = 0; k < 8 * ROUNDS; k++) begin
+    b = bundles[k % 8];
+    due = first + longint'((k % 8) * 8 * N + (k / 8) * 64 * N);
+    wait_until(due + 150);
+    model.visit(b, due);
+    model.window_mark_known[b] = 1;
+    check_register(ADDRESS_WINDOW + 14'(4 * b));
+    sweep_actions(b);
+    drain();
+    model.window_mark_known[b] = 1;
+    check_register(ADDRESS_WINDOW + 14'(4 * b));
+  end
+  note($sformatf("%0d timeouts and %0d losses over %0d visits", model.timeouts_counted, model.losses_counted, 8 * ROUNDS));
+
+  // Marks at every ring position, each passed or kept by a fragment that
+  // moves E to it or just short of it. Sixteen bundles take turns, and
+  // each trial is set up after one visit and moved after the next.
+  first = first + longint'(ROUNDS * 64 * N);
+  for (int k = 0; k < 16 * (MARK_TRIALS / 16 + 1); k++) begin
+    b = 3 + 4 * (k % 16);
+    due = first + longint'(((b - bundles[0]) % 64) * N + (k / 16) * 64 * N);
+    wait_until(due + 150);
+    model.visit(b, due);
+    model.window_mark_known[b] = 1;
+    check_register(ADDRESS_WINDOW + 14'(4 * b));
+    if (k >= 16) begin
+      mark_move(b, k - 16);
+      drain();
+      model.window_mark_known[b] = 1;
+      check_register(ADDRESS_WINDOW + 14'(4 * b));
+    end
+    if (k < MARK_TRIALS) begin
+      mark_setup(b, k);
+    end
+  end
+  write_register(ADDRESS_SWEEP_INTERVAL, 0);
+  drain();
+
+  // The first eight bundles were left alone for more than two visits
+  for (int j = 0; j < 8; j++) begin
+    model.age(bundles[j], first);
+  end
+  for (int j = 0; j < 8; j++) begin
+    check_bundle(bundles[j]);
+  end
+  for (int j = 0; j < 16; j++) begin
+    check_bundle(3 + 4 * j);
+  end
+  check_globals();
+endtask
+
+localparam int MARK_TRIALS = 128;
+
+// Trial k: the mark M at ring position 5k mod 64, E at distance m below it
+function automatic int mark_distance(int k);
+  return 2 + (3 * k) % 7;
+endfunction
+
+function automatic logic [23:0] mark_base(int b, int k);
+  int position;
+  position = (5 * k - mark_distance(k)) & 63;
+  return sweep_number(b, 24'h010000 * 24'(k % 7) + 24'(64 * k + position));
+endfunction
+
+// Restart, then E = e and the numbers that the variant needs received
+task automatic mark_setup(int b, int k);
+  logic [23:0] e;
+  int m;
+  e = mark_base(b, k);
+  m = mark_distance(k);
+  write_register(ADDRESS_BUNDLE_COMMAND, 32'h0000_0100 + 32'(b));
+  send_small(b, sweep_number(b, e - 24'd1));
+  send_small(b, sweep_number(b, e + 24'(m)));
+  case (k % 4)
+    0: begin
+      for (int n = 1; n < m; n++) begin
+        send_small(b, sweep_number(b, e + 24'(n)));
+      end
+    end
+    1: begin
+      for (int n = 1; n < m - 1; n++) begin
+        send_small(b, sweep_number(b, e + 24'(n)));
+      end
+    end
+    default: begin
+    end
+  endcase
+endtask
+
+// E itself moves the window past the mark or stops one short of it, or a
+// slide passes the mark or stops one short of it
+task automatic mark_move(int b, int k);
+  logic [23:0] e;
+  int m;
+  e = mark_base(b, k);
+  m = mark_distance(k);
+  case (k % 4)
+    0, 1: send_small(b, e);
+    2: send_small(b, sweep_number(b, e + 24'(63 + m + 1 + (k / 4) % 3)));
+    default: send_small(b, sweep_number(b, e + 24'(63 + m - 1)));
+  endcase
+endtask
+
+function automatic logic [23:0] sweep_number(int b, logic [23:0] value);
+  return model.channel_short[b] ? {12'h000, value[11:0]} : value;
+endfunction
+
+// A few fragments around E: new numbers in the window, E itself, a run
+// from E, a slide beyond the window, a late one, or nothing
+task automatic sweep_actions(int b);
+  logic [23:0] e;
+  int pick;
+  int count;
+  int run;
+  e = model.window_expected[b];
+  count = random.range(1, 4);
+  for (int i = 0; i < count; i++) begin
+    pick = random.range(0, 99);
+    if (pick < 35) begin
+      send_small(b, sweep_number(b, e + 24'(random.range(1, 63))));
+    end else if (pick < 47) begin
+      send_small(b, e);
+    end else if (pick < 62) begin
+      send_small(b, sweep_number(b, e + 24'(63 + random.range(1, 70))));
+    end else if (pick < 77) begin
+      run = random.range(1, 8);
+      for (int n = 0; n < run; n++) begin
+        send_small(b, sweep_number(b, e + 24'(n)));
+      end
+    end else if (pick < 85) begin
+      send_small(b, sweep_number(b, e - 24'(random.range(1, 100))));
+    end
+  end
 endtask
