@@ -21,6 +21,7 @@ all: bench
 include tb/bench.mk
 include model/model.mk
 include flow/flow.mk
+include signoff/own.mk
 
 # Function checks on the sources
 ci-function:

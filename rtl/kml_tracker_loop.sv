@@ -213,6 +213,7 @@ module kml_tracker_loop #(
     logic [7:0] from_group_after;
     logic [63:0] local_after;
     logic [63:0] local_any;
+    logic [63:0] run;
     logic [7:0] first_group_after;
     logic [7:0] first_group_any;
     logic [2:0] place_after [8];
@@ -256,11 +257,12 @@ module kml_tracker_loop #(
     // start to the top, and those zeros all sit in its own group or above.
     for (int i = 0; i < 64; i++) begin
       if (from_start[i]) begin
-        result.run[i] = ~(before_after[i / 8] | local_after[i]);
+        run[i] = ~(before_after[i / 8] | local_after[i]);
       end else begin
-        result.run[i] = ~(from_group_after[i / 8] | before_any[i / 8] | local_any[i]);
+        run[i] = ~(from_group_after[i / 8] | before_any[i / 8] | local_any[i]);
       end
     end
+    result.run = run;
 
     // The first zero is found as its group and its place in the group
     for (int g = 0; g < 8; g++) begin

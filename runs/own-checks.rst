@@ -1,0 +1,180 @@
+Own sign-off checks, first runs
+===============================
+
+Four checks cover what the signoff command does not measure. Each is a make
+target of ``signoff/own.mk``, prints a ``FAIL`` line and exits non-zero where
+its target is missed or where it cannot run, and ``make own-checks`` runs all
+four and lists the failed ones.
+
+==============  =====================================  ==========================================
+target          reads                                  judges
+==============  =====================================  ==========================================
+fourstate       the RTL of design.json, Icarus         no control output unknown after both
+                                                       resets at their minimum length
+scan-shift      ``6_final.odb``, else ``3_place.odb``  a pattern through each of the eight chains
+                                                       arrives intact after the chain's length
+clock-tree      ``6_final.odb``, ``5_route.odb`` or    insertion, skew, the two trees' means,
+                ``4_cts.odb``, with sign-off's SPEF    port registers and clock-path slew, for
+                when it is newer                       each clock, mode and corner
+idle-power      ``6_final.odb`` and sign-off's         standard-cell power of the bench's idle
+                typical SPEF                           run at most 15% of its workload run
+==============  =====================================  ==========================================
+
+No clock tree and no final database existed yet, so only the first two ran
+on their real inputs. The table below says what each was run on.
+
+==============  ====================================================  =========================================
+check           run on                                                result
+==============  ====================================================  =========================================
+fourstate       the RTL as committed                                  cannot build: Icarus rejects
+                                                                      ``rtl/kml_tracker_loop.sv`` lines 259, 261
+fourstate       the same RTL with those two lines rewritten in a       pass, 2,068 cycles, 20,644 samples
+                scratch copy (not in the repository)
+scan-shift      ``3_place.odb`` with the restructured tracker loop    pass, chains of 1,906 (six), 1,904 and 92
+scan-shift      the placement before it                               pass, chains of 1,892 (six), 1,886 and 94
+clock-tree      both placements                                       fail, as it must: no clock buffers
+clock-tree      a scratch tree built with stock settings on a copy     runs, 2,497 buffers, figures below
+                of that placement (not a flow result)
+idle-power      the netlist of the newest placement, estimated        fail, idle at 62.3% of full load
+                parasitics
+idle-power      the netlist of the placement before it                fail, idle at 53.0% of full load
+==============  ====================================================  =========================================
+
+Four-state simulation
+---------------------
+
+The test top (``scripts/fourstate/kml_fourstate_tb.sv``) drives every input
+from time 0, holds ``rst_n`` low for four ``clk`` edges and ``aresetn`` for
+four ``aclk`` edges, then sends framer bytes and AXI accesses (both
+responses on both channels) and pulses each reset alone and both together at
+the same length. A domain is judged from the third edge after its pin first
+falls, where the interface specification puts the reset values. Icarus
+prints a ``sorry`` about constant selects in ``always_comb`` for
+``kml_crc``, ``kml_parser``, ``kml_deframer`` and ``kml_rule``. That only
+widens the sensitivity list and does not change the result.
+
+The committed RTL does not build. ``result.run[i] = ...`` in the function
+``zero_search`` of ``rtl/kml_tracker_loop.sv`` (lines 259 and 261), a
+variable bit of a struct member written in a loop, stops Icarus 13 with an
+internal assertion (``elab_lval.cc:1406``). With a local vector written in
+the loop and copied to ``result.run`` afterwards, in a scratch copy, the
+check passes::
+
+  fourstate: at 12.0 ns vd_valid is x and s_axi_bvalid x
+  fourstate: 2068 clk cycles, 20644 samples of control outputs, 34 verdicts taken
+  FOURSTATE PASS
+
+Seen to fail: with the reset of ``s_axi_bresp`` deleted from a copy of
+``kml_axi_slave.sv`` (``FOURSTATE_FILES`` naming the copy) the check stops
+with ``FAIL fourstate: s_axi_bresp is xx at 60.0 ns (clk cycle 5)`` and
+``FOURSTATE FAIL: 312 failures``.
+
+Scan shift
+----------
+
+``scripts/scan_shift/scan_netlist.tcl`` writes the netlist of the database
+without its tap, fill and decap cells, and traces each chain from
+``scan_in[k]`` through buffers to ``scan_out[k]``. It fails on a broken
+chain and on a scan flop that is on no chain. The test top then shifts a
+pseudo-random stream into all eight chains at 25 MHz with ``test_mode`` and
+``scan_en`` high, in Icarus with the kit's cell models and a unit delay on
+each flop. Every flop starts unknown, so the first known bit at
+``scan_out[k]`` shows the chain's simulated length, which must equal the
+traced one, and every bit after it must match::
+
+  scan_shift: 13432 scan flops, 13432 on the chains; plain: u_axi_reset/stage1_n ... u_core_reset/stage2_n
+  scan_shift: chain 0: 1906 flops, 513 bits arrived intact after exactly 1906 shift edges
+  scan_shift: chain 6: 1904 flops, 515 bits arrived intact after exactly 1904 shift edges
+  scan_shift: chain 7: 92 flops, 2327 bits arrived intact after exactly 92 shift edges
+  SCAN SHIFT PASS
+
+The four plain flops are the reset synchronizers, which scan leaves out.
+The run takes about 2.5 minutes.
+
+Seen to fail: in a copy of the earlier placement the ``SCE`` pin of the 100th flop of
+chain 3 was moved to ``fr_valid``, which the test holds low. The trace still
+passes, and the simulation gives ``FAIL scan_shift: chain 3 of 1892 flops:
+first known bit after 2082 edges, 354 of 513 bits wrong from edge 1892``.
+
+Clock tree
+----------
+
+``scripts/clock_tree.tcl`` runs in one session for each mode and corner
+(six in all), with the propagated late arrival of the rising edge and the
+SDC's derates. Sinks are every register clock pin and every SRAM clock pin.
+Port registers are the registers at the end of a timed path from a data
+input, or at the start of one to an output. Clock-tree pins are found
+backwards from the sinks through buffers and gates, and their slew is held
+to a ``set_max_transition -clock_path`` limit whenever the mode's SDC sets
+one. The SDCs set none today, so the table shows the worst slew unjudged.
+
+On the placed database every clock net is a bare net and the check fails with
+``3_place.odb has no clock buffers, so the tree is not built`` in every
+mode and corner. To see it work on a real tree we built one in a scratch
+session with ``clock_tree_synthesis`` and the stock options, without
+legalizing, and ran the check on it. These figures show that the script
+reads a tree and are not the flow's::
+
+  core_clk, mode func, corner tt_025C_1v80: 13260 sinks, 16785 clock-tree pins
+    insertion, latest          2.272       3.5  pass   u_deframer/u_channel_table/g_entry[94].upper_entry[7]$_DFF_P_/CLK
+    skew                       0.761       0.6  FAIL
+    mean against axi_clk       1.150       0.6  FAIL
+    port registers (129)      -0.311       0.4  pass   u_deframer/input_data[0]$_DFF_P_/CLK (fr_data[0])
+
+A copy of the functional SDC with ``set_max_transition 0.08 -clock_path``
+added (``CLOCK_SDC``) failed on that tree with ``clock-path slew 0.101 ns
+over the limit of 0.08 ns`` at the slow corner.
+
+Note that in ``shift`` the timer still times ``rst_n`` and ``aresetn`` into
+the functional logic of every flop, although ``scan_en`` is held high, so
+6,430 core registers count as port registers there and their spread is
+judged against 0.4 ns.
+
+Idle power
+----------
+
+The bench's ``idle`` and ``workload`` runs are simulated on the netlist in
+Verilator with ``scripts/idle_power/kml_power_trace.sv`` as the top. A first
+run prints the window of the idle or load phase, and a second one traces
+that window into SAIF. The power is then read at the typical corner with the
+functional SDC. Three tool faults shaped the script:
+
+* Verilator runs flops built from the kit's cell models wrongly: data pass
+  through two flops on one edge. The netlist is therefore simulated with
+  cell models that Yosys writes from the typical Liberty, plus models of the
+  clock gates, which Liberty leaves out. With the kit's models the bench
+  failed on the netlist (``release mismatch`` at cycle 7,893), and with these
+  both runs pass and their windows match the RTL's to the cycle.
+* OpenSTA's SAIF reader stops at any name that holds the hierarchy divider,
+  and every name in the flat netlist does. ``saif_activity.py`` turns the
+  trace into ``set_power_activity`` commands instead.
+* Verilator traces the bench's ``clk`` as if it never toggled. OpenSTA gives
+  the ungated part of each tree its clock's rate whatever the trace says, and
+  gated clocks are traced correctly, so this does not reach the figures.
+
+On the newest placed netlist, with parasitics estimated from placement (all
+but 133 of 213,442 pins annotated)::
+
+  run                   window (ns)   cells (mW)   SRAMs (mW)
+  idle                175746-415746        8.147       34.889
+  workload             52434-656754       13.081       34.889
+  idle-power: idle at 62.3% of full load, limit 15%
+  FAIL idle-power: idle at 62.3% of full load is over the limit of 15%
+
+The placement before it gave 7.400 mW against 13.954 mW (53.0%). In idle
+the 959 clock gates take 2.98 mW between them, about 3.1 uW each on the
+free-running clock, and the channel table 6.3 mW with its own gates. Of the
+cells other than clock gates, the channel table's read logic takes 3.9 mW,
+most of it in the buffer tree of its select, the registered channel number,
+which changes in every cycle while flags arrive on every channel.
+The figures come before the clock tree, whose buffers add the same power to
+both runs, so the ratio will not fall by itself. These are estimates: they
+rest on placement parasitics and on SRAM views that are typical only.
+
+What remains
+------------
+
+Every check has still to run on the final layout: ``make own-checks`` once
+``6_final.odb`` and sign-off's parasitics exist. The four-state check needs
+the RTL to build in Icarus, and the clock-tree figures above are not a tree
+of the flow's.
