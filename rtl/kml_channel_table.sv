@@ -2,7 +2,11 @@
 // sequence number for each channel, in flip-flops. Each of the three groups
 // of an entry has its own clock gate, since they are written at different
 // times by different sources and one common gate would need a hold mux on
-// every bit. Nothing is clocked while the links are idle.
+// every bit. The entry gates sit behind one table gate that opens only for an
+// accepted byte, an upper write, a register access or reset, so nothing is
+// clocked while the links are idle. Only the enable and frame state are read
+// at the input stage. The rest of the configuration is read one stage later
+// by the read-stage channel, which changes only when a byte is accepted.
 module kml_channel_table (
   input  logic clk,
   input  logic reset_n,
@@ -13,19 +17,22 @@ module kml_channel_table (
   input  logic lookup_valid,
   input  logic [7:0] lookup_channel,
   input  logic lookup_flag,
+  input  logic lookup_accept,
   output logic lookup_enable,
-  output logic lookup_mapped,
-  output logic lookup_fcs32,
-  output logic lookup_short,
-  output logic [5:0] lookup_bundle,
   output logic [1:0] lookup_state,
+
+  // Read stage lookup
+  input  logic [7:0] read_channel,
+  output logic read_mapped,
+  output logic read_fcs32,
+  output logic read_short,
+  output logic [5:0] read_bundle,
+  output logic [11:0] read_upper,
 
   // Upper sequence bits
   input  logic upper_write,
   input  logic [7:0] upper_write_channel,
   input  logic [11:0] upper_write_value,
-  input  logic [7:0] upper_read_channel,
-  output logic [11:0] upper_read_value,
 
   // Register bus
   input  logic reg_request,
@@ -56,6 +63,19 @@ module kml_channel_table (
   assign access_channel = reg_address[9:2];
   assign config_write = reg_request & reg_write & ~address_error & ~init_active;
   assign config_value = reset_n ? {reg_write_data[11:8], reg_write_data[5:0]} : 10'd0;
+
+  // Table clock
+  logic table_active;
+  logic table_clk;
+
+  assign table_active = ~reset_n | reg_request | reg_done | lookup_accept | upper_write;
+
+  kml_clock_gate u_table_gate (
+    .clk(clk),
+    .enable(table_active),
+    .test_enable(test_mode),
+    .gated_clk(table_clk)
+  );
 
   logic flag_arrives;
   logic byte_arrives;
@@ -89,21 +109,21 @@ module kml_channel_table (
     assign upper_load = upper_write & (upper_write_channel == channel);
 
     kml_clock_gate u_config_gate (
-      .clk(clk),
+      .clk(table_clk),
       .enable(config_load),
       .test_enable(test_mode),
       .gated_clk(config_clk)
     );
 
     kml_clock_gate u_state_gate (
-      .clk(clk),
+      .clk(table_clk),
       .enable(state_load),
       .test_enable(test_mode),
       .gated_clk(state_clk)
     );
 
     kml_clock_gate u_upper_gate (
-      .clk(clk),
+      .clk(table_clk),
       .enable(upper_load),
       .test_enable(test_mode),
       .gated_clk(upper_clk)
@@ -130,10 +150,12 @@ module kml_channel_table (
     assign upper_table[channel] = upper_entry;
   end
 
-  // Reads
-  assign {lookup_short, lookup_fcs32, lookup_mapped, lookup_enable, lookup_bundle} = config_table[lookup_channel];
+  // Input stage reads
+  logic [9:0] lookup_config;
+
+  assign lookup_config = config_table[lookup_channel];
+  assign lookup_enable = lookup_config[6];
   assign lookup_state = state_table[lookup_channel];
-  assign upper_read_value = upper_table[upper_read_channel];
 
   // Register response
   logic response_load;
@@ -143,13 +165,42 @@ module kml_channel_table (
   assign response_load = ~reset_n | reg_request;
 
   kml_clock_gate u_response_gate (
-    .clk(clk),
+    .clk(table_clk),
     .enable(response_load),
     .test_enable(test_mode),
     .gated_clk(response_clk)
   );
 
-  always_ff @(posedge clk) begin
+  // Read stage reads. A configuration write in the cycle in which the byte
+  // was looked up has already replaced the entry, so we take the old value
+  // from the response register, which the write loaded at the same edge.
+  logic written_load;
+  logic written_clk;
+  logic read_written;
+  logic [9:0] read_config;
+
+  assign written_load = ~reset_n | lookup_accept;
+
+  kml_clock_gate u_written_gate (
+    .clk(table_clk),
+    .enable(written_load),
+    .test_enable(test_mode),
+    .gated_clk(written_clk)
+  );
+
+  always_ff @(posedge written_clk) begin
+    if (!reset_n) begin
+      read_written <= 1'b0;
+    end else begin
+      read_written <= config_write & (access_channel == lookup_channel);
+    end
+  end
+
+  assign read_config = read_written ? response_config : config_table[read_channel];
+  assign {read_short, read_fcs32, read_mapped, read_bundle} = {read_config[9:7], read_config[5:0]};
+  assign read_upper = upper_table[read_channel];
+
+  always_ff @(posedge table_clk) begin
     if (!reset_n) begin
       reg_done <= 1'b0;
     end else begin

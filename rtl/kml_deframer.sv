@@ -4,7 +4,9 @@
 // (CRC in D0, parse state in D1) at edge 1 and registers it at edge 2, taking
 // a write still in flight from the update logic or the last-write register
 // instead. At edge 3 the updated context is written back and a closing flag
-// registers a descriptor.
+// registers a descriptor. The pipeline behind the input stage runs on its own
+// gated clock branch, which opens only while a byte is accepted or still on
+// its way, so idle flags clock nothing but the input stage.
 module kml_deframer
   import kml_pkg::*;
 (
@@ -82,20 +84,21 @@ module kml_deframer
 
   // Channel table
   logic entry_enable;
-  logic entry_mapped;
-  logic entry_fcs32;
-  logic entry_short;
-  logic [5:0] entry_bundle;
   logic [1:0] entry_state;
   logic input_flag;
+  logic accept;
   logic upper_write;
   logic [11:0] upper_value;
   logic table_upper_write;
   logic [7:0] table_upper_channel;
   logic [11:0] table_upper_value;
-  logic [11:0] upper_read_value;
 
   logic [7:0] read_channel;
+  logic read_fcs32;
+  logic read_short;
+  logic read_mapped;
+  logic [5:0] read_bundle;
+  logic [11:0] read_upper;
   logic update_valid;
   logic [7:0] update_channel;
   logic update_take;
@@ -108,17 +111,18 @@ module kml_deframer
     .lookup_valid(input_valid),
     .lookup_channel(input_channel),
     .lookup_flag(input_flag),
+    .lookup_accept(accept),
     .lookup_enable(entry_enable),
-    .lookup_mapped(entry_mapped),
-    .lookup_fcs32(entry_fcs32),
-    .lookup_short(entry_short),
-    .lookup_bundle(entry_bundle),
     .lookup_state(entry_state),
+    .read_channel(read_channel),
+    .read_mapped(read_mapped),
+    .read_fcs32(read_fcs32),
+    .read_short(read_short),
+    .read_bundle(read_bundle),
+    .read_upper(read_upper),
     .upper_write(table_upper_write),
     .upper_write_channel(table_upper_channel),
     .upper_write_value(table_upper_value),
-    .upper_read_channel(read_channel),
-    .upper_read_value(upper_read_value),
     .reg_request(reg_request),
     .reg_write(reg_write),
     .reg_address(reg_address),
@@ -136,7 +140,6 @@ module kml_deframer
   logic accept_open;
   logic accept_data;
   logic accept_close;
-  logic accept;
 
   assign input_flag = input_data == FLAG;
   assign input_live = input_valid & entry_enable;
@@ -146,27 +149,34 @@ module kml_deframer
   assign accept_close = input_live & (entry_state == STATE_FRAME) & input_flag;
   assign accept = accept_clear | accept_open | accept_data | accept_close;
 
+  // Pipeline clock
+  logic pipeline_active;
+  logic pipeline_clk;
+
+  kml_clock_gate u_pipeline_gate (
+    .clk(clk),
+    .enable(pipeline_active),
+    .test_enable(test_mode),
+    .gated_clk(pipeline_clk)
+  );
+
   // Read stage, edge 1
   logic read_valid;
   logic [7:0] read_data;
   logic read_close;
   logic read_clear;
-  logic read_fcs32;
-  logic read_short;
-  logic read_mapped;
-  logic [5:0] read_bundle;
   logic read_from_update;
   logic read_from_written;
   logic read_clk;
 
   kml_clock_gate u_read_gate (
-    .clk(clk),
+    .clk(pipeline_clk),
     .enable(accept),
     .test_enable(test_mode),
     .gated_clk(read_clk)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!reset_n) begin
       read_valid <= 1'b0;
     end else begin
@@ -181,10 +191,6 @@ module kml_deframer
     read_data <= input_data;
     read_close <= accept_close;
     read_clear <= accept_clear;
-    read_fcs32 <= entry_fcs32;
-    read_short <= entry_short;
-    read_mapped <= entry_mapped;
-    read_bundle <= entry_bundle;
     read_from_update <= read_valid & (read_channel == input_channel);
     read_from_written <= update_valid & (update_channel == input_channel);
   end
@@ -248,13 +254,13 @@ module kml_deframer
   logic update_clk;
 
   kml_clock_gate u_update_gate (
-    .clk(clk),
+    .clk(pipeline_clk),
     .enable(read_valid),
     .test_enable(test_mode),
     .gated_clk(update_clk)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!reset_n) begin
       update_valid <= 1'b0;
     end else begin
@@ -271,7 +277,7 @@ module kml_deframer
     update_short <= read_short;
     update_mapped <= read_mapped;
     update_bundle <= read_bundle;
-    update_upper <= upper_read_value;
+    update_upper <= read_upper;
     update_crc <= bypass ? bypass_crc : sram_crc;
     update_context <= bypass ? bypass_context : sram_context;
   end
@@ -363,13 +369,13 @@ module kml_deframer
   logic table_upper_clk;
 
   kml_clock_gate u_table_upper_gate (
-    .clk(clk),
+    .clk(pipeline_clk),
     .enable(upper_write),
     .test_enable(test_mode),
     .gated_clk(table_upper_clk)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!reset_n) begin
       table_upper_write <= 1'b0;
     end else begin
@@ -386,7 +392,7 @@ module kml_deframer
   logic written_clk;
 
   kml_clock_gate u_written_gate (
-    .clk(clk),
+    .clk(pipeline_clk),
     .enable(update_valid),
     .test_enable(test_mode),
     .gated_clk(written_clk)
@@ -416,13 +422,13 @@ module kml_deframer
   assign fragment = close_status == STATUS_FRAGMENT;
 
   kml_clock_gate u_descriptor_gate (
-    .clk(clk),
+    .clk(pipeline_clk),
     .enable(descriptor_load),
     .test_enable(test_mode),
     .gated_clk(descriptor_clk)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (!reset_n) begin
       desc_valid <= 1'b0;
     end else begin
@@ -447,6 +453,9 @@ module kml_deframer
       desc_sequence <= {update_upper, update_context.sequence_low};
     end
   end
+
+  // Every stage and the table's upper write keep the branch open until they empty
+  assign pipeline_active = ~reset_n | accept | read_valid | update_valid | table_upper_write | desc_valid;
 
   // Packed in field order, reserved bits first
   assign desc = {8'd0, desc_mapped, desc_status, desc_channel, desc_bundle, desc_short, desc_begin, desc_end, desc_length, desc_sequence};

@@ -5,6 +5,8 @@
 // to three entries are read ahead into a small prefetch buffer, so the head
 // is always in flip-flops and releases can leave on consecutive cycles. The
 // tick counter counts 64-cycle ticks from the end of the initialization pass.
+// It runs on the free clock, and the rest of the queue is clocked only while a
+// decision is in the stage before it or the queue holds anything.
 module kml_hold_queue
   import kml_pkg::*;
 (
@@ -14,6 +16,7 @@ module kml_hold_queue
   input  logic init_active,
 
   // Hold from the decision stage
+  input  logic decision_valid,
   input  logic push,
   input  verdict_t push_verdict,
   input  logic [12:0] push_delay,
@@ -74,11 +77,30 @@ module kml_hold_queue
     end
   end
 
+  // Queue clock
+  logic write_valid;
+  logic [9:0] write_pointer;
+  logic [9:0] read_pointer;
+  logic read_landing;
+  logic [1:0] buffered;
+  logic queue_active;
+  logic queue_clk;
+
+  assign queue_active = ~reset_n | decision_valid | write_valid | (read_pointer != write_pointer) | read_landing
+                        | (buffered != 2'd0);
+
+  kml_clock_gate u_queue_gate (
+    .clk(clk),
+    .enable(queue_active),
+    .test_enable(test_mode),
+    .gated_clk(queue_clk)
+  );
+
   // Slot allocation and occupancy
   logic [8:0] allocate_pointer;
   logic [8:0] release_pointer;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (!reset_n) begin
       allocate_pointer <= 9'd0;
       release_pointer <= 9'd0;
@@ -105,7 +127,6 @@ module kml_hold_queue
   // The slot written is always the next after the last write, so the write
   // pointer doubles as the SRAM address. The due tick is added up here and
   // not in the decision cycle, which is busy with the priority.
-  logic write_valid;
   logic [7:0] write_channel;
   logic [23:0] write_sequence;
   logic [5:0] write_bundle;
@@ -115,9 +136,8 @@ module kml_hold_queue
   logic [12:0] write_delay;
   logic [13:0] write_due;
   logic write_clk;
-  logic [9:0] write_pointer;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (!reset_n) begin
       write_valid <= 1'b0;
       write_pointer <= 10'd0;
@@ -130,7 +150,7 @@ module kml_hold_queue
   end
 
   kml_clock_gate u_write_gate (
-    .clk(clk),
+    .clk(queue_clk),
     .enable(push),
     .test_enable(test_mode),
     .gated_clk(write_clk)
@@ -150,7 +170,6 @@ module kml_hold_queue
 
   // SRAMs
   logic read_enable;
-  logic [9:0] read_pointer;
   logic [31:0] q0_read_data;
   logic [31:0] q1_read_data;
 
@@ -179,11 +198,10 @@ module kml_hold_queue
   // read of the row being written returns unknown data. Credits count the
   // buffered entries and the reads in flight, so a landing always has room.
   logic [1:0] credits;
-  logic read_landing;
 
   assign read_enable = (read_pointer != write_pointer) & (credits != 2'(PREFETCH));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (!reset_n) begin
       read_pointer <= 10'd0;
       credits <= 2'd0;
@@ -209,14 +227,13 @@ module kml_hold_queue
   logic [PREFETCH-1:0] due;
   logic [1:0] land_index;
   logic [1:0] head_index;
-  logic [1:0] buffered;
   logic [PREFETCH-1:0] buffer_clk;
   entry_t head;
   logic head_due;
 
   for (genvar i = 0; i < PREFETCH; i++) begin : g_buffer
     kml_clock_gate u_entry_gate (
-      .clk(clk),
+      .clk(queue_clk),
       .enable(read_landing & (land_index == 2'(i))),
       .test_enable(test_mode),
       .gated_clk(buffer_clk[i])
@@ -236,7 +253,7 @@ module kml_hold_queue
     assign buffer[i] = stored;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (!reset_n) begin
       land_index <= 2'd0;
       head_index <= 2'd0;

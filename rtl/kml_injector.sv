@@ -4,7 +4,9 @@
 // copy per group of rules, the rules' fire bits are registered at edge 5,
 // and the lowest-numbered firing rule decides the verdict that is registered
 // at the output at edge 6. Frames that are not fragments pass through the
-// same stages, so every descriptor gets exactly one verdict, in order.
+// same stages, so every descriptor gets exactly one verdict, in order. The
+// rules, the LFSR and these stages share one gated clock branch that opens
+// only for a descriptor in flight, a register access or a seed write.
 module kml_injector
   import kml_pkg::*;
 (
@@ -57,7 +59,23 @@ module kml_injector
 
   assign accept = desc_valid & ~init_active;
 
-  always_ff @(posedge clk) begin
+  // Rule array clock
+  logic access_pending;
+  logic valid_2;
+  logic rules_active;
+  logic rules_clk;
+
+  assign rules_active = ~reset_n | desc_valid | valid_1 | valid_2 | hold_overflow | reg_request | access_pending
+                        | reg_done | lfsr_seed_write;
+
+  kml_clock_gate u_rules_gate (
+    .clk(clk),
+    .enable(rules_active),
+    .test_enable(test_mode),
+    .gated_clk(rules_clk)
+  );
+
+  always_ff @(posedge rules_clk) begin
     if (!reset_n) begin
       valid_1 <= 1'b0;
       fragment_1 <= 1'b0;
@@ -69,7 +87,7 @@ module kml_injector
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_key
     kml_clock_gate u_key_gate (
-      .clk(clk),
+      .clk(rules_clk),
       .enable(accept),
       .test_enable(test_mode),
       .gated_clk(key_clk[g])
@@ -100,7 +118,7 @@ module kml_injector
   kml_lfsr #(
     .STEPS(16 * RULES)
   ) u_lfsr (
-    .clk(clk),
+    .clk(rules_clk),
     .reset_n(reset_n),
     .test_mode(test_mode),
     .advance(fragment_1),
@@ -119,7 +137,6 @@ module kml_injector
   logic [GROUPS-1:0] select_clk;
   logic request_ok;
   logic address_error;
-  logic access_pending;
   logic access_error;
   logic [5:0] write_enable [RULES];
   logic [RULES-1:0] read_select;
@@ -134,7 +151,7 @@ module kml_injector
   assign request_ok = reg_request & ~init_active;
   assign address_error = (rule_index >= 6'(RULES)) | (reg_write & (request_index[2:1] == 2'b11));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rules_clk) begin
     if (!reset_n) begin
       access_pending <= 1'b0;
       access_error <= 1'b0;
@@ -160,7 +177,7 @@ module kml_injector
   end
 
   kml_clock_gate u_write_data_gate (
-    .clk(clk),
+    .clk(rules_clk),
     .enable(request_ok | ~reset_n),
     .test_enable(test_mode),
     .gated_clk(write_data_clk)
@@ -178,7 +195,7 @@ module kml_injector
     logic [7:0] register_select;
 
     kml_clock_gate u_select_gate (
-      .clk(clk),
+      .clk(rules_clk),
       .enable(request_ok),
       .test_enable(test_mode),
       .gated_clk(select_clk[g])
@@ -199,7 +216,7 @@ module kml_injector
   end
 
   kml_clock_gate u_read_data_gate (
-    .clk(clk),
+    .clk(rules_clk),
     .enable(access_pending),
     .test_enable(test_mode),
     .gated_clk(read_data_clk)
@@ -217,7 +234,7 @@ module kml_injector
 
   for (genvar r = 0; r < RULES; r++) begin : g_rule
     kml_rule u_rule (
-      .clk(clk),
+      .clk(rules_clk),
       .reset_n(reset_n),
       .test_mode(test_mode),
       .fragment_valid(fragment_1),
@@ -241,7 +258,6 @@ module kml_injector
   // The action is registered with the fire bit, so that a fragment never
   // sees its match fields and its action from two different writes of
   // RULE_CONTROL.
-  logic valid_2;
   logic fragment_2;
   frame_status_t status_2;
   logic [7:0] channel_2;
@@ -255,7 +271,7 @@ module kml_injector
   logic stage_2_clk;
   logic match_2_clk;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rules_clk) begin
     if (!reset_n) begin
       valid_2 <= 1'b0;
       fragment_2 <= 1'b0;
@@ -266,7 +282,7 @@ module kml_injector
   end
 
   kml_clock_gate u_stage_2_gate (
-    .clk(clk),
+    .clk(rules_clk),
     .enable(valid_1),
     .test_enable(test_mode),
     .gated_clk(stage_2_clk)
@@ -284,7 +300,7 @@ module kml_injector
   end
 
   kml_clock_gate u_match_2_gate (
-    .clk(clk),
+    .clk(rules_clk),
     .enable(fragment_1),
     .test_enable(test_mode),
     .gated_clk(match_2_clk)
@@ -370,7 +386,7 @@ module kml_injector
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rules_clk) begin
     if (!reset_n) begin
       hold_overflow <= 1'b0;
     end else begin
@@ -388,6 +404,7 @@ module kml_injector
     .reset_n(reset_n),
     .test_mode(test_mode),
     .init_active(init_active),
+    .decision_valid(valid_2),
     .push(hold),
     .push_verdict(verdict),
     .push_delay(winner_delay),

@@ -119,9 +119,26 @@ module kml_regfile (
   logic verdict_overflow_clk;
   logic hold_overflow_clk;
 
+  // Register file clock, open for reset, the initialization pass, an access,
+  // an overflow and the interrupt level that follows a change of status
+  logic irq_change;
+  logic regfile_active;
+  logic regfile_clk;
+
+  assign irq_change = irq_level != (|(irq_status & irq_enable));
+  assign regfile_active = ~reset_n | init_active | request | busy | verdict_overflow | hold_overflow | lfsr_seed_write
+                          | irq_change;
+
+  kml_clock_gate u_regfile_gate (
+    .clk(clk),
+    .enable(regfile_active),
+    .test_enable(test_mode),
+    .gated_clk(regfile_clk)
+  );
+
   // Initialization pass
   kml_clock_gate u_init_gate (
-    .clk(clk),
+    .clk(regfile_clk),
     .enable(!reset_n || init_active),
     .test_enable(test_mode),
     .gated_clk(init_clk)
@@ -153,7 +170,7 @@ module kml_regfile (
   // Handshake with the AXI slave
   // The answer falls once the request has fallen, and busy falls one cycle
   // later, so the slave never sees a low answer with a stale busy.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge regfile_clk) begin
     if (!reset_n) begin
       busy <= 1'b0;
       answer <= 1'b0;
@@ -178,7 +195,7 @@ module kml_regfile (
   // Access held for the units
   // The slave may be reset during an access, so the core keeps its own copy.
   kml_clock_gate u_access_gate (
-    .clk(clk),
+    .clk(regfile_clk),
     .enable(take),
     .test_enable(test_mode),
     .gated_clk(access_clk)
@@ -206,7 +223,7 @@ module kml_regfile (
   assign answer_load = local_request || unit_done;
 
   kml_clock_gate u_answer_gate (
-    .clk(clk),
+    .clk(regfile_clk),
     .enable(answer_load),
     .test_enable(test_mode),
     .gated_clk(answer_clk)
@@ -280,7 +297,7 @@ module kml_regfile (
   // Bits 31:1 are reserved. A later control bit is meant to join this
   // register on the same gated clock.
   kml_clock_gate u_control_gate (
-    .clk(clk),
+    .clk(regfile_clk),
     .enable(!reset_n || write_control),
     .test_enable(test_mode),
     .gated_clk(control_clk)
@@ -296,7 +313,7 @@ module kml_regfile (
 
   // SWEEP_INTERVAL
   kml_clock_gate u_sweep_interval_gate (
-    .clk(clk),
+    .clk(regfile_clk),
     .enable(!reset_n || write_sweep_interval),
     .test_enable(test_mode),
     .gated_clk(sweep_interval_clk)
@@ -312,7 +329,7 @@ module kml_regfile (
 
   // LFSR_SEED
   kml_clock_gate u_lfsr_seed_gate (
-    .clk(clk),
+    .clk(regfile_clk),
     .enable(!reset_n || write_lfsr_seed),
     .test_enable(test_mode),
     .gated_clk(lfsr_seed_clk)
@@ -326,7 +343,7 @@ module kml_regfile (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge regfile_clk) begin
     if (!reset_n) begin
       lfsr_seed_write <= 1'b0;
     end else begin
@@ -336,7 +353,7 @@ module kml_regfile (
 
   // Interrupt status and enable
   // An overflow in the cycle of a clearing write leaves its bit set.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge regfile_clk) begin
     if (!reset_n) begin
       irq_status <= 2'd0;
       irq_enable <= 2'd0;
@@ -359,7 +376,7 @@ module kml_regfile (
   assign hold_overflow_load = !reset_n || hold_overflow || hold_overflow_clear;
 
   kml_clock_gate u_verdict_overflow_gate (
-    .clk(clk),
+    .clk(regfile_clk),
     .enable(verdict_overflow_load),
     .test_enable(test_mode),
     .gated_clk(verdict_overflow_clk)
@@ -376,7 +393,7 @@ module kml_regfile (
   end
 
   kml_clock_gate u_hold_overflow_gate (
-    .clk(clk),
+    .clk(regfile_clk),
     .enable(hold_overflow_load),
     .test_enable(test_mode),
     .gated_clk(hold_overflow_clk)

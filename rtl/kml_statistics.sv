@@ -65,6 +65,22 @@ module kml_statistics (
   logic [31:0] answer_value;
   logic answer_clk;
 
+  // Unit clock, open for an update, a register access, the initialization
+  // pass and while any pipeline still holds an operation
+  logic [2:0] pipeline_busy;
+  logic statistics_active;
+  logic statistics_clk;
+
+  assign statistics_active = ~reset_n | init_active | stat_valid | reg_request | reg_done | depth_update_valid
+                             | (|pipeline_busy);
+
+  kml_clock_gate u_statistics_gate (
+    .clk(clk),
+    .enable(statistics_active),
+    .test_enable(test_mode),
+    .gated_clk(statistics_clk)
+  );
+
   // Update decode
   assign fragment_update = stat_valid && stat_fragment;
   assign event_update = stat_valid && stat_event;
@@ -86,7 +102,7 @@ module kml_statistics (
 
   // Counter pipelines
   kml_statistics_pipeline u_fragment_pipeline (
-    .clk(clk),
+    .clk(statistics_clk),
     .reset_n(reset_n),
     .test_mode(test_mode),
     .init_active(init_active),
@@ -103,11 +119,12 @@ module kml_statistics (
     .sram_read_data(sram_read_data[0]),
     .sram_write_enable(sram_write_enable[0]),
     .sram_write_address(sram_write_address[0]),
-    .sram_write_data(sram_write_data[0])
+    .sram_write_data(sram_write_data[0]),
+    .busy(pipeline_busy[0])
   );
 
   kml_statistics_pipeline u_byte_pipeline (
-    .clk(clk),
+    .clk(statistics_clk),
     .reset_n(reset_n),
     .test_mode(test_mode),
     .init_active(init_active),
@@ -124,11 +141,12 @@ module kml_statistics (
     .sram_read_data(sram_read_data[1]),
     .sram_write_enable(sram_write_enable[1]),
     .sram_write_address(sram_write_address[1]),
-    .sram_write_data(sram_write_data[1])
+    .sram_write_data(sram_write_data[1]),
+    .busy(pipeline_busy[1])
   );
 
   kml_statistics_pipeline u_event_pipeline (
-    .clk(clk),
+    .clk(statistics_clk),
     .reset_n(reset_n),
     .test_mode(test_mode),
     .init_active(init_active),
@@ -145,7 +163,8 @@ module kml_statistics (
     .sram_read_data(sram_read_data[2]),
     .sram_write_enable(sram_write_enable[2]),
     .sram_write_address(sram_write_address[2]),
-    .sram_write_data(sram_write_data[2])
+    .sram_write_data(sram_write_data[2]),
+    .busy(pipeline_busy[2])
   );
 
   // Counter SRAMs
@@ -184,7 +203,7 @@ module kml_statistics (
   // local copy, which keeps the long wire from the tracker out of the compare.
   assign depth_update_load = stat_valid && stat_depth_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge statistics_clk) begin
     if (!reset_n) begin
       depth_update_valid <= 1'b0;
     end else begin
@@ -193,7 +212,7 @@ module kml_statistics (
   end
 
   kml_clock_gate u_depth_update_gate (
-    .clk(clk),
+    .clk(statistics_clk),
     .enable(depth_update_load),
     .test_enable(test_mode),
     .gated_clk(depth_update_clk)
@@ -220,7 +239,7 @@ module kml_statistics (
     assign clear_hit = depth_read && depth_read_bundle == 6'(b);
 
     kml_clock_gate u_gate (
-      .clk(clk),
+      .clk(statistics_clk),
       .enable(init_active || clear_hit || (update_hit && update_larger)),
       .test_enable(test_mode),
       .gated_clk(depth_clk[b])
@@ -248,7 +267,7 @@ module kml_statistics (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge statistics_clk) begin
     if (!reset_n) begin
       reg_done <= 1'b0;
       reg_error <= 1'b0;
@@ -259,7 +278,7 @@ module kml_statistics (
   end
 
   kml_clock_gate u_answer_gate (
-    .clk(clk),
+    .clk(statistics_clk),
     .enable(answer_load),
     .test_enable(test_mode),
     .gated_clk(answer_clk)

@@ -28,7 +28,9 @@ module kml_statistics_pipeline (
   input  logic [31:0] sram_read_data,
   output logic sram_write_enable,
   output logic [7:0] sram_write_address,
-  output logic [31:0] sram_write_data
+  output logic [31:0] sram_write_data,
+
+  output logic busy
 );
 
   logic clear_pending;
@@ -107,6 +109,8 @@ module kml_statistics_pipeline (
       history_valid <= write_valid;
     end
   end
+
+  assign busy = clear_pending | stage1_valid | stage2_valid | stage3_valid | write_valid | history_valid;
 
   // Stage 1, read address to the SRAM
   kml_clock_gate u_stage1_gate (

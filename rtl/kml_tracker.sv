@@ -166,8 +166,32 @@ module kml_tracker
     end
   end
 
+  // Tracker clock. Only the interval counter above runs on the free clock, and
+  // the rest of the tracker sees edges while a slot is waiting or in flight.
+  logic register_pending;
+  logic register_immediate;
+  logic read_valid;
+  logic loop_valid;
+  logic update_valid;
+  logic history_valid;
+  logic classify_valid;
+  logic count_valid;
+  logic tracker_active;
+  logic tracker_clk;
+
+  assign tracker_active = ~reset_n | desc_valid | reg_request | register_pending | register_immediate | sweep_tick
+                          | sweep_pending | read_valid | loop_valid | update_valid | history_valid | classify_valid
+                          | count_valid | stat_valid | reg_done;
+
+  kml_clock_gate u_tracker_gate (
+    .clk(clk),
+    .enable(tracker_active),
+    .test_enable(test_mode),
+    .gated_clk(tracker_clk)
+  );
+
   // A visit that finds the pending flag still set is merged with it
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     if (!reset_n) begin
       sweep_pending <= 1'b0;
     end else if (sweep_tick) begin
@@ -178,7 +202,7 @@ module kml_tracker
   end
 
   kml_clock_gate u_sweep_gate (
-    .clk(clk),
+    .clk(tracker_clk),
     .enable(sweep_take | ~reset_n),
     .test_enable(test_mode),
     .gated_clk(sweep_clock)
@@ -200,9 +224,7 @@ module kml_tracker
   logic register_command;
   logic register_restart;
   logic register_needs_slot;
-  logic register_pending;
   logic register_take;
-  logic register_immediate;
   logic register_immediate_error;
 
   assign register_accept = reg_request & ~init_active;
@@ -211,7 +233,7 @@ module kml_tracker
   assign register_restart = reg_write & register_command & reg_write_data[8];
   assign register_needs_slot = register_inspect | register_restart;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     if (!reset_n) begin
       register_pending <= 1'b0;
     end else if (register_accept & register_needs_slot) begin
@@ -222,7 +244,7 @@ module kml_tracker
   end
 
   // Accesses that need no window are answered in the next cycle
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     if (!reset_n) begin
       register_immediate <= 1'b0;
       register_immediate_error <= 1'b0;
@@ -293,7 +315,7 @@ module kml_tracker
   logic format_clock;
 
   kml_clock_gate u_format_gate (
-    .clk(clk),
+    .clk(tracker_clk),
     .enable(slot_valid & (slot_kind == SLOT_FRAGMENT)),
     .test_enable(test_mode),
     .gated_clk(format_clock)
@@ -310,7 +332,6 @@ module kml_tracker
   // ---------------------------------------------------------------------
   // Read stage: T0, T1 and T2 take the address at the edge that loads it
 
-  logic read_valid;
   slot_kind_t read_kind;
   logic [5:0] read_bundle;
   logic read_short;
@@ -319,7 +340,7 @@ module kml_tracker
   logic read_clock;
   logic read_window_slot;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     if (!reset_n) begin
       read_valid <= 1'b0;
     end else begin
@@ -328,7 +349,7 @@ module kml_tracker
   end
 
   kml_clock_gate u_read_gate (
-    .clk(clk),
+    .clk(tracker_clk),
     .enable(slot_valid),
     .test_enable(test_mode),
     .gated_clk(read_clock)
@@ -349,7 +370,6 @@ module kml_tracker
   logic [5:0] table_write_row;
   window_t table_write_window;
   window_t table_read_window;
-  logic update_valid;
   logic update_write;
   logic [5:0] update_bundle;
   window_t update_window;
@@ -395,7 +415,6 @@ module kml_tracker
   // still pass a single 2:1 mux, since the other side is decided from
   // registers.
 
-  logic loop_valid;
   slot_kind_t loop_kind;
   logic [5:0] loop_bundle;
   logic loop_short;
@@ -413,7 +432,6 @@ module kml_tracker
   logic loop_clock;
   logic fetch_clock;
   window_t fetch_window;
-  logic history_valid;
   logic [5:0] history_bundle;
   window_t history_window;
   logic fetch_from_update;
@@ -430,7 +448,7 @@ module kml_tracker
   assign fetch_bypass_window = fetch_from_update ? update_window : history_window;
 
   kml_clock_gate u_fetch_gate (
-    .clk(clk),
+    .clk(tracker_clk),
     .enable(read_window_slot),
     .test_enable(test_mode),
     .gated_clk(fetch_clock)
@@ -440,7 +458,7 @@ module kml_tracker
     fetch_window <= (fetch_from_update | fetch_from_history) ? fetch_bypass_window : table_read_window;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     if (!reset_n) begin
       loop_valid <= 1'b0;
     end else begin
@@ -449,7 +467,7 @@ module kml_tracker
   end
 
   kml_clock_gate u_loop_gate (
-    .clk(clk),
+    .clk(tracker_clk),
     .enable(read_valid),
     .test_enable(test_mode),
     .gated_clk(loop_clock)
@@ -566,7 +584,7 @@ module kml_tracker
   logic update_clock;
   logic history_clock;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     if (!reset_n) begin
       update_valid <= 1'b0;
       history_valid <= 1'b0;
@@ -577,7 +595,7 @@ module kml_tracker
   end
 
   kml_clock_gate u_update_gate (
-    .clk(clk),
+    .clk(tracker_clk),
     .enable(loop_window_slot),
     .test_enable(test_mode),
     .gated_clk(update_clock)
@@ -590,7 +608,7 @@ module kml_tracker
   end
 
   kml_clock_gate u_history_gate (
-    .clk(clk),
+    .clk(tracker_clk),
     .enable(update_valid),
     .test_enable(test_mode),
     .gated_clk(history_clock)
@@ -609,7 +627,7 @@ module kml_tracker
 
   assign answer_slot = loop_valid & ((loop_kind == SLOT_INSPECT) | (loop_kind == SLOT_RESTART));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     if (!reset_n) begin
       reg_done <= 1'b0;
       reg_error <= 1'b0;
@@ -620,7 +638,7 @@ module kml_tracker
   end
 
   kml_clock_gate u_answer_gate (
-    .clk(clk),
+    .clk(tracker_clk),
     .enable(register_immediate | answer_slot),
     .test_enable(test_mode),
     .gated_clk(answer_clock)
@@ -637,7 +655,6 @@ module kml_tracker
   // ---------------------------------------------------------------------
   // Classify stage, from registered copies of the loop's inputs
 
-  logic classify_valid;
   logic classify_clock;
   slot_kind_t classify_kind;
   logic [5:0] classify_bundle;
@@ -656,7 +673,7 @@ module kml_tracker
   logic classify_mark_valid;
   logic [63:0] classify_bitmap;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     if (!reset_n) begin
       classify_valid <= 1'b0;
     end else begin
@@ -665,7 +682,7 @@ module kml_tracker
   end
 
   kml_clock_gate u_classify_gate (
-    .clk(clk),
+    .clk(tracker_clk),
     .enable(loop_valid),
     .test_enable(test_mode),
     .gated_clk(classify_clock)
@@ -779,7 +796,6 @@ module kml_tracker
   // ---------------------------------------------------------------------
   // Count stage
 
-  logic count_valid;
   logic count_clock;
   logic [5:0] count_bundle;
   logic count_fragment;
@@ -794,7 +810,7 @@ module kml_tracker
   logic count_depth_valid;
   logic [5:0] count_depth;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     if (!reset_n) begin
       count_valid <= 1'b0;
     end else begin
@@ -803,7 +819,7 @@ module kml_tracker
   end
 
   kml_clock_gate u_count_gate (
-    .clk(clk),
+    .clk(tracker_clk),
     .enable(classify_update),
     .test_enable(test_mode),
     .gated_clk(count_clock)
@@ -831,7 +847,7 @@ module kml_tracker
   // The holes were counted by groups of eight a stage earlier
   assign count_low = {1'b0, count_base_value[6:0]} + {1'b0, sum_groups(count_hole_groups)};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     if (!reset_n) begin
       stat_valid <= 1'b0;
       stat_fragment <= 1'b0;
@@ -846,7 +862,7 @@ module kml_tracker
   end
 
   kml_clock_gate u_output_gate (
-    .clk(clk),
+    .clk(tracker_clk),
     .enable(count_valid),
     .test_enable(test_mode),
     .gated_clk(output_clock)

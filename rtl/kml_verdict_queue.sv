@@ -99,7 +99,20 @@ module kml_verdict_queue
   assign push = verdict_valid & ~take_verdict & (~full | pop);
   assign release_taken = take_release;
 
-  always_ff @(posedge clk) begin
+  // Queue clock, open while anything is waiting or arriving
+  logic queue_active;
+  logic queue_clk;
+
+  assign queue_active = ~reset_n | verdict_valid | release_valid | vd_valid | ~empty | overflow;
+
+  kml_clock_gate u_queue_gate (
+    .clk(clk),
+    .enable(queue_active),
+    .test_enable(test_mode),
+    .gated_clk(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (!reset_n) begin
       write_index <= 4'd0;
       read_index <= 4'd0;
@@ -129,7 +142,7 @@ module kml_verdict_queue
     entry_t stored;
 
     kml_clock_gate u_entry_gate (
-      .clk(clk),
+      .clk(queue_clk),
       .enable(push & (write_index == 4'(i))),
       .test_enable(test_mode),
       .gated_clk(entry_clk[i])
@@ -157,7 +170,7 @@ module kml_verdict_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge queue_clk) begin
     if (!reset_n) begin
       vd_valid <= 1'b0;
     end else begin
@@ -166,7 +179,7 @@ module kml_verdict_queue
   end
 
   kml_clock_gate u_output_gate (
-    .clk(clk),
+    .clk(queue_clk),
     .enable(load),
     .test_enable(test_mode),
     .gated_clk(output_clk)
