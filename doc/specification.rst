@@ -49,7 +49,15 @@ the channel table, which is written once per frame. The sequence format is
 negotiated per bundle and cannot be read from the MP header, so the channel
 table carries it and the descriptor passes it on. A flag on a channel that is
 not inside a frame is dropped at the input stage, using the frame state held
-in flip-flops, so idle links never reach the context SRAMs.
+in flip-flops, so idle links never reach the context SRAMs. Only the enable
+bit and the frame state are looked up by the input register's channel. The
+bundle, the format, the FCS select and the upper sequence bits are read one
+stage later by the read stage's channel, which changes only when a byte is
+accepted, so the wide table multiplexer stays still while flags arrive on
+every channel. A configuration write in the cycle in which a byte is looked
+up has already replaced the entry when the byte reaches the read stage, so
+that byte takes the entry's old value from the register answer, which the
+write loaded at the same edge.
 
 The injector has ``RULES`` rule engines, 12 in this build. The parameter may
 take any value from 12 to 20 after trial synthesis, and nothing in the design
@@ -71,9 +79,9 @@ manager can take the verdict.
 edge  stage
 ====  ==============================================================
 0     input register samples ``fr_valid``, ``fr_chan``, ``fr_data``
-1     context read address taken by D0 and D1, channel table read
-      registered
-2     context word registered behind the same-channel bypass mux
+1     context read address taken by D0 and D1
+2     context word registered behind the same-channel bypass mux,
+      with the channel's configuration and upper sequence bits
 3     destuffing, CRC check and close detection, descriptor
       registered, context write issued
 4     descriptor registered again at the rule array
@@ -480,9 +488,40 @@ about 2 mW. We keep idle well below that in four ways:
   does not toggle;
 * nearly every register sits behind a clock gate.
 
-What stays clocked in idle is the input stage, the sweep and hold-queue tick
-counters, the synchronizers, and the clock root and gate cells, about 100
-registers in all. We estimate this at under 1 mW, under 8% of full load. The
+Each unit gate is enabled by the unit's own activity, taken from registers
+where possible, so that the enable settles well before the gate's setup
+time at the slow corner. The only late term is the deframer's acceptance of
+a byte, which already enables the read stage's gate.
+
+======================  =====================================================
+branch gate             open for
+======================  =====================================================
+channel table           reset, a register access and its answer, an accepted
+                        byte, an upper sequence write
+deframer pipeline       reset, an accepted byte, a byte in the read or update
+                        stage, an upper sequence write, a descriptor
+rule array              reset, a descriptor in the two rule stages, a hold
+                        overflow, a register access and its answer, a seed
+                        write
+hold queue              reset, a verdict in the decision stage, a write, an
+                        entry left to read ahead, a read landing, a buffered
+                        entry
+verdict queue           reset, a verdict or release offered, a valid output,
+                        a queued verdict, an overflow
+tracker                 reset, a descriptor, a register access or answer, a
+                        sweep tick or pending visit, a slot in flight, a
+                        statistics update
+statistics              reset, initialization, an update, a register access
+                        and its answer, a depth update, an operation in any
+                        counter pipeline
+register file           reset, initialization, an AXI request or access in
+                        progress, an overflow, a seed write, an interrupt
+                        level change
+======================  =====================================================
+
+What stays clocked in idle is the input stage, the sweep interval counter,
+the hold-queue tick counter, the synchronizers, the AXI slave, and the clock
+root with the branch gates, about 100 registers in all. We estimate this at under 1 mW, under 8% of full load. The
 project's idle-power script measures the ratio on the final netlist with
 extracted parasitics.
 
