@@ -151,10 +151,7 @@ module kml_channel_table (
   end
 
   // Input stage reads
-  logic [9:0] lookup_config;
-
-  assign lookup_config = config_table[lookup_channel];
-  assign lookup_enable = lookup_config[6];
+  assign lookup_enable = config_table[lookup_channel][6];
   assign lookup_state = state_table[lookup_channel];
 
   // Register response
