@@ -25,6 +25,7 @@ module kml_hold_queue
 
   // Release at the head
   output logic release_valid,
+  output logic release_waiting,
   output verdict_t release_verdict,
   input  logic pop,
 
@@ -286,7 +287,8 @@ module kml_hold_queue
   end
 
   // Release
-  assign release_valid = (buffered != 2'd0) & head_due;
+  assign release_waiting = buffered != 2'd0;
+  assign release_valid = release_waiting & head_due;
 
   always_comb begin
     release_verdict = '0;

@@ -396,6 +396,7 @@ module kml_injector
 
   // Hold queue
   logic release_valid;
+  logic release_waiting;
   verdict_t release_verdict;
   logic release_taken;
 
@@ -411,6 +412,7 @@ module kml_injector
     .full(hold_full),
     .push_slot(hold_slot),
     .release_valid(release_valid),
+    .release_waiting(release_waiting),
     .release_verdict(release_verdict),
     .pop(release_taken),
     .occupancy(hold_occupancy)
@@ -424,6 +426,7 @@ module kml_injector
     .verdict_valid(valid_2),
     .verdict(verdict),
     .release_valid(release_valid),
+    .release_waiting(release_waiting),
     .release_verdict(release_verdict),
     .release_taken(release_taken),
     .vd_valid(vd_valid),

@@ -15,6 +15,7 @@ module kml_verdict_queue
   input  logic verdict_valid,
   input  verdict_t verdict,
   input  logic release_valid,
+  input  logic release_waiting,
   input  verdict_t release_verdict,
   output logic release_taken,
 
@@ -99,11 +100,13 @@ module kml_verdict_queue
   assign push = verdict_valid & ~take_verdict & (~full | pop);
   assign release_taken = take_release;
 
-  // Queue clock, open while anything is waiting or arriving
+  // Queue clock, open while anything is waiting or arriving. A release is
+  // covered by the hold queue's buffered entries, which keeps the late due
+  // compare out of the enable.
   logic queue_active;
   logic queue_clk;
 
-  assign queue_active = ~reset_n | verdict_valid | release_valid | vd_valid | ~empty | overflow;
+  assign queue_active = ~reset_n | verdict_valid | release_waiting | vd_valid | ~empty | overflow;
 
   kml_clock_gate u_queue_gate (
     .clk(clk),
