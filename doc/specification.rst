@@ -521,7 +521,10 @@ register file           reset, initialization, an AXI request or access in
 
 What stays clocked in idle is the input stage, the sweep interval counter,
 the hold-queue tick counter, the synchronizers, the AXI slave, and the clock
-root with the branch gates, about 100 registers in all. We estimate this at under 1 mW, under 8% of full load. The
+root with the branch gates, about 100 registers in all. On the placed
+netlist, before the clock tree, this comes to about 1.2 mW, most of it the
+input stage's frame-state lookup, against about 9.4 mW at full load (13%).
+The clock tree's root adds to both runs alike, so the margin is small. The
 project's idle-power script measures the ratio on the final netlist with
 extracted parasitics.
 
