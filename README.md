@@ -54,11 +54,12 @@ Open:
 * Clock tree skew (0.744 ns against 0.6 ns), routing, GDS and the whole
   `signoff` run, the own clock-tree and idle-power checks on the final
   layout, and the change order.
-* Four mutants survive (the draw passes its bars): two terms of the
-  tracker loop's window masks (`kml_tracker_loop.sv` lines 69 and 91), which
-  no port showed in dense tests and may duplicate another term; the hold
-  queue's tick-counter reset, which the initialization pass makes
-  unobservable; and one more term of the loop's advance search.
+* Five mutants survive, within the bars: four terms of the tracker loop's
+  window masks (`kml_tracker_loop.sv` lines 69 and 91, in `in_window_next`
+  and `slide_next`), which no port showed in dense tests of every ring
+  position and which may duplicate the other way the loop finds that E
+  passed the mark; and the hold queue's tick-counter reset, which the
+  initialization pass makes unobservable at the ports.
 * The cell count is a third above the statement of work's estimate, mostly
   the 256-entry channel table in flip-flops that the plan calls for.
 
