@@ -5,12 +5,12 @@ export DESIGN_NICKNAME = kimberlite
 export PLATFORM = sky130hd
 
 KML_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-KML_FLOW := $(KML_ROOT)/flow
+export KML_FLOW := $(KML_ROOT)/flow
 KML_VIEWS := $(KML_ROOT)/build/views
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SC_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 
-export NUM_CORES = 6
+export NUM_CORES = 8
 
 # Sources and constraints
 export VERILOG_FILES ?= $(addprefix $(KML_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(KML_ROOT)/design.json"))["files"]))'))
@@ -37,3 +37,5 @@ export FASTROUTE_TCL = $(KML_FLOW)/fastroute.tcl
 include $(KML_FLOW)/synth.mk
 include $(KML_FLOW)/floorplan.mk
 include $(KML_FLOW)/place.mk
+include $(KML_FLOW)/cts.mk
+include $(KML_FLOW)/route.mk

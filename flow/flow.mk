@@ -1,4 +1,4 @@
-# Physical flow through placement, on OpenROAD-flow-scripts
+# Physical flow, on OpenROAD-flow-scripts
 #
 # Each stage reruns from the saved database of the stage before whenever its
 # own settings or hooks change. Everything lands under $(BUILD)/flow.
@@ -15,11 +15,16 @@ FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 SRAM_VIEWS := $(foreach sram,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8,\
   $(BUILD)/views/$(sram).lef $(BUILD)/views/$(sram)_TT_1p8V_25C.lib)
 
-.PHONY: synth floorplan place check-floorplan placed-timing placement-image early ci-flow
+.PHONY: synth floorplan place cts route final layout signoff-run check-floorplan placed-timing placement-image \
+  layout-image early ci-flow
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
+cts: $(FLOW_RESULTS)/4_cts.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.gds
+layout: final
 
 $(SRAM_VIEWS) &: scripts/sram_views.tcl
 	tclsh scripts/sram_views.tcl $(BUILD)/views
@@ -34,22 +39,47 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/floorplan.mk f
 	$(ORFS) clean_floorplan
 	$(ORFS) floorplan
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/place.mk flow/pins.tcl flow/scan_stitch.tcl \
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/place.mk flow/pins.tcl flow/scan_stitch.tcl flow/padding.tcl \
     flow/global_connect.tcl
 	$(ORFS) clean_place
 	$(ORFS) place
+
+# Later stages start from the saved database with ORFS's do- targets, so
+# that a stage never reruns the ones before it on its own account.
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl \
+    flow/clock_branches.tcl flow/clock_trunk.tcl flow/clock_free_branches.tcl flow/clock_balance.tcl \
+    flow/clock_parasitics.tcl flow/padding.tcl
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/route.mk flow/route_global.tcl \
+    flow/route_post.tcl flow/route_repair.tcl
+	$(ORFS) clean_route
+	$(ORFS) do-route
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) clean_finish
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+# Full sign-off on the routed layout, both modes and every corner
+signoff-run: $(FLOW_RESULTS)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) -j 8 2>&1 | tee $(BUILD)/signoff-run.log
 
 # Floorplan and scan targets on the placed database
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	FLOW_RESULTS=$(FLOW_RESULTS) openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
 
-# Slack at both corners with the sign-off modes' constraints, worst paths by unit
-placed-timing: $(FLOW_RESULTS)/3_place.odb
+# Slack at both corners with the sign-off modes' constraints, worst paths by
+# unit, on the placed database or on a later one (STAGE=4_cts)
+STAGE ?= 3_place
+
+placed-timing: $(FLOW_RESULTS)/$(STAGE).odb
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    MODE=$$mode CORNER=$$corner FLOW_RESULTS=$(FLOW_RESULTS) \
+	    MODE=$$mode CORNER=$$corner STAGE=$(STAGE) FLOW_RESULTS=$(FLOW_RESULTS) \
 	      openroad -no_init -no_splash -exit -threads 4 scripts/placed_timing.tcl \
-	      | tee $(FLOW_WORK)/placed_timing_$${mode}_$$corner.log | grep -v '^\[INFO'; \
+	      | tee $(FLOW_WORK)/timing_$(STAGE)_$${mode}_$$corner.log | grep -v '^\[INFO'; \
 	  done; \
 	done
 
@@ -57,6 +87,10 @@ placed-timing: $(FLOW_RESULTS)/3_place.odb
 placement-image: $(FLOW_RESULTS)/3_place.odb
 	echo 'read_db $<; write_def $(FLOW_WORK)/3_place.def' | openroad -no_init -no_splash -exit
 	klayout -zz -r scripts/placement_image.py -rd layout=$(FLOW_WORK)/3_place.def -rd views=$(BUILD)/views -rd image=runs/placement.png
+
+# Routed layout picture for the records
+layout-image: $(FLOW_RESULTS)/6_final.gds
+	klayout -zz -r scripts/layout_image.py -rd layout=$< -rd image=runs/layout.png
 
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run signoff/kimberlite.toml --early $<

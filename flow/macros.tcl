@@ -73,6 +73,37 @@ set east_x [snap_x [expr {$core_ux - $channel - $large_width}] floor]
 place_sram [dict get $sram u_q1] $east_x $column_y R0
 place_sram [dict get $sram u_q0] $east_x [snap_y [expr {$north_y - $channel - $large_height}] floor] MX
 
+# Read-port edges clear of the global routing grid
+# Global routing counts a GCell row that a macro edge half covers as nearly
+# full, and D1's read data overflowed there with its top edge 2.1 um into a
+# row. A macro whose read-port edge covers more than 1.2 um and less than
+# 6.3 um of a row moves towards its read port, into the channel that the
+# port faces, in steps of one met3 pitch.
+set gcell 6.9
+foreach key [dict keys $sram] {
+  set inst [dict get $sram $key]
+  set box [$inst getBBox]
+  set y [expr {[$box yMin] / $dbu}]
+  set height [expr {([$box yMax] - [$box yMin]) / $dbu}]
+  set up [expr {[$inst getOrient] eq "R0"}]
+  for {set step 0} {$step <= 10} {incr step} {
+    set moved [expr {$y + ($up ? 1 : -1) * 0.68 * $step}]
+    if {$up} {
+      set covered [expr {fmod($moved + $height, $gcell)}]
+    } else {
+      set covered [expr {$gcell - fmod($moved, $gcell)}]
+    }
+    if {$covered <= 1.2 || $covered >= 6.3} break
+  }
+  if {$step > 0} {
+    lassign [$inst getLocation] origin_x origin_y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $origin_x [expr {$origin_y + round(($moved - $y) * $dbu)}]
+    $inst setPlacementStatus FIRM
+    utl::report [format "%s moved %.2f um towards its read port, edge %.2f um into its GCell row" $key [expr {$moved - $y}] $covered]
+  }
+}
+
 # Channels of at least 60 um between macros and to the core edge
 set boxes {}
 foreach key [dict keys $sram] {

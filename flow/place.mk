@@ -8,3 +8,5 @@ export PRE_IO_PLACEMENT_TCL = $(KML_FLOW)/pins.tcl
 export PLACE_DENSITY = 0.55
 
 export POST_DETAIL_PLACE_TCL = $(KML_FLOW)/global_connect.tcl
+
+export PRE_DETAIL_PLACE_TCL = $(KML_FLOW)/padding.tcl

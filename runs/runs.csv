@@ -6,3 +6,7 @@ synthesis-settings,ABC_AREA -noabc no adder map (kept),synth,1.64,0,,,,621934
 first-placement,RULES 16,place,-0.114,-0.114,0.131,0,,777868
 placed-supplies,RULES 12,place,-0.032,-0.034,0.118,0,,711424
 committed-rtl-placement,RULES 12 commit 801c2de,place,-0.550,-2.266,0.131,0,,716563
+clock-tree,committed RTL e58ff56 placed,place,-0.721,-2.691,0.131,,,694171
+clock-tree,committed RTL e58ff56 own tree and repair,cts,0.003,0,0.100,,,802282
+routing,committed RTL e58ff56 global route and repair,grt,-0.24,,0.05,,,830142
+routing,committed RTL e58ff56 detailed route and two antenna rounds,route,,,,,0,

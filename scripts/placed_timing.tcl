@@ -1,5 +1,6 @@
-# Placed timing of one mode at one corner, worst setup paths by unit
-# (MODE func or shift, CORNER slow or fast, FLOW_RESULTS the flow's results)
+# Timing of one mode at one corner from placement parasitics, worst setup
+# paths by unit (MODE func or shift, CORNER slow or fast, FLOW_RESULTS the
+# flow's results, STAGE the database's stage, 3_place by default)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set libs [dict create \
@@ -10,12 +11,27 @@ read_liberty [dict get $libs $corner]
 foreach lib [glob build/views/*.lib] {
   read_liberty $lib
 }
-read_db $::env(FLOW_RESULTS)/3_place.odb
-read_sdc constraints/kimberlite_$mode.sdc
+set stage 3_place
+if {[info exists ::env(STAGE)] && $::env(STAGE) ne ""} {
+  set stage $::env(STAGE)
+}
+read_db $::env(FLOW_RESULTS)/$stage.odb
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-estimate_parasitics -placement
 
-puts [format "PLACED %s %s setup_wns %.3f setup_tns %.3f hold_wns %.3f" $mode $corner \
+# With a built tree the port budgets count from the propagated clocks. The
+# estimate gives clock nets the clock layer's RC only while the clocks are
+# ideal, so it runs in between.
+if {$stage ne "3_place"} {
+  set ::clock_tree_built 1
+}
+read_sdc constraints/kimberlite_$mode.sdc
+unset_propagated_clock [all_clocks]
+estimate_parasitics -placement
+if {$stage ne "3_place"} {
+  set_propagated_clock [all_clocks]
+}
+
+puts [format "%s %s %s setup_wns %.3f setup_tns %.3f hold_wns %.3f" [string toupper $stage] $mode $corner \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 

@@ -83,3 +83,15 @@ scheme = "other"
 from = ["rst_n", "aresetn"]
 modes = ["shift"]
 reason = "in test mode the reset pins bypass their synchronizers and the tester drives them in step with the scan inputs"
+
+# Response codes are OKAY (0) or SLVERR (2), so bit 0 of both is always 0
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY or SLVERR, whose low bit is 0 (interface specification, Ports)"
+
+# Registers are whole words: address bits 1:0 and the byte strobes are ignored
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wstrb"]
+reason = "registers are 32-bit words: address bits 1:0 are ignored and every write writes the whole word (interface specification, Ports and Register map)"

@@ -1,0 +1,22 @@
+# Trunk roots, branches without a gate and the AXI trunk's delay
+source $::env(KML_FLOW)/clock_trunk.tcl
+source $::env(KML_FLOW)/clock_free_branches.tcl
+source $::env(KML_FLOW)/clock_balance.tcl
+
+# Constraints again with the built tree, so the port budgets count from each
+# clock's mean arrival at its registers
+set ::clock_tree_built 1
+source $::env(KML_FLOW_SDC)
+source $::env(KML_FLOW)/clock_parasitics.tcl
+
+# Setup, then hold with margin, at both corners
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+source $::env(KML_FLOW)/padding.tcl
+detailed_placement
+check_placement -verbose
+source $::env(KML_FLOW)/clock_parasitics.tcl
+report_worst_slack -max
+report_worst_slack -min
+global_connect

@@ -1,0 +1,3 @@
+# conb_1 abutting some cells (o21ai_0, and3_1) breaks npc.2 in the kit's deck,
+# so tie cells keep a site free on each side whenever cells are legalized
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

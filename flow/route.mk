@@ -1,0 +1,24 @@
+# Routing settings
+
+# Global route
+# Layer capacities and antenna repair are set in the hooks, so that the
+# placer's estimates keep the lighter adjustment of the floorplan. Antenna
+# repair runs once, with margin, in place of the stock call.
+export PRE_GLOBAL_ROUTE_TCL = $(KML_FLOW)/route_global.tcl
+export POST_GLOBAL_ROUTE_TCL = $(KML_FLOW)/route_post.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# Timing repair at global route runs in the POST hook. The stock repair's
+# incremental route stops on any overflow, and four GCells at D1's read-port
+# edge (2.1 um into a GCell row) kept an overflow of one track after repair.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Detailed route and filler cells
+# Each antenna repair after detailed routing costs another detailed route of
+# about 12 minutes here, and the global-route repair leaves few.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export POST_DETAIL_ROUTE_TCL = $(KML_FLOW)/global_connect.tcl
+
+# The fill stage writes its database before its POST hook runs, so the
+# fillers' supply pins are connected by the final report's global_connect,
+# ahead of 6_final.odb.
