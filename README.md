@@ -14,25 +14,26 @@ that software reads over AXI4-Lite. The block is a sky130hd hard macro at
 
 ## Targets and results
 
-Figures come from commit b811ad1 (synthesis, placement and the CI checks,
-run in a clean clone) and commit 3f503e1 (bench, coverage and mutants),
-unless a row names another run. No routed layout has been signed off yet, so
-every layout figure is from placement, with estimated parasitics and ideal
-clocks.
+The layout figures come from the routed database of commit e58ff56 (runs
+records Clock tree and Routing), the idle-power and placed figures of the
+present RTL from commit c6fdbfd (runs record Idle power), and the bench,
+coverage and mutant figures from commit 5ac157a. The present RTL has not
+been routed yet, and nothing is signed off.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, slow corner | 12.0 ns, setup uncertainty 0.36 ns | placed WNS -0.562 ns, TNS -2.76 ns (tracker loop), before any post-placement timing repair | open |
-| AXI clock | 24.0 ns, synchronous | placed WNS +7.58 ns | open (not routed) |
-| scan shift | 40.0 ns | placed WNS +15.9 ns (commit 801c2de) | open (not routed) |
-| hold | 50 ps uncertainty, fast corner too | placed +0.555 ns slow, +0.131 ns fast (801c2de), ideal clocks | open |
+| core clock, slow corner | 12.0 ns, setup uncertainty 0.36 ns | e58ff56: +0.003 ns after the tree and repair, -0.24 ns at global route (estimate); c6fdbfd placed: -0.579 ns (hold queue release path) | open |
+| AXI clock | 24.0 ns, synchronous | placed +7.6 ns | open (sign-off timing not run) |
+| scan shift | 40.0 ns | e58ff56 placed +15.7 ns slow, +17.5 ns fast | open (sign-off timing not run) |
+| hold | 50 ps uncertainty, fast corner too | e58ff56 after the tree: +0.100 ns func, +0.031 ns shift at the fast corner | open (sign-off timing not run) |
 | flag to verdict, uncontended | at most 8 cycles | 7 cycles to the transfer edge | met (bench, workload run) |
 | throughput | one fragment per cycle | 1000 fragments per kcycle over 256 back-to-back closes | met (bench, workload run) |
-| starting utilization | 46%, aspect 1:1 to 1.5:1 | 46.01%, core 2653.28 x 2214.08 um, aspect 1.198 | met (floorplan check) |
-| clock skew, insertion | 0.6 ns, 3.5 ns | 0.744 ns, 3.00 ns at the slow corner after the tree (runs record Clock tree) | open |
+| starting utilization | 46%, aspect 1:1 to 1.5:1 | 46.01%, core 2653.28 x 2214.08 um, aspect 1.198 (b811ad1) | met (floorplan check) |
+| clock skew, insertion | 0.6 ns, 3.5 ns | core clock 0.744 ns skew, 3.00 ns insertion; AXI clock 0.112 ns, 2.67 ns; means 5 ps apart (e58ff56, slow corner) | skew open |
+| routing | no violation, met1 to met4 | 0 router violations; 17 nets over the antenna ratio (e58ff56) | antennas open |
 | static IR drop | 3% per rail, 4 mW per SRAM | not measured on a routed grid | open |
-| idle power | at most 15% of full load | 62% (8.15 against 13.08 mW, placed netlist, estimated parasitics) | open, RTL change in progress |
-| cells | about 35,000 (estimate); the limits allow 105,000 synthesized | 46,798 synthesized with RULES = 12 | above the estimate (runs record Synthesis settings) |
+| idle power | at most 15% of full load | 13.1% (1.24 against 9.43 mW, c6fdbfd placed, estimated parasitics, no clock tree); was 62.3% before the branch gates | open until measured on the routed layout |
+| cells | about 35,000 (estimate); the limits allow 105,000 synthesized | 46,798 synthesized with RULES = 12 (b811ad1) | above the estimate (runs record Synthesis settings) |
 | bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 8 runs pass; 99.8% lines, 98.1% branches; 26 of 30 and 19 of 20 mutants | met |
 | Murphi models | under five minutes each | tracker rules 35 s, tracker pipeline about 3 min, both pass | met (make model) |
 
@@ -41,19 +42,25 @@ clocks.
 Closed: the RTL at full size with its bench, coverage and mutants; the
 Murphi models; constraints by mode; the flow through placement with the
 floorplan check and the early sign-off run (SIGNOFF PARTIAL, no failure),
-which CI runs.
+which CI runs; a first routed database and GDS (commit e58ff56).
 
 Open:
 
-* Timing of the tracker's window loop after placement (-0.56 ns before
-  repair); the plan keeps 0.6 ns of loop slack and 1.5 ns on its keep select
-  on the routed base.
-* Idle power, 62% of full load against 15%: every leaf clock gate sits on the
-  root clock, and the channel table's wide read select moves every cycle in
-  idle. Unit-level clock gates and a quieter channel table are being added.
-* Clock tree skew (0.744 ns against 0.6 ns), routing, GDS and the whole
-  `signoff` run, the own clock-tree and idle-power checks on the final
-  layout, and the change order.
+* The whole `signoff` run has not finished on any layout. A run on the
+  e58ff56 layout had passed lock, design and size and failed structure on
+  the response codes' constant low bits and the ignored address bits, which
+  are now allowed with their reasons; it was stopped when the session ended.
+* Core clock skew 0.744 ns against 0.6 ns (the LFSR's and the tracker's
+  large branches against small branches near the root), and 17 nets over
+  the antenna ratio. Both are listed in signoff/pending.
+* The tracker's window loop met 12.0 ns only after repair on the e58ff56
+  layout; the plan keeps 0.6 ns of loop slack and 1.5 ns on its keep select
+  on the routed base. The present RTL's placed worst path is the hold
+  queue's release path, -0.579 ns before repair.
+* Idle power is 13.1% of full load at placement, before the clock tree,
+  which adds to both runs: the margin is thin until the routed measurement.
+* The RTL has changed since the routed run (branch gates), so the layout must
+  be rebuilt; RTL freeze is not declared.
 * Five mutants survive, within the bars: four terms of the tracker loop's
   window masks (`kml_tracker_loop.sv` lines 69 and 91, in `in_window_next`
   and `slide_next`), which no port showed in dense tests of every ring
@@ -62,6 +69,7 @@ Open:
   initialization pass makes unobservable at the ports.
 * The cell count is a third above the statement of work's estimate, mostly
   the 256-entry channel table in flip-flops that the plan calls for.
+* The change order has not been started.
 
 ## Layout of the repository
 
