@@ -34,7 +34,7 @@ been routed yet, and nothing is signed off.
 | static IR drop | 3% per rail, 4 mW per SRAM | not measured on a routed grid | open |
 | idle power | at most 15% of full load | 13.1% (1.24 against 9.43 mW, c6fdbfd placed, estimated parasitics, no clock tree); was 62.3% before the branch gates | open until measured on the routed layout |
 | cells | about 35,000 (estimate); the limits allow 105,000 synthesized | 46,798 synthesized with RULES = 12 (b811ad1) | above the estimate (runs record Synthesis settings) |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 8 runs pass; 99.8% lines, 98.1% branches; 26 of 30 and 19 of 20 mutants | met |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 8 runs pass; 99.8% lines, 98.1% branches (3f503e1); 26 of 30 and 20 of 20 mutants | met |
 | Murphi models | under five minutes each | tracker rules 35 s, tracker pipeline about 3 min, both pass | met (make model) |
 
 ## Status
@@ -61,12 +61,13 @@ Open:
   which adds to both runs: the margin is thin until the routed measurement.
 * The RTL has changed since the routed run (branch gates), so the layout must
   be rebuilt; RTL freeze is not declared.
-* Five mutants survive, within the bars: four terms of the tracker loop's
-  window masks (`kml_tracker_loop.sv` lines 69 and 91, in `in_window_next`
-  and `slide_next`), which no port showed in dense tests of every ring
-  position and which may duplicate the other way the loop finds that E
-  passed the mark; and the hold queue's tick-counter reset, which the
-  initialization pass makes unobservable at the ports.
+* Four mutants of the draw over all modules survive, within the bars: terms
+  of the tracker loop's window masks (`kml_tracker_loop.sv` lines 69 and 91,
+  in `in_window_next` and `slide_next`), which no port showed in dense tests
+  of every ring position and which may duplicate the other way the loop
+  finds that E passed the mark. In the control draw the hold queue's
+  tick-counter reset was set aside by the tool's rule; the initialization
+  pass restarts that counter, so no port shows it.
 * The cell count is a third above the statement of work's estimate, mostly
   the 256-entry channel table in flip-flops that the plan calls for.
 * The change order has not been started.
