@@ -46,10 +46,17 @@ which CI runs; a first routed database and GDS (commit e58ff56).
 
 Open:
 
-* The whole `signoff` run has not finished on any layout. A run on the
-  e58ff56 layout had passed lock, design and size and failed structure on
-  the response codes' constant low bits and the ignored address bits, which
-  are now allowed with their reasons; it was stopped when the session ended.
+* The whole `signoff` run has not finished on any layout. On the e58ff56
+  layout it passed lock, design, size, bench, gatesim, coverage, mutants,
+  crossings, equiv, placement, macros, grid, routing, power, ir (0.07%, fed
+  over every met5 pin), lvs, corners, parasitics, sdc, constrained and
+  exceptions, and failed structure (now allowed with reasons), antenna (17
+  nets), electrical (slow-corner slew on 1,344 pins, SRAM read-data load),
+  slack (func setup -0.339 ns in the tracker loop), clocks (port-register
+  skew 0.640 ns against 0.5) and rtl (rule configuration registers and one
+  response bit differ in the random runs, cause not yet traced). It was
+  stopped in the DRC deck (runs record First full sign-off run). Each miss
+  is listed in signoff/pending.
 * Core clock skew 0.744 ns against 0.6 ns (the LFSR's and the tracker's
   large branches against small branches near the root), and 17 nets over
   the antenna ratio. Both are listed in signoff/pending.
