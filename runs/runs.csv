@@ -11,4 +11,4 @@ clock-tree,committed RTL e58ff56 own tree and repair,cts,0.003,0,0.100,,,802282
 routing,committed RTL e58ff56 global route and repair,grt,-0.24,,0.05,,,830142
 routing,committed RTL e58ff56 detailed route and two antenna rounds,route,,,,,0,
 idle-power-gating,branch gates (c6fdbfd) placed,place,-0.579,-1.179,0.544,,,543431
-signoff-e58ff56,full sign-off run (stopped in drc),signoff,-0.339,-2.026,,,,
+signoff-e58ff56,full sign-off run,signoff,-0.339,-2.026,0.031,,0,832180

@@ -3,13 +3,19 @@ First full sign-off run
 
 ``signoff run signoff/kimberlite.toml -j 8`` was started on the routed
 database and GDS of commit e58ff56 (runs records Clock tree and Routing).
-It ran for about 20 minutes before the session ended, and was stopped while
-the DRC deck was still running, so it gave no verdict and wrote no
-report.json. The lines below are the tool's own, from its log.
+It ran for 23 minutes on eight cores and ended with::
+
+  SIGNOFF FAIL kimberlite (not signed off): 23 passed; failed: rtl, structure, slack, clocks, electrical, record; open: antenna; not applicable: frozen, rebuilt, levels, faults
+
+The lines below are the tool's own, from its log. Its figures: 46,798
+synthesized cells, die 5.978 mm2, core 5.875 mm2, cell area 0.832 mm2,
+4.37 m of signal wire, 103.5 mW on the workload with 4 mW in each SRAM,
+setup slack -0.339 ns and hold slack +0.031 ns.
 
 What passed: lock, design, size, bench, crossings, placement, equiv,
 coverage, grid, gatesim (16 of 16), parasitics, corners, macros, exceptions,
-constrained, sdc, power, ir, routing, mutants and lvs (11 of 11). The drop
+constrained, sdc, power, ir, routing, mutants, lvs (11 of 11), drc (3 of 3)
+and goals (1000 fragments per kcycle, 7 cycles from flag to verdict). The drop
 was 0.07% on VDD and 0.04% on VSS, fed over all 81 met5 pin shapes of each
 rail, which says little until the top's real feed points are given as
 power sources.
@@ -31,6 +37,8 @@ What failed::
   FAIL  rtl          3 of 6 items passed
         fail outputs: 1 of 107 outputs differ from the RTL: s_axi_bresp[1]
         fail registers: 1786 of 13349 registers' next states differ from the RTL: u_injector.g_rule[1].u_rule.action[0] ...
+  ERROR record       0 of 1 items passed
+        error run: runs/signoff.csv has no row for kimberlite: run once with --record, and commit it
 
 Causes and what follows:
 
@@ -54,4 +62,7 @@ Causes and what follows:
   so the cause is not yet known. It is listed as open and must be traced on
   the next layout.
 
-Not run or not finished: drc (stopped), goals, faults, record, levels.
+* record: no figures are recorded yet; they will be recorded from the
+  first run on the rebuilt layout.
+
+Not applicable: frozen, rebuilt, levels and faults (none is configured).

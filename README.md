@@ -30,8 +30,8 @@ been routed yet, and nothing is signed off.
 | throughput | one fragment per cycle | 1000 fragments per kcycle over 256 back-to-back closes | met (bench, workload run) |
 | starting utilization | 46%, aspect 1:1 to 1.5:1 | 46.01%, core 2653.28 x 2214.08 um, aspect 1.198 (b811ad1) | met (floorplan check) |
 | clock skew, insertion | 0.6 ns, 3.5 ns | core clock 0.744 ns skew, 3.00 ns insertion; AXI clock 0.112 ns, 2.67 ns; means 5 ps apart (e58ff56, slow corner) | skew open |
-| routing | no violation, met1 to met4 | 0 router violations; 17 nets over the antenna ratio (e58ff56) | antennas open |
-| static IR drop | 3% per rail, 4 mW per SRAM | not measured on a routed grid | open |
+| routing, DRC, LVS | no violation, met1 to met4 | 0 router violations, DRC and LVS clean; 17 nets over the antenna ratio (e58ff56 sign-off run) | antennas open |
+| static IR drop | 3% per rail, 4 mW per SRAM | 0.07% VDD, 0.04% VSS, fed over all 81 met5 pins of each rail (e58ff56 sign-off run); the top's feed points are not yet given | met as measured, weak figure |
 | idle power | at most 15% of full load | 13.1% (1.24 against 9.43 mW, c6fdbfd placed, estimated parasitics, no clock tree); was 62.3% before the branch gates | open until measured on the routed layout |
 | cells | about 35,000 (estimate); the limits allow 105,000 synthesized | 46,798 synthesized with RULES = 12 (b811ad1) | above the estimate (runs record Synthesis settings) |
 | bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 8 runs pass; 99.8% lines, 98.1% branches (3f503e1); 26 of 30 and 20 of 20 mutants | met |
@@ -46,17 +46,16 @@ which CI runs; a first routed database and GDS (commit e58ff56).
 
 Open:
 
-* The whole `signoff` run has not finished on any layout. On the e58ff56
-  layout it passed lock, design, size, bench, gatesim, coverage, mutants,
-  crossings, equiv, placement, macros, grid, routing, power, ir (0.07%, fed
-  over every met5 pin), lvs, corners, parasitics, sdc, constrained and
-  exceptions, and failed structure (now allowed with reasons), antenna (17
-  nets), electrical (slow-corner slew on 1,344 pins, SRAM read-data load),
-  slack (func setup -0.339 ns in the tracker loop), clocks (port-register
-  skew 0.640 ns against 0.5) and rtl (rule configuration registers and one
-  response bit differ in the random runs, cause not yet traced). It was
-  stopped in the DRC deck (runs record First full sign-off run). Each miss
-  is listed in signoff/pending.
+* The whole `signoff` run on the e58ff56 layout ended SIGNOFF FAIL with 23
+  checks passed, among them bench and gatesim on the routed netlist, equiv,
+  crossings, lvs, drc, ir (0.07%, fed over every met5 pin) and the goals.
+  It failed structure (now allowed with reasons), antenna (17 nets),
+  electrical (slow-corner slew on 1,344 pins, SRAM read-data load), slack
+  (func setup -0.339 ns in the tracker loop), clocks (port-register skew
+  0.640 ns against 0.5), rtl (rule configuration registers and one response
+  bit differ in the random runs, cause not yet traced) and record (no
+  figures recorded yet). See the runs record First full sign-off run; each
+  miss is listed in signoff/pending.
 * Core clock skew 0.744 ns against 0.6 ns (the LFSR's and the tracker's
   large branches against small branches near the root), and 17 nets over
   the antenna ratio. Both are listed in signoff/pending.
