@@ -15,14 +15,15 @@ that software reads over AXI4-Lite. The block is a sky130hd hard macro at
 ## Targets and results
 
 The layout figures come from the routed database of commit e58ff56 (runs
-records Clock tree and Routing), the idle-power and placed figures of the
-present RTL from commit c6fdbfd (runs record Idle power), and the bench,
+records Clock tree, Routing and First full sign-off run), the placed timing
+of the present RTL from commit 30d761d (a CI run in a clean clone), its
+idle-power figures from commit c6fdbfd (runs record Idle power), and the bench,
 coverage and mutant figures from commit 5ac157a. The present RTL has not
 been routed yet, and nothing is signed off.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, slow corner | 12.0 ns, setup uncertainty 0.36 ns | e58ff56: +0.003 ns after the tree and repair, -0.24 ns at global route (estimate); c6fdbfd placed: -0.579 ns (hold queue release path) | open |
+| core clock, slow corner | 12.0 ns, setup uncertainty 0.36 ns | e58ff56: +0.003 ns after the tree and repair, -0.339 ns at sign-off with extracted parasitics (tracker loop); present RTL (30d761d, CI clone) placed: -0.585 ns, TNS -1.27 ns (hold queue release path), tracker loop -0.153 ns | open |
 | AXI clock | 24.0 ns, synchronous | placed +7.6 ns | open (sign-off timing not run) |
 | scan shift | 40.0 ns | e58ff56 placed +15.7 ns slow, +17.5 ns fast | open (sign-off timing not run) |
 | hold | 50 ps uncertainty, fast corner too | e58ff56 after the tree: +0.100 ns func, +0.031 ns shift at the fast corner | open (sign-off timing not run) |
@@ -62,7 +63,7 @@ Open:
 * The tracker's window loop met 12.0 ns only after repair on the e58ff56
   layout; the plan keeps 0.6 ns of loop slack and 1.5 ns on its keep select
   on the routed base. The present RTL's placed worst path is the hold
-  queue's release path, -0.579 ns before repair.
+  queue's release path, -0.585 ns before repair (30d761d).
 * Idle power is 13.1% of full load at placement, before the clock tree,
   which adds to both runs: the margin is thin until the routed measurement.
 * The RTL has changed since the routed run (branch gates), so the layout must
