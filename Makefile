@@ -3,7 +3,8 @@
 # make ci        what CI runs: lock, design, bench, coverage and mutants,
 #                the flow through global placement, the floorplan check and
 #                the early sign-off run
-# make signoff   every stage to GDS, the change order, sign-off and own checks
+# make signoff   the layout to GDS and its picture, the sign-off run and the
+#                own checks
 # make bench     the testbench runs on the RTL
 # make model     the Murphi models of the reorder tracker (outside CI)
 
@@ -28,6 +29,15 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 
 ci: ci-function ci-flow
+
+# Layout, sign-off run and own checks. Each step after the layout runs even
+# when one before it fails, so that every miss is reported.
+signoff: final
+	@failed=""; \
+	for target in layout-image signoff-run own-checks; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)/*

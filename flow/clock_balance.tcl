@@ -1,22 +1,158 @@
-# AXI trunk delayed to the core clock's mean arrival
+# Clock arrivals balanced at the slow corner
 #
-# The crossings between the two clocks are timed as synchronous paths, so
-# their mean insertions must match at the slow corner. Buffers are added at
-# the aclk pin, one at a time, until the difference is below half a buffer.
+# The arrival at every sink is read with the placement estimate. Delay
+# buffers go in front of the top buffer of each early unit, then in front of
+# each early leaf, and every round is measured before the next. Last, the
+# AXI tree is delayed at its root to the core clock's mean, since the
+# crossings between the two clocks are timed as synchronous paths.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
+set ::delay_cell sky130_fd_sc_hd__clkbuf_1
+set ::delay_step 0.26
+set ::delay_count 0
 
+proc tree_cell {inst} {
+  expr {![[$inst getMaster] isBlock] && [regexp {__(clkbuf|sdlclkp|buf)_} [[$inst getMaster] getName]]}
+}
+
+# Leaves below a net as {leaf_driver {sink_pin ...}}
+proc tree_leaves {net} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    set output [$net getFirstOutput]
+    set driver [expr {$output eq "NULL" ? "" : [[$output getInst] getName]}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {[tree_cell $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      } else {
+        dict lappend leaves $driver "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $leaves
+}
+
+proc mean {values} {
+  expr {[::tcl::mathop::+ 0.0 {*}$values] / [llength $values]}
+}
+
+proc leaf_arrivals {leaves} {
+  set arrivals {}
+  dict for {leaf pins} $leaves {
+    dict set arrivals $leaf [mean [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
+  }
+  return $arrivals
+}
+
+proc add_delays {inst pin count name} {
+  set box [$inst getBBox]
+  set location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+  for {set stage 0} {$stage < $count} {incr stage} {
+    insert_buffer -buffer_cell $::delay_cell -load_pins [list [$inst getName]/$pin] -location $location -buffer_name $name
+    incr ::delay_count
+  }
+}
+
+proc clock_input {inst} {
+  expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "CLK" : "A"}
+}
+
+# Units: stages in front of each top buffer until the unit's mean is within
+# half a stage of the latest unit's at the start
+proc unit_means {port} {
+  set block [ord::get_db_block]
+  set port_leaves [tree_leaves [[$block findBTerm $port] getNet]]
+  set means {}
+  foreach inst [$block getInsts] {
+    if {![string match clock_*_top* [$inst getName]]} continue
+    set leaves [tree_leaves [[$inst findITerm X] getNet]]
+    if {[dict exists $port_leaves [lindex [dict keys $leaves] 0]]} {
+      dict set means [$inst getName] [mean [dict values [leaf_arrivals $leaves]]]
+    }
+  }
+  return $means
+}
+
+proc balance_units {port rounds} {
+  set block [ord::get_db_block]
+  set target ""
+  for {set round 0} {$round < $rounds} {incr round} {
+    source $::env(KML_FLOW)/clock_parasitics.tcl
+    set means [unit_means $port]
+    if {$target eq ""} {
+      set target [tcl::mathfunc::max {*}[dict values $means]]
+      dict for {top arrival} $means {
+        utl::report [format "Clock balance %s: %s mean %.3f ns" $port $top $arrival]
+      }
+    }
+    set added 0
+    dict for {top arrival} $means {
+      set stages [expr {int(($target - $arrival) / $::delay_step + 0.5)}]
+      if {$stages <= 0} continue
+      add_delays [$block findInst $top] A [expr {min($stages, 4)}] clock_delay_unit
+      incr added
+    }
+    utl::report [format "Clock balance %s units, round %d: target %.3f ns, %d units delayed" $port $round $target $added]
+    if {$added == 0} break
+  }
+}
+
+# Leaves: stages in front of each leaf that is early against the latest
+# few, so that one slow leaf does not pull every other one along
+proc balance_leaves {port rounds} {
+  set block [ord::get_db_block]
+  set target ""
+  for {set round 0} {$round < $rounds} {incr round} {
+    source $::env(KML_FLOW)/clock_parasitics.tcl
+    set arrivals [leaf_arrivals [tree_leaves [[$block findBTerm $port] getNet]]]
+    if {$target eq ""} {
+      set sorted [lsort -real [dict values $arrivals]]
+      set target [lindex $sorted [expr {int(0.98 * ([llength $sorted] - 1))}]]
+    }
+    set added 0
+    dict for {leaf arrival} $arrivals {
+      set stages [expr {int(($target - $arrival) / $::delay_step)}]
+      if {$stages <= 0} continue
+      set inst [$block findInst $leaf]
+      add_delays $inst [clock_input $inst] [expr {min($stages, 3)}] clock_delay_leaf
+      incr added
+    }
+    utl::report [format "Clock balance %s leaves, round %d: target %.3f ns, %d leaves delayed" $port $round $target $added]
+    if {$added == 0} break
+  }
+}
+
+foreach port {clk aclk} {
+  balance_units $port 4
+  balance_leaves $port 2
+}
+
+# AXI root delayed to the core clock's mean arrival
 proc arrival_difference {} {
   source $::env(KML_FLOW)/clock_parasitics.tcl
   return [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow]}]
 }
 
-set box [[[ord::get_db_block] findBTerm aclk] getBBox]
-set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {max([$box yMin], [$box yMax]) / 1000.0 + 12.0}]]
 set difference [arrival_difference]
 set added 0
 while {$difference > 0.15 && $added < 24} {
-  insert_buffer -net aclk -buffer_cell sky130_fd_sc_hd__clkbuf_4 -location $location -buffer_name aclk_delay
+  set loads {}
+  foreach iterm [[[[ord::get_db_block] findBTerm aclk] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  set box [[[ord::get_db_block] findBTerm aclk] getBBox]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins $loads -buffer_name aclk_delay \
+    -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMax] / 1000.0 + 12.0}]]
   set next [arrival_difference]
   incr added
   set step [expr {$difference - $next}]
@@ -25,4 +161,5 @@ while {$difference > 0.15 && $added < 24} {
     break
   }
 }
-utl::report [format "AXI trunk: %d delay buffers, mean arrivals %.3f ns apart at the slow corner" $added $difference]
+utl::report [format "Clock balance: %d delay stages, %d AXI root stages, mean arrivals %.3f ns apart" \
+  $::delay_count $added $difference]

@@ -1,13 +1,16 @@
-# Trunk roots, branches without a gate and the AXI trunk's delay
-source $::env(KML_FLOW)/clock_trunk.tcl
-source $::env(KML_FLOW)/clock_free_branches.tcl
 source $::env(KML_FLOW)/clock_balance.tcl
+if {[info exists ::env(KML_CTS_STOP)]} {
+  return
+}
 
 # Constraints again with the built tree, so the port budgets count from each
 # clock's mean arrival at its registers
 set ::clock_tree_built 1
 source $::env(KML_FLOW_SDC)
 source $::env(KML_FLOW)/clock_parasitics.tcl
+
+# The gate clones share their enable nets, which now reach across the unit
+repair_design_helper
 
 # Setup, then hold with margin, at both corners
 repair_timing_helper -setup

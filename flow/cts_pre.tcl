@@ -1,2 +1,2 @@
 source $::env(KML_FLOW)/padding.tcl
-source $::env(KML_FLOW)/clock_branches.tcl
+source $::env(KML_FLOW)/clock_tree.tcl

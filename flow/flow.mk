@@ -47,8 +47,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/place.mk flow/
 # Later stages start from the saved database with ORFS's do- targets, so
 # that a stage never reruns the ones before it on its own account.
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl \
-    flow/clock_branches.tcl flow/clock_trunk.tcl flow/clock_free_branches.tcl flow/clock_balance.tcl \
-    flow/clock_parasitics.tcl flow/padding.tcl
+    flow/clock_tree.tcl flow/clock_balance.tcl flow/clock_parasitics.tcl flow/padding.tcl
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
 

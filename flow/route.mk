@@ -13,10 +13,15 @@ export SKIP_ANTENNA_REPAIR = 1
 # edge (2.1 um into a GCell row) kept an overflow of one track after repair.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Repair aims below the slew and capacitance limits, since antenna diodes
+# and the extracted wires come on top of the global-route estimate.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30
+
 # Detailed route and filler cells
 # Each antenna repair after detailed routing costs another detailed route of
-# about 12 minutes here, and the global-route repair leaves few.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# about 12 minutes here. Two rounds left 17 nets on the first layout.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 4
 export POST_DETAIL_ROUTE_TCL = $(KML_FLOW)/global_connect.tcl
 
 # The fill stage writes its database before its POST hook runs, so the

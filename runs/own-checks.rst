@@ -1,5 +1,5 @@
-Own sign-off checks, first runs
-===============================
+Own sign-off checks
+===================
 
 Four checks cover what the signoff command does not measure. Each is a make
 target of ``signoff/own.mk``, prints a ``FAIL`` line and exits non-zero where
@@ -11,14 +11,22 @@ target          reads                                  judges
 ==============  =====================================  ==========================================
 fourstate       the RTL of design.json, Icarus         no control output unknown after both
                                                        resets at their minimum length
-scan-shift      ``6_final.odb``, else ``3_place.odb``  a pattern through each of the eight chains
-                                                       arrives intact after the chain's length
-clock-tree      ``6_final.odb``, ``5_route.odb`` or    insertion, skew, the two trees' means,
-                ``4_cts.odb``, with sign-off's SPEF    port registers and clock-path slew, for
-                when it is newer                       each clock, mode and corner
+scan-shift      ``6_final.odb`` (``SCAN_ODB`` can      a pattern through each of the eight chains
+                name a placed one)                     arrives intact after the chain's length
+clock-tree      ``6_final.odb`` with sign-off's SPEF   insertion, skew, the two trees' means,
+                of each corner, which must be newer    port registers and the slew at every
+                                                       clock-tree pin, for each clock, mode and
+                                                       corner
 idle-power      ``6_final.odb`` and sign-off's         standard-cell power of the bench's idle
                 typical SPEF                           run at most 15% of its workload run
 ==============  =====================================  ==========================================
+
+``make signoff`` builds the layout, then runs ``layout-image``,
+``signoff-run`` and ``own-checks`` in that order. Each of the three runs even
+when one before it fails, and the target fails if any of them does.
+
+First runs, before the layout
+-----------------------------
 
 No clock tree and no final database existed yet, so only the first two ran
 on their real inputs. The table below says what each was run on.
@@ -103,10 +111,11 @@ Clock tree
 (six in all), with the propagated late arrival of the rising edge and the
 SDC's derates. Sinks are every register clock pin and every SRAM clock pin.
 Port registers are the registers at the end of a timed path from a data
-input, or at the start of one to an output. Clock-tree pins are found
-backwards from the sinks through buffers and gates, and their slew is held
-to a ``set_max_transition -clock_path`` limit whenever the mode's SDC sets
-one. The SDCs set none today, so the table shows the worst slew unjudged.
+input, or at the start of one to an output. Clock-tree pins are every pin
+on the nets from the sinks back to the clock port, through buffers, inverters
+and gates. Their slew is held to the SDC's design-wide ``set_max_transition``
+(1.0 ns), which covers the clock paths as well, or to a ``-clock_path`` limit
+where the SDC sets a tighter one.
 
 On the placed database every clock net is a bare net and the check fails with
 ``3_place.odb has no clock buffers, so the tree is not built`` in every
@@ -171,10 +180,108 @@ The figures come before the clock tree, whose buffers add the same power to
 both runs, so the ratio will not fall by itself. These are estimates: they
 rest on placement parasitics and on SRAM views that are typical only.
 
+Routed layout of e58ff56
+------------------------
+
+We ran ``make own-checks`` on a copy of the routed database of commit
+e58ff56 and on sign-off's extracted parasitics of it (runs record First full
+sign-off run), with ``OWN_RESULTS``, ``OWN_PARASITICS`` and ``OWN_DIR``
+pointing at the copy and a scratch folder. That layout is older than the
+branch clock gates and the present RTL, so its figures test the scripts and
+say nothing about the design. The whole run took 12 minutes with 4 threads.
+
+==============  ==========================================================  ===========
+check           result                                                      time
+==============  ==========================================================  ===========
+fourstate       pass on the present RTL, which builds in Icarus now         2 s
+scan-shift      pass, 13,432 flops on chains of 1,906 (six), 1,904 and 92   2 min 19 s
+clock-tree      fail in all six sessions, figures below                     2 min 34 s
+idle-power      fail, idle at 79.6% of full load                            7 min 2 s
+==============  ==========================================================  ===========
+
+Clock-tree walk
+~~~~~~~~~~~~~~~
+
+The first run on this layout judged only the leaf level of the tree. The
+walk back from the sinks followed a cell's input only if the timer called it
+a clock pin, and a buffer's input is not one, so it stopped at the leaf
+buffers. It now follows every input that carries a clock. The count of 2,576
+clock buffers in the runs record Clock tree came from the same walk and is
+the leaf level alone. Core clock, func, slow corner:
+
+================================  ===================  ===============================
+figure                            before               after
+================================  ===================  ===============================
+clock-tree pins                   16,054               23,532
+clock nets                        2,576                4,957
+buffers and inverters, gates      2,576, none          3,996, 959
+worst slew (ns)                   0.492 (D0 ``clk0``)  1.377 (a tracker leaf buffer)
+judged against                    nothing              1.0, 62 pins over
+================================  ===================  ===============================
+
+The worst pin is the input of ``clock_u_tracker_u_loop_gate_u_cell_leaf_2022969``,
+behind the tracker loop's gate. The make target now also fails when the final
+database has no extracted parasitics of a corner newer than itself, where it
+used to fall back to placement estimates, and it no longer takes
+``5_route.odb`` or ``4_cts.odb`` in place of a missing ``6_final.odb``. The
+scan check likewise needs ``6_final.odb`` unless ``SCAN_ODB`` names another.
+
+Figures in func (ns; port registers and slew give the worst offset and pin):
+
+=========  ======  =========  =====  =====  ==========  =============  ===========
+clock      corner  insertion  mean   skew   mean apart  port regs      slew
+=========  ======  =========  =====  =====  ==========  =============  ===========
+core_clk   slow    5.582      4.400  1.933  1.589       -0.672 (128)   1.377 (62)
+core_clk   typ     3.114      2.463  1.077  0.929       -0.366         0.884
+core_clk   fast    2.051      1.630  0.700  0.607       -0.233         0.644
+axi_clk    slow    2.879      2.811  0.157  1.589       -0.089 (58)    0.213
+axi_clk    typ     1.572      1.534  0.091  0.929       -0.053         0.128
+axi_clk    fast    1.050      1.023  0.063  0.607       -0.037         0.093
+=========  ======  =========  =====  =====  ==========  =============  ===========
+
+Limits: insertion 3.5, skew 0.6, means apart 0.6, port registers 0.4, slew
+1.0. Shift gives the same tree figures. Its core port registers are the
+6,427 that ``rst_n`` reaches, at 0.793, 0.458 and 0.299 ns from the mean at
+the three corners, so the slow and typical corners fail there too. For
+comparison, sign-off gave this layout a skew of 1.841 ns and mean arrivals of
+4.191 ns (core) and 2.677 ns (AXI) at the slow corner, taken midway between
+early and late and without the SRAMs, where this check takes the late
+arrival with the 5% derate.
+
+Idle power on the routed netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+  run                   window (ns)   cells (mW)   SRAMs (mW)
+  idle                175746-415746       24.564       34.889
+  workload             52434-656754       30.877       34.889
+  FAIL idle-power: idle at 79.6% of full load is over the limit of 15%
+
+Both runs pass the bench on the netlist, and the traces annotate all but 133
+of 232,055 pins. The clock group alone is 19.5 mW in idle and 20.5 mW in the
+workload, because every one of the 959 leaf gates of this layout hangs on the
+free-running trunk. We checked that the gated clocks take their traced
+activity: in idle the branch buffer behind the AXI slave's data gate shows no
+internal power, and the free-running buffer that feeds that gate 10.2 uW.
+Of the 7 minutes, the Verilator build takes 3 min 20 s, the four simulations
+2 min 25 s and the two power sessions 70 s.
+
+Seen to fail on a bad input
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* clock-tree: the e58ff56 layout above misses every figure. With
+  ``OWN_PARASITICS`` naming an empty folder, every session stops with
+  ``FAIL clock-tree: no extracted parasitics of ss_100C_1v60 newer than
+  .../6_final.odb``.
+* idle-power: the same layout at 79.6%. With no typical SPEF it stops with
+  ``FAIL idle-power: no extracted parasitics newer than the database``.
+* scan-shift: with no final database, ``FAIL scan-shift: no database
+  .../6_final.odb``.
+
 What remains
 ------------
 
-Every check has still to run on the final layout: ``make own-checks`` once
-``6_final.odb`` and sign-off's parasitics exist. The four-state check needs
-the RTL to build in Icarus, and the clock-tree figures above are not a tree
-of the flow's.
+Every check has to run on the rebuilt layout of the present RTL, after
+sign-off has extracted its parasitics. ``make signoff`` does both and has not
+been run yet.

@@ -1,7 +1,4 @@
-# Clock tree figures of one mode at one corner against the specification's
-# limits (MODE func or shift, CORNER a kit corner name, CLOCK_ODB the
-# database, CLOCK_SPEF its extracted parasitics if there are any, CLOCK_SDC
-# in place of the mode's SDC)
+# Clock tree figures of one mode at one corner against the specification's limits
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set max_insertion 3.5
@@ -39,23 +36,28 @@ proc fail {text} {
   incr failures
 }
 
-# Clock-path slew limits that the SDC sets, by clock ("*" for every clock)
-set slew_limits {}
+# Slew limits of the SDC that cover the clock paths: the design-wide one and
+# any -clock_path limit, by clock ("*" for every clock). A limit that is not
+# a plain number cannot be read here, so it stops the check.
+set design_slew_limit ""
+set clock_slew_limits {}
 set file [open $sdc]
 foreach line [split [read $file] "\n"] {
-  if {![regexp {^\s*set_max_transition\s} $line] || [string first -clock_path $line] < 0} continue
-  set value ""
-  foreach word [regexp -all -inline {\S+} $line] {
-    if {$value eq "" && [string is double -strict $word]} {
-      set value $word
-    }
+  if {![regexp {^\s*set_max_transition\s+(\S+)} $line -> value]} continue
+  if {![string is double -strict $value]} {
+    fail "$mode $corner: cannot read the limit in '[string trim $line]'"
+    continue
   }
-  if {[regexp {get_clocks\s+\{?([^\]\}]+)} $line -> names]} {
-    foreach name $names {
-      dict set slew_limits $name $value
+  if {[string first -clock_path $line] >= 0} {
+    if {[regexp {get_clocks\s+\{?([^\]\}]+)} $line -> names]} {
+      foreach name $names {
+        dict set clock_slew_limits $name $value
+      }
+    } else {
+      dict set clock_slew_limits * $value
     }
-  } else {
-    dict set slew_limits * $value
+  } elseif {[string first current_design $line] >= 0} {
+    set design_slew_limit $value
   }
 }
 close $file
@@ -106,32 +108,40 @@ foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_pat
 }
 
 # Clock-tree pins: every pin on the nets from the sinks back to the clock
-# port, through buffers, inverters and gates
+# port, through buffers, inverters and gates. A buffer's input is no clock
+# pin to the timer, so the walk follows every input that carries a clock.
 set tree_pins {}
-set tree_cells 0
+set tree_buffers 0
+set tree_gates 0
 set nets {}
+set queue {}
 foreach clock $clocks {
   foreach pin [all_registers -clock $clock -clock_pins] {
-    dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+    set net [get_nets -of_objects $pin]
+    if {![dict exists $nets [get_full_name $net]]} {
+      dict set nets [get_full_name $net] 1
+      lappend queue $net
+    }
   }
 }
-set queue [dict keys $nets]
 while {[llength $queue] > 0} {
-  set queue [lassign $queue net_name]
-  foreach pin [get_pins -quiet -of_objects [get_nets $net_name]] {
+  set queue [lassign $queue net]
+  foreach pin [get_pins -quiet -of_objects $net] {
     foreach clock [get_property $pin clocks] {
       dict lappend tree_pins [get_name $clock] $pin
     }
     if {[get_property $pin direction] ne "output"} continue
     set cell [get_cells -of_objects $pin]
-    if {[regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf)} [get_property $cell ref_name]]} {
-      incr tree_cells
+    if {[regexp {__(clkbuf|buf|clkinv|inv|clkdlybuf|bufinv)} [get_property $cell ref_name]]} {
+      incr tree_buffers
+    } elseif {[regexp {__s?dlclkp} [get_property $cell ref_name]]} {
+      incr tree_gates
     }
     foreach input [get_pins -of_objects $cell -filter "direction == input"] {
-      if {![get_property $input is_clock]} continue
-      set next [get_full_name [get_nets -of_objects $input]]
-      if {![dict exists $nets $next]} {
-        dict set nets $next 1
+      if {[llength [get_property $input clocks]] == 0} continue
+      set next [get_nets -of_objects $input]
+      if {![dict exists $nets [get_full_name $next]]} {
+        dict set nets [get_full_name $next] 1
         lappend queue $next
       }
     }
@@ -151,8 +161,12 @@ foreach clock $clocks {
   set high [tcl::mathfunc::max {*}$values]
   set mean [dict get $means $clock]
   set skew [expr {$high - $low}]
+  set earliest ""
   set latest ""
   dict for {pin arrival} [dict get $sinks $clock] {
+    if {$arrival == $low} {
+      set earliest $pin
+    }
     if {$arrival == $high} {
       set latest $pin
     }
@@ -182,41 +196,47 @@ foreach clock $clocks {
     }
   }
 
+  set slew_limit $design_slew_limit
+  foreach key [list $clock *] {
+    if {[dict exists $clock_slew_limits $key]} {
+      set value [dict get $clock_slew_limits $key]
+      if {$slew_limit eq "" || $value < $slew_limit} {
+        set slew_limit $value
+      }
+    }
+  }
   set tree_count 0
+  set slew_over 0
   set slew_worst 0.0
   set slew_worst_pin ""
   if {[dict exists $tree_pins $clock]} {
     foreach pin [lsort -unique [dict get $tree_pins $clock]] {
       incr tree_count
       set slew [get_property $pin slew_max]
+      if {$slew_limit ne "" && $slew > $slew_limit} {
+        incr slew_over
+      }
       if {$slew >= $slew_worst} {
         set slew_worst $slew
         set slew_worst_pin [get_full_name $pin]
       }
     }
   }
-  set slew_limit ""
-  foreach key [list $clock *] {
-    if {$slew_limit eq "" && [dict exists $slew_limits $key]} {
-      set slew_limit [dict get $slew_limits $key]
-    }
+  if {$slew_over > 0} {
+    append slew_worst_pin ", $slew_over pins over"
   }
 
   puts ""
   puts "$clock, mode $mode, corner $corner: $count sinks, $tree_count clock-tree pins"
   puts [format "  %-22s %9s %9s  %-6s %s" figure ns limit result where]
   set rows [list \
-    [list "insertion, earliest" $low "" ""] \
+    [list "insertion, earliest" $low "" $earliest] \
     [list "insertion, mean" $mean "" ""] \
     [list "insertion, latest" $high $max_insertion $latest] \
     [list "skew" $skew $max_skew ""] \
     [list "mean against $offset_clock" $offset $max_mean_offset ""] \
     [list "port registers ($port_count)" $port_worst $max_port_offset $port_worst_pin]]
-  if {$slew_limit ne ""} {
-    lappend rows [list "clock-path slew" $slew_worst $slew_limit $slew_worst_pin]
-  } else {
-    lappend rows [list "clock-path slew" $slew_worst "" "$slew_worst_pin, no -clock_path limit in the SDC"]
-  }
+  lappend rows [list "clock-tree slew" $slew_worst $slew_limit $slew_worst_pin]
   foreach row $rows {
     lassign $row figure value limit where
     if {$limit eq ""} {
@@ -232,12 +252,15 @@ foreach clock $clocks {
   if {$port_count == 0} {
     fail "$clock $mode $corner: no register on a port path was found"
   }
+  if {$slew_limit eq ""} {
+    fail "$clock $mode $corner: the SDC sets no max transition for the clock tree"
+  }
 }
 
 # A database from before the tree has only bare clock nets
 puts ""
-puts "clock_tree: $tree_cells clock buffers and inverters"
-if {$tree_cells == 0} {
+puts "clock_tree: $tree_buffers clock buffers and inverters, $tree_gates clock gates, [dict size $nets] nets"
+if {$tree_buffers == 0} {
   fail "$mode $corner: [file tail $::env(CLOCK_ODB)] has no clock buffers, so the tree is not built"
 }
 

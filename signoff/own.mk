@@ -1,7 +1,7 @@
 # Own checks for what the signoff command does not measure. Each prints a
 # FAIL line and exits non-zero where its target is missed or it cannot run.
 
-OWN_DIR := $(BUILD)/own
+OWN_DIR ?= $(BUILD)/own
 OWN_RESULTS ?= $(BUILD)/flow/results/sky130hd/kimberlite/base
 OWN_PARASITICS ?= $(BUILD)/signoff/kimberlite/parasitics
 OWN_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
@@ -36,11 +36,12 @@ fourstate:
 	  test $$status = 0 && grep -q '^FOURSTATE PASS' $(OWN_DIR)/fourstate/run.log || \
 	  { echo "FAIL fourstate: see $(OWN_DIR)/fourstate/run.log"; exit 1; }
 
-# Scan shift on the stitched netlist, the final database when there is one
-SCAN_ODB ?= $(firstword $(wildcard $(OWN_RESULTS)/6_final.odb $(OWN_RESULTS)/3_place.odb))
+# Scan shift on the stitched netlist of the final database (SCAN_ODB can name
+# a placed one while the layout is being built)
+SCAN_ODB ?= $(OWN_RESULTS)/6_final.odb
 
 scan-shift:
-	@test -n "$(SCAN_ODB)" || { echo "FAIL scan-shift: no placed or final database under $(OWN_RESULTS)"; exit 1; }
+	@test -f "$(SCAN_ODB)" || { echo "FAIL scan-shift: no database $(SCAN_ODB)"; exit 1; }
 	@mkdir -p $(OWN_DIR)/scan
 	@echo "scan-shift: $(SCAN_ODB)"
 	@SCAN_ODB=$(SCAN_ODB) SCAN_OUT=$(OWN_DIR)/scan $(OWN_OPENROAD) scripts/scan_shift/scan_netlist.tcl \
@@ -56,18 +57,27 @@ scan-shift:
 	  { echo "FAIL scan-shift: see $(OWN_DIR)/scan/run.log"; exit 1; }
 
 # Clock trees: one session for each mode and corner, with the extracted
-# parasitics of that corner when they are newer than the database
-CLOCK_ODB ?= $(firstword $(wildcard $(OWN_RESULTS)/6_final.odb $(OWN_RESULTS)/5_route.odb $(OWN_RESULTS)/4_cts.odb))
+# parasitics of that corner. The final database must have them. An earlier
+# one (CLOCK_ODB after the tree) is timed with placement estimates when they
+# are missing or older than it.
+CLOCK_ODB ?= $(OWN_RESULTS)/6_final.odb
 
 clock-tree:
-	@test -n "$(CLOCK_ODB)" || { echo "FAIL clock-tree: no database after clock tree synthesis under $(OWN_RESULTS)"; exit 1; }
+	@test -f "$(CLOCK_ODB)" || { echo "FAIL clock-tree: no database $(CLOCK_ODB)"; exit 1; }
 	@mkdir -p $(OWN_DIR)/clock
 	@failed=""; \
 	for mode in func shift; do \
 	  for corner in $(OWN_CORNERS); do \
 	    spef=$(OWN_PARASITICS)/$$corner.spef; \
-	    if [ ! $$spef -nt $(CLOCK_ODB) ]; then spef=""; fi; \
 	    log=$(OWN_DIR)/clock/$${mode}_$$corner.log; \
+	    if [ ! $$spef -nt $(CLOCK_ODB) ]; then \
+	      spef=""; \
+	      if [ $(notdir $(CLOCK_ODB)) = 6_final.odb ]; then \
+	        echo "FAIL clock-tree: no extracted parasitics of $$corner newer than $(CLOCK_ODB)"; \
+	        failed="$$failed $$mode/$$corner"; \
+	        continue; \
+	      fi; \
+	    fi; \
 	    MODE=$$mode CORNER=$$corner CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$$spef \
 	      $(OWN_OPENROAD) scripts/clock_tree.tcl > $$log 2>&1 && status=0 || status=$$?; \
 	    grep -v '^\[\(INFO\|WARNING\)' $$log || true; \
