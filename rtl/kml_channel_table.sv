@@ -2,9 +2,10 @@
 // sequence number for each channel, in flip-flops. Each of the three groups
 // of an entry has its own clock gate, since they are written at different
 // times by different sources and one common gate would need a hold mux on
-// every bit. The entry gates sit behind one table gate that opens only for an
-// accepted byte, an upper write, a register access or reset, so nothing is
-// clocked while the links are idle. Only the enable and frame state are read
+// every bit. The entry gates sit behind one table gate that opens for a data
+// byte, for a flag while an enabled channel hunts or is in a frame, for an
+// upper write, a register access or reset, so nothing is clocked while the
+// links are idle. Only the enable and frame state are read
 // at the input stage. The rest of the configuration is read one stage later
 // by the read-stage channel, which changes only when a byte is accepted.
 module kml_channel_table (
@@ -65,10 +66,17 @@ module kml_channel_table (
   assign config_value = reset_n ? {reg_write_data[11:8], reg_write_data[5:0]} : 10'd0;
 
   // Table clock
+  // The gate sits at the root of the clock tree, where the clock arrives
+  // well before it reaches the registers, so its enable must not wait for the
+  // state lookup. Opening for every data byte, and for every flag while some
+  // enabled channel waits for one, covers each accepted byte.
+  logic [CHANNELS-1:0] flag_waiting;
+  logic flag_watch;
   logic table_active;
   logic table_clk;
 
-  assign table_active = ~reset_n | reg_request | reg_done | lookup_accept | upper_write;
+  assign flag_watch = |flag_waiting;
+  assign table_active = ~reset_n | reg_request | reg_done | upper_write | (lookup_valid & (~lookup_flag | flag_watch));
 
   kml_clock_gate u_table_gate (
     .clk(clk),
@@ -145,6 +153,7 @@ module kml_channel_table (
       upper_entry <= upper_write_value;
     end
 
+    assign flag_waiting[channel] = config_entry[6] & ~state_entry[0];
     assign config_table[channel] = config_entry;
     assign state_table[channel] = state_entry;
     assign upper_table[channel] = upper_entry;
