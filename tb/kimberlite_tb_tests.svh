@@ -2307,6 +2307,12 @@ task automatic test_window();
     bundles[j] = 2 + 8 * j;
     channel_entry(bundles[j], bundles[j], 1, 1, j % 3 == 0, j % 2);
   end
+  for (int j = 0; j < 16; j++) begin
+    channel_entry(3 + 4 * j, 3 + 4 * j, 1, 1, j % 3 == 1, j % 4 == 2);
+  end
+  foreach (EDGE_BUNDLES[j]) begin
+    channel_entry(EDGE_BUNDLES[j], EDGE_BUNDLES[j], 1, 1, j >= 2, j % 2);
+  end
   channel_entry(DENSE_CHANNEL, DENSE_BUNDLE, 1, 1, 0, 0);
   framer_mode = FRAMER_SEQUENCE;
   send_flag(DENSE_CHANNEL);
@@ -2314,6 +2320,12 @@ task automatic test_window();
 
   for (int j = 0; j < 8; j++) begin
     send_flag(bundles[j]);
+  end
+  for (int j = 0; j < 16; j++) begin
+    send_flag(3 + 4 * j);
+  end
+  foreach (EDGE_BUNDLES[j]) begin
+    send_flag(EDGE_BUNDLES[j]);
   end
   for (int j = 0; j < 8; j++) begin
     send_small(bundles[j], sweep_number(bundles[j], random.next()));
@@ -2372,18 +2384,47 @@ task automatic test_window();
       mark_setup(b, k);
     end
   end
+
+  // Marks kept or cleared by a single ring position. Four bundles 16
+  // intervals apart leave room for setups of up to 60 fragments. One more
+  // round of visits judges the timeouts of the last four trials.
+  first = first + longint'((MARK_TRIALS / 16 + 1) * 64 * N);
+  for (int k = 0; k < EDGE_TRIALS + 8; k++) begin
+    b = EDGE_BUNDLES[k % 4];
+    due = first + longint'(((b - bundles[0] + 64) % 64) * N + (k / 4) * 64 * N);
+    wait_until(due + 150);
+    model.visit(b, due);
+    model.window_mark_known[b] = 1;
+    check_register(ADDRESS_WINDOW + 14'(4 * b));
+    if (k >= 4 && k < EDGE_TRIALS + 4) begin
+      edge_move(b, k - 4);
+      drain();
+      model.window_mark_known[b] = 1;
+      check_register(ADDRESS_WINDOW + 14'(4 * b));
+    end
+    if (k < EDGE_TRIALS) begin
+      edge_setup(b, k);
+    end
+  end
   write_register(ADDRESS_SWEEP_INTERVAL, 0);
   drain();
 
-  // The first eight bundles were left alone for more than two visits
+  // The bundles of the visit rounds and the mark trials were left alone for
+  // more than two visits
   for (int j = 0; j < 8; j++) begin
     model.age(bundles[j], first);
+  end
+  for (int j = 0; j < 16; j++) begin
+    model.age(3 + 4 * j, first);
   end
   for (int j = 0; j < 8; j++) begin
     check_bundle(bundles[j]);
   end
   for (int j = 0; j < 16; j++) begin
     check_bundle(3 + 4 * j);
+  end
+  foreach (EDGE_BUNDLES[j]) begin
+    check_bundle(EDGE_BUNDLES[j]);
   end
   check_globals();
 endtask
@@ -2437,6 +2478,55 @@ task automatic mark_move(int b, int k);
     0, 1: send_small(b, e);
     2: send_small(b, sweep_number(b, e + 24'(63 + m + 1 + (k / 4) % 3)));
     default: send_small(b, sweep_number(b, e + 24'(63 + m - 1)));
+  endcase
+endtask
+
+// Edge trials. E sits at ring position p, the mark M at E + m, and h is an
+// offset from E. A fill trial receives E + 1 to M except E + h, then E,
+// which moves the window to the hole and keeps the mark. A hole trial
+// receives E + 1 to M, then M + 1 with E still missing, which keeps the mark
+// too. A slide trial receives E + h to M, then E + 63 + h, so that E passes
+// M and the mark clears while M + 1 onwards are missing. In every trial the
+// mark turns on a single ring position of the range from E (or the new E)
+// to M, and we pick the positions for both forms of that range, unwrapped
+// and wrapped. For example, trial 1 has E at 20, M at 6 and the hole at 28.
+localparam int EDGE_TRIALS = 12;
+localparam int EDGE_FILL = 0;
+localparam int EDGE_HOLE = 1;
+localparam int EDGE_SLIDE = 2;
+localparam int EDGE_BUNDLES[4] = '{17, 33, 49, 1};
+
+int edge_kind[EDGE_TRIALS] = '{EDGE_FILL, EDGE_FILL, EDGE_SLIDE, EDGE_SLIDE, EDGE_HOLE, EDGE_FILL, EDGE_SLIDE, EDGE_FILL,
+                               EDGE_SLIDE, EDGE_FILL, EDGE_HOLE, EDGE_SLIDE};
+int edge_position[EDGE_TRIALS] = '{0, 20, 60, 9, 2, 44, 62, 30, 25, 23, 50, 58};
+int edge_mark[EDGE_TRIALS] = '{5, 50, 6, 59, 3, 40, 4, 20, 10, 41, 20, 8};
+int edge_offset[EDGE_TRIALS] = '{2, 8, 6, 1, 0, 30, 2, 12, 10, 5, 0, 7};
+
+function automatic logic [23:0] edge_base(int b, int k);
+  return sweep_number(b, 24'h100000 * 24'(k % 5) + 24'(64 * (11 * k + 3) + edge_position[k]));
+endfunction
+
+task automatic edge_setup(int b, int k);
+  logic [23:0] e;
+  int lowest;
+  e = edge_base(b, k);
+  lowest = (edge_kind[k] == EDGE_SLIDE) ? edge_offset[k] : 1;
+  write_register(ADDRESS_BUNDLE_COMMAND, 32'h0000_0100 + 32'(b));
+  send_small(b, sweep_number(b, e - 24'd1));
+  for (int n = lowest; n <= edge_mark[k]; n++) begin
+    if (edge_kind[k] != EDGE_FILL || n != edge_offset[k]) begin
+      send_small(b, sweep_number(b, e + 24'(n)));
+    end
+  end
+endtask
+
+task automatic edge_move(int b, int k);
+  logic [23:0] e;
+  e = edge_base(b, k);
+  case (edge_kind[k])
+    EDGE_FILL: send_small(b, e);
+    EDGE_HOLE: send_small(b, sweep_number(b, e + 24'(edge_mark[k] + 1)));
+    default: send_small(b, sweep_number(b, e + 24'(63 + edge_offset[k])));
   endcase
 endtask
 
