@@ -32,7 +32,7 @@ ci: ci-function ci-flow
 
 # Layout, sign-off run and own checks. Each step after the layout runs even
 # when one before it fails, so that every miss is reported.
-signoff: final
+signoff: layout
 	@failed=""; \
 	for target in layout-image signoff-run own-checks; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \

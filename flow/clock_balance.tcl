@@ -8,7 +8,7 @@
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 set ::delay_cell sky130_fd_sc_hd__clkbuf_1
-set ::delay_step 0.26
+set ::delay_step 0.2
 set ::delay_count 0
 
 proc tree_cell {inst} {
@@ -38,6 +38,11 @@ proc tree_leaves {net} {
     }
   }
   return $leaves
+}
+
+proc percentile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
 }
 
 proc mean {values} {
@@ -88,7 +93,7 @@ proc balance_units {port rounds} {
     source $::env(KML_FLOW)/clock_parasitics.tcl
     set means [unit_means $port]
     if {$target eq ""} {
-      set target [tcl::mathfunc::max {*}[dict values $means]]
+      set target [percentile [dict values $means] 0.9]
       dict for {top arrival} $means {
         utl::report [format "Clock balance %s: %s mean %.3f ns" $port $top $arrival]
       }
@@ -114,12 +119,11 @@ proc balance_leaves {port rounds} {
     source $::env(KML_FLOW)/clock_parasitics.tcl
     set arrivals [leaf_arrivals [tree_leaves [[$block findBTerm $port] getNet]]]
     if {$target eq ""} {
-      set sorted [lsort -real [dict values $arrivals]]
-      set target [lindex $sorted [expr {int(0.98 * ([llength $sorted] - 1))}]]
+      set target [percentile [dict values $arrivals] 0.9]
     }
     set added 0
     dict for {leaf arrival} $arrivals {
-      set stages [expr {int(($target - $arrival) / $::delay_step)}]
+      set stages [expr {int(($target - $arrival) / $::delay_step + 0.25)}]
       if {$stages <= 0} continue
       set inst [$block findInst $leaf]
       add_delays $inst [clock_input $inst] [expr {min($stages, 3)}] clock_delay_leaf
@@ -163,3 +167,10 @@ while {$difference > 0.15 && $added < 24} {
 }
 utl::report [format "Clock balance: %d delay stages, %d AXI root stages, mean arrivals %.3f ns apart" \
   $::delay_count $added $difference]
+foreach port {clk aclk} {
+  set arrivals [concat {*}[lmap {leaf pins} [tree_leaves [[[ord::get_db_block] findBTerm $port] getNet]] {
+    lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}
+  }]]
+  utl::report [format "Clock balance %s sinks: earliest %.3f ns, median %.3f ns, latest %.3f ns" $port \
+    [percentile $arrivals 0] [percentile $arrivals 0.5] [percentile $arrivals 1]]
+}

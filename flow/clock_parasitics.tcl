@@ -1,7 +1,10 @@
 # Placement parasitics with the tree built
-# estimate_parasitics gives clock nets the clock layer's RC only while the
-# clocks are ideal. With propagated clocks it takes the signal layer's, which
-# made each trunk stage about three times slower at the slow corner.
-unset_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# The estimate gives every net the signal layer's RC once the clocks are
+# propagated. Clock nets run on met3 and met4, and with met1's resistance
+# each tree stage read about 0.3 ns slow; with the clocks ideal it skipped
+# the clock wires and read 1.3 ns fast against global routing. met3 for
+# every net matched global routing within 0.15 ns at the tree's sinks, and
+# overstates the short signal nets a little.
+set_wire_rc -signal -layer met3
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement

@@ -132,37 +132,60 @@ proc build_leaves {net name} {
   }
 }
 
-# Distribution from the root point to the leaves, one level of clkbuf_16 at a
-# time, with at most 12 loads within 200 um at the bottom and 8 above
-proc build_distribution {net name root} {
+# A buffer at the given place driving every input pin of a node
+proc drive_node {node location name} {
   global ::tree_cell ::tree_count
-  set items [net_loads $net]
-  set size 12
-  set extent 200.0
-  set level 0
-  while {[llength $items] > 1} {
-    set groups [clusters $items $size $extent]
-    if {[llength $groups] == 1} break
+  insert_buffer -buffer_cell $tree_cell -load_pins [lmap iterm [lindex $node 0] {pin_name $iterm}] \
+    -location $location -buffer_name $name
+  incr tree_count
+  set driver [[[lindex [lindex $node 0] 0] getNet] getFirstOutput]
+  return [[$driver getInst] findITerm A]
+}
+
+# Distribution from the root point to the leaves. The bottom level drives
+# groups of at most 10 leaves within 160 um. Above it, every buffer drives a
+# single wire to one node of the level below and stands at the centre of its
+# group, so no net carries more than one long wire, and a level can take up
+# to 16 nodes within 700 um. The top level stands at the root point, beside
+# the unit gate.
+proc build_distribution {net name root} {
+  set nodes {}
+  set count 0
+  foreach group [clusters [net_loads $net] 10 160.0] {
+    set location [centre $group]
+    set input [lindex [add_buffer $::tree_cell $group ${name}_level0_$count] 0]
+    incr ::tree_count
+    lappend nodes [list [list $input] {*}$location]
+    incr count
+  }
+  set level 1
+  set extent 700.0
+  while {[llength $nodes] > 12} {
+    set groups [clusters $nodes 16 $extent]
     set next {}
     set count 0
     foreach group $groups {
-      lappend next [add_buffer $tree_cell $group ${name}_level${level}_$count]
+      set location [centre $group]
+      set inputs {}
+      foreach node $group {
+        lappend inputs [drive_node $node $location ${name}_level${level}_$count]
+      }
+      lappend next [list $inputs {*}$location]
       incr count
-      incr tree_count
     }
-    set items $next
-    set size 8
-    set extent [expr {$extent * 2.5}]
+    set nodes $next
+    set extent [expr {$extent * 2.0}]
     incr level
   }
-  # The top buffer stands beside the unit gate and drives the long wires
-  utl::report "Clock tree $name: $level levels, [llength $items] loads on the top buffer"
-  set input [lindex [add_buffer $tree_cell $items ${name}_top] 0]
-  place_at [$input getInst] $root
-  incr tree_count
+  utl::report "Clock tree $name: $level levels, [llength $nodes] wires from the root point"
+  set count 0
+  foreach node $nodes {
+    drive_node $node $root ${name}_top_$count
+    incr count
+  }
 }
 
-# Repeaters from the port to the root point, at most 700 um apart
+# Repeaters from the port to the root point, at most 1500 um apart
 proc build_root {port root} {
   global block dbu ::tree_cell ::tree_count
   set box [[$block findBTerm $port] getBBox]
@@ -170,10 +193,10 @@ proc build_root {port root} {
   set start [list [expr {min(max(([$box xMin] + [$box xMax]) / 2.0, [$core xMin] + 10.0 * $dbu), [$core xMax] - 10.0 * $dbu) / $dbu}] \
     [expr {min(max(([$box yMin] + [$box yMax]) / 2.0, [$core yMin] + 10.0 * $dbu), [$core yMax] - 10.0 * $dbu) / $dbu}]]
   set distance [expr {abs([lindex $root 0] - [lindex $start 0]) + abs([lindex $root 1] - [lindex $start 1])}]
-  set stages [expr {max(1, int(ceil($distance / 700.0)))}]
+  set stages [expr {max(1, int(ceil($distance / 1500.0))) + 1}]
   set items [net_loads [[$block findBTerm $port] getNet]]
   for {set stage $stages} {$stage >= 1} {incr stage -1} {
-    set fraction [expr {($stage - 1.0) / $stages}]
+    set fraction [expr {($stage - 1.0) / ($stages - 1)}]
     set input [lindex [add_buffer $tree_cell $items clock_${port}_root_$stage] 0]
     place_at [$input getInst] [list [expr {[lindex $start 0] + $fraction * ([lindex $root 0] - [lindex $start 0])}] \
       [expr {[lindex $start 1] + $fraction * ([lindex $root 1] - [lindex $start 1])}]]

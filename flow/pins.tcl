@@ -15,7 +15,12 @@ proc sram_box {key} {
 set lower [lindex [sram_box u_d1] 3]
 set upper [lindex [sram_box u_d0] 1]
 set_io_pin_constraint -region [format "left:%.2f-%.2f" $lower $upper] \
-  -pin_names {fr_valid fr_chan* fr_data* clk rst_n}
+  -pin_names {fr_valid fr_chan* fr_data* rst_n}
+
+# The clock enters at the middle of the channel, the edge point nearest to
+# the logic's centre, so that two buffers reach the tree's root point
+set middle [expr {round(($lower + $upper) / 2.0 / 0.68) * 0.68 + 0.34}]
+place_pin -pin_name clk -layer met3 -location [list 0.4 $middle] -pin_size {0.8 0.3}
 
 # East: verdict link opposite the hold queue channel
 set lower [lindex [sram_box u_q1] 3]

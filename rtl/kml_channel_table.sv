@@ -21,6 +21,7 @@ module kml_channel_table (
   input  logic lookup_accept,
   output logic lookup_enable,
   output logic [1:0] lookup_state,
+  output logic flag_watch,
 
   // Read stage lookup
   input  logic [7:0] read_channel,
@@ -71,7 +72,6 @@ module kml_channel_table (
   // state lookup. Opening for every data byte, and for every flag while some
   // enabled channel waits for one, covers each accepted byte.
   logic [CHANNELS-1:0] flag_waiting;
-  logic flag_watch;
   logic table_active;
   logic table_clk;
 

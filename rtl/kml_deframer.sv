@@ -85,6 +85,7 @@ module kml_deframer
   // Channel table
   logic entry_enable;
   logic [1:0] entry_state;
+  logic flag_watch;
   logic input_flag;
   logic accept;
   logic upper_write;
@@ -114,6 +115,7 @@ module kml_deframer
     .lookup_accept(accept),
     .lookup_enable(entry_enable),
     .lookup_state(entry_state),
+    .flag_watch(flag_watch),
     .read_channel(read_channel),
     .read_mapped(read_mapped),
     .read_fcs32(read_fcs32),
@@ -454,8 +456,12 @@ module kml_deframer
     end
   end
 
-  // Every stage and the table's upper write keep the branch open until they empty
-  assign pipeline_active = ~reset_n | accept | read_valid | update_valid | table_upper_write | desc_valid;
+  // Every stage and the table's upper write keep the branch open until they
+  // empty. The gate sits at the root of the clock tree, so a byte opens it
+  // without waiting for the state lookup: any data byte, and any flag while
+  // some enabled channel waits for one, which covers every accepted byte.
+  assign pipeline_active = ~reset_n | (input_valid & (~input_flag | flag_watch)) | read_valid | update_valid
+    | table_upper_write | desc_valid;
 
   // Packed in field order, reserved bits first
   assign desc = {8'd0, desc_mapped, desc_status, desc_channel, desc_bundle, desc_short, desc_begin, desc_end, desc_length, desc_sequence};

@@ -18,17 +18,16 @@ if {[info exists ::env(STAGE)] && $::env(STAGE) ne ""} {
 read_db $::env(FLOW_RESULTS)/$stage.odb
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
-# With a built tree the port budgets count from the propagated clocks. The
-# estimate gives clock nets the clock layer's RC only while the clocks are
-# ideal, so it runs in between.
+# With a built tree the port budgets count from the propagated clocks, and
+# every net takes met3's RC, as in the flow's tree stage
 if {$stage ne "3_place"} {
   set ::clock_tree_built 1
 }
 read_sdc constraints/kimberlite_$mode.sdc
-unset_propagated_clock [all_clocks]
-estimate_parasitics -placement
 if {$stage ne "3_place"} {
-  set_propagated_clock [all_clocks]
+  source flow/clock_parasitics.tcl
+} else {
+  estimate_parasitics -placement
 }
 
 puts [format "%s %s %s setup_wns %.3f setup_tns %.3f hold_wns %.3f" [string toupper $stage] $mode $corner \

@@ -8,8 +8,8 @@ related_clocks = [["core_clk", "axi_clk"]]
 
 [files]
 synth = "build/flow/results/sky130hd/kimberlite/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/kimberlite/base/6_final.odb"
-gds = "build/flow/results/sky130hd/kimberlite/base/6_final.gds"
+odb = "build/flow/results/sky130hd/kimberlite/closure/6_final.odb"
+gds = "build/flow/results/sky130hd/kimberlite/closure/6_final.gds"
 
 [[mode]]
 name = "func"
