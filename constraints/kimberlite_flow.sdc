@@ -62,13 +62,15 @@ set_output_delay {*}$axi_outside -min 0.0 $axi_outputs
 # rst_n is asynchronous, so it gets a bound instead of a clocked budget. With
 # test_mode free the bound also covers the reset bypass into every register.
 set_max_delay -ignore_clock_latency 6.0 -from [get_ports rst_n]
-# rst_n is asynchronous, so it has no hold relation to core_clk.
-set_false_path -hold -from [get_ports rst_n]
+# In shift mode rst_n is a clocked input with no time outside, so its hold
+# paths are repaired against core_clk.
+set_input_delay {*}$core_outside -min 0.0 [get_ports rst_n]
 # aresetn is asynchronous, so it gets a bound instead of a clocked budget.
 # With test_mode free the bound also covers the reset bypass.
 set_max_delay -ignore_clock_latency 6.0 -from [get_ports aresetn]
-# aresetn is asynchronous, so it has no hold relation to axi_clk.
-set_false_path -hold -from [get_ports aresetn]
+# In shift mode aresetn is a clocked input with no time outside, so its hold
+# paths are repaired against axi_clk.
+set_input_delay {*}$axi_outside -min 0.0 [get_ports aresetn]
 
 # Scan ports and test controls
 # Chains 0 to 6 hold the core domain and chain 7 the AXI domain. Every scan

@@ -461,6 +461,26 @@ enable from ``test_mode``) sit at each unit's branch near the root, on every
 register group that has an enable, on each channel table entry and on each
 rule's configuration.
 
+Each tree is built by our own script before the tree builder runs. Its root
+point is the centre of the clock's sinks, which two ``clkbuf_16`` reach from
+the pin. The unit gates stand at the root point, together with a buffer that
+stands in for a gate in front of the registers and leaf gates that have no
+unit gate. Below each of them a distribution of ``clkbuf_16`` fans out to the
+leaves. At the bottom, one buffer drives up to ten leaves within 160 um, and
+above it every buffer drives one wire to a single node of the level below, so
+no net carries more than one long wire. At the leaves, each group of at most
+20 sinks within 150 um gets its own copy of the RTL's gate, or a leaf buffer
+where the sinks have no gate. The arrivals are then evened out at the slow
+corner by ``clkbuf_1`` delay stages, in front of early distribution wires and
+early leaves. The AXI tree is built the same way and delayed at its root to
+the core clock's mean arrival.
+
+A unit gate at the root point takes the clock about 2.5 ns before the
+registers that launch its enable do. Every unit gate's enable is therefore
+shallow. The channel table and the deframer pipeline open for any data byte
+and for any flag while some enabled channel hunts or is in a frame, which
+covers every accepted byte without the frame-state lookup.
+
 Full scan uses eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
 stitched by location after placement, with the AXI domain's registers on
 chains of their own. No chain ends on a synchronizer's first stage. In shift
@@ -490,15 +510,16 @@ about 2 mW. We keep idle well below that in four ways:
 
 Each unit gate is enabled by the unit's own activity, taken from registers
 where possible, so that the enable settles well before the gate's setup
-time at the slow corner. The only late term is the deframer's acceptance of
-a byte, which already enables the read stage's gate.
+time at the slow corner.
 
 ======================  =====================================================
 branch gate             open for
 ======================  =====================================================
-channel table           reset, a register access and its answer, an accepted
-                        byte, an upper sequence write
-deframer pipeline       reset, an accepted byte, a byte in the read or update
+channel table           reset, a register access and its answer, a data byte,
+                        a flag while an enabled channel hunts or is in a
+                        frame, an upper sequence write
+deframer pipeline       reset, a data byte, a flag while an enabled channel
+                        hunts or is in a frame, a byte in the read or update
                         stage, an upper sequence write, a descriptor
 rule array              reset, a descriptor in the two rule stages, a hold
                         overflow, a register access and its answer, a seed

@@ -3,14 +3,17 @@
 # Every register and SRAM clock pin sits below the same stages: a unit gate
 # (or a buffer standing in for one) at the tree's root point, a distribution
 # tree of clkbuf_16, and a leaf gate or leaf buffer for each group of nearby
-# sinks. Leaf gates are clones of the RTL's gate, each driving only its own
-# group, so no gate has to reach across a unit. clock_balance.tcl then evens
-# out the arrivals with delay buffers below the unit gates and at the leaves.
+# sinks, which drives them through a clkbuf_16. Leaf gates are clones of the
+# RTL's gate, each serving only its own group, so no gate has to reach across
+# a unit, and the clkbuf_16 keeps the clock pins' slew within 150 ps at the
+# typical corner. clock_balance.tcl then evens out the arrivals with delay
+# buffers below the unit gates and at the leaves.
 set ::block [ord::get_db_block]
 set ::dbu [expr {double([$::block getDbUnitsPerMicron])}]
 set ::tree_cell sky130_fd_sc_hd__clkbuf_16
 set ::gate_cell sky130_fd_sc_hd__sdlclkp_4
 set ::leaf_cell sky130_fd_sc_hd__clkbuf_4
+set ::sink_cell sky130_fd_sc_hd__clkbuf_16
 set ::leaf_size 20
 set ::leaf_extent 150.0
 set ::clone_count 0
@@ -91,6 +94,8 @@ proc split_gate {gate} {
   set groups [clusters [net_loads $output] $leaf_size $leaf_extent]
   $gate swapMaster $master
   place_at $gate [centre [lindex $groups 0]]
+  regsub -all {[^A-Za-z0-9]+} [$gate getName] _ base
+  add_buffer $::sink_cell [lindex $groups 0] clock_sinks_${base}_0
   set count 0
   foreach group [lrange $groups 1 end] {
     incr count
@@ -108,6 +113,7 @@ proc split_gate {gate} {
       $iterm connect $net
     }
     place_at $clone [centre $group]
+    add_buffer $::sink_cell $group clock_sinks_${base}_$count
     incr clone_count
   }
 }
@@ -126,7 +132,8 @@ proc build_leaves {net name} {
   if {[llength $direct] == 0} return
   set count 0
   foreach group [clusters $direct $leaf_size $leaf_extent] {
-    add_buffer $leaf_cell $group ${name}_leaf_$count
+    set input [add_buffer $::sink_cell $group ${name}_sinks_$count]
+    add_buffer $leaf_cell [list $input] ${name}_leaf_$count
     incr count
     incr leaf_count
   }

@@ -47,7 +47,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/place.mk flow/
 # Later stages start from the saved database with ORFS's do- targets, so
 # that a stage never reruns the ones before it on its own account.
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl \
-    flow/clock_tree.tcl flow/clock_balance.tcl flow/clock_parasitics.tcl flow/padding.tcl
+    flow/clock_tree.tcl flow/clock_balance.tcl flow/clock_procs.tcl flow/clock_parasitics.tcl flow/padding.tcl
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
 
@@ -68,7 +68,7 @@ CLOSURE_RESULTS := $(FLOW_WORK)/results/sky130hd/kimberlite/closure
 
 closure: $(CLOSURE_RESULTS)/6_final.gds
 
-$(CLOSURE_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.gds flow/closure.tcl
+$(CLOSURE_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.gds flow/closure.tcl flow/clock_procs.tcl
 	rm -rf $(CLOSURE_RESULTS) $(FLOW_WORK)/logs/sky130hd/kimberlite/closure $(FLOW_WORK)/reports/sky130hd/kimberlite/closure \
 	  $(FLOW_WORK)/objects/sky130hd/kimberlite/closure
 	$(ORFS) FLOW_VARIANT=closure RUN_SCRIPT=$(CURDIR)/flow/closure.tcl RUN_LOG_NAME_STEM=6_0_closure run
@@ -79,8 +79,11 @@ $(CLOSURE_RESULTS)/6_final.gds: $(CLOSURE_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=closure do-gds
 
 # Full sign-off on the routed layout, both modes and every corner
+# (SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed)
+SIGNOFF_FLAGS ?=
+
 signoff-run: $(CLOSURE_RESULTS)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) -j 8 2>&1 | tee $(BUILD)/signoff-run.log
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff-run.log
 
 # Floorplan and scan targets on the placed database
 check-floorplan: $(FLOW_RESULTS)/3_place.odb

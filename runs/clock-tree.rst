@@ -1,127 +1,102 @@
 Clock tree
 ==========
 
-Both trees were first built on a copy of the placed database of commit
-801c2de and then on the committed RTL with the tracker loop restructured.
-Figures are from ``scripts/clock_tree.tcl`` (one corner per session,
-placement parasitics, the mode's SDC with its derates).
+The first routed layout (e58ff56) had a tree of gated branches: each gate
+drove one ``clkbuf_16`` beside it, which drove a leaf buffer for each group
+of 24 sinks. The sign-off run's extracted timing showed what that did to the
+large branches. The tracker loop's branch buffer drove 32 leaves across the
+unit::
+
+     32  920.9341    1.3631    1.2173    4.7222 ^ clock_u_tracker_u_loop_gate_u_cell_branch22981/X (sky130_fd_sc_hd__clkbuf_16)
+      3   26.3125    0.1020    0.7644    5.4866 ^ clock_u_tracker_u_loop_gate_u_cell_leaf_1222961/X (sky130_fd_sc_hd__clkbuf_16)
+
+so the loop's registers took the clock 5.49 ns after the pin, 0.84 ns after
+the registers that capture the loop, and the loop failed by 0.339 ns. The
+same branches put 62 clock pins over the 1.0 ns slew limit, and the own
+check measured 1.93 ns of skew at the slow corner with the extracted
+parasitics.
 
 Structure
 ---------
 
-The core clock reaches 13,362 sinks through 959 clock gates, which all sit
-one level below the root: 768 in the channel table (2 to 12 registers each),
-64 depth gates in the statistics, one per rule configuration and one per
-register group elsewhere. Only 247 core registers, the reset synchronizers
-and the 20 SRAM clock pins hang on ``clk`` itself. The AXI clock has three
-gates and 94 registers next to the ``aclk`` pin on the south edge.
+``flow/clock_tree.tcl`` now builds both trees before the tree builder runs
+(the builder then finds every clock net buffered and leaves it alone):
 
-The stock tree builder treats the gates as macros with an insertion delay of
-their own, builds one tree for them and the SRAMs and another for the free
-registers, and then balances the two with 272 delay buffers. Its root buffer
-stood at the centre of the die, 1.3 mm from the ``clk`` pin, so the port's
-driver charged the whole wire (1.09 ns) before the first buffer (0.80 ns).
-The gated branches got two buffer levels even for ten registers, behind a
-drive-1 gate that was often far from them.
+* The root point is the centre of the clock's sinks. The clock pin sits at
+  the middle of the deframer channel on the west edge, and two ``clkbuf_16``
+  reach the root point from it.
+* The unit gates (the eight gates that have gates below them) stand at the
+  root point, with a ``clkbuf_4`` that stands in for a unit gate in front of
+  the registers and gates that have none.
+* Below each, a distribution of ``clkbuf_16`` fans out. At the bottom one
+  buffer drives up to ten leaves within 160 um. Above it every buffer drives
+  a single wire to one node of the level below and stands at the centre of
+  its group, so no net carries more than one long wire. A level takes up to
+  16 nodes within 700 um, and the top level stands at the root point.
+* At the leaves each group of at most 20 sinks within 150 um gets its own
+  clone of the RTL's gate (``sdlclkp_4``), or a ``clkbuf_4`` where the sinks
+  hang on a unit gate directly.
 
-The flow now builds the tree in three parts:
-
-* ``flow/clock_branches.tcl`` (before the tree builder) gives every gate the
-  same branch: one ``clkbuf_16`` beside the gate and one leaf ``clkbuf_16``
-  for each group of at most 24 sinks within 120 um, found by halving the
-  sinks along the longer side. The gates themselves are not moved, resized
-  or cloned.
-* The tree builder makes only the two trunks (``-clk_nets {clk aclk}``,
-  ``-no_insertion_delay``), from the root to the gates and to the free
-  sinks, with small leaf clusters (10 sinks, 60 um).
-* ``flow/cts_post.tcl`` moves each trunk's root buffer next to its pin,
-  gives the free registers and SRAM clock pins a branch of the same depth
-  with a ``clkbuf_1`` standing in for the gate (and one more buffer where the
-  trunk hung them above its leaves), and delays the AXI trunk with
-  ``clkbuf_4`` stages at the ``aclk`` pin until the mean arrivals of the two
-  clocks match at the slow corner.
-
-The hook then reads the flow SDC again with ``::clock_tree_built`` set and
-repairs setup, then hold with a margin of 0.1 ns, at both corners.
+``flow/clock_balance.tcl`` then evens out the arrivals at the slow corner.
+Delay stages (``clkbuf_1``) go in front of each top-level wire whose sinks'
+mean is early against the 90th percentile of the wires' means, then in
+front of each leaf that is early against the 90th percentile of the leaves.
+Last, the AXI tree is delayed at its root to the core clock's mean arrival.
+All delay stages sit below the unit gates, so they are still in idle.
 
 Estimated clock parasitics
 --------------------------
 
-``estimate_parasitics -placement`` gives clock nets the clock layer's RC
-(met3) only while the clocks are ideal. With propagated clocks it used the
-signal layer's, and every trunk stage read 0.6 ns instead of 0.22 ns at the
-slow corner::
+The tree was first balanced with the estimate that the previous record
+recommended, with the clocks ideal while the parasitics were estimated. That
+estimate leaves the clock wires out. On the same tree, global routing gave
+the sinks 1.3 ns more::
 
-  propagated at the estimate:  mean_clock_arrival core_clk slow 4.327, axi_clk 4.347
-  ideal at the estimate:       mean_clock_arrival core_clk slow 2.482, axi_clk 3.875
+  ideal at the estimate:        core sinks 2.35 to 2.64 ns
+  global route:                 core sinks 2.74 to 5.82 ns (median 4.21)
 
-The first AXI balance therefore added 13 buffers where 6 were needed, and the
-hold repair worked against the wrong skew (-0.55 ns of hold was left at the
-fast corner once the estimate was redone). Every estimate after the tree now
-runs with the clocks ideal and propagates them afterwards
-(``flow/clock_parasitics.tcl``, also in ``scripts/placed_timing.tcl``).
+With the clocks propagated, the estimate gives every net the signal layer's
+RC (met1), which read about 0.3 ns slow. With met3's RC for every net it
+matched global routing within 0.15 ns at the sinks (median 3.97 against
+3.96 ns on a development copy), so ``flow/clock_parasitics.tcl`` now uses
+that for the balance and the repair after the tree.
+
+Gate enables
+------------
+
+A unit gate at the root point takes the clock about 2.5 ns before the
+registers that launch its enable. Two unit gates had enables behind the
+deframer's frame-state lookup, and failed their clock-gating checks: the
+channel table's by 2.9 ns at global route and the deframer pipeline's by
+0.52 ns at the tree stage::
+
+  Endpoint: u_deframer/u_channel_table/u_table_gate/u_cell (rising clock gating-check end-point clocked by core_clk)
+                                    -2.907   slack (VIOLATED)
+
+Both now open for any data byte and for any flag while some enabled channel
+hunts or is in a frame, a superset of an accepted byte that needs no lookup
+(commits 8cfb739 and 90b6f8a).
 
 Results
 -------
 
-Func mode, core clock, before timing repair on the development copy and
-after the stage on the committed RTL:
+Tree stage, func mode, slow corner, met3 estimate (commit 8cfb739 RTL with
+the flow of 90b6f8a), against the first layout's tree at sign-off:
 
-=================================  ==========  ==========  =========
-figure (slow corner)               stock       own tree    committed
-=================================  ==========  ==========  =========
-insertion, latest (ns)             3.855       2.953       2.997
-insertion, mean (ns)               --          2.605       2.612
-skew (ns)                          1.432       0.698       0.744
-core mean against AXI mean (ns)    1.728       1.463       0.005
-port registers, worst offset (ns)  0.357       -0.238      -0.230
-clock buffers and inverters        --          2,993       2,576
-=================================  ==========  ==========  =========
+=================================  ================  =====================
+figure                             e58ff56 (signoff)  8cfb739 tree stage
+=================================  ================  =====================
+core insertion, latest (ns)        5.58              3.99
+core skew (ns)                     1.93              0.36
+core mean against AXI mean (ns)    1.59              0.12
+clock pins over 1.0 ns slew        62                0
+gate clones                        0                 1,099
+distribution buffers               --                878
+delay stages                       --                1,935
+=================================  ================  =====================
 
-The committed run at both corners (both modes give the same tree figures):
-
-=========  ======  =========  ======  ====  ==========  =============  ===========
-clock      corner  insertion  mean    skew  mean apart  port regs      clock slew
-=========  ======  =========  ======  ====  ==========  =============  ===========
-core_clk   slow    2.997      2.612   0.744 0.005       -0.230 (128)   0.101
-core_clk   fast    1.154      0.994   0.305 0.045       -0.087 (128)   0.052
-axi_clk    slow    2.669      2.607   0.112 0.005       0.062 (58)     0.080
-axi_clk    fast    0.978      0.949   0.051 0.045       0.029 (58)     0.040
-=========  ======  =========  ======  ====  ==========  =============  ===========
-
-The core clock's skew at the slow corner misses the 0.6 ns limit by 0.144
-ns. The latest sinks are the LFSR state (522 registers behind one gate,
-whose branch buffer drives 22 leaves across the injector) and the tracker's
-count and classify groups, the earliest are small branches near the trunk's
-root. A second branch level for groups of more than about 200 sinks, or a
-delay stage in front of the earliest leaves, should close it. Everything
-else meets its limit, the SRAM clock pins included (they lie within the
-register spread).
-
-Timing of the committed RTL at the end of the stage, with the sign-off
-modes' SDCs and placement parasitics (``make placed-timing STAGE=4_cts``):
-
-=====  ======  =========  ========  ========
-mode   corner  WNS (ns)   TNS (ns)  hold WNS
-=====  ======  =========  ========  ========
-func   slow    0.003      0         0.424
-func   fast    4.074      0         0.100
-shift  slow    15.635     0         0.215
-shift  fast    17.506     0         0.031
-=====  ======  =========  ========  ========
-
-The repair after the tree found 41 setup endpoints (the tracker loop, -0.72
-ns at placement, now +0.003 ns) and 229 hold endpoints, and resized 211
-cells. The stage took 3 minutes 49 seconds.
-
-Flow constraints
-----------------
-
-The flow SDC leaves ``scan_en`` and ``test_mode`` free so that both the
-functional and the scan data paths get repaired. Paths that start at these
-two ports are never timed at sign-off, where each mode holds them constant,
-but they made 2,363 setup endpoints at the clock gates' test pins and the
-scan enables (-4.0 ns at the gate ``SCE`` pins), and the repair after the
-tree spent its time there. They are false paths in the flow SDC now. That
-change came after this run's synthesis and placement, which still used the
-old file. From the tree on, every stage reads the new one.
+The insertion is over the 3.5 ns target: two root stages (about 0.9 ns), the
+unit gate (0.36 ns), two or three distribution levels, the leaf gate (about
+0.5 ns) and the balance's delay stages. The routed figures per corner come
+from the own clock-tree check on the final layout (record Second full
+sign-off run).

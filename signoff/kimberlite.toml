@@ -6,10 +6,14 @@ patience = 3
 # aclk is clk divided by two outside the block, rising edges aligned
 related_clocks = [["core_clk", "axi_clk"]]
 
+# The layout is the closure variant's; -D variant=base judges the routed base
+[vars]
+variant = "closure"
+
 [files]
 synth = "build/flow/results/sky130hd/kimberlite/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/kimberlite/closure/6_final.odb"
-gds = "build/flow/results/sky130hd/kimberlite/closure/6_final.gds"
+odb = "build/flow/results/sky130hd/kimberlite/$variant/6_final.odb"
+gds = "build/flow/results/sky130hd/kimberlite/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
