@@ -138,7 +138,10 @@ module kml_injector
   logic request_ok;
   logic address_error;
   logic access_error;
-  logic [5:0] write_enable [RULES];
+  // Packed, so that synthesis keeps one plain flip-flop per bit. An unpacked
+  // array becomes a memory whose write ports synthesis merges four rules
+  // wide, and the flops then carry other rules' names.
+  logic [RULES-1:0][5:0] write_enable;
   logic [RULES-1:0] read_select;
   logic [31:0] rule_write_data;
   logic write_data_clk;
@@ -267,7 +270,7 @@ module kml_injector
   logic end_2;
   logic [23:0] sequence_2;
   logic [RULES-1:0] fire_2;
-  logic [1:0] action_2 [RULES];
+  logic [RULES-1:0][1:0] action_2;
   logic stage_2_clk;
   logic match_2_clk;
 
