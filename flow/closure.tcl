@@ -146,7 +146,7 @@ global_route -end_incremental -allow_congestion
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/closure_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }

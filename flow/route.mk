@@ -21,8 +21,8 @@ export CAP_MARGIN = 30
 # Detailed route and filler cells
 # Each antenna repair after detailed routing costs another detailed route of
 # about 12 minutes here. The closure stage routes every net again and repairs
-# the antennas it finds, so the routed base gets one round only.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# the antennas it finds, so the routed base gets none after detailed routing.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(KML_FLOW)/global_connect.tcl
 
 # The fill stage writes its database before its POST hook runs, so the

@@ -10,71 +10,65 @@ reordered, duplicate, late, lost, timed out) and keeps per-bundle counters
 that software reads over AXI4-Lite. The block is a sky130hd hard macro at
 83.3 MHz with ten SRAM macros.
 
-![placement](runs/placement.png)
+![layout](runs/layout.png)
 
 ## Targets and results
 
-The layout figures come from the routed database of commit e58ff56 (runs
-records Clock tree, Routing and First full sign-off run), the placed timing
-of the present RTL from commit 30d761d (a CI run in a clean clone), its
-idle-power figures from commit c6fdbfd (runs record Idle power), and the bench,
-coverage and mutant figures from commit 5ac157a. The present RTL has not
-been routed yet, and nothing is signed off.
+RTL freeze is declared at commit fb616f0: later RTL changes need a reason
+from a report, a review or a failing test. The layout figures come from the
+whole sign-off run on the routed base of commit 8cfb739 (runs record Second
+full sign-off run, on the routed base of 8cfb739), whose RTL differs from the
+frozen RTL in two clock-gate enables and two array declarations, and from
+the own checks on that layout. The bench, coverage and mutant figures come
+from the same run. Nothing is signed off.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, slow corner | 12.0 ns, setup uncertainty 0.36 ns | e58ff56: +0.003 ns after the tree and repair, -0.339 ns at sign-off with extracted parasitics (tracker loop); present RTL (30d761d, CI clone) placed: -0.585 ns, TNS -1.27 ns (hold queue release path), tracker loop -0.153 ns | open |
-| AXI clock | 24.0 ns, synchronous | placed +7.6 ns | open (sign-off timing not run) |
-| scan shift | 40.0 ns | e58ff56 placed +15.7 ns slow, +17.5 ns fast | open (sign-off timing not run) |
-| hold | 50 ps uncertainty, fast corner too | e58ff56 after the tree: +0.100 ns func, +0.031 ns shift at the fast corner | open (sign-off timing not run) |
-| flag to verdict, uncontended | at most 8 cycles | 7 cycles to the transfer edge | met (bench, workload run) |
-| throughput | one fragment per cycle | 1000 fragments per kcycle over 256 back-to-back closes | met (bench, workload run) |
+| core clock, slow corner | 12.0 ns, setup uncertainty 0.36 ns | -0.958 ns at sign-off (8cfb739 base), the deframer's branch-gate enable, fixed in the RTL since; every other path met | open |
+| AXI clock | 24.0 ns, synchronous | met at sign-off, every corner (8cfb739 base) | met |
+| scan shift | 40.0 ns | setup met; hold -0.020 ns at the fast corner, aresetn into its synchronizer (8cfb739 base), repaired by the flow SDC since | open |
+| hold | 50 ps uncertainty, fast corner too | func met; shift as above (8cfb739 base) | open |
+| flag to verdict, uncontended | at most 8 cycles | 7 cycles | met (sign-off goals) |
+| throughput | one fragment per cycle | 1000 fragments per kcycle over 256 back-to-back closes | met (sign-off goals) |
 | starting utilization | 46%, aspect 1:1 to 1.5:1 | 46.01%, core 2653.28 x 2214.08 um, aspect 1.198 (b811ad1) | met (floorplan check) |
-| clock skew, insertion | 0.6 ns, 3.5 ns | core clock 0.744 ns skew, 3.00 ns insertion; AXI clock 0.112 ns, 2.67 ns; means 5 ps apart (e58ff56, slow corner) | skew open |
-| routing, DRC, LVS | no violation, met1 to met4 | 0 router violations, DRC and LVS clean; 17 nets over the antenna ratio (e58ff56 sign-off run) | antennas open |
-| static IR drop | 3% per rail, 4 mW per SRAM | 0.07% VDD, 0.04% VSS, fed over all 81 met5 pins of each rail (e58ff56 sign-off run); the top's feed points are not yet given | met as measured, weak figure |
-| idle power | at most 15% of full load | 13.1% (1.24 against 9.43 mW, c6fdbfd placed, estimated parasitics, no clock tree); was 62.3% before the branch gates | open until measured on the routed layout |
-| cells | about 35,000 (estimate); the limits allow 105,000 synthesized | 46,798 synthesized with RULES = 12 (b811ad1) | above the estimate (runs record Synthesis settings) |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 8 runs pass; 99.8% lines, 98.1% branches (3f503e1); 26 of 30 and 20 of 20 mutants | met |
+| clock skew | 0.6 ns | core clock 0.867 ns at the slow corner, 0.429 typical, 0.253 fast; AXI 0.161 (8cfb739 base, extracted) | open |
+| clock insertion | 3.5 ns | core clock 4.404 ns at the slow corner, 2.351 typical, 1.506 fast; AXI 3.699 slow (8cfb739 base, extracted) | open |
+| clock means, port registers | within 0.6 ns; 0.4 ns of the mean | means 0.197 ns apart; port registers within 0.253 ns (8cfb739 base, slow corner) | met |
+| clock pin slew | 150 ps at the typical corner | 316 ps on 8,421 pins (8cfb739 base); every leaf drives its sinks through a clkbuf_16 since | open |
+| routing, DRC, LVS | no violation, met1 to met4 | DRC and LVS clean, 0 router violations; 3 nets over the antenna ratio at SRAM inputs (8cfb739 base) | antennas open |
+| slew, capacitance | Liberty and SDC limits | 50 pins over the 1.0 ns slew limit at the slow corner, worst 1.133 ns (8cfb739 base) | open |
+| static IR drop | 3% per rail, 4 mW per SRAM | passed (8cfb739 base), fed over every met5 pin of each rail; the top's feed points are not yet given | met as measured, weak figure |
+| idle power | at most 15% of full load | 14.1% (4.66 against 33.14 mW, 8cfb739 base, extracted parasitics, typical corner) | met |
+| cells | about 35,000 (estimate); the limits allow 105,000 synthesized | 47,024 synthesized with RULES = 12 (8cfb739) | above the estimate (runs record Synthesis settings) |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 8 runs pass on the RTL and on the routed netlist; coverage and mutants pass (8cfb739 run); the four survivors of the first run are now caught | met |
 | Murphi models | under five minutes each | tracker rules 35 s, tracker pipeline about 3 min, both pass | met (make model) |
 
 ## Status
 
-Closed: the RTL at full size with its bench, coverage and mutants; the
-Murphi models; constraints by mode; the flow through placement with the
-floorplan check and the early sign-off run (SIGNOFF PARTIAL, no failure),
-which CI runs; a first routed database and GDS (commit e58ff56).
+Closed: the RTL at full size with its bench, coverage and mutants (RTL
+freeze at fb616f0); the Murphi models; constraints by mode; the flow through
+placement with the floorplan check and the early sign-off run, which CI runs;
+own clock trees with cloned leaf gates; routed layouts and GDS; a whole
+sign-off run on the routed layout that passed 24 checks, among them equiv,
+crossings, gatesim, lvs, drc and the goals; the own checks run by `make
+signoff`; idle power within its limit.
 
 Open:
 
-* The whole `signoff` run on the e58ff56 layout ended SIGNOFF FAIL with 23
-  checks passed, among them bench and gatesim on the routed netlist, equiv,
-  crossings, lvs, drc, ir (0.07%, fed over every met5 pin) and the goals.
-  It failed structure (now allowed with reasons), antenna (17 nets),
-  electrical (slow-corner slew on 1,344 pins, SRAM read-data load), slack
-  (func setup -0.339 ns in the tracker loop), clocks (port-register skew
-  0.640 ns against 0.5), rtl (rule configuration registers and one response
-  bit differ in the random runs, cause not yet traced) and record (no
-  figures recorded yet). See the runs record First full sign-off run; each
-  miss is listed in signoff/pending.
-* Core clock skew 0.744 ns against 0.6 ns (the LFSR's and the tracker's
-  large branches against small branches near the root), and 17 nets over
-  the antenna ratio. Both are listed in signoff/pending.
-* The tracker's window loop met 12.0 ns only after repair on the e58ff56
-  layout; the plan keeps 0.6 ns of loop slack and 1.5 ns on its keep select
-  on the routed base. The present RTL's placed worst path is the hold
-  queue's release path, -0.585 ns before repair (30d761d).
-* Idle power is 13.1% of full load at placement, before the clock tree,
-  which adds to both runs: the margin is thin until the routed measurement.
-* The RTL has changed since the routed run (branch gates), so the layout must
-  be rebuilt; RTL freeze is not declared.
-* Four mutants of the draw over all modules survive, within the bars: terms
-  of the tracker loop's window masks (`kml_tracker_loop.sv` lines 69 and 91,
-  in `in_window_next` and `slide_next`), which no port showed in dense tests
-  of every ring position and which may duplicate the other way the loop
-  finds that E passed the mark. In the control draw the hold queue's
-  tick-counter reset was set aside by the tool's rule; the initialization
-  pass restarts that counter, so no port shows it.
+* The last sign-off run (8cfb739 base) ended SIGNOFF FAIL: slack (the
+  deframer gate enable, -0.958 ns, and reset hold in shift mode, -0.020 ns),
+  clocks (clock-pin slew at the typical corner), antenna (3 SRAM-input
+  nets), electrical (50 pins over the slew limit), rtl (register pairing,
+  traced to two unpacked arrays that synthesis made memories, fixed in
+  fb616f0) and record. Each has a fix in the flow or RTL since, which a run
+  on a layout of the frozen RTL has to confirm. Every miss is in
+  signoff/pending.
+* Clock insertion is 4.40 ns at the slow corner against 3.5 ns, and the
+  core clock's skew there is 0.87 ns against 0.6 ns. The tree has two root
+  stages, the unit gate, two or three distribution levels, the leaf gate and
+  its buffer; the unit gates at the root are what keeps idle power at 14.1%.
+  The closure stage rebalances the leaves on extracted arrivals, which that
+  run did not have yet.
 * The cell count is a third above the statement of work's estimate, mostly
   the 256-entry channel table in flip-flops that the plan calls for.
 * The change order has not been started.
@@ -88,7 +82,7 @@ Open:
 | `tb/` | self-checking testbench and reference model |
 | `model/` | Murphi models of the reorder tracker |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the flow |
-| `flow/` | OpenROAD-flow-scripts settings and the team's Tcl hooks |
+| `flow/` | OpenROAD-flow-scripts settings and the team's Tcl hooks, the clock trees and the closure stage |
 | `scripts/` | run-time SRAM views, the floorplan check and the own sign-off scripts |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `doc/` | specification, interface specification, integration notes, review table |
@@ -108,5 +102,8 @@ PDK with `sky130_fd_sc_hd` and `sky130_sram_macros` (`$PDK_ROOT`), Verilator
 make ci          # the test command: lock, design, bench, coverage and mutants; the flow through placement, the floorplan check, the early sign-off run
 make bench       # the testbench runs on the RTL
 make model       # the Murphi models (outside CI, about four minutes)
-make signoff     # every stage to GDS, the sign-off run and the own checks
+make signoff     # every stage to GDS with the closure stage, the layout picture, the sign-off run and the own checks
 ```
+
+`make signoff-run SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a
+change that moves the figures.
