@@ -58,3 +58,9 @@ queue's release path (unchanged logic, now placed differently), the tracker
 loop +0.193 ns, and the tightest branch-gate enable (the channel table's)
 +0.848 ns. Not run: the tree, routing and the idle-power check on the final
 layout.
+
+On the routed base of 8cfb739, with the own clock trees (unit gates at the
+root point) and the sign-off run's extracted parasitics at the typical
+corner, the own idle-power check measured 4.659 mW in idle against 33.139 mW
+at full load, 14.1% (runs record Own sign-off checks). The tree's clock
+power is in both runs now, and the margin to 15% is 0.9 points.

@@ -279,9 +279,32 @@ Seen to fail on a bad input
 * scan-shift: with no final database, ``FAIL scan-shift: no database
   .../6_final.odb``.
 
+Routed base of 8cfb739
+----------------------
+
+The clock-tree and idle-power checks ran on the routed base of 8cfb739 (own
+clock trees, unit gates at the root point) with the parasitics of the
+sign-off run recorded in Second full sign-off run. Core clock, func mode::
+
+  corner  insertion (earliest to latest)  skew   port registers  clock-tree slew
+  ss      3.537 to 4.404 ns               0.867  0.253           0.799
+  tt      1.922 to 2.351 ns               0.429  0.135           0.535
+  ff      1.253 to 1.506 ns               0.253  -0.099          --
+
+The AXI clock passes skew (0.161 ns) and its mean is 0.197 ns from the
+core's, but its insertion is 3.699 ns at the slow corner. Shift mode gives
+the same tree figures. The check fails at the slow corner in both modes, on
+insertion and skew. Idle power passes::
+
+  run                   window (ns)   cells (mW)   SRAMs (mW)
+  idle                175746-415746        4.659       34.889
+  workload             52434-656754       33.139       34.889
+  idle-power: idle at 14.1% of full load, limit 15%
+
+Four-state and scan shift were not run on this layout.
+
 What remains
 ------------
 
-Every check has to run on the rebuilt layout of the present RTL, after
-sign-off has extracted its parasitics. ``make signoff`` does both and has not
-been run yet.
+Every check has to run on a layout of the frozen RTL, after sign-off has
+extracted its parasitics. ``make signoff`` does both.

@@ -13,3 +13,4 @@ routing,committed RTL e58ff56 detailed route and two antenna rounds,route,,,,,0,
 idle-power-gating,branch gates (c6fdbfd) placed,place,-0.579,-1.179,0.544,,,543431
 signoff-e58ff56,full sign-off run,signoff,-0.339,-2.026,0.031,,0,832180
 ci-30d761d,present RTL placed in a clean CI clone,place,-0.585,-1.269,0.555,,,544448
+signoff-8cfb739,second full sign-off run on the routed base,signoff,-0.958,,-0.020,,0,802492
