@@ -6,7 +6,8 @@ part in it. They worked concrete cases through it and reported only faults
 that they could show with a failing case. R1 to R14 come from the review of
 the first plan, covering ordinary operation, limits and mode changes, and
 budgets. R15 to R18 come from the second review, of the later changes to the
-architecture. Every fix below is in the design specification or the interface
+architecture, and R22 to R26 from a third review, of the changed clock plan.
+Every fix below is in the design specification or the interface
 specification, and no requirement was eased.
 
 The testbench runs named below are workload, idle, resets, deframer,
@@ -140,6 +141,34 @@ fixed the same way:
      - An FCS error on an unmapped channel reached the tracker with bundle 0, so it was counted on bundle 0.
      - The descriptor carries the channel's mapped bit, and the tracker counts errored frames only on mapped channels.
      - deframer run: errored frames on unmapped channels, counters of bundle 0 checked
+   * - R22
+     - serious
+     - The clock plan states no per-stage budget. With the RTL's drive-1 gates as leaves and three distribution levels under the channel table's unit gate, a hand estimate reaches 3.6 to 3.9 ns of insertion at the slow corner against 3.5 ns.
+     - Leaf and unit gates are sdlclkp_4, each leaf drives its sinks through a clkbuf_16, and the distribution keeps one long wire per buffer. The insertion target is still missed on the routed layout.
+     - own clock-tree check on the routed layout (runs record Own sign-off checks): 4.40 ns at the slow corner on the 8cfb739 base, listed as open
+   * - R23
+     - serious
+     - The idle estimate leaves out the always-running branch to the SRAM clock pins and the free registers, about 1 mW by hand, which could take idle over 15% of full load.
+     - No change to the plan. The ratio is measured on the routed layout with the tree's power in both runs.
+     - own idle-power check: 14.1% on the 8cfb739 base (4.66 against 33.14 mW)
+   * - R24
+     - minor
+     - A registered copy of the term "some enabled channel hunts or is in a frame" would miss a data byte followed by a flag on the same channel in the next cycle, and close an empty frame at the next flag.
+     - The term is taken from the current frame-state registers, which the design specification now says.
+     - deframer and workload runs (one-byte frames and back-to-back bytes on one channel)
+   * - R25
+     - minor
+     - One enabled channel that never sees a flag (a failed link sending all ones) keeps the lookup-free enables high, so every flag on every channel opens the channel table and the deframer pipeline, about 2 mW.
+     - Outside the idle definition (flags on every channel), so no target breaks. The integration notes state the condition.
+     - not covered by a run
+   * - R26
+     - minor
+     - The change order's flop joins CONTROL's single-sink leaf and adds about 14 fF, which moves that leaf about 0.15 ns at the slow corner and can break hold on CONTROL[0] once the base is repaired to small margins.
+     - The change order's ECO repairs hold on its own patch; it stays within its 150-cell budget.
+     - to be covered by the change order's sign-off run
+
+R22 to R26 come from a review of the changed clock plan (unit gates at the
+root point, cloned leaf gates, the lookup-free branch-gate enables).
 
 The first review left one budget open: the 3% IR budget could not be checked
 without a strap pitch. The design specification now derives an estimate from

@@ -25,10 +25,14 @@ The two clocks must come from one generator, with the rising edges of
 ``aclk`` aligned to every other rising edge of ``clk`` at the pins. The block
 times all paths between them as synchronous and has no synchronizer between
 the domains, so an offset between the pins adds directly to those paths.
-Inside the block each tree has an insertion delay of at most 3.5 ns at the
-slow corner, and the two trees' mean insertion delays are matched within
-0.6 ns. The top should therefore deliver the two pins with their edges
-aligned within its own clock skew budget for synchronous blocks.
+The target for each tree's insertion delay is 3.5 ns at the slow corner,
+and the two trees' mean insertion delays are matched within 0.6 ns. The
+routed layout of 8cfb739 misses the first: the core clock reaches its
+registers 3.54 to 4.40 ns after the pin at the slow corner (1.92 to 2.35 ns
+typical, 1.25 to 1.51 ns fast), the AXI clock 3.54 to 3.70 ns, with means
+0.20 ns apart. The top should therefore deliver the two pins with their
+edges aligned within its own clock skew budget for synchronous blocks, and
+allow for that insertion where it times paths into the block.
 
 Both clocks must run whenever a reset is applied, because the resets are
 synchronized inside the block.
@@ -124,7 +128,10 @@ its met5 pins to the cells, with 4 mW in every SRAM, so the top's drop adds
 to that. Estimated current at full load is about 29 mA per rail: about 13 mW
 of standard cells and 40 mW for the ten SRAMs. In idle (flags on every
 channel, AXI quiet) the standard cells take at most 15% of their full-load
-power.
+power. That holds while every enabled channel sees flags: one enabled
+channel that never sees a flag (a failed link sending all ones) keeps the
+channel table's and the deframer's clock branches open on every flag, about
+2 mW more.
 
 SRAMs
 -----

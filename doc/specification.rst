@@ -479,7 +479,10 @@ A unit gate at the root point takes the clock about 2.5 ns before the
 registers that launch its enable do. Every unit gate's enable is therefore
 shallow. The channel table and the deframer pipeline open for any data byte
 and for any flag while some enabled channel hunts or is in a frame, which
-covers every accepted byte without the frame-state lookup.
+covers every accepted byte without the frame-state lookup. That term is an
+OR over the current frame-state registers, never a registered copy: a data
+byte followed by a flag on the same channel in the next cycle must find the
+table open.
 
 Full scan uses eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``,
 stitched by location after placement, with the AXI domain's registers on
