@@ -12,10 +12,11 @@ OWN_ICARUS = iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=\#1
 
 .PHONY: own-checks fourstate scan-shift clock-tree idle-power
 
-# Every check runs, and the first failure does not hide the others
+# Every check runs, and the first failure does not hide the others. The
+# floorplan check covers the starting utilization.
 own-checks:
 	@failed=""; \
-	for check in fourstate scan-shift clock-tree idle-power; do \
+	for check in check-floorplan fourstate scan-shift clock-tree idle-power; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL own-checks:$$failed"; exit 1; fi; \
