@@ -15,6 +15,9 @@ proc tree_leaves {net} {
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} continue
       set inst [$iterm getInst]
+      if {[string match *__diode_* [[$inst getMaster] getName]]} {
+        continue
+      }
       if {[tree_cell $inst]} {
         foreach output [$inst getITerms] {
           if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
