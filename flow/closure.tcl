@@ -3,8 +3,8 @@
 # The routed base is read with the flow's corners and extracted. The clock
 # leaves are rebalanced, SRAM inputs over the antenna ratio get a buffer, and
 # slew, capacitance, setup and hold are repaired. Unchanged cells are locked
-# during legalization, so only new and resized cells move, and the router
-# then routes every signal net again from the updated guides. The result is
+# during legalization, so only new and resized cells move, and every signal
+# net is then routed again, globally and in detail. The result is
 # written as the fill stage of this variant, so that the flow's final report
 # and GDS steps finish it.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -49,7 +49,6 @@ foreach port [concat [all_inputs] [all_outputs]] {
 
 source $::env(KML_FLOW)/route_global.tcl
 remove_fillers
-global_route -start_incremental
 
 # Clock leaves rebalanced with the extracted arrivals at the slow corner. A
 # leaf more than 0.15 ns late against the median loses the delay stage in
@@ -142,7 +141,9 @@ foreach net [$block getNets] {
   }
 }
 utl::report "Closure: [llength $changed] new or resized cells, $nets nets routed again"
-global_route -end_incremental -allow_congestion
+# A new global route for every net: an incremental one could not follow
+# the delay stages inserted on clock nets (GRT-0703)
+global_route -allow_congestion -congestion_iterations 30
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/closure_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
