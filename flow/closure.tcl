@@ -142,8 +142,17 @@ foreach net [$block getNets] {
 }
 utl::report "Closure: [llength $changed] new or resized cells, $nets nets routed again"
 # A new global route for every net: an incremental one could not follow
-# the delay stages inserted on clock nets (GRT-0703)
+# the delay stages inserted on clock nets (GRT-0703). The port nets are free
+# again for the antenna diodes, and the first antenna repair runs on the
+# global route, as in the routing stage.
+foreach port [concat [all_inputs] [all_outputs]] {
+  unset_dont_touch [get_nets [get_name $port]]
+}
 global_route -allow_congestion -congestion_iterations 30
+repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
+source $::env(KML_FLOW)/padding.tcl
+detailed_placement
+check_placement -verbose
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/closure_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
