@@ -20,7 +20,7 @@ whole sign-off run on the routed base of the frozen RTL (runs record Third
 full sign-off run, on the routed base of fb616f0), made with the flow of
 83c6891, and from the own checks on that layout. The closure stage, which
 repairs that base with extracted parasitics, has not yet produced a layout
-that was judged. The picture shows the routed base of 8cfb739. Nothing is
+that was judged. The picture shows the routed base of fb616f0. Nothing is
 signed off.
 
 | target | specification | measured | status |
