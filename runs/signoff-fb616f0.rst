@@ -46,6 +46,11 @@ What is left open on this base:
   corners pass (core skew 0.580 and 0.332 ns). Port registers stay within
   0.201 ns of the mean.
 
+* The own idle-power check: idle 5.004 mW against 32.140 mW at full load,
+  15.6% (limit 15%), where the 8cfb739 base had 14.1%. The difference is the
+  clkbuf_16 behind every leaf gate and stand-in, about 0.3 mW in idle on the
+  always-running branch.
+
 The closure stage (rebalance on extracted arrivals, SRAM-input buffers,
 repair, a new global and detailed route, two antenna rounds) answers the
 last three; its run record is Closure.

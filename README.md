@@ -39,14 +39,15 @@ signed off.
 | routing, DRC, LVS | no violation, met1 to met4 | DRC and LVS clean, 0 router violations; 146 nets over the antenna ratio (the base has no antenna round after detailed routing) | antennas open |
 | slew, capacitance | Liberty and SDC limits | 100 pins over the 1.0 ns slew limit at the slow corner, worst 1.196 ns | open |
 | static IR drop | 3% per rail, 4 mW per SRAM | 0.043%, fed over every met5 pin of each rail; the top's feed points are not yet given | met as measured, weak figure |
-| idle power | at most 15% of full load | 14.1% on the routed base of 8cfb739 (4.66 against 33.14 mW, extracted parasitics, typical corner); the check on the fb616f0 base had not finished | met on 8cfb739 |
+| idle power | at most 15% of full load | 15.6% (5.00 against 32.14 mW, extracted parasitics, typical corner); 14.1% on the routed base of 8cfb739, before the leaf clkbuf_16 | open |
 | cells | about 35,000 (estimate); the limits allow 105,000 synthesized | 46,897 synthesized with RULES = 12 | above the estimate (runs record Synthesis settings) |
 | bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 8 runs pass on the RTL and on the routed netlist; 99.84% lines, 98.14% branches; mutants 96.7% and 95% | met |
 | RTL against the layout | equivalence and register pairing | equiv and rtl pass (5 of 40,734 points rest on 20,000 random cycles) | met |
 | Murphi models | under five minutes each | tracker rules 35 s, tracker pipeline about 3 min, both pass | met (make model) |
 
 CI (`.ci/run`) passed on a clean clone of commit 83c6891; the commits after
-it change the closure stage, the own checks' list, the records and the docs.
+it change the closure stage, the clock-leaf query, the own checks' list, the
+records and the docs.
 
 ## Status
 
@@ -68,11 +69,15 @@ Open:
   layout has not been judged yet. Every miss is in signoff/pending.
 * Clock insertion is 4.95 ns at the slow corner against 3.5 ns, and the core
   clock's skew there is 1.21 ns against 0.6 ns; the tree stage's balance,
-  which rests on estimates, does not hold once routed. The unit gates at the
-  root keep idle power within its limit (14.1% on 8cfb739), and the tree
-  carries two root stages, the unit gate, two or three distribution levels,
-  the leaf gate and its buffer. The closure stage rebalances the leaves on
-  extracted arrivals.
+  which rests on estimates, does not hold once routed. The tree carries two
+  root stages, the unit gate, two or three distribution levels, the leaf
+  gate and its buffer. The closure stage rebalances the leaves on extracted
+  arrivals.
+* Idle power is 15.6% of full load against 15%. It was 14.1% on the 8cfb739
+  base; the clkbuf_16 that now follows every leaf gate and stand-in, which
+  the clock-pin slew limit at the typical corner needed, adds about 0.3 mW in
+  idle on the always-running branch (SRAM clock pins, free registers, the
+  input stage). Leaf buffers sized by their load are the next step.
 * The cell count is a third above the statement of work's estimate, mostly
   the 256-entry channel table in flip-flops that the plan calls for.
 * The change order has not been started.
