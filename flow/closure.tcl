@@ -108,13 +108,16 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
 
-# Only new and resized cells may move
+# Only new and resized cells may move. The cells locked here are freed
+# again afterwards, but the taps stay locked as the flow left them.
 set changed {}
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   } elseif {![[$inst getMaster] isFiller]} {
     lappend changed $inst
@@ -122,10 +125,8 @@ foreach inst [$block getInsts] {
 }
 source $::env(KML_FLOW)/padding.tcl
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 
 # Every signal net is routed again from its guide. Keeping the wires of the
