@@ -151,8 +151,6 @@ foreach port [concat [all_inputs] [all_outputs]] {
 }
 global_route -allow_congestion -congestion_iterations 30
 repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
-source $::env(KML_FLOW)/padding.tcl
-detailed_placement
 check_placement -verbose
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/closure_drc.rpt -droute_end_iter 64 -verbose 1]
