@@ -39,9 +39,16 @@ closure target uses the flow's 8, so a rebuild can differ in detail)::
 
 (these are the flow's own extraction and SDC, not sign-off's). The detailed
 route ended with 0 violations, and two antenna rounds left 2 nets. The whole
-sign-off run on the result (record Fourth full sign-off run) is worse than
-on the base in several checks, so the base stays the layout of record for
-now:
+sign-off run on the result, the fourth (``signoff run
+signoff/kimberlite.toml -j 12 --record``, below), is worse than the base's
+in several checks, so the base stays the layout of record for now:
+
+The run ended::
+
+  SIGNOFF FAIL kimberlite (not signed off): 22 passed; failed: placement, routing, drc, lvs, slack, record; open: antenna, electrical; not applicable: frozen, rebuilt, levels, faults
+
+(record failed only on its stale pending row; the run wrote its 19 figures
+to runs/signoff.csv). Against the base:
 
 =====================================  ==================  ==================
 figure (sign-off, slow corner)         fb616f0 base        fb616f0 closure
@@ -51,7 +58,7 @@ hold slack (ns)                        +0.070 (fast)       -0.050
 antenna nets                           146                 2
 pins over the slew limit               100                 116
 cells too far from a tap               0                   98
-routing rule violations (Min_Area)     0                   2,031 on met3
+routing and DRC, met3 minimum area     0                   2,031 (m3.6)
 LVS, GDS against the database          pass                1 met1 shape missing
 core clock skew, own check (ns)        1.211               1.097
 core clock insertion, own check (ns)   4.951               4.810

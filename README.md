@@ -19,9 +19,11 @@ from a report, a review or a failing test. The layout figures come from the
 whole sign-off run on the routed base of the frozen RTL (runs record Third
 full sign-off run, on the routed base of fb616f0), made with the flow of
 83c6891, and from the own checks on that layout. The closure stage, which
-repairs that base with extracted parasitics, has not yet produced a layout
-that was judged. The picture shows the routed base of fb616f0. Nothing is
-signed off.
+repairs that base with extracted parasitics, produced a layout that a
+fourth whole run judged (runs record Closure): better in setup and
+antennas, worse in hold, taps, routing and one GDS shape, so the base stays
+the layout of record. The picture shows the routed base of fb616f0. Nothing
+is signed off.
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -61,12 +63,22 @@ checks run by `make signoff`.
 
 Open:
 
-* The last sign-off run (fb616f0 base) ended SIGNOFF FAIL, its two failures
+* The sign-off run on the fb616f0 base ended SIGNOFF FAIL, its two failures
   being stale pending rows (since removed). Open in it: slack (-0.507 ns on
   the channel table's written gate), antenna (146 nets), electrical (100
-  pins over the slew limit) and record. The closure stage (flow/closure.tcl)
-  answers the last three and repairs timing on extracted parasitics, but its
-  layout has not been judged yet. Every miss is in signoff/pending.
+  pins over the slew limit) and record.
+* The closure stage (flow/closure.tcl) on that base gave setup -0.175 ns and
+  2 antenna nets, but hold -0.050 ns at the slow corner, 98 cells too far
+  from a tap (its fault, fixed since), 2,031 met3 Min_Area violations, one
+  met1 shape missing from the GDS and 116 pins over the slew limit. The
+  configuration judges this closure variant by default, and signoff/pending
+  lists each of its misses with its figure. The fixed closure has not been
+  run.
+* Own checks on the closure layout: the floorplan check and the scan shift
+  through all eight chains pass; the clock-tree check fails at the slow
+  corner (below); the four-state simulation cannot run, since Icarus 13
+  cannot elaborate the frozen RTL's packed write-enable array
+  (`kml_injector.sv` line 172), a reason for an RTL change after freeze.
 * Clock insertion is 4.95 ns at the slow corner against 3.5 ns, and the core
   clock's skew there is 1.21 ns against 0.6 ns; the tree stage's balance,
   which rests on estimates, does not hold once routed. The tree carries two
