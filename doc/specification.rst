@@ -470,7 +470,8 @@ leaves. At the bottom, one buffer drives up to ten leaves within 160 um, and
 above it every buffer drives one wire to a single node of the level below, so
 no net carries more than one long wire. At the leaves, each group of at most
 20 sinks within 150 um gets its own copy of the RTL's gate, or a leaf buffer
-where the sinks have no gate. The arrivals are then evened out at the slow
+where the sinks have no gate, and drives its sinks through a ``clkbuf_16``,
+which holds the clock pins' slew within 150 ps at the typical corner. The arrivals are then evened out at the slow
 corner by ``clkbuf_1`` delay stages, in front of early distribution wires and
 early leaves. The AXI tree is built the same way and delayed at its root to
 the core clock's mean arrival.

@@ -100,3 +100,28 @@ unit gate (0.36 ns), two or three distribution levels, the leaf gate (about
 0.5 ns) and the balance's delay stages. The routed figures per corner come
 from the own clock-tree check on the final layout (record Second full
 sign-off run).
+
+Leaf buffers and the routed figures
+-----------------------------------
+
+The sign-off run on the 8cfb739 base failed the clock-pin slew at the
+typical corner (316 ps on 8,421 pins, limit 150 ps), since each leaf gate
+drove up to 20 sinks itself. Every leaf gate and stand-in now drives its
+sinks through a ``clkbuf_16`` (a4d9ff6), and the fb616f0 base passed the
+clocks check with 140 ps. The own clock-tree check with the extracted
+parasitics, core clock, func mode:
+
+======================  ==============  ==============  ==============
+layout                  ss insertion    ss skew         tt / ff skew
+======================  ==============  ==============  ==============
+8cfb739 base            4.404 ns        0.867 ns        0.429 / 0.253
+fb616f0 base            4.951 ns        1.211 ns        0.580 / 0.332
+fb616f0 closure         4.810 ns        1.097 ns        pass / pass
+======================  ==============  ==============  ==============
+
+The tree stage's balance on the met3 estimate does not hold once routed
+(0.30 ns of spread at the tree stage of fb616f0 against 1.21 ns extracted),
+and the closure's leaf rebalance gains little because the late leaves mostly
+have no delay stage to remove. The extra leaf stage also costs idle power
+(14.1% to 15.6% of full load). A balance on global-route parasitics at the
+tree stage, and leaf buffers sized by load, are the next steps.
