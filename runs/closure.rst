@@ -80,3 +80,41 @@ What follows from it:
 * The leaves' rebalance moved the skew by 0.11 ns only: the late leaves
   mostly have no delay stage to remove, so the spread comes from the
   distribution itself.
+
+The rerun on fb616f0
+--------------------
+
+With the taps left locked and no legalization after the global-route
+antenna repair (commits 86bd313 and a7d1ab5), the closure was run again on
+the same base, with 14 threads::
+
+  closure after repair: setup -0.055 ns, hold 0.039 ns, slew violations 92, capacitance violations 1
+
+and the fifth whole sign-off run (``signoff run signoff/kimberlite.toml -j 14
+--record``) judged it::
+
+  SIGNOFF FAIL kimberlite (not signed off): 22 passed; failed: placement, lvs; open: routing, antenna, drc, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+placement and lvs failed only on their stale pending rows, since removed.
+Against the first closure:
+
+=====================================  ==================  ==================
+figure (sign-off, slow corner)         first closure       rerun
+=====================================  ==================  ==================
+setup slack (ns)                       -0.175              -0.330
+hold slack (ns)                        -0.050              met
+antenna nets                           2                   1
+pins over the slew limit               116                 132
+cells too far from a tap               98                  0
+met3 Min_Area (routing, DRC m3.6)      2,031               2,054
+met1 width (DRC m1.1)                  0                   4
+LVS                                    1 met1 shape        pass
+core clock skew, own check (ns)        1.097               1.093
+idle power, own check                  15.6%               15.6%
+=====================================  ==================  ==================
+
+So the taps and the GDS shape are settled, and hold with them. The met3
+minimum-area violations did not come from that legalization: the closure's
+own detailed route makes them, and the routing stage's, with the same
+arguments, does not. That, the slew on nets with many antenna diodes, and
+the last setup paths into D1's read address remain.

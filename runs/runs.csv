@@ -16,3 +16,4 @@ ci-30d761d,present RTL placed in a clean CI clone,place,-0.585,-1.269,0.555,,,54
 signoff-8cfb739,second full sign-off run on the routed base,signoff,-0.958,,-0.020,,0,802492
 signoff-fb616f0,third full sign-off run on the routed base of the frozen RTL,signoff,-0.507,,0.070,,0,845920
 closure-fb616f0,fourth full sign-off run on the closure layout of the frozen RTL,signoff,-0.175,,-0.050,,2031,850981
+closure-fb616f0-rerun,fifth full sign-off run on the rerun closure layout,signoff,-0.330,,,,2058,

@@ -19,10 +19,10 @@ from a report, a review or a failing test. The layout figures come from the
 whole sign-off run on the routed base of the frozen RTL (runs record Third
 full sign-off run, on the routed base of fb616f0), made with the flow of
 83c6891, and from the own checks on that layout. The closure stage, which
-repairs that base with extracted parasitics, produced a layout that a
-fourth whole run judged (runs record Closure): better in setup and
-antennas, worse in hold, taps, routing and one GDS shape, so the base stays
-the layout of record. The picture shows the routed base of fb616f0. Nothing
+repairs that base with extracted parasitics, produced a layout that the
+fourth and fifth whole runs judged (runs record Closure): better in setup
+and antennas, but with met3 minimum-area violations from its own route, so
+the base stays the layout of record. The picture shows the routed base of fb616f0. Nothing
 is signed off.
 
 | target | specification | measured | status |
@@ -67,13 +67,14 @@ Open:
   being stale pending rows (since removed). Open in it: slack (-0.507 ns on
   the channel table's written gate), antenna (146 nets), electrical (100
   pins over the slew limit) and record.
-* The closure stage (flow/closure.tcl) on that base gave setup -0.175 ns and
-  2 antenna nets, but hold -0.050 ns at the slow corner, 98 cells too far
-  from a tap (its fault, fixed since), 2,031 met3 Min_Area violations, one
-  met1 shape missing from the GDS and 116 pins over the slew limit. The
-  configuration judges this closure variant by default, and signoff/pending
-  lists each of its misses with its figure. The fixed closure has not been
-  run.
+* The closure stage (flow/closure.tcl) on that base, in its second run,
+  gave setup -0.330 ns (5 endpoints into D1's read address), 1 antenna net,
+  hold, taps and LVS clean, but 2,054 met3 minimum-area and 4 met1 width
+  violations from its own detailed route, and 132 pins over the slew limit
+  on nets with many antenna diodes (fifth sign-off run, 22 checks passed;
+  runs record Closure). The configuration judges this closure variant by
+  default, runs/signoff.csv holds its figures, and signoff/pending lists
+  each of its misses with its figure.
 * Own checks on the closure layout: the floorplan check and the scan shift
   through all eight chains pass; the clock-tree check fails at the slow
   corner (below); the four-state simulation cannot run, since Icarus 13
