@@ -22,8 +22,8 @@ full sign-off run, on the routed base of fb616f0), made with the flow of
 repairs that base with extracted parasitics, produced a layout that the
 fourth and fifth whole runs judged (runs record Closure): better in setup
 and antennas, but with met3 minimum-area violations from its own route, so
-the base stays the layout of record. The picture shows the routed base of fb616f0. Nothing
-is signed off.
+the base stays the layout of record. The picture shows the routed base of
+fb616f0. Nothing is signed off.
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -81,7 +81,8 @@ Open:
   cannot elaborate the frozen RTL's packed write-enable array
   (`kml_injector.sv` line 172), a reason for an RTL change after freeze.
 * Clock insertion is 4.95 ns at the slow corner against 3.5 ns, and the core
-  clock's skew there is 1.21 ns against 0.6 ns; the tree stage's balance,
+  clock's skew there is 1.21 ns against 0.6 ns (4.82 and 1.09 ns on the
+  closure layout); the tree stage's balance,
   which rests on estimates, does not hold once routed. The tree carries two
   root stages, the unit gate, two or three distribution levels, the leaf
   gate and its buffer. The closure stage rebalances the leaves on extracted
