@@ -134,6 +134,7 @@ module kml_injector
   // loads it, which gives the reset values without a reset term per bit.
   logic [5:0] rule_index;
   logic [2:0] request_index;
+  logic [5:0] request_match;
   logic [GROUPS-1:0] select_clk;
   logic request_ok;
   logic address_error;
@@ -154,6 +155,10 @@ module kml_injector
   assign request_ok = reg_request & ~init_active;
   assign address_error = (rule_index >= 6'(RULES)) | (reg_write & (request_index[2:1] == 2'b11));
 
+  for (genvar k = 0; k < 6; k++) begin : g_match
+    assign request_match[k] = request_index == 3'(k);
+  end
+
   always_ff @(posedge rules_clk) begin
     if (!reset_n) begin
       access_pending <= 1'b0;
@@ -168,10 +173,7 @@ module kml_injector
       access_pending <= request_ok;
       access_error <= request_ok & address_error;
       for (int r = 0; r < RULES; r++) begin
-        for (int k = 0; k < 6; k++) begin
-          write_enable[r][k] <= request_ok & ~address_error & reg_write & (rule_index == 6'(r))
-                                & (request_index == 3'(k));
-        end
+        write_enable[r] <= {6{request_ok & ~address_error & reg_write & (rule_index == 6'(r))}} & request_match;
         read_select[r] <= request_ok & ~address_error & ~reg_write & (rule_index == 6'(r));
       end
       reg_done <= access_pending;
