@@ -192,7 +192,10 @@ proc build_distribution {net name root} {
   }
 }
 
-# Repeaters from the port to the root point, at most 1500 um apart
+# Repeaters from the port to the root point: the first beside the pin,
+# then one every 1500 um. A clkbuf_16 reaches the unit gates from 1300 um
+# within the slew limit, and a second stage at the root point cost 0.5 ns of
+# insertion at the slow corner.
 proc build_root {port root} {
   global block dbu ::tree_cell ::tree_count
   set box [[$block findBTerm $port] getBBox]
@@ -200,10 +203,10 @@ proc build_root {port root} {
   set start [list [expr {min(max(([$box xMin] + [$box xMax]) / 2.0, [$core xMin] + 10.0 * $dbu), [$core xMax] - 10.0 * $dbu) / $dbu}] \
     [expr {min(max(([$box yMin] + [$box yMax]) / 2.0, [$core yMin] + 10.0 * $dbu), [$core yMax] - 10.0 * $dbu) / $dbu}]]
   set distance [expr {abs([lindex $root 0] - [lindex $start 0]) + abs([lindex $root 1] - [lindex $start 1])}]
-  set stages [expr {max(1, int(ceil($distance / 1500.0))) + 1}]
+  set stages [expr {max(1, int(ceil($distance / 1500.0)))}]
   set items [net_loads [[$block findBTerm $port] getNet]]
   for {set stage $stages} {$stage >= 1} {incr stage -1} {
-    set fraction [expr {($stage - 1.0) / ($stages - 1)}]
+    set fraction [expr {($stage - 1.0) / $stages}]
     set input [lindex [add_buffer $tree_cell $items clock_${port}_root_$stage] 0]
     place_at [$input getInst] [list [expr {[lindex $start 0] + $fraction * ([lindex $root 0] - [lindex $start 0])}] \
       [expr {[lindex $start 1] + $fraction * ([lindex $root 1] - [lindex $start 1])}]]
@@ -244,7 +247,7 @@ proc build_clock {port} {
   set root [centre $sinks]
 
   # Sinks without a unit gate get a buffer standing in for one
-  set stand_in [lindex [add_buffer $leaf_cell $free clock_${port}_free] 0]
+  set stand_in [lindex [add_buffer $::tree_cell $free clock_${port}_free] 0]
   place_at [$stand_in getInst] $root
   set outputs [list [[[$stand_in getInst] findITerm X] getNet] clock_${port}_free]
   foreach unit $units {
