@@ -153,12 +153,19 @@ proc drive_node {node location name} {
 # groups of at most 10 leaves within 160 um. Above it, every buffer drives a
 # single wire to one node of the level below and stands at the centre of its
 # group, so no net carries more than one long wire, and a level can take up
-# to 16 nodes within 700 um. The top level stands at the root point, beside
-# the unit gate.
+# to 16 nodes within 700 um. A node that is alone in its group goes up to
+# the next level as it is: scattered leaves, such as the SRAM clock pins on
+# the free branch, otherwise got a chain of buffers each, which switched
+# every cycle in idle. The top level stands at the root point, beside the
+# unit gate.
 proc build_distribution {net name root} {
   set nodes {}
   set count 0
   foreach group [clusters [net_loads $net] 10 160.0] {
+    if {[llength $group] == 1} {
+      lappend nodes [list [list [lindex [lindex $group 0] 0]] {*}[lrange [lindex $group 0] 1 2]]
+      continue
+    }
     set location [centre $group]
     set input [lindex [add_buffer $::tree_cell $group ${name}_level0_$count] 0]
     incr ::tree_count
@@ -172,6 +179,10 @@ proc build_distribution {net name root} {
     set next {}
     set count 0
     foreach group $groups {
+      if {[llength $group] == 1} {
+        lappend next [lindex $group 0]
+        continue
+      }
       set location [centre $group]
       set inputs {}
       foreach node $group {
