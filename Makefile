@@ -23,6 +23,7 @@ include tb/bench.mk
 include model/model.mk
 include flow/flow.mk
 include signoff/own.mk
+include eco/eco.mk
 
 # Function checks on the sources
 ci-function:
