@@ -1,8 +1,8 @@
 # Kimberlite-MLM build
 #
 # make ci        what CI runs: lock, design, bench, coverage and mutants,
-#                the flow through global placement, the floorplan check and
-#                the early sign-off run
+#                the change order's bench, the flow through global
+#                placement, the floorplan check and the early sign-off run
 # make signoff   the layout to GDS and its picture, the sign-off run and the
 #                own checks
 # make bench     the testbench runs on the RTL
@@ -15,7 +15,7 @@ SHELL := /bin/bash
 export BUILD := $(CURDIR)/build
 SIGNOFF_CONFIG := signoff/kimberlite.toml
 
-.PHONY: all ci signoff bench model clean
+.PHONY: all ci ci-function ci-eco signoff bench model clean
 
 all: bench
 
@@ -29,7 +29,11 @@ include eco/eco.mk
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 
-ci: ci-function ci-flow
+# The change order's patched sources: lock, design and bench
+ci-eco: eco-sources
+	signoff run signoff/kimberlite_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci-eco
+
+ci: ci-function ci-eco ci-flow
 
 # Layout, sign-off run and own checks. Each step after the layout runs even
 # when one before it fails, so that every miss is reported.
