@@ -4,7 +4,8 @@
 #                the change order's bench, the flow through global
 #                placement, the floorplan check and the early sign-off run
 # make signoff   the layout to GDS and its picture, the sign-off run and the
-#                own checks
+#                own checks, then the change order's layout, sign-off run
+#                and own checks
 # make bench     the testbench runs on the RTL
 # make model     the Murphi models of the reorder tracker (outside CI)
 
@@ -39,7 +40,7 @@ ci: ci-function ci-eco ci-flow
 # when one before it fails, so that every miss is reported.
 signoff: layout
 	@failed=""; \
-	for target in layout-image signoff-run own-checks; do \
+	for target in layout-image signoff-run own-checks eco-signoff eco-own-checks; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi

@@ -7,7 +7,7 @@ ECO_BENCH_DIR ?= $(BUILD)/eco/bench
 ECO_FLOW_WORK := $(BUILD)/eco/flow
 ECO_SYNTH := $(ECO_FLOW_WORK)/results/sky130hd/kimberlite/eco/1_2_yosys.v
 
-.PHONY: eco-sources eco-bench eco-synth
+.PHONY: eco-sources eco-bench eco-synth eco eco-signoff eco-own-checks
 
 # A clean copy every time. patch runs without fuzz, so a hunk that does not
 # apply exactly stops the build. Sign-off reads a design's files from the
@@ -33,3 +33,34 @@ eco-synth: eco-sources $(SRAM_VIEWS)
 	  FLOW_VARIANT=eco VERILOG_FILES="$$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["files"]))' $(ECO_SRC)/design.json $(ECO_SRC))" \
 	  synth
 	test -f $(ECO_SYNTH)
+
+# Layout: the change made by hand on the routed base of record, written as the
+# fill stage of flow variant eco and finished by the flow's final report and
+# GDS steps. Sign-off compares it with the patched netlist from eco-synth.
+ECO_RESULTS := $(FLOW_WORK)/results/sky130hd/kimberlite/eco
+
+eco: eco-synth $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_1_fill.odb: $(REPAIR_RESULTS)/6_final.gds eco/eco.tcl
+	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/sky130hd/kimberlite/eco $(FLOW_WORK)/reports/sky130hd/kimberlite/eco \
+	  $(FLOW_WORK)/objects/sky130hd/kimberlite/eco
+	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -f $@
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report
+	$(ORFS) FLOW_VARIANT=eco do-gds
+
+eco-signoff: eco
+	signoff run signoff/kimberlite_eco.toml -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/eco-signoff.log
+
+# The own checks that the change touches: the new flop's place in its scan
+# chain and its clock leaf, on the ECO layout with its sign-off parasitics
+eco-own-checks:
+	@failed=""; \
+	for check in scan-shift clock-tree; do \
+	  $(MAKE) --no-print-directory $$check OWN_RESULTS=$(ECO_RESULTS) OWN_PARASITICS=$(BUILD)/signoff/kimberlite_eco/parasitics \
+	    OWN_DIR=$(BUILD)/own-eco || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL eco-own-checks:$$failed"; exit 1; fi; \
+	echo "eco-own-checks PASS"

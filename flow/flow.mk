@@ -15,7 +15,7 @@ FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 SRAM_VIEWS := $(foreach sram,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8,\
   $(BUILD)/views/$(sram).lef $(BUILD)/views/$(sram)_TT_1p8V_25C.lib)
 
-.PHONY: synth floorplan place cts route final closure layout signoff-run check-floorplan placed-timing placement-image \
+.PHONY: synth floorplan place cts route final closure repair layout signoff-run check-floorplan placed-timing placement-image \
   layout-image early ci-flow
 
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -24,7 +24,7 @@ place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.gds
-layout: closure
+layout: repair
 
 $(SRAM_VIEWS) &: scripts/sram_views.tcl
 	tclsh scripts/sram_views.tcl $(BUILD)/views
@@ -63,7 +63,7 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 
 # Closure: the last repair on the routed base with extracted parasitics,
 # written as the fill stage of its own variant and finished by the flow's
-# final report and GDS steps. Sign-off reads this variant's layout.
+# final report and GDS steps.
 CLOSURE_RESULTS := $(FLOW_WORK)/results/sky130hd/kimberlite/closure
 
 closure: $(CLOSURE_RESULTS)/6_final.gds
@@ -78,11 +78,28 @@ $(CLOSURE_RESULTS)/6_final.gds: $(CLOSURE_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=closure do-6_report
 	$(ORFS) FLOW_VARIANT=closure do-gds
 
+# Repair: the last misses of the closure layout fixed by ECO on its routing,
+# only the changed nets routed again. This variant is the base of record,
+# which sign-off reads and the change order starts from.
+REPAIR_RESULTS := $(FLOW_WORK)/results/sky130hd/kimberlite/repair
+
+repair: $(REPAIR_RESULTS)/6_final.gds
+
+$(REPAIR_RESULTS)/6_1_fill.odb: $(CLOSURE_RESULTS)/6_final.gds flow/repair.tcl
+	rm -rf $(REPAIR_RESULTS) $(FLOW_WORK)/logs/sky130hd/kimberlite/repair $(FLOW_WORK)/reports/sky130hd/kimberlite/repair \
+	  $(FLOW_WORK)/objects/sky130hd/kimberlite/repair
+	$(ORFS) FLOW_VARIANT=repair RUN_SCRIPT=$(CURDIR)/flow/repair.tcl RUN_LOG_NAME_STEM=6_0_repair run
+	test -f $@
+
+$(REPAIR_RESULTS)/6_final.gds: $(REPAIR_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=repair do-6_report
+	$(ORFS) FLOW_VARIANT=repair do-gds
+
 # Full sign-off on the routed layout, both modes and every corner
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed)
 SIGNOFF_FLAGS ?=
 
-signoff-run: $(CLOSURE_RESULTS)/6_final.gds
+signoff-run: $(REPAIR_RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff-run.log
 
 # Floorplan and scan targets on the placed database
@@ -108,7 +125,7 @@ placement-image: $(FLOW_RESULTS)/3_place.odb
 	klayout -zz -r scripts/placement_image.py -rd layout=$(FLOW_WORK)/3_place.def -rd views=$(BUILD)/views -rd image=runs/placement.png
 
 # Routed layout picture for the records
-layout-image: $(CLOSURE_RESULTS)/6_final.gds
+layout-image: $(REPAIR_RESULTS)/6_final.gds
 	klayout -zz -r scripts/layout_image.py -rd layout=$< -rd image=runs/layout.png
 
 early: $(FLOW_RESULTS)/3_place.odb

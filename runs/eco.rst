@@ -1,0 +1,126 @@
+Change order layout
+===================
+
+``eco/eco.tcl`` makes the change order (``CONTROL.discard_beyond``) by hand on
+the routed closure layout. It finds every object by a register name, a kept
+net name or the connectivity around them, adds the gates and the one flop,
+places the new cells with every existing cell locked, and routes only the
+nets whose pins changed. ``make eco`` runs it as flow variant ``eco`` and
+finishes it with the flow's final report and GDS steps, and ``make
+eco-signoff`` runs sign-off on the result.
+
+The edit
+--------
+
+=====================================  ================================================  =======
+change                                 found by                                          cells
+=====================================  ================================================  =======
+``discard_beyond`` flop                ``u_regfile/inject_enable``: its master, CLK net  1
+                                       (the CONTROL leaf), SCE net
+its D                                  a copy of inject_enable's reset gate with         1
+                                       ``reg_write_data[1]`` for ``reg_write_data[0]``
+scan                                   the SCD pin reached from inject_enable's Q        0
+                                       through buffers, which moves to the new flop
+buffer toward the tracker              the new flop's Q                                  1
+read-back at CONTROL[1]                registers ``reg_address[13:2]``,                  5
+                                       ``local_request``, ``answer_data[1]`` (its D)
+keep term in the loop                  registers ``g_slice_select[k].inspect`` and       14
+                                       ``.fragment``, ``classify_in_window``,
+                                       ``classify_unsynchronized`` (their D nets)
+``loop_discard`` into                  registers ``loop_kind[2:0]``, ``classify_late``,  4
+``classify_kind[2:1]``                 ``classify_kind[2:1]`` (their D)
+discard slot counted as one loss       registers ``classify_kind``, ``count_event``,     5
+                                       ``count_base_value[0]``, ``count_valid``, the
+                                       kept net ``classify_update``, ``core_reset_n``
+=====================================  ================================================  =======
+
+The keep term was first put at the driver of ``keep_window``, as in the
+patched RTL. Equivalence then failed on 63 bits of ``update_window``::
+
+  FAIL  equiv        5 of 6 items passed, 153 s
+        fail registers: 63 of 13429 registers' next states differ from the synthesised netlist: u_tracker.update_window[0], ...
+
+Synthesis kept the ``keep_select`` net of only five of the twelve slices,
+and merged the keep mux of the others into their candidate logic, where
+``keep_window`` no longer appears. Every slice keeps its window for
+``inspect[k]`` too, and the loop reads ``inspect[k]`` nowhere else, so the
+term now goes into each slice's copy of it instead, as ``inspect[k] |
+fragment[k] & synchronized & discard_beyond & ~in_window``. ``keep_window``
+itself is left as it was.
+
+``classify_update`` enables the count stage's clock gates, and that enable
+had the least slack of the touched paths. An a21o behind its driver took
+the placement estimate from +0.250 to -0.249 ns, so the driver (an and2 of
+``classify_valid`` and the fragment or event term) is replaced by an o21a
+that takes the discard term as well. This is the one removed cell.
+
+The router's antenna repair works on every net, and the base keeps a few
+violations of its own on SRAM inputs. On the first full run the repair
+spent 81 diodes over three rounds, mostly on those. It now runs only while a
+net outside the base's own list violates.
+
+The run
+-------
+
+The run below is on a closure layout of the frozen RTL with one unrelated
+injector change, copied in as the closure variant (``make eco NUM_CORES=4``
+with the closure GDS taken as up to date). The script took 16 minutes, and
+``make eco`` 23 with the patched synthesis and the GDS. The flow's own
+estimate before and after the edit, at the slow corner::
+
+  ECO before the change: setup 0.253 ns, hold 0.050 ns, slew violations 0, capacitance violations 0
+  ECO: 31 cells added, 1 removed (u_tracker/_4398_), 89 nets with changed pins
+  ECO: 0 cells of the base moved
+  ECO after the change: setup 0.143 ns, hold 0.050 ns, slew violations 0, capacitance violations 0
+  ECO: antenna round 0, 3 nets beyond the base's own: u_tracker/net13906 u_tracker/classify_event eco_discard_beyond_tracker
+
+One antenna round (32 diodes, which also cleared two of the base's three
+SRAM nets) and one more detailed route ended with 0 route violations.
+Sign-off on the result (``signoff run signoff/kimberlite_eco.toml --only
+equiv,frozen`` and ``--only corners,parasitics,slack,clocks,electrical,
+placement,routing,antenna,goals -j 4``)::
+
+  PASS  equiv        6 of 6 items passed, 71 s
+  PASS  frozen       6 of 6 items passed, 114 s
+  PASS  placement    4 of 4 items passed, 88 s
+  FAIL  antenna      0 of 1 items passed, 227 s
+  FAIL  electrical   17 of 19 items passed, 321 s
+  PASS  parasitics   3 of 3 items passed, 323 s
+  PASS  slack        36 of 36 items passed, 324 s
+  PASS  corners      12 of 12 items passed, 324 s
+  PASS  clocks       16 of 16 items passed, 508 s
+  PASS  routing      6 of 6 items passed, 563 s
+  ERROR goals        0 of 4 items passed, 0 s
+
+The goals need the figures of the frozen check and the bench, which that
+second run left out, so they were read from the first run instead. The
+worst setup slack is on the path that the o21a serves, and hold is on a
+path the change does not touch::
+
+  setup/func/ss_100C_1v60 0.059687 ns (at least 0), u_tracker/classify_mark[1]$_DFF_P_/Q to u_tracker/u_count_gate/u_cell/GATE
+  hold/func/ff_n40C_1v95 0.048303 ns (at least 0), u_axi_slave/request_data[24]$_DFF_P_/Q to u_regfile/reg_write_data[24]$_DFF_P_/D
+
+==========================================  =============
+figure                                      ECO layout
+==========================================  =============
+registers proved equal to the patched RTL   13,429 of 13,429
+cells added (goal at most 150)              31
+cells removed                               1
+cells moved (goal at most 2%)               0
+nets rerouted                               169
+setup slack, slow corner (ns)               +0.060
+hold slack, fast corner (ns)                +0.048
+antenna diodes added                        32
+==========================================  =============
+
+The antenna miss is the base's own: ``u_q0`` ``din0[27]`` (ratio 10,907
+against 7,842), which the base's check already listed and no ECO net
+touches. The 39 pins over the slew limit are SRAM inputs, a deframer buffer
+and diodes on a net of the base (``net18012``), none of them on a net that
+the change touched. Neither was checked on the base in the same run, so
+that they come from the base is read from the nets, not measured.
+
+Not run here: the patched bench on the layout netlist (gate simulation),
+coverage, mutants, DRC, LVS, IR drop and the own checks (scan shift through
+the new chain position, idle power). The run on the project's own closure
+layout is still to be made once that layout is rebuilt.
