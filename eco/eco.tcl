@@ -5,7 +5,7 @@
 # The new flop takes the register name that synthesis gives the patched RTL,
 # so that equivalence and the frozen comparison pair it with that register.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../repair/6_final.odb ../repair/6_1_fill.sdc
+load_design ../closure/6_final.odb ../closure/6_1_fill.sdc
 set db [ord::get_db]
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -250,22 +250,35 @@ add_cell sky130_fd_sc_hd__and3b_4 eco_beyond_window_gate [list A_N $unsynchroniz
 set beyond_slices [new_net eco_beyond_window_slices]
 add_cell sky130_fd_sc_hd__buf_12 eco_beyond_window_buffer [list A $beyond_window X $beyond_slices]
 
-# The scan successor stays on the register's own output
+# The scan successor stays on the register's own output. Where repair
+# buffers carry inspect on, each buffered net gets its own gate for its
+# loads, so a scan input behind a buffer keeps the plain copy too.
+proc keep_loads {net fragment name} {
+  set loads {}
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
+    if {[is_buffer [$iterm getInst]]} {
+      keep_loads [pin_net [$iterm getInst] X] $fragment ${name}_[incr count]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} return
+  set keep [new_net eco_${name}]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $keep
+  }
+  touch $net
+  add_cell sky130_fd_sc_hd__a21o_1 eco_${name}_gate [list A1 $fragment A2 $::beyond_slices B1 $net X $keep]
+}
+
 set slices 0
 while {[dict exists $registers "u_tracker/g_slice_select\[$slices\].inspect"]} {
   set inspect [pin_net [register "u_tracker/g_slice_select\[$slices\].inspect"] Q]
   set fragment [pin_net [register "u_tracker/g_slice_select\[$slices\].fragment"] Q]
-  set keep [new_net eco_keep_slice_$slices]
-  foreach iterm [$inspect getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
-    if {[is_buffer [$iterm getInst]]} {
-      utl::error FLW 969 "ECO: inspect of slice $slices is buffered, which this script does not follow"
-    }
-    $iterm disconnect
-    $iterm connect $keep
-  }
-  touch $inspect
-  add_cell sky130_fd_sc_hd__a21o_1 eco_keep_slice_${slices}_gate [list A1 $fragment A2 $beyond_slices B1 $inspect X $keep]
+  keep_loads $inspect $fragment keep_slice_$slices
   incr slices
 }
 if {$slices == 0} {
@@ -342,15 +355,38 @@ if {[regexp {__and2_[0-9]+$} [[$update_gate getMaster] getName]] && $valid_input
 # its own D gate
 set count_valid [register u_tracker/count_valid]
 set core_reset [$block findNet core_reset_n]
-set reset NULL
-foreach iterm [[[[pin_net $count_valid D] getFirstOutput] getInst] getITerms] {
-  if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [source_net [$iterm getNet]] eq $core_reset} {
-    set reset [$iterm getNet]
+if {$core_reset eq "NULL"} {
+  utl::error FLW 966 "ECO: no net core_reset_n"
+}
+
+# The reset copy nearest the D input: a search through up to three levels
+# of its gates, then the reset net itself
+proc reset_copy {net reset depth} {
+  set output [$net getFirstOutput]
+  if {$depth == 0 || $output eq "NULL"} {
+    return NULL
   }
+  foreach iterm [[$output getInst] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+    if {[source_net [$iterm getNet]] eq $reset} {
+      return [$iterm getNet]
+    }
+  }
+  foreach iterm [[$output getInst] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+    set found [reset_copy [$iterm getNet] $reset [expr {$depth - 1}]]
+    if {$found ne "NULL"} {
+      return $found
+    }
+  }
+  return NULL
 }
+set reset [reset_copy [pin_net $count_valid D] $core_reset 3]
 if {$reset eq "NULL"} {
-  utl::error FLW 966 "ECO: no core reset at the D gate of count_valid"
+  utl::warn FLW 966 "ECO: no copy of the core reset in the D logic of count_valid, the reset net itself is used"
+  set reset $core_reset
 }
+touch $reset
 gate_at_pin [$count_valid findITerm D] a31o_1 eco_count_valid B1 [list A1 $reset A2 $classify_valid A3 $classify_discard]
 
 global_connect
@@ -457,7 +493,7 @@ foreach net $eco_nets {
 global_route -end_incremental -allow_congestion
 
 # The router's antenna repair works on every net, and the base may keep a
-# few violations of its own (SRAM inputs that the repair could not clear).
+# few violations of its own (SRAM inputs that the closure could not clear).
 # It runs only while a net outside that list violates, so that the change
 # does not pile diodes onto nets that it never touched.
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1]

@@ -24,7 +24,7 @@ place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.gds
-layout: repair
+layout: closure
 
 $(SRAM_VIEWS) &: scripts/sram_views.tcl
 	tclsh scripts/sram_views.tcl $(BUILD)/views
@@ -63,7 +63,8 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 
 # Closure: the last repair on the routed base with extracted parasitics,
 # written as the fill stage of its own variant and finished by the flow's
-# final report and GDS steps.
+# final report and GDS steps. This variant is the base of record, which
+# sign-off reads and the change order starts from.
 CLOSURE_RESULTS := $(FLOW_WORK)/results/sky130hd/kimberlite/closure
 
 closure: $(CLOSURE_RESULTS)/6_final.gds
@@ -79,8 +80,8 @@ $(CLOSURE_RESULTS)/6_final.gds: $(CLOSURE_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=closure do-gds
 
 # Repair: the last misses of the closure layout fixed by ECO on its routing,
-# only the changed nets routed again. This variant is the base of record,
-# which sign-off reads and the change order starts from.
+# only the changed nets routed again. Not yet a base of record: its antenna
+# rounds left two SRAM input nets open (runs record Closure).
 REPAIR_RESULTS := $(FLOW_WORK)/results/sky130hd/kimberlite/repair
 
 repair: $(REPAIR_RESULTS)/6_final.gds
@@ -99,7 +100,7 @@ $(REPAIR_RESULTS)/6_final.gds: $(REPAIR_RESULTS)/6_1_fill.odb
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed)
 SIGNOFF_FLAGS ?=
 
-signoff-run: $(REPAIR_RESULTS)/6_final.gds
+signoff-run: $(CLOSURE_RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff-run.log
 
 # Floorplan and scan targets on the placed database
@@ -125,7 +126,7 @@ placement-image: $(FLOW_RESULTS)/3_place.odb
 	klayout -zz -r scripts/placement_image.py -rd layout=$(FLOW_WORK)/3_place.def -rd views=$(BUILD)/views -rd image=runs/placement.png
 
 # Routed layout picture for the records
-layout-image: $(REPAIR_RESULTS)/6_final.gds
+layout-image: $(CLOSURE_RESULTS)/6_final.gds
 	klayout -zz -r scripts/layout_image.py -rd layout=$< -rd image=runs/layout.png
 
 early: $(FLOW_RESULTS)/3_place.odb

@@ -125,3 +125,42 @@ and the closure's leaf rebalance gains little because the late leaves mostly
 have no delay stage to remove. The extra leaf stage also costs idle power
 (14.1% to 15.6% of full load). A balance on global-route parasitics at the
 tree stage, and leaf buffers sized by load, are the next steps.
+
+One root stage and no pass-through buffers
+------------------------------------------
+
+The idle run on the fb616f0 closure layout, read per instance at the typical
+corner, put 2.9 of the 3.8 mW of clock-tree power in the free branch: 12 top
+buffers, 28 at level 1, 28 at level 0 and 30 leaf buffers for its 30 leaves
+(SRAM clock pins, free registers and the input stage). The leaves lie far
+apart, so most clusters held one node, and every such node got a buffer of
+its own at each level::
+
+  free_top clkbuf_16       12  0.990 mW
+  free_level1 clkbuf_16    28  0.882 mW
+  free_sinks clkbuf_16     30  0.494 mW
+  free_level0 clkbuf_16    28  0.425 mW
+
+Three changes followed (commits 95e943d and 757dc97):
+
+* A node alone in its cluster now goes up to the next level as it is.
+* The port's clkbuf_16 drives the unit gates at the root point directly,
+  1300 um away, instead of through a second stage at the root point.
+* The free branch's stand-in for a unit gate is a clkbuf_16, not a
+  clkbuf_4 (0.66 ns with a 0.54 ns slew at the slow corner).
+
+At the tree stage on the fb616f0 placement (slow corner, met3 estimate):
+
+=====================  ============  ============
+figure                 before        after
+=====================  ============  ============
+distribution buffers   894           853
+sinks' median (ns)     3.903         3.651
+latest sink (ns)       4.056         3.819
+=====================  ============  ============
+
+The earlier unit gates cost the deframer pipeline gate's enable, which
+travels from the channel table to the root point: on the routed base of
+9446a6b it missed by 1.94 ns at sign-off's extraction, through an
+``o21ai_4`` that drives 200 fF with a 2.1 ns slew. The closure stage's
+sizing brought it to -0.16 ns before its new route.

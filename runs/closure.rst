@@ -118,3 +118,105 @@ minimum-area violations did not come from that legalization: the closure's
 own detailed route makes them, and the routing stage's, with the same
 arguments, does not. That, the slew on nets with many antenna diodes, and
 the last setup paths into D1's read address remain.
+
+Minimum-area patches, sign-off's extraction and sizing
+------------------------------------------------------
+
+The met3 minimum-area violations were traced to the extraction, not to the
+router. The routing stage's database carries 9,016 minimum-area patches
+(``RECT`` shapes in the wires); an incremental detailed route on it keeps
+all of them, but ``extract_parasitics`` on the same database leaves none::
+
+  rects before: 9016
+  rects after extract: 0
+
+It rewrites every wire in order on the way and drops the patches, and the
+closure extracted once more before writing its database. It now writes
+first and extracts after. On the next closure layout (below, first run)
+the routing and DRC checks found nothing, and failed only on their stale
+pending rows.
+
+The closure also extracted with the platform's rule file, while sign-off
+uses the kit's maximum and minimum decks for the slow and fast corners,
+with the kit's via resistances. With the kit's decks the setup figure
+before repair is sign-off's own (-0.507 ns on the fb616f0 base, against
+-0.238 ns with the platform's).
+
+Two runs on the fb616f0 base (8 threads each) then showed how a repair in
+this session goes wrong. A net that a new buffer makes has no extracted
+parasitics, so the resizer sees it as free wire:
+
+* With ``repair_design -slew_margin 50`` the resizer changed 6,223 cells and
+  put ``clkbuf_1`` repeaters on nets of 500 um. Routed, one drove 322 fF
+  with a 5.9 ns slew, 342 pins were over the slew limit and 45 over their
+  capacitance limit, and setup was -0.446 ns (sign-off's timing group).
+* The stage now sizes up the driver of every pin within 20% of the slew
+  limit or over its capacitance limit, and repairs setup by sizing and pin
+  swaps only. On the same base that changed 161 cells, and the route gave
+  setup +0.117 ns, hold +0.048 ns and 39 pins over the slew limit, the
+  worst 1.316 ns (its own extraction with the kit's decks).
+
+The clock rebalance now works on the units' top wires first, then on the
+leaves, against the median: 12 delay stages left the top wires and 61 the
+leaves on that base. Run on the fifth run's layout alone, it moved the
+latest core clock arrival from 4.817 to 4.144 ns and the spread from 1.09 to
+0.40 ns, with the new nets unextracted.
+
+Antennas: three rounds after detailed routing left 3 nets. The SRAM inputs
+among them get two more diodes each round, since repair_antennas leaves any
+net that has a diode (GRT-0243). Going further, a threshold of 65% of the
+slew limit with a ``buf_8`` for drivers that have no larger size was tried
+on the 757dc97 base in a session of its own: the buffer's driver kept the
+whole net's extracted load, so the same nets were buffered again in each
+round and setup fell from -1.94 to -2.51 ns. That version was not used.
+
+The 757dc97 base
+----------------
+
+The base of commit 757dc97 (the RTL of 9446a6b, the clock tree of runs
+record Clock tree) came out of routing at -1.940 ns, on the deframer
+pipeline gate's enable (its unit gate now takes the clock at 0.67 ns, since
+the tree has one root stage). The closure (commit 95ff943, 8 threads) then
+reported::
+
+  closure before repair: setup -1.940 ns, hold 0.062 ns, slew violations 98, capacitance violations 4
+  Closure: clk top wires against a median of 3.707 ns, 8 delay stages removed, 3 wires delayed
+  Closure: slew and capacitance round 0, 73 drivers, 65 sized up
+  Closure: 386 new or resized cells, 60251 nets routed again
+  closure after repair: setup -0.067 ns, hold 0.029 ns, slew violations 49, capacitance violations 0
+
+and the sixth whole sign-off run (``make signoff SIGNOFF_FLAGS=--record``)
+judged it::
+
+  SIGNOFF FAIL kimberlite (not signed off): 24 passed; failed: routing, drc; open: antenna, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+routing and drc failed only on their pending rows, which are now removed:
+the router's check and the DRC deck found nothing. What stays open:
+
+=====================================  ==================  ==================
+figure (sign-off, slow corner)         fb616f0 closure     757dc97 closure
+=====================================  ==================  ==================
+setup slack (ns)                       -0.330              -0.067
+hold slack (ns)                        met                 +0.029 (fast)
+antenna nets                           1                   1
+pins over the slew limit               132                 49
+met3 Min_Area (routing, DRC m3.6)      2,054               0
+core clock insertion, own check (ns)   4.817               4.129
+core clock skew, own check (ns)        1.093               0.615
+idle power, own check                  15.6%               16.4%
+=====================================  ==================  ==================
+
+The repair stage (``flow/repair.tcl``) then tried the last misses by ECO on
+the closure's routing, with only the changed cells' nets routed again: 9
+drivers sized up, 6 cells sized for setup, diodes at the SRAM inputs, 18
+cells and 35 nets changed. Its run of the sign-off timing and layout groups
+gave setup -0.020 ns and 38 pins over the slew limit, but two SRAM input
+nets whose wires its antenna rounds had removed came out partly routed::
+
+  fail ss_100C_1v60: 2 of 60311 loaded nets have no or partial parasitics (unrouted or open?): u_injector/u_hold_queue/u_q1/net10412, u_statistics/u_s1/net14283
+
+so the run was stopped and the closure layout stays the base of record. The
+diodes that the closure and the repair add beside SRAM inputs after routing
+did not change the checker's required ratio from one round to the next
+(7485.92 for Q1's din0[12] in both), so they are not counted either; why is
+not yet traced.

@@ -17,3 +17,6 @@ signoff-8cfb739,second full sign-off run on the routed base,signoff,-0.958,,-0.0
 signoff-fb616f0,third full sign-off run on the routed base of the frozen RTL,signoff,-0.507,,0.070,,0,845920
 closure-fb616f0,fourth full sign-off run on the closure layout of the frozen RTL,signoff,-0.175,,-0.050,,2031,850981
 closure-fb616f0-rerun,fifth full sign-off run on the rerun closure layout,signoff,-0.330,,,,2058,
+closure,closure of fb616f0 with the kit's extraction and repair_design at a 50% slew margin (sign-off timing and layout groups),signoff,-0.446,,0.017,,0,
+closure,closure of the 757dc97 base (sixth full sign-off run),signoff,-0.067,,0.029,,0,843261
+closure,repair stage on the 757dc97 closure (sign-off run stopped after the timing group; two SRAM input nets open),signoff,-0.020,,,,,

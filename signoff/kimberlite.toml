@@ -6,9 +6,9 @@ patience = 3
 # aclk is clk divided by two outside the block, rising edges aligned
 related_clocks = [["core_clk", "axi_clk"]]
 
-# The layout is the repair variant's; -D variant=closure or base judges an earlier one
+# The layout is the closure variant's; -D variant=base judges the routed base
 [vars]
-variant = "repair"
+variant = "closure"
 
 [files]
 synth = "build/flow/results/sky130hd/kimberlite/base/1_2_yosys.v"
