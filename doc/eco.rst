@@ -70,10 +70,12 @@ select, which already keeps the window for late and duplicate fragments::
 
   assign keep_window = late | duplicate | (discard_beyond & ~in_window);
 
-``keep_window`` is a kept net that feeds the keep select of all twelve
-slices, so the change is one gate at its driver. The term needs only
-``in_window``, which the duplicate term waits for already, so the loop gets
-no extra level.
+The term needs only ``in_window``, which the duplicate term waits for
+already, so the loop gets no extra level. In the layout the term goes into
+each slice's copy of ``inspect`` instead, since synthesis merged
+``keep_window`` into the candidate logic of seven of the twelve slices, and
+each slice reads its ``inspect`` only in the keep select (runs record Change
+order layout).
 
 The count is decided in the loop's cycle too. A fragment that the loop kept
 for the bit (``loop_discard``) enters the classify stage as a slot of kind
@@ -158,8 +160,8 @@ the bench.
 ``signoff/kimberlite_eco.toml`` includes the same limits file and has the same
 modes, macros, ports, crossings and allowances as the base configuration. Its
 netlist is the one from ``eco-synth``, its layout the ``eco`` variant of the
-flow, and its ``[frozen]`` table compares that layout with the signed-off
-closure layout:
+flow, and its ``[frozen]`` table compares that layout with the closure
+layout of record:
 
 ===========  ==============================================================
 kept         reason
@@ -210,6 +212,12 @@ eight hand mutants of the patch                        each caught by
 SAT proof of the patched loop with the bit tied to 0   equal to the base loop
 =====================================================  =====================
 
-The layout ECO, and with it gate simulation, coverage, mutants, equivalence,
-the frozen comparison, timing and the physical checks of the ECO revision,
-has not been run yet.
+The layout ECO (``eco/eco.tcl``) adds 33 cells to the closure layout of
+record, replaces one and moves none of the base's. Its own sign-off run
+proves every register of the layout against the patched RTL's netlist,
+passes the frozen comparison, the bench on the layout netlist, coverage,
+mutants, routing, antennas, LVS and DRC, and fails setup by 0.067 ns
+and the slew limit on 54 pins, both on paths of the base that the change
+does not touch. The own scan-shift check passes through the new chain
+position (13,425 flops). The figures and the runs are in the runs record
+Change order layout.

@@ -27,10 +27,10 @@ times all paths between them as synchronous and has no synchronizer between
 the domains, so an offset between the pins adds directly to those paths.
 The target for each tree's insertion delay is 3.5 ns at the slow corner,
 and the two trees' mean insertion delays are matched within 0.6 ns. The
-routed layout of 8cfb739 misses the first: the core clock reaches its
-registers 3.54 to 4.40 ns after the pin at the slow corner (1.92 to 2.35 ns
-typical, 1.25 to 1.51 ns fast), the AXI clock 3.54 to 3.70 ns, with means
-0.20 ns apart. The top should therefore deliver the two pins with their
+closure layout of 757dc97 misses the first: the core clock reaches its
+registers and SRAM clock pins 3.51 to 4.13 ns after the pin at the slow
+corner (1.93 to 2.28 ns typical, 1.26 to 1.49 ns fast), the AXI clock 3.65
+to 3.74 ns, with means 0.06 ns apart (own clock-tree check, extracted). The top should therefore deliver the two pins with their
 edges aligned within its own clock skew budget for synchronous blocks, and
 allow for that insertion where it times paths into the block.
 

@@ -462,19 +462,22 @@ register group that has an enable, on each channel table entry and on each
 rule's configuration.
 
 Each tree is built by our own script before the tree builder runs. Its root
-point is the centre of the clock's sinks, which two ``clkbuf_16`` reach from
-the pin. The unit gates stand at the root point, together with a buffer that
+point is the centre of the clock's sinks, which one ``clkbuf_16`` beside the
+pin reaches (a further one every 1500 um on a longer way). The unit gates stand at the root point, together with a buffer that
 stands in for a gate in front of the registers and leaf gates that have no
 unit gate. Below each of them a distribution of ``clkbuf_16`` fans out to the
 leaves. At the bottom, one buffer drives up to ten leaves within 160 um, and
 above it every buffer drives one wire to a single node of the level below, so
-no net carries more than one long wire. At the leaves, each group of at most
+no net carries more than one long wire. A node that is alone in its group
+goes up a level without a buffer of its own. At the leaves, each group of at most
 20 sinks within 150 um gets its own copy of the RTL's gate, or a leaf buffer
 where the sinks have no gate, and drives its sinks through a ``clkbuf_16``,
 which holds the clock pins' slew within 150 ps at the typical corner. The arrivals are then evened out at the slow
 corner by ``clkbuf_1`` delay stages, in front of early distribution wires and
 early leaves. The AXI tree is built the same way and delayed at its root to
-the core clock's mean arrival.
+the core clock's mean arrival. After routing, the closure stage moves these
+delay stages again on the extracted arrivals, first for the units' top
+wires and then for the leaves, against their median.
 
 A unit gate at the root point takes the clock about 2.5 ns before the
 registers that launch its enable do. Every unit gate's enable is therefore

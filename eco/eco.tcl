@@ -346,6 +346,21 @@ if {[regexp {__and2_[0-9]+$} [[$update_gate getMaster] getName]] && $valid_input
   odb::dbInst_destroy $update_gate
   set update_gate [add_cell sky130_fd_sc_hd__o21a_4 eco_classify_update_gate \
     [list A1 $term_input A2 $classify_discard B1 $valid_input X $classify_update]]
+} elseif {[regexp {__nor2b_[0-9]+$} [[$update_gate getMaster] getName]] && $valid_input eq [pin_net $update_gate B_N]} {
+  # The same AND with the term inverted at A: an a21boi with the discard
+  # term's complement keeps it one level
+  set update_location [$update_gate getLocation]
+  foreach iterm [$update_gate getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      touch [$iterm getNet]
+    }
+  }
+  lappend removed [$update_gate getName]
+  odb::dbInst_destroy $update_gate
+  set discard_complement [new_net eco_classify_discard_complement]
+  add_cell sky130_fd_sc_hd__inv_1 eco_classify_discard_complement_gate [list A $classify_discard Y $discard_complement]
+  set update_gate [add_cell sky130_fd_sc_hd__a21boi_4 eco_classify_update_gate \
+    [list A1 $term_input A2 $discard_complement B1_N $valid_input Y $classify_update]]
 } else {
   utl::warn FLW 968 "ECO: classify_update is not driven by an AND of classify_valid, an a21o goes behind its driver"
   gate_at_driver $classify_update a21o_4 eco_classify_update B1 [list A1 $classify_valid A2 $classify_discard]

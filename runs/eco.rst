@@ -2,7 +2,7 @@ Change order layout
 ===================
 
 ``eco/eco.tcl`` makes the change order (``CONTROL.discard_beyond``) by hand on
-the routed closure layout. It finds every object by a register name, a kept
+the routed closure layout of record. It finds every object by a register name, a kept
 net name or the connectivity around them, adds the gates and the one flop,
 places the new cells with every existing cell locked, and routes only the
 nets whose pins changed. ``make eco`` runs it as flow variant ``eco`` and
@@ -62,8 +62,8 @@ net outside the base's own list violates.
 The run
 -------
 
-The run below is on a closure layout of the frozen RTL with one unrelated
-injector change, copied in as the closure variant (``make eco NUM_CORES=4``
+The development run below is on the fb616f0 closure layout, whose RTL
+differs only by the injector's Icarus change, copied in as the closure variant (``make eco NUM_CORES=4``
 with the closure GDS taken as up to date). The script took 16 minutes, and
 ``make eco`` 23 with the patched synthesis and the GDS. The flow's own
 estimate before and after the edit, at the slow corner::
@@ -120,7 +120,70 @@ and diodes on a net of the base (``net18012``), none of them on a net that
 the change touched. Neither was checked on the base in the same run, so
 that they come from the base is read from the nets, not measured.
 
-Not run here: the patched bench on the layout netlist (gate simulation),
-coverage, mutants, DRC, LVS, IR drop and the own checks (scan shift through
-the new chain position, idle power). The run on the project's own closure
-layout is still to be made once that layout is rebuilt.
+Not run in that development run: gate simulation, coverage, mutants, DRC,
+LVS, IR drop and the own checks.
+
+On the base of record
+---------------------
+
+On the closure layout of 757dc97 two things differed from the development
+base, and the script stopped on both:
+
+* A repair buffer carried slice 6's ``inspect`` on. Each buffered copy now
+  gets its own keep gate for its loads, so scan inputs behind a buffer keep
+  the plain copy.
+* ``count_valid``'s D gate took no copy of the core reset directly. The reset
+  copy is now searched through up to three gate levels, with the reset net
+  itself as the last resort.
+
+The first complete run (``make eco``, 8 threads) then put an a21o behind
+``classify_update``'s driver, a ``nor2b_4`` here rather than an and2, and the
+ECO's own sign-off run judged it::
+
+  SIGNOFF FAIL kimberlite_eco (not signed off): 28 passed; failed: slack, electrical; not applicable: rebuilt, levels, faults, record
+  fail setup/func/ss_100C_1v60: -0.24185 ns (at least 0), u_tracker/classify_sequence_low[5]$_DFF_P_/Q to clock_gate_u_tracker_u_count_gate_u_cell_3/GATE; 7 of 30758 endpoints miss
+
+The ``nor2b_4`` is the same AND with the term inverted at its A input, so it
+is now replaced by an ``a21boi_4`` that takes the discard term's complement
+as well, one level as before (33 cells added, 1 removed)::
+
+  ECO before the change: setup 0.351 ns, hold 0.054 ns, slew violations 0, capacitance violations 0
+  ECO: 33 cells added, 1 removed (u_tracker/_4395_), 93 nets with changed pins
+  ECO: 0 cells of the base moved
+  ECO after the change: setup 0.270 ns, hold 0.054 ns, slew violations 5, capacitance violations 0
+  ECO: antenna round 1, 0 nets beyond the base's own:
+
+(the flow's estimate). The second run of the ECO's sign-off:
+
+::
+
+  SIGNOFF FAIL kimberlite_eco (not signed off): 28 passed; failed: slack, electrical; not applicable: rebuilt, levels, faults, record
+
+==========================================  =============  =============
+figure                                      first run      second run
+==========================================  =============  =============
+registers proved equal to the patched RTL   all            all
+cells added (goal at most 150)              32             33
+cells removed                               0              1
+cells moved (goal at most 2%)               0              0
+setup slack, slow corner (ns)               -0.242         -0.067
+hold slack, fast corner (ns)                +0.029         +0.029
+pins over the slew limit                    54             54
+antenna nets                                0              0
+DRC, LVS                                    clean, pass    clean, pass
+==========================================  =============  =============
+
+The setup miss of the second run is the base's own path (input_channel[1]
+to the channel table's written-gate enable, -0.067 ns in the base too), and
+the paths through the new gates meet. The slew misses are the base's 49
+pins on channel-table nets with antenna diodes, and 5 more. The own checks
+on the ECO layout (``make eco-own-checks``): the scan shift passes through
+all eight chains with 13,425 flops, chain 1 one flop longer; the clock-tree
+check fails as the base's does (core clock 4.123 ns at the slow corner).
+Not run on the ECO layout: idle power and the four-state simulation of the
+patched RTL.
+
+
+``runs/eco-layout.png`` shows the ECO layout (``klayout -zz -r
+scripts/layout_image.py`` on its GDS, as ``make layout-image`` does for the
+base).

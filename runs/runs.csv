@@ -20,3 +20,5 @@ closure-fb616f0-rerun,fifth full sign-off run on the rerun closure layout,signof
 closure,closure of fb616f0 with the kit's extraction and repair_design at a 50% slew margin (sign-off timing and layout groups),signoff,-0.446,,0.017,,0,
 closure,closure of the 757dc97 base (sixth full sign-off run),signoff,-0.067,,0.029,,0,843261
 closure,repair stage on the 757dc97 closure (sign-off run stopped after the timing group; two SRAM input nets open),signoff,-0.020,,,,,
+eco,change order ECO on the 757dc97 closure; a21o behind classify_update's driver,signoff,-0.242,,0.029,,0,843610
+eco,change order ECO on the 757dc97 closure; a21boi_4 in place of classify_update's driver,signoff,-0.067,,0.029,,0,843590

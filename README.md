@@ -14,87 +14,100 @@ that software reads over AXI4-Lite. The block is a sky130hd hard macro at
 
 ## Targets and results
 
-RTL freeze is declared at commit fb616f0: later RTL changes need a reason
-from a report, a review or a failing test. The layout figures come from the
-whole sign-off run on the routed base of the frozen RTL (runs record Third
-full sign-off run, on the routed base of fb616f0), made with the flow of
-83c6891, and from the own checks on that layout. The closure stage, which
-repairs that base with extracted parasitics, produced a layout that the
-fourth and fifth whole runs judged (runs record Closure): better in setup
-and antennas, but with met3 minimum-area violations from its own route, so
-the base stays the layout of record. The picture shows the routed base of
-fb616f0. Nothing is signed off.
+RTL freeze was declared at commit fb616f0. One change followed it, for a
+failing test: Icarus could not elaborate the injector's write-enable loop, so
+the four-state check could not run (commit 9446a6b, same logic). The layout
+of record is the closure layout of commit 757dc97's routed base (RTL of
+9446a6b, clock tree of 757dc97, closure stage of 95ff943). The figures below
+come from the sixth whole sign-off run on it (`make signoff
+SIGNOFF_FLAGS=--record`, runs record Closure, section The 757dc97 base) and
+from the own checks of the same `make signoff`. The picture shows that
+layout. Nothing is signed off.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, slow corner | 12.0 ns, setup uncertainty 0.36 ns | -0.507 ns at sign-off on 2 of 30,844 endpoints, the channel table's written-gate enable behind the frame-state lookup; typical +3.134 ns, fast +4.260 ns | open |
+| core clock, slow corner | 12.0 ns, setup uncertainty 0.36 ns | -0.067 ns at sign-off on 3 of 30,756 endpoints, the channel table's written-gate enable; typical +3.006 ns, fast +4.213 ns | open |
 | AXI clock | 24.0 ns, synchronous | met at every corner | met |
-| scan shift | 40.0 ns | setup met at every corner | met |
-| hold | 50 ps uncertainty, fast corner too | +0.070 ns worst, func and shift (fast corner) | met |
+| scan shift | 40.0 ns | setup met at every corner (+9.565 ns slow) | met |
+| hold | 50 ps uncertainty, fast corner too | +0.029 ns worst (fast corner, func and shift) | met |
 | flag to verdict, uncontended | at most 8 cycles | 7 cycles | met (sign-off goals) |
 | throughput | one fragment per cycle | 1000 fragments per kcycle over 256 back-to-back closes | met (sign-off goals) |
-| starting utilization | 46%, aspect 1:1 to 1.5:1 | 46.01%, core 2653.28 x 2214.08 um, aspect 1.198 (b811ad1) | met (floorplan check) |
-| clock skew | 0.6 ns | core clock 1.211 ns at the slow corner, 0.580 typical, 0.332 fast; AXI 0.153 (own check, extracted) | open |
-| clock insertion | 3.5 ns | core clock 4.951 ns at the slow corner, 2.643 typical, 1.680 fast; AXI 3.874 slow (own check, extracted) | open |
-| clock means, port registers | within 0.6 ns; 0.4 ns of the mean | means 0.220 ns apart; port registers within 0.201 ns (own check, slow corner); sign-off port skew 0.471 ns (limit 0.5) | met |
-| clock pin slew | 150 ps at the typical corner | 140 ps | met |
-| routing, DRC, LVS | no violation, met1 to met4 | DRC and LVS clean, 0 router violations; 146 nets over the antenna ratio (the base has no antenna round after detailed routing) | antennas open |
-| slew, capacitance | Liberty and SDC limits | 100 pins over the 1.0 ns slew limit at the slow corner, worst 1.196 ns | open |
-| static IR drop | 3% per rail, 4 mW per SRAM | 0.043%, fed over every met5 pin of each rail; the top's feed points are not yet given | met as measured, weak figure |
-| idle power | at most 15% of full load | 15.6% (5.00 against 32.14 mW, extracted parasitics, typical corner); 14.1% on the routed base of 8cfb739, before the leaf clkbuf_16 | open |
-| cells | about 35,000 (estimate); the limits allow 105,000 synthesized | 46,897 synthesized with RULES = 12 | above the estimate (runs record Synthesis settings) |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 8 runs pass on the RTL and on the routed netlist; 99.84% lines, 98.14% branches; mutants 96.7% and 95% | met |
-| RTL against the layout | equivalence and register pairing | equiv and rtl pass (5 of 40,734 points rest on 20,000 random cycles) | met |
+| starting utilization | 46%, aspect 1:1 to 1.5:1 | 46.01%, core 2653.74 x 2214.08 um, aspect 1.199 | met (floorplan check) |
+| clock skew | 0.6 ns | core clock 0.615 ns at the slow corner, 0.353 typical, 0.229 fast; AXI 0.090 (own check, extracted); sign-off's clocks check 0.429 ns | open |
+| clock insertion | 3.5 ns | core clock 4.129 ns at the slow corner, 2.281 typical, 1.486 fast; AXI 3.735 slow (own check, extracted) | open |
+| clock means, port registers | within 0.6 ns; 0.4 ns of the mean | means 0.059 ns apart; port registers within 0.191 ns (own check, slow corner); sign-off port skew 0.231 ns | met |
+| clock pin slew | 150 ps at the typical corner | 127 ps | met |
+| routing, DRC, LVS | no violation, met1 to met4 | router check and DRC clean, LVS passes; 1 net over the antenna ratio (Q1's din0[21]) | antenna open |
+| slew, capacitance | Liberty and SDC limits | 49 pins over the 1.0 ns slew limit at the slow corner, worst 1.428 ns (a register output with antenna diodes); capacitance met | open |
+| static IR drop | 3% per rail, 4 mW per SRAM | 0.048%, fed over every met5 pin of each rail; the top's feed points are not yet given | met as measured, weak figure |
+| idle power | at most 15% of full load | 16.4% (4.63 against 28.20 mW, extracted, typical corner) | open |
+| four-state simulation | no control output unknown after reset | passes (Icarus 13) | met |
+| scan shift simulation | every chain | 8 chains, 13,424 flops, pass | met |
+| cells | about 35,000 (estimate); the limits allow 105,000 synthesized | 46,858 synthesized with RULES = 12 | above the estimate (runs record Synthesis settings) |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 8 runs pass on the RTL and on the routed netlist; 99.84% lines, 98.14% branches; mutants 93.3% and 95% | met |
+| RTL against the layout | equivalence and register pairing | equiv and rtl pass | met |
 | Murphi models | under five minutes each | tracker rules 35 s, tracker pipeline about 3 min, both pass | met (make model) |
 
-CI (`.ci/run`) passed on a clean clone of commit 83c6891; the commits after
-it change the closure stage, the clock-leaf query, the own checks' list, the
-records and the docs.
+The change order (CONTROL[1], `discard_beyond`) is delivered as patches in
+`eco/` and as a layout ECO on the closure layout of record (`make eco`,
+runs record Change order layout). Its own sign-off run
+(`signoff/kimberlite_eco.toml`, the same limits, figures in
+runs/signoff.csv under `kimberlite_eco`):
+
+| target | specification | measured | status |
+|---|---|---|---|
+| function | the changed RTL | the patched bench passes its nine runs, on the RTL and the layout netlist; equiv proves all registers against the patched RTL's netlist | met |
+| size | at most 150 cells added, at most 2% of instances moved | 33 cells added, 1 replaced, no cell of the base moved | met (frozen check and goals) |
+| clock tree and scan | tree frozen; the flop on CONTROL's clock leaf and an existing chain | frozen check passes with the one new sink; the flop follows inject_enable in its chain, and the scan-shift check passes on all 13,425 flops | met |
+| timing | as the base | setup -0.067 ns, the base's own path (the paths that the change touches meet); hold met; 54 pins over the slew limit (the base has 49); clock insertion 4.123 ns at the slow corner (own check) | open, as the base |
+| layout | as the base | routing clean, no antenna miss, LVS passes, DRC clean | met |
+
+CI (`.ci/run`) passed on a clean clone of commit 6b85cd3 (37 minutes). The
+commits after it change the change order's layout script and the records.
 
 ## Status
 
-Closed: the RTL at full size with its bench, coverage and mutants, frozen at
-fb616f0; the Murphi models; constraints by mode; the flow through placement
-with the floorplan check and the early sign-off run, which CI runs; own
-clock trees with cloned leaf gates; routed layouts and GDS; a whole sign-off
-run on the routed base of the frozen RTL that passed 24 checks, among them
-equiv, rtl, crossings, gatesim, clocks, lvs, drc and the goals; the own
-checks run by `make signoff`.
+Closed: the RTL at full size with its bench, coverage and mutants; the
+Murphi models; constraints by mode; the flow through placement with the
+floorplan check and the early sign-off run, which CI runs; own clock trees
+with cloned leaf gates; the closure stage with sign-off's extraction; a
+routed layout whose routing, DRC and LVS are clean; a whole sign-off run
+that passed 24 checks, among them equiv, rtl, crossings, gatesim, clocks,
+lvs, drc and the goals; the own checks run by `make signoff`, of which the
+floorplan, four-state and scan-shift checks pass; the change order's RTL,
+bench and document patches, whose bench passes in CI, and its layout ECO
+(33 cells, no cell of the base moved), which equiv proves against the
+patched RTL and which passes the frozen comparison, antennas, routing, LVS
+and DRC in its own sign-off run.
 
 Open:
 
-* The sign-off run on the fb616f0 base ended SIGNOFF FAIL, its two failures
-  being stale pending rows (since removed). Open in it: slack (-0.507 ns on
-  the channel table's written gate), antenna (146 nets), electrical (100
-  pins over the slew limit) and record.
-* The closure stage (flow/closure.tcl) on that base, in its second run,
-  gave setup -0.330 ns (5 endpoints into D1's read address), 1 antenna net,
-  hold, taps and LVS clean, but 2,054 met3 minimum-area and 4 met1 width
-  violations from its own detailed route, and 132 pins over the slew limit
-  on nets with many antenna diodes (fifth sign-off run, 22 checks passed;
-  runs record Closure). The configuration judges this closure variant by
-  default, runs/signoff.csv holds its figures, and signoff/pending lists
-  each of its misses with its figure.
-* Own checks on the closure layout: the floorplan check and the scan shift
-  through all eight chains pass; the clock-tree check fails at the slow
-  corner (below); the four-state simulation cannot run, since Icarus 13
-  cannot elaborate the frozen RTL's packed write-enable array
-  (`kml_injector.sv` line 172), a reason for an RTL change after freeze.
-* Clock insertion is 4.95 ns at the slow corner against 3.5 ns, and the core
-  clock's skew there is 1.21 ns against 0.6 ns (4.82 and 1.09 ns on the
-  closure layout); the tree stage's balance,
-  which rests on estimates, does not hold once routed. The tree carries two
-  root stages, the unit gate, two or three distribution levels, the leaf
-  gate and its buffer. The closure stage rebalances the leaves on extracted
-  arrivals.
-* Idle power is 15.6% of full load against 15%. It was 14.1% on the 8cfb739
-  base; the clkbuf_16 that now follows every leaf gate and stand-in, which
-  the clock-pin slew limit at the typical corner needed, adds about 0.3 mW in
-  idle on the always-running branch (SRAM clock pins, free registers, the
-  input stage). Leaf buffers sized by their load are the next step.
+* Setup at the slow corner misses by 0.067 ns on the channel table's
+  written-gate enable (3 endpoints). The routed base missed by 1.94 ns on
+  the deframer pipeline gate's enable, which the one-stage root made 0.45 ns
+  tighter; the closure's sizing recovered it.
+* One net over the antenna ratio at an SRAM input, and 49 pins over the slew
+  limit, most on channel-table nets with several antenna diodes. Diodes
+  added beside SRAM inputs after routing did not change the checker's
+  required ratio in the repair stage's rounds (not yet traced). The repair stage (`make repair`), which sizes
+  drivers and reroutes only the changed nets, reached -0.020 ns and 38 pins
+  but left two SRAM input nets open, so it is not the base of record.
+* Clock insertion at the slow corner is 4.129 ns against 3.5 ns and the core
+  clock's skew 0.615 ns against 0.6 ns (own check). One root stage, the
+  pass-through of single nodes and the closure's rebalance by unit and leaf
+  brought them from 4.817 and 1.093 ns (runs record Clock tree). The tree
+  still has the unit gate, two or three distribution levels, the leaf gate
+  and its clkbuf_16 under the root buffer.
+* Idle power is 16.4% of full load against 15%. Idle fell from 5.02 to 4.63
+  mW, but full load fell more (32.14 to 28.20 mW) with fewer delay stages.
+  The free branch (SRAM clock pins, the input stage, free registers) still
+  switches every cycle and carries most of the idle clock power.
 * The cell count is a third above the statement of work's estimate, mostly
   the 256-entry channel table in flip-flops that the plan calls for.
-* The change order has not been started.
+* The change order's layout carries the base's setup and slew misses and
+  the clock-tree figures; its own checks ran the scan shift (pass) and the
+  clock tree (fail, as the base) but not idle power or the four-state
+  simulation of the patched RTL.
 
 ## Layout of the repository
 
@@ -109,6 +122,7 @@ Open:
 | `scripts/` | run-time SRAM views, the floorplan check and the own sign-off scripts |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `doc/` | specification, interface specification, integration notes, review table |
+| `eco/` | the change order: RTL, bench and document patches, the layout ECO script and its make targets |
 | `runs/` | run table, run records, layout pictures |
 
 ## Tools
@@ -122,10 +136,12 @@ PDK with `sky130_fd_sc_hd` and `sky130_sram_macros` (`$PDK_ROOT`), Verilator
 ## Use
 
 ```
-make ci          # the test command: lock, design, bench, coverage and mutants; the flow through placement, the floorplan check, the early sign-off run
+make ci          # the test command: lock, design, bench, coverage and mutants; the change order's bench; the flow through placement, the floorplan check, the early sign-off run
 make bench       # the testbench runs on the RTL
 make model       # the Murphi models (outside CI, about four minutes)
-make signoff     # every stage to GDS with the closure stage, the layout picture, the sign-off run and the own checks
+make signoff     # every stage to GDS with the closure stage, the layout picture, the sign-off run and the own checks, then the change order's layout, sign-off run and own checks
+make eco-bench   # the change order's patched bench
+make eco         # the change order's layout on the closure layout
 ```
 
 `make signoff-run SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a
