@@ -177,3 +177,27 @@ What the top must provide
 * ``test_mode`` and ``scan_en`` low in functional use.
 * Power straps onto the block's met5 pins, with the top's own drop added to
   the block's 3%.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the layout of record to
+``build/handoff``:
+
+==========================  ==================================================
+file                        contents
+==========================  ==================================================
+``kimberlite.gds``          the layout
+``kimberlite.lef``          abstract with pins and obstructions
+``kimberlite.v``            the routed netlist
+``kimberlite_func.sdc``,    the constraints by mode; they source sign-off's
+``kimberlite_shift.sdc``    SDC helpers for the port budgets
+``kimberlite_CORNER.spef``  parasitics with the kit's deck for the corner
+``kimberlite_CORNER.lib``   timing model at ss_100C_1v60, tt_025C_1v80 and
+                            ff_n40C_1v95, each written in a session of its own
+==========================  ==================================================
+
+The timing models come from the functional SDC, whose inputs have a
+``buf_4`` as driving cell, so every input arc includes that cell's delay.
+The SRAMs have typical views only, so arcs through them are estimates at
+the slow and fast corners.

@@ -16,7 +16,7 @@ SRAM_VIEWS := $(foreach sram,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyt
   $(BUILD)/views/$(sram).lef $(BUILD)/views/$(sram)_TT_1p8V_25C.lib)
 
 .PHONY: synth floorplan place cts route final closure repair layout signoff-run check-floorplan placed-timing placement-image \
-  layout-image early ci-flow
+  layout-image early ci-flow handoff
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -133,3 +133,23 @@ early: $(FLOW_RESULTS)/3_place.odb
 	signoff run signoff/kimberlite.toml --early $<
 
 ci-flow: place check-floorplan early
+
+# Hand-off views of the layout of record: GDS, abstract LEF, netlist, SDC by
+# mode, and SPEF and Liberty at each corner, each corner in a session of its
+# own
+HANDOFF_DIR := $(BUILD)/handoff
+
+handoff: $(CLOSURE_RESULTS)/6_final.gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(CLOSURE_RESULTS)/6_final.gds $(HANDOFF_DIR)/kimberlite.gds
+	cp constraints/kimberlite_func.sdc constraints/kimberlite_shift.sdc $(HANDOFF_DIR)/
+	for view in ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min; do \
+	  CORNER=$${view%:*} RC=$${view#*:} HANDOFF_ODB=$(CLOSURE_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) \
+	    openroad -no_init -no_splash -exit -threads 4 scripts/handoff.tcl > $(HANDOFF_DIR)/$${view%:*}.log 2>&1 & \
+	done; \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	  grep -q "^handoff: $$corner written" $(HANDOFF_DIR)/$$corner.log || { echo "FAIL handoff: $$corner (see $(HANDOFF_DIR)/$$corner.log)"; failed=1; }; \
+	done; \
+	test $$failed = 0 && test -s $(HANDOFF_DIR)/kimberlite.lef && test -s $(HANDOFF_DIR)/kimberlite.v

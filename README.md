@@ -74,7 +74,8 @@ with cloned leaf gates; the closure stage with sign-off's extraction; a
 routed layout whose routing, DRC and LVS are clean; a whole sign-off run
 that passed 24 checks, among them equiv, rtl, crossings, gatesim, clocks,
 lvs, drc and the goals; the own checks run by `make signoff`, of which the
-floorplan, four-state and scan-shift checks pass; the change order's RTL,
+floorplan, four-state and scan-shift checks pass; the hand-off views
+(`make handoff`); the change order's RTL,
 bench and document patches, whose bench passes in CI, and its layout ECO
 (33 cells, no cell of the base moved), which equiv proves against the
 patched RTL and which passes the frozen comparison, antennas, routing, LVS
@@ -142,6 +143,7 @@ make model       # the Murphi models (outside CI, about four minutes)
 make signoff     # every stage to GDS with the closure stage, the layout picture, the sign-off run and the own checks, then the change order's layout, sign-off run and own checks
 make eco-bench   # the change order's patched bench
 make eco         # the change order's layout on the closure layout
+make handoff     # GDS, LEF, netlist, SDC, and SPEF and Liberty at each corner of the layout of record
 ```
 
 `make signoff-run SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a
