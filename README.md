@@ -50,7 +50,8 @@ layout. Nothing is signed off.
 
 The change order (CONTROL[1], `discard_beyond`) is delivered as patches in
 `eco/` and as a layout ECO on the closure layout of record (`make eco`,
-runs record Change order layout). Its own sign-off run
+runs record Change order layout). Its figures come from the ECO script of
+commit 6e38e7d on that layout and its own sign-off run
 (`signoff/kimberlite_eco.toml`, the same limits, figures in
 runs/signoff.csv under `kimberlite_eco`):
 
@@ -105,6 +106,9 @@ Open:
   switches every cycle and carries most of the idle clock power.
 * The cell count is a third above the statement of work's estimate, mostly
   the 256-entry channel table in flip-flops that the plan calls for.
+* The closure and repair stages carry their own copies of the SRAM antenna
+  report parse and the driver sizing; they are to be shared once the repair
+  stage works.
 * The change order's layout carries the base's setup and slew misses and
   the clock-tree figures; its own checks ran the scan shift (pass) and the
   clock tree (fail, as the base) but not idle power or the four-state
