@@ -63,8 +63,8 @@ runs/signoff.csv under `kimberlite_eco`):
 | timing | as the base | setup -0.067 ns, the base's own path (the paths that the change touches meet); hold met; 54 pins over the slew limit (the base has 49); clock insertion 4.123 ns at the slow corner (own check) | open, as the base |
 | layout | as the base | routing clean, no antenna miss, LVS passes, DRC clean | met |
 
-CI (`.ci/run`) passed on a clean clone of commit 6b85cd3 (37 minutes). The
-commits after it change the change order's layout script and the records.
+CI (`.ci/run`) passed on a clean clone of commit 6e38e7d (43 minutes). The
+commits after it add the hand-off views target and change the records.
 
 ## Status
 
