@@ -5,7 +5,7 @@
 # The new flop takes the register name that synthesis gives the patched RTL,
 # so that equivalence and the frozen comparison pair it with that register.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../closure/6_final.odb ../closure/6_1_fill.sdc
+load_design ../repair/6_final.odb ../repair/6_1_fill.sdc
 set db [ord::get_db]
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -508,7 +508,7 @@ foreach net $eco_nets {
 global_route -end_incremental -allow_congestion
 
 # The router's antenna repair works on every net, and the base may keep a
-# few violations of its own (SRAM inputs that the closure could not clear).
+# few violations of its own (on the 757dc97 closure, one SRAM input).
 # It runs only while a net outside that list violates, so that the change
 # does not pile diodes onto nets that it never touched.
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1]

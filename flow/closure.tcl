@@ -1,7 +1,9 @@
 # Last repair on the routed database, timed with extracted parasitics
 #
 # The routed base is read with the flow's corners and extracted. The clock
-# leaves are rebalanced, SRAM inputs over the antenna ratio get a buffer, and
+# leaves are rebalanced, delay stages below clock gates with a late enable
+# move in front of the gate, SRAM inputs with a distant driver get a buffer
+# beside the pin, the antenna diodes of the old routing are removed, and
 # slew, capacitance, setup and hold are repaired. Unchanged cells are locked
 # during legalization, so only new and resized cells move, and every signal
 # net is then routed again, globally and in detail. The result is
@@ -17,47 +19,29 @@ set ::clock_tree_built 1
 source $::env(KML_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# Extraction as at sign-off: the kit's maximum and minimum rule decks for
-# the slow and fast corners, with the via resistances of the kit's
-# documentation in place of the flow's. The flow's values are put back, so
-# the database written at the end is unchanged. Extraction rewrites every
-# wire in order and drops the router's minimum-area patches, so it must
-# never run ahead of write_db.
-proc extract {} {
-  set tech [ord::get_db_tech]
-  set cuts {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
-  set flow_cuts {}
-  dict for {layer ohms} $cuts {
-    dict set flow_cuts $layer [[$tech findLayer $layer] getResistance]
-  }
-  foreach {corner rules} {slow max fast min} {
-    dict for {layer ohms} $cuts {
-      [$tech findLayer $layer] setResistance $ohms
-    }
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-    write_spef $::env(RESULTS_DIR)/closure_$corner.spef
-    read_spef -corner $corner $::env(RESULTS_DIR)/closure_$corner.spef
-  }
-  dict for {layer ohms} $flow_cuts {
-    [$tech findLayer $layer] setResistance $ohms
-  }
-}
+source $::env(KML_FLOW)/closure_procs.tcl
 
-proc report_state {label} {
-  puts [format "closure %s: setup %.3f ns, hold %.3f ns, slew violations %d, capacitance violations %d" $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
-
-extract
-report_state "before repair"
+extract closure
+report_state closure "before repair"
 
 # Cells as they stand, to find what the repair changes
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+
+# The antenna diodes belong to the old routing, which is replaced below, and
+# they had piled up over the repair rounds (8,695 in the 757dc97 closure, up
+# to 130 on one net). The antenna repair after the new global route adds
+# what the new routing needs.
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+    odb::dbInst_destroy $inst
+    incr diodes
+  }
+}
+utl::report "Closure: $diodes antenna diodes of the routed base removed"
 
 # Port nets keep their wires: the router reads a changed port net's guide as
 # a slanted wire to the pin (DRT-1010)
@@ -67,6 +51,41 @@ foreach port [concat [all_inputs] [all_outputs]] {
 
 source $::env(KML_FLOW)/route_global.tcl
 remove_fillers
+
+# The free branch's buffers (the part of the core tree above no gate, which
+# switches in idle too) are sized to their extracted load: a clkbuf_4 below
+# 40 fF and a clkbuf_8 below 120 fF. The tree stage gave every one a
+# clkbuf_16, and most drive a single SRAM clock pin or one buffer of the
+# level below. On the 757dc97 closure, a static trial with the idle trace
+# cut the cells' idle power at the typical corner by 0.62 mW (57 buffers),
+# and moved the slow corner's earliest and latest core sinks from 3.514 and
+# 4.129 ns to 3.550 and 4.117 ns, but the input stage's registers, which
+# launch the channel table's gate enables, by +0.23 ns. The rebalance below
+# then works on the new arrivals, and the gate-enable step after it. A rule
+# that allowed each buffer 20 ps more delay at its loads sized 69 buffers
+# and was run through the whole closure on the same base: setup -0.211 ns
+# and 47 pins over the slew limit, against -0.034 ns and 39 with this rule
+# (runs record Closure).
+proc size_free_branch {} {
+  set sized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *clock_clk_free* [$inst getName]]} continue
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} continue
+    set net [lindex [get_nets -of_objects [get_pins [$inst getName]/X]] 0]
+    set load [expr {[$net capacitance [sta::cmd_scene] max] * 1e12}]
+    if {$load < 0.04} {
+      set next sky130_fd_sc_hd__clkbuf_4
+    } elseif {$load < 0.12} {
+      set next sky130_fd_sc_hd__clkbuf_8
+    } else {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $next]
+    incr sized
+  }
+  utl::report "Closure: $sized free-branch clock buffers sized to their load"
+}
+size_free_branch
 
 # Clock arrivals rebalanced with the extracted parasitics at the slow
 # corner, first the units' top wires, then the leaves. One that is more than
@@ -138,9 +157,16 @@ foreach port {clk aclk} {
   rebalance $port leaf
 }
 
-# SRAM inputs still over the antenna ratio after the router's repair: a
-# buffer beside the pin leaves the macro's own net short, and the long wire
-# then ends at a cell that the antenna repair can protect with a diode
+# SRAM inputs: a buffer beside the pin leaves the macro's own net short, and
+# the long wire then ends at a cell that the antenna repair can protect with
+# a diode. The kit's SRAM input pins face away from much of the logic, so a
+# driver far from the pin means a long met4 run across the macro, which no
+# number of diodes protects once it is longer than about 400 um (the ratio
+# limit stops growing with diode area at 11,600). Every SRAM input whose
+# driver stands more than 300 um away gets the buffer, as does every one that
+# the routed base's wires put over the ratio without diodes. In the 757dc97
+# closure, diodes alone left Q1's din0[21] at a ratio of 12,139.6 against
+# 10,806.9, with its driver 450 um away on the far side of the macro.
 proc sram_antenna_pins {path} {
   check_antennas -report_file $path
   set report [open $path]
@@ -157,65 +183,85 @@ proc sram_antenna_pins {path} {
   return $pins
 }
 
-set sram_pins [sram_antenna_pins $::env(REPORTS_DIR)/closure_antennas_start.log]
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distant_sram_pins {limit_um} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      lassign [centre [$iterm getBBox]] px py
+      lassign [centre [$driver getBBox]] dx dy
+      if {abs($px - $dx) + abs($py - $dy) > $limit_um * 1000} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
+}
+
+set violating [sram_antenna_pins $::env(REPORTS_DIR)/closure_antennas_start.log]
+set sram_pins [lsort -unique [concat $violating [distant_sram_pins 300]]]
 foreach pin $sram_pins {
   set iterm [$block findITerm $pin]
-  set box [$iterm getBBox]
+  lassign [centre [$iterm getBBox]] x y
   insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [list $pin] -buffer_name antenna_buffer \
-    -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
-utl::report "Closure: [llength $sram_pins] SRAM inputs over the antenna ratio get a buffer"
+utl::report "Closure: [llength $sram_pins] SRAM inputs get a buffer, [llength $violating] of them over the antenna ratio"
 
-# Slew and capacitance: the driver of every pin within 20% of the slew limit
-# or over its capacitance limit is sized up, a few rounds. A net that a new
+# Clock gates whose enable misses: a delay stage that stands alone below
+# the gate's output moves in front of its clock input. The gate's sinks keep
+# their arrival, and the enable gains the stage's delay (about 0.25 ns). In
+# the 757dc97 closure the channel table's written gate missed by 0.067 ns
+# with one clkbuf_1 below it.
+proc shift_gate_delays {margin} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+    set gate [get_pins -quiet [$inst getName]/GATE]
+    if {$gate eq ""} continue
+    set slack [get_property $gate slack_max]
+    if {$slack eq "" || $slack > $margin} continue
+    set chain {}
+    set net [[$inst findITerm GCLK] getNet]
+    while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+      set load ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} { set load [$iterm getInst] }
+      }
+      if {$load eq "" || ![string match *clock_delay_* [$load getName]]} break
+      lappend chain [$load getName]
+      set net [[$load findITerm X] getNet]
+    }
+    if {[llength $chain] == 0} continue
+    remove_buffers {*}$chain
+    add_delays $inst CLK [llength $chain] clock_delay_gate
+    utl::report [format "Closure: %s enable slack %.3f ns, %d delay stages moved in front of its clock" \
+      [$inst getName] $slack [llength $chain]]
+    incr moved
+  }
+  utl::report "Closure: delay stages moved at $moved clock gates"
+}
+shift_gate_delays 0.1
+
+# Slew and capacitance: the driver of every pin within 30% of the slew limit
+# or over its capacitance limit is sized up, a few rounds. Rerouting moved
+# some nets near the SRAM edges by more than 20% (1.43 ns on a channel-table
+# register within 0.8 ns before it, in the 757dc97 closure). A net that a new
 # buffer makes has no extracted parasitics in this session, and repair_design
 # placed clkbuf_1 repeaters on 500 um nets as if their wires were free
 # (5.9 ns of slew once routed).
-proc stronger {master} {
-  if {![regexp {^(.*_)([0-9]+)$} $master -> stem size]} {
-    return ""
-  }
-  foreach next {2 4 6 8 12 16} {
-    if {$next <= $size} continue
-    set name $stem$next
-    if {[llength [get_lib_cells -quiet */$name]] == 0} continue
-    set usable 1
-    foreach pattern $::env(DONT_USE_CELLS) {
-      if {[string match $pattern $name]} {
-        set usable 0
-      }
-    }
-    if {$usable} {
-      return $name
-    }
-  }
-  return ""
-}
-
-proc limit_drivers {} {
-  set path $::env(REPORTS_DIR)/closure_limits.rpt
-  report_check_types -max_slew -max_capacitance -violators > $path
-  set drivers {}
-  set report [open $path]
-  foreach line [split [read $report] "\n"] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq ""} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} continue
-    if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
-    set output [[$iterm getNet] getFirstOutput]
-    if {$output ne "NULL" && ![[[$output getInst] getMaster] isBlock] && [$output getInst] ni $drivers} {
-      lappend drivers [$output getInst]
-    }
-  }
-  close $report
-  return $drivers
-}
-
-set_max_transition 0.8 [current_design]
-for {set round 0} {$round < 3} {incr round} {
-  set drivers [limit_drivers]
+set_max_transition 0.7 [current_design]
+for {set round 0} {$round < 4} {incr round} {
+  set drivers [dict keys [limit_drivers $::env(REPORTS_DIR)/closure_limits.rpt]]
   set resized 0
   foreach inst $drivers {
     set next [stronger [[$inst getMaster] getName]]
@@ -230,7 +276,7 @@ for {set round 0} {$round < 3} {incr round} {
 set_max_transition 1.0 [current_design]
 
 # Setup by sizing and pin swaps only, for the same reason, then hold
-repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05
 
 # Only new and resized cells may move. The cells locked here are freed
@@ -327,5 +373,5 @@ global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
-extract
-report_state "after repair"
+extract closure
+report_state closure "after repair"

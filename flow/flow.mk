@@ -24,7 +24,7 @@ place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.gds
-layout: closure
+layout: repair
 
 $(SRAM_VIEWS) &: scripts/sram_views.tcl
 	tclsh scripts/sram_views.tcl $(BUILD)/views
@@ -61,15 +61,14 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 
-# Closure: the last repair on the routed base with extracted parasitics,
-# written as the fill stage of its own variant and finished by the flow's
-# final report and GDS steps. This variant is the base of record, which
-# sign-off reads and the change order starts from.
+# Closure: the repair of the routed base with extracted parasitics, and a
+# new route of every signal net, written as the fill stage of its own
+# variant and finished by the flow's final report and GDS steps.
 CLOSURE_RESULTS := $(FLOW_WORK)/results/sky130hd/kimberlite/closure
 
 closure: $(CLOSURE_RESULTS)/6_final.gds
 
-$(CLOSURE_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.gds flow/closure.tcl flow/clock_procs.tcl
+$(CLOSURE_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.gds flow/closure.tcl flow/closure_procs.tcl flow/clock_procs.tcl
 	rm -rf $(CLOSURE_RESULTS) $(FLOW_WORK)/logs/sky130hd/kimberlite/closure $(FLOW_WORK)/reports/sky130hd/kimberlite/closure \
 	  $(FLOW_WORK)/objects/sky130hd/kimberlite/closure
 	$(ORFS) FLOW_VARIANT=closure RUN_SCRIPT=$(CURDIR)/flow/closure.tcl RUN_LOG_NAME_STEM=6_0_closure run
@@ -80,13 +79,13 @@ $(CLOSURE_RESULTS)/6_final.gds: $(CLOSURE_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=closure do-gds
 
 # Repair: the last misses of the closure layout fixed by ECO on its routing,
-# only the changed nets routed again. Not yet a base of record: its antenna
-# rounds left two SRAM input nets open (runs record Closure).
+# only the changed nets routed again. This variant is the layout of record,
+# which sign-off reads and the change order starts from.
 REPAIR_RESULTS := $(FLOW_WORK)/results/sky130hd/kimberlite/repair
 
 repair: $(REPAIR_RESULTS)/6_final.gds
 
-$(REPAIR_RESULTS)/6_1_fill.odb: $(CLOSURE_RESULTS)/6_final.gds flow/repair.tcl
+$(REPAIR_RESULTS)/6_1_fill.odb: $(CLOSURE_RESULTS)/6_final.gds flow/repair.tcl flow/closure_procs.tcl
 	rm -rf $(REPAIR_RESULTS) $(FLOW_WORK)/logs/sky130hd/kimberlite/repair $(FLOW_WORK)/reports/sky130hd/kimberlite/repair \
 	  $(FLOW_WORK)/objects/sky130hd/kimberlite/repair
 	$(ORFS) FLOW_VARIANT=repair RUN_SCRIPT=$(CURDIR)/flow/repair.tcl RUN_LOG_NAME_STEM=6_0_repair run
@@ -100,7 +99,7 @@ $(REPAIR_RESULTS)/6_final.gds: $(REPAIR_RESULTS)/6_1_fill.odb
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed)
 SIGNOFF_FLAGS ?=
 
-signoff-run: $(CLOSURE_RESULTS)/6_final.gds
+signoff-run: $(REPAIR_RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff-run.log
 
 # Floorplan and scan targets on the placed database
@@ -126,7 +125,7 @@ placement-image: $(FLOW_RESULTS)/3_place.odb
 	klayout -zz -r scripts/placement_image.py -rd layout=$(FLOW_WORK)/3_place.def -rd views=$(BUILD)/views -rd image=runs/placement.png
 
 # Routed layout picture for the records
-layout-image: $(CLOSURE_RESULTS)/6_final.gds
+layout-image: $(REPAIR_RESULTS)/6_final.gds
 	klayout -zz -r scripts/layout_image.py -rd layout=$< -rd image=runs/layout.png
 
 early: $(FLOW_RESULTS)/3_place.odb
@@ -139,13 +138,13 @@ ci-flow: place check-floorplan early
 # own
 HANDOFF_DIR := $(BUILD)/handoff
 
-handoff: $(CLOSURE_RESULTS)/6_final.gds
+handoff: $(REPAIR_RESULTS)/6_final.gds
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(CLOSURE_RESULTS)/6_final.gds $(HANDOFF_DIR)/kimberlite.gds
+	cp $(REPAIR_RESULTS)/6_final.gds $(HANDOFF_DIR)/kimberlite.gds
 	cp constraints/kimberlite_func.sdc constraints/kimberlite_shift.sdc $(HANDOFF_DIR)/
 	for view in ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min; do \
-	  CORNER=$${view%:*} RC=$${view#*:} HANDOFF_ODB=$(CLOSURE_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) \
+	  CORNER=$${view%:*} RC=$${view#*:} HANDOFF_ODB=$(REPAIR_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) \
 	    openroad -no_init -no_splash -exit -threads 4 scripts/handoff.tcl > $(HANDOFF_DIR)/$${view%:*}.log 2>&1 & \
 	done; \
 	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \

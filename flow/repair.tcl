@@ -1,9 +1,13 @@
 # Last repair on the closure layout, as an ECO on its routing
 #
-# Only the cells that a miss needs are changed: drivers of pins near the
-# slew limit are sized up, setup is repaired by sizing, and SRAM inputs over
-# the antenna ratio get diodes. The other cells stay locked and every other
-# net keeps its wires; the changed nets are routed again incrementally.
+# The closure routes every signal net again, and the new routes leave a few
+# nets over the slew limit that were within it before (detours beside the
+# SRAM edges). Here only the cells that a miss needs change: drivers of pins
+# near the slew limit are sized up until the closure's extracted wires allow
+# it, or get a buffer where they have no larger size, and setup and hold are
+# repaired by sizing, with hold buffers where needed. The other cells stay locked and every other net keeps its wires;
+# the changed nets are routed again incrementally, with the flow's antenna
+# rounds after.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../closure/6_final.odb ../closure/6_1_fill.sdc
 set block [ord::get_db_block]
@@ -12,20 +16,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 source $::env(KML_FLOW_SDC)
 set_propagated_clock [all_clocks]
+source $::env(KML_FLOW)/closure_procs.tcl
 
 # The closure extracted this database after writing it, with sign-off's
-# decks. No extraction runs here, since it drops the router's minimum-area
-# patches.
+# decks. No extraction runs here ahead of write_db, since it drops the
+# router's minimum-area patches.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/../closure/closure_$corner.spef
 }
-
-proc report_state {label} {
-  puts [format "repair %s: setup %.3f ns, hold %.3f ns, slew violations %d, capacitance violations %d" $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
-report_state "before"
+report_state repair "before"
 
 set before {}
 foreach inst [$block getInsts] {
@@ -36,93 +35,77 @@ source $::env(KML_FLOW)/route_global.tcl
 remove_fillers
 global_route -start_incremental
 
-# Slew: the driver of every pin within 10% of the limit is sized up
-proc stronger {master} {
-  if {![regexp {^(.*_)([0-9]+)$} $master -> stem size]} {
-    return ""
+# Slew: the driver of every pin within 15% of the limit steps up in size
+# until its net's pins are within that, or no larger size is left. Sizing
+# keeps the net, so its extracted wire still applies.
+proc worst_slew {net} {
+  set worst 0
+  foreach pin [get_pins -of_objects $net] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
-  foreach next {2 4 6 8 12 16} {
-    if {$next <= $size || [llength [get_lib_cells -quiet */$stem$next]] == 0} continue
-    set usable 1
-    foreach pattern $::env(DONT_USE_CELLS) {
-      if {[string match $pattern $stem$next]} {
-        set usable 0
-      }
-    }
-    if {$usable} {
-      return $stem$next
-    }
-  }
-  return ""
+  return $worst
 }
 
-set_max_transition 0.9 [current_design]
-report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/repair_limits.rpt
-set_max_transition 1.0 [current_design]
-set drivers {}
-set report [open $::env(REPORTS_DIR)/repair_limits.rpt]
-foreach line [split [read $report] "\n"] {
-  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || $pin eq ""} continue
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} continue
-  if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
-  set output [[$iterm getNet] getFirstOutput]
-  if {$output ne "NULL" && ![[[$output getInst] getMaster] isBlock] && [$output getInst] ni $drivers} {
-    lappend drivers [$output getInst]
-  }
-}
-close $report
+set target 0.85
+set_max_transition $target [current_design]
+set drivers [limit_drivers $::env(REPORTS_DIR)/repair_limits.rpt]
 set resized 0
-foreach inst $drivers {
-  set next [stronger [[$inst getMaster] getName]]
-  if {$next ne ""} {
+set short 0
+dict for {inst net} $drivers {
+  set start [[$inst getMaster] getName]
+  while {[worst_slew $net] > $target} {
+    set next [stronger [[$inst getMaster] getName]]
+    if {$next eq ""} break
     $inst swapMaster [[ord::get_db] findMaster $next]
+  }
+  if {[[$inst getMaster] getName] ne $start} {
     incr resized
   }
+  if {[worst_slew $net] > $target} {
+    incr short
+  }
 }
-utl::report "Repair: [llength $drivers] drivers near the slew limit, $resized sized up"
+utl::report "Repair: [dict size $drivers] drivers near the slew limit, $resized sized up, $short still over [format %.2f $target] ns"
 
-# Setup by sizing and pin swaps only
+# A driver at its largest size whose net is still over the target gets a
+# buf_16 beside it that takes all its loads, where its setup slack can pay
+# for the buffer (0.3 ns) or its net is over the limit itself. On the
+# closure of the 757dc97 base these were the input stage's channel registers
+# (sdfxtp_4), whose outputs cross to the channel table with 0.22 to 0.24 pF,
+# and four mux4_4 in the channel table. The new net has no extracted wire in
+# this session, so it is given the old net's wire capacitance as a load, and
+# the setup repair below sees what the buffer costs. Without that, a buffer
+# on the core reset's distribution (slack -0.03 ns) looked free here and
+# cost 0.17 ns once routed.
+set buffered 0
+dict for {inst net} $drivers {
+  set slew [worst_slew $net]
+  if {$slew <= $target} continue
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output $iterm
+    }
+  }
+  if {$output eq ""} continue
+  set slack [get_property [get_pins -of_objects $net -filter "direction==output"] slack_max]
+  if {$slack < 0.3 && $slew <= 1.0} continue
+  set wire [expr {[[lindex $net 0] capacitance [sta::cmd_scene] max] - [[lindex $net 0] pin_capacitance [sta::cmd_scene] max]}]
+  set loads [get_pins -of_objects $net -filter "direction==input"]
+  set obox [$output getBBox]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -buffer_name slew_buffer -load_pins $loads \
+    -location [list [expr {([$obox xMin] + [$obox xMax]) / 2000.0}] [expr {([$obox yMin] + [$obox yMax]) / 2000.0}]]
+  set_load [expr {$wire * 1e12}] [get_nets -of_objects [lindex $loads 0]]
+  utl::report [format "Repair: %s (slack %.3f ns, slew %.2f ns) gets a buffer" [$inst getName] $slack $slew]
+  incr buffered
+}
+set_max_transition 1.0 [current_design]
+utl::report "Repair: $buffered drivers at their largest size get a buffer"
+
+# Setup by sizing and pin swaps only, then hold
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-
-# SRAM inputs over the antenna ratio: three diodes beside the pin, since
-# repair_antennas leaves a net that has a diode alone (GRT-0243)
-proc sram_antenna_pins {path} {
-  check_antennas -report_file $path
-  set report [open $path]
-  set pin ""
-  set pins {}
-  foreach line [split [read $report] "\n"] {
-    if {[regexp {^\s*Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin master]} {
-      set block_pin [[[ord::get_db] findMaster $master] isBlock]
-    } elseif {[string match *VIOLATED* $line] && $pin ne "" && $block_pin && $pin ni $pins} {
-      lappend pins $pin
-    }
-  }
-  close $report
-  return $pins
-}
-
-proc add_diodes {pins} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
-  foreach pin $pins {
-    set iterm [$block findITerm $pin]
-    set box [$iterm getBBox]
-    foreach side {0 1 2} {
-      set diode [odb::dbInst_create $block $master repair_diode_[incr ::diode_count]]
-      $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-      $diode setPlacementStatus PLACED
-      [$diode findITerm DIODE] connect [$iterm getNet]
-    }
-  }
-  utl::report "Repair: [llength $pins] SRAM inputs over the antenna ratio get three diodes"
-}
-
-set ::diode_count 0
-add_diodes [sram_antenna_pins $::env(REPORTS_DIR)/repair_antennas_start.log]
+repair_timing -hold -hold_margin 0.03
+report_state repair "before routing"
 
 # Only new and resized cells move
 set changed {}
@@ -134,7 +117,7 @@ foreach inst [$block getInsts] {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
-  } else {
+  } elseif {![[$inst getMaster] isFiller]} {
     lappend changed $inst
   }
 }
@@ -164,33 +147,9 @@ global_route -end_incremental -allow_congestion
 set route_args [list -output_drc $::env(REPORTS_DIR)/repair_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
-# Antenna rounds on the new wires. New diodes are legalized with every other
-# cell locked, and their nets lose their wires and get a new global route,
-# or the detailed route would leave the diodes unconnected.
+# Antenna rounds on the new wires, as in the closure
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  set pins [sram_antenna_pins $::env(REPORTS_DIR)/repair_antennas_$round.log]
-  if {[llength $pins] > 0} {
-    global_route -start_incremental
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    add_diodes $pins
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    foreach pin $pins {
-      set wire [[[$block findITerm $pin] getNet] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    global_route -end_incremental -allow_congestion
-  }
+  utl::report "Repair: antenna round $round"
   repair_antennas
   detailed_route {*}$route_args
 }
@@ -200,3 +159,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+extract repair
+report_state repair "after"

@@ -6,9 +6,10 @@ patience = 3
 # aclk is clk divided by two outside the block, rising edges aligned
 related_clocks = [["core_clk", "axi_clk"]]
 
-# The layout is the closure variant's; -D variant=base judges the routed base
+# The layout is the repair variant's (the closure and its repair);
+# -D variant=closure or -D variant=base judges an earlier stage
 [vars]
-variant = "closure"
+variant = "repair"
 
 [files]
 synth = "build/flow/results/sky130hd/kimberlite/base/1_2_yosys.v"

@@ -19,7 +19,7 @@ gds = "build/flow/results/sky130hd/kimberlite/eco/6_final.gds"
 # frozen, since new cells go in and neighbours move to make room; the moves
 # are bounded by the goal below.
 [frozen]
-start = "build/flow/results/sky130hd/kimberlite/closure/6_final.odb"
+start = "build/flow/results/sky130hd/kimberlite/repair/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_regfile.discard_beyond*"]
 reason = "ports, pins and outline are fixed for chip integration, and the clock tree is frozen by the change order; the one exception is the new CONTROL.discard_beyond flop, which the change order places on CONTROL's existing gated clock"

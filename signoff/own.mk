@@ -2,7 +2,7 @@
 # FAIL line and exits non-zero where its target is missed or it cannot run.
 
 OWN_DIR ?= $(BUILD)/own
-OWN_RESULTS ?= $(BUILD)/flow/results/sky130hd/kimberlite/closure
+OWN_RESULTS ?= $(BUILD)/flow/results/sky130hd/kimberlite/repair
 OWN_PARASITICS ?= $(BUILD)/signoff/kimberlite/parasitics
 OWN_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 OWN_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
