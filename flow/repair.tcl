@@ -4,10 +4,11 @@
 # nets over the slew limit that were within it before (detours beside the
 # SRAM edges). Here only the cells that a miss needs change: drivers of pins
 # near the slew limit are sized up until the closure's extracted wires allow
-# it, or get a buffer where they have no larger size, and setup and hold are
-# repaired by sizing, with hold buffers where needed. The other cells stay locked and every other net keeps its wires;
-# the changed nets are routed again incrementally, with the flow's antenna
-# rounds after.
+# it, or get a buffer where they have no larger size or are registers, and
+# setup and hold are repaired by sizing, with hold buffers where needed.
+# Registers keep their size, so that no clock net is routed again. The
+# other cells stay locked and every other net keeps its wires; the changed
+# nets are routed again incrementally, with the flow's antenna rounds after.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../closure/6_final.odb ../closure/6_1_fill.sdc
 set block [ord::get_db_block]
@@ -37,7 +38,10 @@ global_route -start_incremental
 
 # Slew: the driver of every pin within 15% of the limit steps up in size
 # until its net's pins are within that, or no larger size is left. Sizing
-# keeps the net, so its extracted wire still applies.
+# keeps the net, so its extracted wire still applies. Registers are not
+# sized: a sized register's clock net is routed again, and in a trial on
+# the 757dc97 closure two such leaf nets came out with 183 ps of slew at the
+# typical corner's clock pins (limit 150 ps). They get a buffer below.
 proc worst_slew {net} {
   set worst 0
   foreach pin [get_pins -of_objects $net] {
@@ -53,7 +57,7 @@ set resized 0
 set short 0
 dict for {inst net} $drivers {
   set start [[$inst getMaster] getName]
-  while {[worst_slew $net] > $target} {
+  while {[$inst findITerm CLK] eq "NULL" && [worst_slew $net] > $target} {
     set next [stronger [[$inst getMaster] getName]]
     if {$next eq ""} break
     $inst swapMaster [[ord::get_db] findMaster $next]
@@ -67,8 +71,8 @@ dict for {inst net} $drivers {
 }
 utl::report "Repair: [dict size $drivers] drivers near the slew limit, $resized sized up, $short still over [format %.2f $target] ns"
 
-# A driver at its largest size whose net is still over the target gets a
-# buf_16 beside it that takes all its loads, where its setup slack can pay
+# A register, or a driver at its largest size, whose net is still over the
+# target gets a buf_16 beside it that takes all its loads, where its setup slack can pay
 # for the buffer (0.3 ns) or its net is over the limit itself. On the
 # closure of the 757dc97 base these were the input stage's channel registers
 # (sdfxtp_4), whose outputs cross to the channel table with 0.22 to 0.24 pF,
@@ -100,10 +104,21 @@ dict for {inst net} $drivers {
   incr buffered
 }
 set_max_transition 1.0 [current_design]
-utl::report "Repair: $buffered drivers at their largest size get a buffer"
+utl::report "Repair: $buffered registers or drivers at their largest size get a buffer"
 
-# Setup by sizing and pin swaps only, then hold
+# Setup by sizing and pin swaps only, with the registers held, then hold
+# (the hold repair only inserts buffers, and it cannot on a held driver)
+set registers [lmap inst [$block getInsts] {
+  if {[$inst findITerm CLK] eq "NULL"} continue
+  set inst
+}]
+foreach inst $registers {
+  $inst setDoNotTouch 1
+}
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+foreach inst $registers {
+  $inst setDoNotTouch 0
+}
 repair_timing -hold -hold_margin 0.03
 report_state repair "before routing"
 
