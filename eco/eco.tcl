@@ -9,6 +9,9 @@ load_design ../repair/6_final.odb ../repair/6_1_fill.sdc
 set db [ord::get_db]
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
+# stronger, shared with the closure and repair stages (this script has its
+# own report_state below)
+source $::env(KML_FLOW)/closure_procs.tcl
 
 # Registers by name
 # Synthesis appends the flop type to a register's name
@@ -495,6 +498,91 @@ foreach inst $eco_cells {
 }
 utl::report "ECO: $moved cells of the base moved"
 report_state "after the change"
+
+# ---------------------------------------------------------------------------
+# Slew on the changed nets, at the placement estimate: a new cell whose net
+# is near the limit steps up in size, and a base driver whose net the change
+# lengthened gets a buffer beside it that takes the new cells' inputs. The
+# first ECO on the dcd9a84 repair layout left 8 pins over the 1.0 ns limit
+# at sign-off: a new and3b_1 driving 85 fF across 300 um (1.264 ns), and a
+# tracker register whose net now reached a new gate (1.05 ns). The
+# placement estimate read those nets at 1.36 and 0.77 ns, so the target here
+# is 0.6 ns.
+proc net_slew {net} {
+  set worst 0
+  foreach pin [get_pins -of_objects $net] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+proc eco_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+set slew_target 0.6
+set sized 0
+foreach inst $eco_cells {
+  if {[$inst findITerm CLK] ne "NULL"} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [get_nets -of_objects [eco_pin $iterm]]
+    set start [[$inst getMaster] getName]
+    while {[net_slew $net] > $slew_target} {
+      set next [stronger [[$inst getMaster] getName]]
+      if {$next eq ""} break
+      $inst swapMaster [$db findMaster $next]
+    }
+    if {[[$inst getMaster] getName] ne $start} {
+      utl::report "ECO: [$inst getName] sized from $start to [[$inst getMaster] getName]"
+      incr sized
+    }
+  }
+}
+
+set seen {}
+set buffers {}
+foreach inst $eco_cells {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [set base_net [$iterm getNet]] eq "NULL" || $base_net in $seen} continue
+    lappend seen $base_net
+    set driver [$base_net getFirstOutput]
+    if {$driver eq "NULL" || [$driver getInst] in $eco_cells} continue
+    if {[net_slew [get_nets -of_objects [eco_pin $iterm]]] <= $slew_target} continue
+    set loads {}
+    foreach other [$base_net getITerms] {
+      if {[$other isInputSignal] && [$other getInst] in $eco_cells} {
+        lappend loads $other
+      }
+    }
+    set buffer_net [new_net eco_slew_net_[llength $buffers]]
+    foreach other $loads {
+      $other disconnect
+      $other connect $buffer_net
+    }
+    set buffer [add_cell sky130_fd_sc_hd__buf_4 eco_slew_buffer_[llength $buffers] [dict create A $base_net X $buffer_net]]
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    utl::report "ECO: [$buffer getName] beside [[$driver getInst] getName] takes [llength $loads] new inputs"
+    lappend buffers $buffer
+  }
+}
+
+if {$sized > 0 || [llength $buffers] > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $eco_cells && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+utl::report "ECO: $sized new cells sized up, [llength $buffers] buffers beside base drivers"
+report_state "after the slew step"
 
 # ---------------------------------------------------------------------------
 # Routing: only the nets whose pins changed lose their wires
