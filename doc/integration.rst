@@ -27,10 +27,11 @@ times all paths between them as synchronous and has no synchronizer between
 the domains, so an offset between the pins adds directly to those paths.
 The target for each tree's insertion delay is 3.5 ns at the slow corner,
 and the two trees' mean insertion delays are matched within 0.6 ns. The
-closure layout of 757dc97 misses the first: the core clock reaches its
-registers and SRAM clock pins 3.51 to 4.13 ns after the pin at the slow
-corner (1.93 to 2.28 ns typical, 1.26 to 1.49 ns fast), the AXI clock 3.65
-to 3.74 ns, with means 0.06 ns apart (own clock-tree check, extracted). The top should therefore deliver the two pins with their
+layout of record (the repair layout of dcd9a84) misses the first: the core
+clock reaches its registers and SRAM clock pins 3.35 to 4.02 ns after the
+pin at the slow corner (mean 3.61 ns; latest 2.21 ns typical, 1.43 ns
+fast), the AXI clock by 3.73 ns at the latest, with means 0.10 ns apart
+(own clock-tree check, extracted). The top should therefore deliver the two pins with their
 edges aligned within its own clock skew budget for synchronous blocks, and
 allow for that insertion where it times paths into the block.
 
@@ -197,7 +198,9 @@ file                        contents
                             ff_n40C_1v95, each written in a session of its own
 ==========================  ==================================================
 
-The timing models come from the functional SDC, whose inputs have a
-``buf_4`` as driving cell, so every input arc includes that cell's delay.
+The timing models come from the functional SDC without its
+``set_driving_cell`` (the script writes that copy beside them as
+``kimberlite_func_views_CORNER.sdc``), since a timing model counts the
+driving cell into every input arc; the integrating top applies its own.
 The SRAMs have typical views only, so arcs through them are estimates at
 the slow and fast corners.

@@ -475,9 +475,11 @@ where the sinks have no gate, and drives its sinks through a ``clkbuf_16``,
 which holds the clock pins' slew within 150 ps at the typical corner. The arrivals are then evened out at the slow
 corner by ``clkbuf_1`` delay stages, in front of early distribution wires and
 early leaves. The AXI tree is built the same way and delayed at its root to
-the core clock's mean arrival. After routing, the closure stage moves these
-delay stages again on the extracted arrivals, first for the units' top
-wires and then for the leaves, against their median.
+the core clock's mean arrival. After routing, the closure stage sizes the
+free branch's buffers to their load and moves these delay stages again on
+the extracted arrivals, first for the units' top wires and then for the
+leaves, against their median; a delay stage alone below a gate whose enable
+is late moves in front of the gate.
 
 A unit gate at the root point takes the clock about 2.5 ns before the
 registers that launch its enable do. Every unit gate's enable is therefore

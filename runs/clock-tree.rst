@@ -164,3 +164,37 @@ travels from the channel table to the root point: on the routed base of
 9446a6b it missed by 1.94 ns at sign-off's extraction, through an
 ``o21ai_4`` that drives 200 fF with a 2.1 ns slew. The closure stage's
 sizing brought it to -0.16 ns before its new route.
+
+Free branch sized to its load
+-----------------------------
+
+The closure of commit f2e25b2 sizes the free branch's ``clkbuf_16`` down
+where their extracted load is small (``clkbuf_4`` under 40 fF,
+``clkbuf_8`` under 120 fF; 58 buffers on the 757dc97 base), ahead of its
+rebalance, and the gate-enable step moves the delay stage below a gate
+whose enable is late in front of the gate (runs record Closure). The own
+check on the repair layout of commit dcd9a84 (``make signoff``, extracted
+parasitics of the seventh whole sign-off run), core clock, slow corner,
+both modes:
+
+======================  ==============  ==============
+figure                  757dc97 closure dcd9a84 repair
+======================  ==============  ==============
+earliest sink (ns)      3.514           3.348
+mean (ns)               3.764           3.607
+latest sink (ns)        4.129           4.018
+skew (ns)               0.615           0.670
+AXI latest (ns)         3.735           3.730
+======================  ==============  ==============
+
+The typical and fast corners pass (latest 2.212 and 1.432 ns, skew 0.371
+and 0.221 ns). The latest sink is again D1's read clock, a free-branch leaf
+with one ``clkbuf_1`` in front of its buffer, alone above 3.92 ns: 99% of
+the sinks lie between 3.45 and 3.80 ns. Without it the skew would be
+0.564 ns. The closure balanced the leaves before its new route, within
+0.15 ns of the median, and the route moved this one by about 0.4 ns. A
+post-route step that removes such a stage was tried in the repair stage and
+stopped in the incremental global route (runs record Closure). Insertion
+stays 0.5 ns over the 3.5 ns limit at the slow corner: the tree still has
+the root stage, the unit gate, two or three distribution levels, the leaf
+gate and its buffer.

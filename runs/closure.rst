@@ -3,11 +3,15 @@ Closure
 
 ``flow/closure.tcl`` takes the routed base, extracts it, and repairs it in
 one session: it rebalances the clock leaves on the extracted arrivals at the
-slow corner, buffers SRAM inputs that are over the antenna ratio, repairs
-slew, capacitance, setup and hold, legalizes with the unchanged cells locked,
-and then routes every signal net again, globally and in detail, with antenna
-rounds on the global and the detailed route. It writes the fill stage of
-the ``closure`` variant, which the flow's final report and GDS steps finish.
+slow corner, buffers SRAM inputs whose drivers are far or that are over the
+antenna ratio, repairs slew, capacitance, setup and hold, legalizes with the
+unchanged cells locked, and then routes every signal net again, globally and
+in detail, with antenna rounds on the global and the detailed route. It
+writes the fill stage of the ``closure`` variant, which the flow's final
+report and GDS steps finish. ``flow/repair.tcl`` then fixes the misses of
+that new route by ECO on it, with only the changed nets routed again, and
+writes the ``repair`` variant: the layout of record since commit f2e25b2
+(section Second closure and the repair stage).
 
 Getting there
 -------------
@@ -220,3 +224,113 @@ diodes that the closure and the repair add beside SRAM inputs after routing
 did not change the checker's required ratio from one round to the next
 (7485.92 for Q1's din0[12] in both), so they are not counted either; why is
 not yet traced.
+
+Second closure and the repair stage
+-----------------------------------
+
+The three misses of the 757dc97 closure were read from its database, with
+its own extracted parasitics at the slow corner:
+
+* Antenna: Q1's din0[21] is driven by a repeater 450 um away, above the
+  macro, and the pin sits on the macro's lower edge, so the net crosses the
+  macro on met4. Its side-area ratio (12,139.6) is over what any number of
+  diodes allows: the required ratio grows with diode area only up to
+  11,600. 375 of the 554 SRAM input pins have their driver 300 um away or
+  more. Reading the diode counts also showed why they piled up: the layout
+  carried 8,695 diodes, up to 130 on one net, left from each repair round of
+  the routing stage and the closure.
+* Slew: about ten nets, all beside the deframer's SRAMs and the channel
+  table. With every diode taken out, 20 of the 49 pins were still over, so
+  the diodes are not the cause; the rerouted wires are (a channel-table
+  register's output, 135 um between its pins, had 90 fF of wire).
+* Setup: the channel table's written gate takes its clock on the gated
+  branch at 2.75 ns, a nanosecond before the input stage's registers that
+  launch its enable, and one ``clkbuf_1`` delay stage stood between its
+  output and its sinks' buffer.
+
+The closure now (commit f2e25b2) removes the routed base's diodes, gives
+every SRAM input whose driver is more than 300 um away (or that is over the
+ratio without diodes) a buffer beside the pin, sizes the free clock
+branch's ``clkbuf_16`` to their load, moves the delay stage of a gate whose
+enable has less than 0.1 ns of slack in front of the gate's clock pin, and
+sizes drivers within 30% of the slew limit (20% before). A trial of the
+gate step on the 757dc97 closure took the written gate from -0.067 to
++0.101 ns. Two versions of the free-branch sizing were run through the
+whole closure on the 757dc97 base (8 threads each, flow's extraction with
+the kit's decks)::
+
+  by load (clkbuf_4 under 40 fF, clkbuf_8 under 120 fF), 58 buffers:
+  closure after repair: setup -0.034 ns, hold 0.006 ns, slew violations 39, capacitance violations 0
+  within 20 ps more delay at the loads, 69 buffers:
+  closure after repair: setup -0.211 ns, hold -0.002 ns, slew violations 47, capacitance violations 1
+
+Both removed 6,271 diodes, buffered 408 SRAM inputs (48 of them over the
+ratio without diodes) and left no antenna violation after two rounds. The
+second's worst path was the deframer pipeline gate's enable, through an
+``o21ai_4`` at its largest size with 1.53 ns of slew; the first rule is
+kept.
+
+The rerouted nets that broke the slew limit were within it before the new
+route, so no margin in the closure catches them all. The repair stage
+(``flow/repair.tcl``, on the closure's routing with its extracted
+parasitics) now takes them: it sizes each driver of a pin within 15% of
+the limit until its net is within that, gives a ``buf_16`` beside the
+driver to a register or a driver at its largest size (when its setup slack
+is 0.3 ns or more, or its net is over the limit itself), repairs setup by
+sizing with the registers and clock gates held and hold by buffers, and
+routes only the changed nets again. The new net behind such a buffer is
+given the old net's wire capacitance, since it has no extracted wire in the
+session: without that, a buffer on the core reset's distribution looked
+free and cost 0.17 ns once routed. Three versions ran on the by-load
+closure:
+
+==========================================  ========  ========  =====  ======
+repair stage version                        setup ns  hold ns   slew   clocks
+==========================================  ========  ========  =====  ======
+sizing only                                 +0.070    +0.044    12     --
+buffers, no load on their nets              -0.170    +0.044    0      --
+buffers with load, registers sized          +0.039    +0.044    0      fail
+buffers with load, registers held (record)  +0.015    +0.044    0      pass
+==========================================  ========  ========  =====  ======
+
+(setup, hold and slew pins from the stage's own extraction; clocks from
+sign-off). The third was judged by a whole sign-off run (development
+copy): 28 checks passed, antenna, slack, electrical, routing, DRC and LVS
+among them, and clocks failed on 3 clock pins with 183 ps of slew at the
+typical corner (limit 150 ps), the leaf nets of two channel-table
+registers that the stage had sized and whose clock nets it had routed
+again. The stage now holds every register and clock gate at its size, and
+its run of sign-off's parasitics, clocks, electrical and slack groups on
+the fourth version passed all four (setup +0.0146 ns, hold +0.0437 ns).
+
+A step that removed the delay stage in front of clock leaves late by more
+than 0.25 ns was tried in the repair stage as well, for the skew that the
+new route leaves (runs record Clock tree): the resizer's buffer removal
+inside the incremental global route stopped at the second leaf::
+
+  [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+and it is not in the stage.
+
+The seventh whole sign-off run
+------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on a checkout of commit dcd9a84,
+with the routed base of 757dc97 kept (its inputs are unchanged), rebuilt the
+closure and the repair (8 threads; the closure's log matched the
+development run's line for line) and judged the repair layout::
+
+  closure after repair: setup -0.034 ns, hold 0.006 ns, slew violations 39, capacitance violations 0
+  repair after: setup 0.015 ns, hold 0.044 ns, slew violations 0, capacitance violations 0
+  SIGNOFF PASS kimberlite: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+=====================================  ==================  ==================
+figure (sign-off, slow corner)         757dc97 closure     dcd9a84 repair
+=====================================  ==================  ==================
+setup slack (ns)                       -0.067              +0.015
+hold slack (ns)                        +0.029 (fast)       +0.044
+antenna nets                           1                   0
+pins over the slew limit               49                  0
+clock pin slew, typical (ps)           127                 pass (limit 150)
+cell area (um2)                        843,261             836,743
+=====================================  ==================  ==================

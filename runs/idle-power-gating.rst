@@ -64,3 +64,15 @@ root point) and the sign-off run's extracted parasitics at the typical
 corner, the own idle-power check measured 4.659 mW in idle against 33.139 mW
 at full load, 14.1% (runs record Own sign-off checks). The tree's clock
 power is in both runs now, and the margin to 15% is 0.9 points.
+
+The closure of commit f2e25b2 sizes the free clock branch's ``clkbuf_16``
+to their extracted load (runs records Clock tree and Closure). On the
+repair layout of dcd9a84, with the seventh whole sign-off run's parasitics
+at the typical corner, the own check measured::
+
+  run                   window (ns)   cells (mW)   SRAMs (mW)
+  idle                175746-415746        3.998       34.889
+  workload             52434-656754       27.614       34.889
+  idle-power: idle at 14.5% of full load, limit 15%
+
+against 4.63 and 28.20 mW (16.4%) on the 757dc97 closure.

@@ -22,3 +22,9 @@ closure,closure of the 757dc97 base (sixth full sign-off run),signoff,-0.067,,0.
 closure,repair stage on the 757dc97 closure (sign-off run stopped after the timing group; two SRAM input nets open),signoff,-0.020,,,,,
 eco,change order ECO on the 757dc97 closure; a21o behind classify_update's driver,signoff,-0.242,,0.029,,0,843610
 eco,change order ECO on the 757dc97 closure; a21boi_4 in place of classify_update's driver,signoff,-0.067,,0.029,,0,843590
+closure,closure of f2e25b2 on the 757dc97 base: free branch sized by load (stage's own extraction),closure,-0.034,,0.006,,,
+closure,closure variant on the 757dc97 base: free branch sized within 20 ps of delay (stage's own extraction; not kept),closure,-0.211,,-0.002,,,
+closure,repair stage on the f2e25b2 closure: sizing only (stage's own extraction),repair,0.070,,0.044,,,
+closure,repair stage on the f2e25b2 closure: buffers with no load on their nets (stage's own extraction),repair,-0.170,,0.044,,,
+closure,repair stage on the f2e25b2 closure: registers sized (whole sign-off run; clocks failed on clock pin slew),signoff,0.0387,,0.0435,,0,
+closure,repair stage of dcd9a84 on its closure (seventh full sign-off run; SIGNOFF PASS),signoff,0.0146,,0.0437,,0,836743
