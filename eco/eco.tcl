@@ -501,7 +501,8 @@ report_state "after the change"
 
 # ---------------------------------------------------------------------------
 # Slew on the changed nets, at the placement estimate: a new cell whose net
-# is near the limit steps up in size, and a base driver whose net the change
+# is near the limit gets a buffer behind it, or steps up in size where its
+# path has no time for one, and a base driver whose net the change
 # lengthened gets a buffer beside it that takes the new cells' inputs. The
 # first ECO on the dcd9a84 repair layout left 8 pins over the 1.0 ns limit
 # at sign-off: a new and3b_1 driving 85 fF across 300 um (1.264 ns), and a
@@ -520,12 +521,41 @@ proc eco_pin {iterm} {
 }
 
 set slew_target 0.6
+
+# A buffer beside a driver that takes the given input pins of its net
+proc buffer_loads {driver loads} {
+  set count [llength $::buffers]
+  set net [new_net eco_slew_net_$count]
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  set buffer [add_cell sky130_fd_sc_hd__buf_4 eco_slew_buffer_$count [dict create A [$driver getNet] X $net]]
+  $buffer setLocation {*}[[$driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  utl::report "ECO: [$buffer getName] beside [[$driver getInst] getName] takes [llength $loads] inputs"
+  lappend ::buffers $buffer
+}
+
+# New cells: a buffer behind one with time to spare, since a larger size
+# also loads the base's nets in front of it (sizing the and3b_1 to and3b_4
+# cost a tracker path 20 ps and left it 5 ps short at sign-off), and a
+# larger size otherwise
 set sized 0
+set buffers {}
 foreach inst $eco_cells {
   if {[$inst findITerm CLK] ne "NULL"} continue
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     set net [get_nets -of_objects [eco_pin $iterm]]
+    if {[net_slew $net] <= $slew_target} continue
+    if {[get_property [eco_pin $iterm] slack_max] > 1.0} {
+      buffer_loads $iterm [lmap load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set load
+      }]
+      continue
+    }
     set start [[$inst getMaster] getName]
     while {[net_slew $net] > $slew_target} {
       set next [stronger [[$inst getMaster] getName]]
@@ -539,31 +569,21 @@ foreach inst $eco_cells {
   }
 }
 
+# Base drivers whose net reaches a new cell: a buffer beside the driver
+# takes the new cells' inputs
 set seen {}
-set buffers {}
 foreach inst $eco_cells {
+  if {$inst in $buffers} continue
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [set base_net [$iterm getNet]] eq "NULL" || $base_net in $seen} continue
     lappend seen $base_net
     set driver [$base_net getFirstOutput]
     if {$driver eq "NULL" || [$driver getInst] in $eco_cells} continue
     if {[net_slew [get_nets -of_objects [eco_pin $iterm]]] <= $slew_target} continue
-    set loads {}
-    foreach other [$base_net getITerms] {
-      if {[$other isInputSignal] && [$other getInst] in $eco_cells} {
-        lappend loads $other
-      }
-    }
-    set buffer_net [new_net eco_slew_net_[llength $buffers]]
-    foreach other $loads {
-      $other disconnect
-      $other connect $buffer_net
-    }
-    set buffer [add_cell sky130_fd_sc_hd__buf_4 eco_slew_buffer_[llength $buffers] [dict create A $base_net X $buffer_net]]
-    $buffer setLocation {*}[[$driver getInst] getLocation]
-    $buffer setPlacementStatus PLACED
-    utl::report "ECO: [$buffer getName] beside [[$driver getInst] getName] takes [llength $loads] new inputs"
-    lappend buffers $buffer
+    buffer_loads $driver [lmap other [$base_net getITerms] {
+      if {![$other isInputSignal] || [$other getInst] ni $eco_cells} continue
+      set other
+    }]
   }
 }
 
@@ -581,7 +601,7 @@ if {$sized > 0 || [llength $buffers] > 0} {
   }
   check_placement -verbose
 }
-utl::report "ECO: $sized new cells sized up, [llength $buffers] buffers beside base drivers"
+utl::report "ECO: $sized new cells sized up, [llength $buffers] buffers beside drivers"
 report_state "after the slew step"
 
 # ---------------------------------------------------------------------------
