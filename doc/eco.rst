@@ -160,8 +160,8 @@ the bench.
 ``signoff/kimberlite_eco.toml`` includes the same limits file and has the same
 modes, macros, ports, crossings and allowances as the base configuration. Its
 netlist is the one from ``eco-synth``, its layout the ``eco`` variant of the
-flow, and its ``[frozen]`` table compares that layout with the closure
-layout of record:
+flow, and its ``[frozen]`` table compares that layout with the layout of
+record:
 
 ===========  ==============================================================
 kept         reason
@@ -212,12 +212,12 @@ eight hand mutants of the patch                        each caught by
 SAT proof of the patched loop with the bit tied to 0   equal to the base loop
 =====================================================  =====================
 
-The layout ECO (``eco/eco.tcl``) adds 33 cells to the closure layout of
-record, replaces one and moves none of the base's. Its own sign-off run
-proves every register of the layout against the patched RTL's netlist,
-passes the frozen comparison, the bench on the layout netlist, coverage,
-mutants, routing, antennas, LVS and DRC, and fails setup by 0.067 ns
-and the slew limit on 54 pins, both on paths of the base that the change
-does not touch. The own scan-shift check passes through the new chain
-position (13,425 flops). The figures and the runs are in the runs record
-Change order layout.
+The layout ECO (``eco/eco.tcl``) adds 36 cells to the layout of record (33
+for the change and 3 buffers for slew), replaces one and moves none of the
+base's. Its own sign-off run proves every register of the layout against
+the patched RTL's netlist, passes the frozen comparison, the bench on the
+layout netlist, coverage, mutants, the slew limits, routing, antennas, LVS
+and DRC, and misses setup by 5 ps on one tracker loop path of the base
+whose net the change loads. The own scan-shift check passes through the new
+chain position (13,425 flops). The figures and the runs are in the runs
+record Change order layout.

@@ -2,8 +2,9 @@ Change order layout
 ===================
 
 ``eco/eco.tcl`` makes the change order (``CONTROL.discard_beyond``) by hand on
-the routed closure layout of record. It finds every object by a register name, a kept
-net name or the connectivity around them, adds the gates and the one flop,
+the routed layout of record (the repair layout since commit f2e25b2). It
+finds every object by a register name, a kept net name or the connectivity
+around them, adds the gates and the one flop,
 places the new cells with every existing cell locked, and routes only the
 nets whose pins changed. ``make eco`` runs it as flow variant ``eco`` and
 finishes it with the flow's final report and GDS steps, and ``make
@@ -187,3 +188,62 @@ patched RTL.
 ``runs/eco-layout.png`` shows the ECO layout (``klayout -zz -r
 scripts/layout_image.py`` on its GDS, as ``make layout-image`` does for the
 base).
+
+On the repair layout of dcd9a84
+-------------------------------
+
+The script ran unchanged on the new layout of record (``make signoff`` on a
+checkout of 9cbee1e): 33 cells added, one removed, none of the base moved.
+Its sign-off run passed 29 checks and failed electrical on 8 pins, all on
+nets that the change made or lengthened::
+
+  fail slew/func/ss_100C_1v60: 8 pins over; worst eco_count_base_value_0_gate/B 1.264 ns (at most 1), eco_count_valid_gate/A3 1.264 ns (at most 1)
+
+a new ``and3b_1`` driving 85 fF across 300 um, and a tracker register
+(``g_slice_select[5].fragment``) whose net now reached a new gate (1.05 ns).
+The script now has a slew step after placement, judged at the placement
+estimate against 0.6 ns (it read those nets at 1.36 and 0.77 ns). Two
+versions were run:
+
+========================================  ===================  ===================
+figure (sign-off, slow corner)            new cells sized up   buffers (99dd0bc)
+========================================  ===================  ===================
+cells added                               34                   36
+slew pins over the limit                  0                    0
+setup slack (ns)                          -0.005               -0.005
+setup endpoints missed                    1                    1
+========================================  ===================  ===================
+
+(the first version's figures from a development copy's run of the
+parasitics, electrical, slack and antenna groups; the second from the
+record run below). Both miss setup by 5 ps on the same base path that the
+change does not cross as a cell, the tracker loop from
+``loop_sequence[16]`` to ``update_window[71]``, which had +0.259 ns in the
+base: its net ``u_tracker/u_loop/_0236_`` (the ``or2_2`` ``_5051_``) now
+also feeds the change's ``eco_beyond_window_gate`` (an ``and3b_4``, input
+B) 160 um away, which took the net from 11 to 44 fF and the ``or2_2`` from
+0.80 to 0.97 ns. The first run on this layout, without the slew step,
+had a worst setup of +0.0009 ns (runs/signoff.csv before this run; its
+path was not read); with the step's buffers and second legalization the
+worst is 6 ps lower. A smaller gate, a buffer at that input or a place nearer the
+``or2_2`` are the next things to try.
+
+The record run (``make eco-signoff SIGNOFF_FLAGS=--record`` and ``make
+eco-own-checks`` on a checkout of 99dd0bc)::
+
+  ECO: eco_slew_buffer_0 beside eco_control_word_middle_gate takes 1 inputs
+  ECO: eco_slew_buffer_1 beside eco_classify_discard_gate takes 4 inputs
+  ECO: eco_slew_buffer_2 beside u_tracker/g_slice_select\[5\].fragment$_DFF_P_ takes 1 inputs
+  ECO: 0 new cells sized up, 3 buffers beside drivers
+  ECO after the slew step: setup 0.422 ns, hold 0.047 ns, slew violations 0, capacitance violations 0
+  SIGNOFF FAIL kimberlite_eco (not signed off): 29 passed; failed: slack; not applicable: rebuilt, levels, faults, record
+  fail setup/func/ss_100C_1v60: -0.005262 ns (at least 0), u_tracker/loop_sequence[16]$_DFF_P_/Q to u_tracker/update_window[71]$_DFF_P_/D; 1 of 30759 endpoints miss, by 0.005262 ns in all
+
+(the ECO lines are the flow's placement estimate). Frozen, equiv, the
+goals (36 cells added, none of the base moved), electrical, antennas,
+routing, LVS and DRC pass. The own checks: the scan shift passes through
+all eight chains with 13,425 flops; the clock-tree check fails as the
+base's does (core clock 4.018 ns and 0.670 ns of skew at the slow corner).
+Not run on the ECO layout: idle power and the four-state simulation of the
+patched RTL.
+

@@ -28,3 +28,6 @@ closure,repair stage on the f2e25b2 closure: sizing only (stage's own extraction
 closure,repair stage on the f2e25b2 closure: buffers with no load on their nets (stage's own extraction),repair,-0.170,,0.044,,,
 closure,repair stage on the f2e25b2 closure: registers sized (whole sign-off run; clocks failed on clock pin slew),signoff,0.0387,,0.0435,,0,
 closure,repair stage of dcd9a84 on its closure (seventh full sign-off run; SIGNOFF PASS),signoff,0.0146,,0.0437,,0,836743
+eco,change order ECO on the dcd9a84 repair layout without the slew step (electrical failed on 8 pins),signoff,0.000859,,0.043651,,0,837064
+eco,change order ECO on the dcd9a84 repair layout; slew step sizing new cells (development copy; parasitics electrical slack and antenna groups),signoff,-0.005286,,0.043651,,,
+eco,change order ECO of 99dd0bc on the dcd9a84 repair layout; slew step with buffers (record run),signoff,-0.005262,,0.043651,,0,837089
