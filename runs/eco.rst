@@ -182,7 +182,7 @@ on the ECO layout (``make eco-own-checks``): the scan shift passes through
 all eight chains with 13,425 flops, chain 1 one flop longer; the clock-tree
 check fails as the base's does (core clock 4.123 ns at the slow corner).
 Not run on the ECO layout: idle power and the four-state simulation of the
-patched RTL. ``runs/eco-layout.png`` now shows this layout.
+patched RTL.
 
 
 ``runs/eco-layout.png`` shows the ECO layout (``klayout -zz -r
