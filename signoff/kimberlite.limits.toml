@@ -75,3 +75,10 @@ min = 1000
 [[goal]]
 figure = "bench_max_flag_to_verdict_cycles"
 max = 8
+
+# outline fixed at RTL freeze: the core of 2653.74 x 2214.08 um that 46%
+# starting utilization gives, with the die's pin margin, aspect 1.2
+[[goal]]
+figure = "die_area_um2"
+min = 5960000
+max = 5990000
