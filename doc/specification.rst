@@ -340,9 +340,19 @@ with 16 rules, about 0.58 mm2 with 12. At 46%:
 
   core area = (0.58 + 2.09) mm2 / 0.46 = 5.80 mm2
 
-for example 2,620 x 2,220 um (aspect 1.18). The floorplan script computes the
-outline from the synthesized area in the same way, taps included, and the
-outline is frozen at RTL freeze.
+for example 2,620 x 2,220 um (aspect 1.18). At RTL freeze the outline was
+computed from the synthesized netlist in the same way. Taps stand every 28 um
+along each row, alternating between neighbouring rows, so they take a fixed
+share t of the row area outside the macros (1.6% with the tap cell's width):
+
+  core area = (cells + macros x (1 - t)) / (0.46 - t)
+
+The synthesized netlist had 0.546 mm2 of cells, which gave a core of
+2,653.74 x 2,214.08 um at aspect 1.2, its height a whole number of 2.72 um
+rows and its width a whole number of 0.46 um sites. The die keeps 10.12 um
+(x) and 10.88 um (y) around the core for the pins, 2,673.98 x 2,235.84 um in
+all (5.98 mm2). This outline is now fixed in the floorplan settings, and the
+floorplan check holds the synthesized netlist to 46% +/- 1% in it.
 
 Macro ring
 ~~~~~~~~~~

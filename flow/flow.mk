@@ -34,7 +34,7 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) design.json constraints/kimberlite_flow
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/floorplan.mk flow/floorplan.tcl \
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/floorplan.mk \
     flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl flow/fastroute.tcl
 	$(ORFS) clean_floorplan
 	$(ORFS) floorplan
