@@ -1,7 +1,7 @@
 # Clock arrivals balanced at the slow corner
 #
 # The arrival at every sink is read with the placement estimate. Delay
-# buffers go in front of the top buffer of each early unit, then in front of
+# buffers go in front of the top buffer of each early wire, then in front of
 # each early leaf, and every round is measured before the next. Last, the
 # AXI tree is delayed at its root to the core clock's mean, since the
 # crossings between the two clocks are timed as synchronous paths.
@@ -13,17 +13,18 @@ set ::delay_count 0
 
 source $::env(KML_FLOW)/clock_procs.tcl
 
-# Units: stages in front of each top buffer until the unit's mean is within
-# half a stage of the latest unit's at the start
+# Top wires: whole stages in front of each top buffer, never more than its
+# latest leaf needs to reach the target. Balancing a wire on its mean put
+# that wire's late leaves above every other sink.
 proc unit_means {port} {
   set block [ord::get_db_block]
   set port_leaves [tree_leaves [[$block findBTerm $port] getNet]]
   set means {}
   foreach inst [$block getInsts] {
-    if {![string match clock_*_top* [$inst getName]]} continue
+    if {![string match *clock_*_top_* [$inst getName]]} continue
     set leaves [tree_leaves [[$inst findITerm X] getNet]]
     if {[dict exists $port_leaves [lindex [dict keys $leaves] 0]]} {
-      dict set means [$inst getName] [mean [dict values [leaf_arrivals $leaves]]]
+      dict set means [$inst getName] [tcl::mathfunc::max {*}[dict values [leaf_arrivals $leaves]]]
     }
   }
   return $means
@@ -43,7 +44,7 @@ proc balance_units {port rounds} {
     }
     set added 0
     dict for {top arrival} $means {
-      set stages [expr {int(($target - $arrival) / $::delay_step + 0.5)}]
+      set stages [expr {int(($target - $arrival) / $::delay_step)}]
       if {$stages <= 0} continue
       add_delays [$block findInst $top] A [expr {min($stages, 4)}] clock_delay_unit
       incr added
@@ -69,7 +70,7 @@ proc balance_leaves {port rounds} {
       set stages [expr {int(($target - $arrival) / $::delay_step + 0.25)}]
       if {$stages <= 0} continue
       set inst [$block findInst $leaf]
-      add_delays $inst [clock_input $inst] [expr {min($stages, 3)}] clock_delay_leaf
+      add_delays $inst [clock_input $inst] [expr {min($stages, 4)}] clock_delay_leaf
       incr added
     }
     utl::report [format "Clock balance %s leaves, round %d: target %.3f ns, %d leaves delayed" $port $round $target $added]
@@ -79,7 +80,7 @@ proc balance_leaves {port rounds} {
 
 foreach port {clk aclk} {
   balance_units $port 4
-  balance_leaves $port 2
+  balance_leaves $port 3
 }
 
 # AXI root delayed to the core clock's mean arrival

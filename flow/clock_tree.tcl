@@ -1,21 +1,27 @@
 # Clock trees for core_clk and axi_clk, built before the tree builder runs
 #
-# Every register and SRAM clock pin sits below the same stages: a unit gate
-# (or a buffer standing in for one) at the tree's root point, a distribution
-# tree of clkbuf_16, and a leaf gate or leaf buffer for each group of nearby
-# sinks, which drives them through a clkbuf_16. Leaf gates are clones of the
-# RTL's gate, each serving only its own group, so no gate has to reach across
-# a unit, and the clkbuf_16 keeps the clock pins' slew within 150 ps at the
-# typical corner. clock_balance.tcl then evens out the arrivals with delay
-# buffers below the unit gates and at the leaves.
+# The unit gates stand beside the clock pin, which drives them directly, so
+# the wire from the pin into the die is part of each unit's top stage and no
+# root buffer is needed. Below each unit gate (or the buffer that stands in
+# for one) a distribution of clkbuf_16 fans out to the leaves. A leaf is a
+# clone of the RTL's gate, or a clkbuf_4 in place of a gate, that drives at
+# most 8 sinks within 45 um directly, which keeps the clock pins' slew within
+# 150 ps at the typical corner without a leaf buffer. clock_balance.tcl then
+# evens out the arrivals with delay stages below the unit gates and at the
+# leaves.
 set ::block [ord::get_db_block]
 set ::dbu [expr {double([$::block getDbUnitsPerMicron])}]
 set ::tree_cell sky130_fd_sc_hd__clkbuf_16
 set ::gate_cell sky130_fd_sc_hd__sdlclkp_4
 set ::leaf_cell sky130_fd_sc_hd__clkbuf_4
-set ::sink_cell sky130_fd_sc_hd__clkbuf_16
-set ::leaf_size 20
-set ::leaf_extent 150.0
+set ::leaf_size 8
+set ::leaf_extent 45.0
+set ::root_inset 20.0
+set ::top_nodes 12
+set ::level0_size 10
+set ::level0_extent 160.0
+set ::level_size 16
+set ::level_extent 700.0
 set ::clone_count 0
 set ::leaf_count 0
 set ::tree_count 0
@@ -86,7 +92,8 @@ proc add_buffer {cell items name} {
   return [list [[$driver getInst] findITerm A] {*}$location]
 }
 
-# Leaf stage of one gate: the gate keeps the first group, a clone takes each other
+# Leaf stage of one gate: the gate keeps the first group, a clone takes each
+# other, and each drives its few sinks directly
 proc split_gate {gate} {
   global block ::gate_cell ::leaf_size ::leaf_extent ::clone_count
   set master [[ord::get_db] findMaster $gate_cell]
@@ -94,8 +101,6 @@ proc split_gate {gate} {
   set groups [clusters [net_loads $output] $leaf_size $leaf_extent]
   $gate swapMaster $master
   place_at $gate [centre [lindex $groups 0]]
-  regsub -all {[^A-Za-z0-9]+} [$gate getName] _ base
-  add_buffer $::sink_cell [lindex $groups 0] clock_sinks_${base}_0
   set count 0
   foreach group [lrange $groups 1 end] {
     incr count
@@ -113,12 +118,12 @@ proc split_gate {gate} {
       $iterm connect $net
     }
     place_at $clone [centre $group]
-    add_buffer $::sink_cell $group clock_sinks_${base}_$count
     incr clone_count
   }
 }
 
-# Leaf stage below one unit gate: leaf gates and leaf buffers
+# Leaf stage below one unit gate: leaf gates, and a leaf buffer standing in
+# for a gate in front of each group of other sinks
 proc build_leaves {net name} {
   global ::leaf_cell ::leaf_size ::leaf_extent ::leaf_count
   set direct {}
@@ -132,8 +137,7 @@ proc build_leaves {net name} {
   if {[llength $direct] == 0} return
   set count 0
   foreach group [clusters $direct $leaf_size $leaf_extent] {
-    set input [add_buffer $::sink_cell $group ${name}_sinks_$count]
-    add_buffer $leaf_cell [list $input] ${name}_leaf_$count
+    add_buffer $leaf_cell $group ${name}_leaf_$count
     incr count
     incr leaf_count
   }
@@ -161,7 +165,7 @@ proc drive_node {node location name} {
 proc build_distribution {net name root} {
   set nodes {}
   set count 0
-  foreach group [clusters [net_loads $net] 10 160.0] {
+  foreach group [clusters [net_loads $net] $::level0_size $::level0_extent] {
     if {[llength $group] == 1} {
       lappend nodes [list [list [lindex [lindex $group 0] 0]] {*}[lrange [lindex $group 0] 1 2]]
       continue
@@ -173,9 +177,9 @@ proc build_distribution {net name root} {
     incr count
   }
   set level 1
-  set extent 700.0
-  while {[llength $nodes] > 12} {
-    set groups [clusters $nodes 16 $extent]
+  set extent $::level_extent
+  while {[llength $nodes] > $::top_nodes} {
+    set groups [clusters $nodes $::level_size $extent]
     set next {}
     set count 0
     foreach group $groups {
@@ -203,27 +207,14 @@ proc build_distribution {net name root} {
   }
 }
 
-# Repeaters from the port to the root point: the first beside the pin,
-# then one every 1500 um. A clkbuf_16 reaches the unit gates from 1300 um
-# within the slew limit, and a second stage at the root point cost 0.5 ns of
-# insertion at the slow corner.
-proc build_root {port root} {
-  global block dbu ::tree_cell ::tree_count
+# Root point: inside the core, beside the pin
+proc pin_point {port} {
+  global block dbu
   set box [[$block findBTerm $port] getBBox]
   set core [$block getCoreArea]
-  set start [list [expr {min(max(([$box xMin] + [$box xMax]) / 2.0, [$core xMin] + 10.0 * $dbu), [$core xMax] - 10.0 * $dbu) / $dbu}] \
-    [expr {min(max(([$box yMin] + [$box yMax]) / 2.0, [$core yMin] + 10.0 * $dbu), [$core yMax] - 10.0 * $dbu) / $dbu}]]
-  set distance [expr {abs([lindex $root 0] - [lindex $start 0]) + abs([lindex $root 1] - [lindex $start 1])}]
-  set stages [expr {max(1, int(ceil($distance / 1500.0)))}]
-  set items [net_loads [[$block findBTerm $port] getNet]]
-  for {set stage $stages} {$stage >= 1} {incr stage -1} {
-    set fraction [expr {($stage - 1.0) / $stages}]
-    set input [lindex [add_buffer $tree_cell $items clock_${port}_root_$stage] 0]
-    place_at [$input getInst] [list [expr {[lindex $start 0] + $fraction * ([lindex $root 0] - [lindex $start 0])}] \
-      [expr {[lindex $start 1] + $fraction * ([lindex $root 1] - [lindex $start 1])}]]
-    set items [list [list $input 0 0]]
-    incr tree_count
-  }
+  set inset [expr {$::root_inset * $dbu}]
+  return [list [expr {min(max(([$box xMin] + [$box xMax]) / 2.0, [$core xMin] + $inset), [$core xMax] - $inset) / $dbu}] \
+    [expr {min(max(([$box yMin] + [$box yMax]) / 2.0, [$core yMin] + $inset), [$core yMax] - $inset) / $dbu}]]
 }
 
 proc build_clock {port} {
@@ -255,7 +246,7 @@ proc build_clock {port} {
       lappend free $load
     }
   }
-  set root [centre $sinks]
+  set root [pin_point $port]
 
   # Sinks without a unit gate get a buffer standing in for one
   set stand_in [lindex [add_buffer $::tree_cell $free clock_${port}_free] 0]
@@ -272,7 +263,6 @@ proc build_clock {port} {
     build_leaves $net $name
     build_distribution $net $name $root
   }
-  build_root $port $root
   utl::report [format "Clock tree %s: %d unit gates, root point (%.0f, %.0f)" $port [llength $units] {*}$root]
 }
 

@@ -23,6 +23,7 @@ source $::env(KML_FLOW)/closure_procs.tcl
 
 extract closure
 report_state closure "before repair"
+report_loop closure "before repair"
 
 # Cells as they stand, to find what the repair changes
 set before {}
@@ -276,7 +277,9 @@ for {set round 0} {$round < 4} {incr round} {
 set_max_transition 1.0 [current_design]
 
 # Setup by sizing and pin swaps only, for the same reason, then hold
+loop_margin 0.6
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+loop_margin 0.0
 repair_timing -hold -hold_margin 0.05
 
 # Only new and resized cells may move. The cells locked here are freed
@@ -375,3 +378,4 @@ orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
 extract closure
 report_state closure "after repair"
+report_loop closure "after repair"

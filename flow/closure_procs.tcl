@@ -79,3 +79,26 @@ proc limit_drivers {path} {
   close $report
   return $drivers
 }
+
+# Tracker loop: the window update registers, which the change order's term
+# reaches. The plan keeps 0.6 ns of setup slack on them in the routed base,
+# so the setup repair sees them with that much more clock uncertainty.
+proc loop_capture_pins {} {
+  get_pins -of_objects [get_cells u_tracker/update_window*] -filter "is_register_clock"
+}
+
+proc loop_margin {margin} {
+  set pins [loop_capture_pins]
+  if {[llength $pins] != 96} {
+    utl::error FLW 930 "tracker loop: [llength $pins] window update registers found, 96 expected"
+  }
+  set_clock_uncertainty -setup [expr {0.36 + $margin}] $pins
+}
+
+proc report_loop {stage label} {
+  set path [lindex [find_timing_paths -to [get_pins -of_objects [get_cells u_tracker/update_window*] \
+    -filter "direction == input"] -path_delay max -group_path_count 1] 0]
+  puts [format "%s %s: tracker loop setup %.3f ns (%s to %s)" $stage $label \
+    [sta::time_sta_ui [get_property $path slack]] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]]
+}

@@ -13,7 +13,10 @@ source $::env(KML_FLOW)/clock_parasitics.tcl
 repair_design_helper
 
 # Setup, then hold with margin, at both corners
+source $::env(KML_FLOW)/closure_procs.tcl
+loop_margin 0.6
 repair_timing_helper -setup
+loop_margin 0.0
 repair_timing_helper -hold
 
 source $::env(KML_FLOW)/padding.tcl
@@ -22,4 +25,5 @@ check_placement -verbose
 source $::env(KML_FLOW)/clock_parasitics.tcl
 report_worst_slack -max
 report_worst_slack -min
+report_loop cts "after repair"
 global_connect

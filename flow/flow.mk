@@ -15,7 +15,7 @@ FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 SRAM_VIEWS := $(foreach sram,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8,\
   $(BUILD)/views/$(sram).lef $(BUILD)/views/$(sram)_TT_1p8V_25C.lib)
 
-.PHONY: synth floorplan place cts route final closure repair layout signoff-run check-floorplan placed-timing placement-image \
+.PHONY: synth floorplan place cts route final closure repair layout signoff-run check-floorplan placed-timing placement-image clock-grt \
   layout-image early ci-flow handoff
 
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -46,7 +46,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/place.mk flow/
 
 # Later stages start from the saved database with ORFS's do- targets, so
 # that a stage never reruns the ones before it on its own account.
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl \
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/closure_procs.tcl \
     flow/clock_tree.tcl flow/clock_balance.tcl flow/clock_procs.tcl flow/clock_parasitics.tcl flow/padding.tcl
 	$(ORFS) clean_cts
 	$(ORFS) do-cts
@@ -152,3 +152,24 @@ handoff: $(REPAIR_RESULTS)/6_final.gds
 	  grep -q "^handoff: $$corner written" $(HANDOFF_DIR)/$$corner.log || { echo "FAIL handoff: $$corner (see $(HANDOFF_DIR)/$$corner.log)"; failed=1; }; \
 	done; \
 	test $$failed = 0 && test -s $(HANDOFF_DIR)/kimberlite.lef && test -s $(HANDOFF_DIR)/kimberlite.v
+
+# Clock-tree figures and the stage table at global route, with the
+# global-route parasitics that the routing stage writes. The detailed route
+# is only worth running once the latest sink has 0.3 ns in hand here.
+CLOCK_GRT_DIR := $(BUILD)/own/clock-grt
+
+clock-grt: $(FLOW_RESULTS)/5_1_grt.odb
+	@test -f $(FLOW_RESULTS)/5_1_grt.spef || { echo "FAIL clock-grt: no global-route parasitics"; exit 1; }
+	@mkdir -p $(CLOCK_GRT_DIR)
+	@failed=""; \
+	for corner in ss_100C_1v60 tt_025C_1v80; do \
+	  log=$(CLOCK_GRT_DIR)/func_$$corner.log; \
+	  MODE=func CORNER=$$corner CLOCK_ODB=$(FLOW_RESULTS)/5_1_grt.odb CLOCK_SPEF=$(FLOW_RESULTS)/5_1_grt.spef \
+	    openroad -no_init -no_splash -exit -threads 4 scripts/clock_tree.tcl > $$log 2>&1 && status=0 || status=$$?; \
+	  grep -v '^\[\(INFO\|WARNING\)' $$log || true; \
+	  if [ $$status != 0 ] || ! grep -q "^clock_tree: func $$corner pass" $$log; then failed="$$failed $$corner"; fi; \
+	done; \
+	MODE=func CORNER=ss_100C_1v60 CLOCK_UNITS=1 CLOCK_ODB=$(FLOW_RESULTS)/5_1_grt.odb CLOCK_SPEF=$(FLOW_RESULTS)/5_1_grt.spef \
+	  openroad -no_init -no_splash -exit -threads 4 scripts/clock_stages.tcl 2>&1 | grep -v '^\[' > $(CLOCK_GRT_DIR)/stages.log; \
+	if [ -n "$$failed" ]; then echo "FAIL clock-grt:$$failed"; exit 1; fi; \
+	echo "clock-grt PASS"

@@ -26,6 +26,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/../closure/closure_$corner.spef
 }
 report_state repair "before"
+report_loop repair "before"
 
 set before {}
 foreach inst [$block getInsts] {
@@ -115,7 +116,9 @@ set registers [lmap inst [$block getInsts] {
 foreach inst $registers {
   $inst setDoNotTouch 1
 }
+loop_margin 0.6
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+loop_margin 0.0
 foreach inst $registers {
   $inst setDoNotTouch 0
 }
@@ -177,3 +180,4 @@ orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
 extract repair
 report_state repair "after"
+report_loop repair "after"

@@ -8,3 +8,6 @@ repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 global_connect
+
+# Global-route parasitics, for the clock-tree figures at this stage
+estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/5_1_grt.spef

@@ -20,8 +20,8 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   set parasitics "global route"
 } else {
   source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  source flow/clock_parasitics.tcl
+  set parasitics "estimated from placement (met3)"
 }
 set_propagated_clock [all_clocks]
 puts "clock_stages: $mode $corner, [file tail $::env(CLOCK_ODB)], parasitics $parasitics"
@@ -54,14 +54,46 @@ proc stages {sink} {
   return [lreverse $rows]
 }
 
+# Root cell of a sink: the first cell below the port (a unit gate or a
+# stand-in), found by walking back net by net
+proc root_cell {pin} {
+  set root ""
+  while {1} {
+    set driver ""
+    foreach p [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+      if {[get_property $p direction] eq "output"} { set driver $p }
+    }
+    if {$driver eq ""} { return $root }
+    set cell [get_cells -of_objects $driver]
+    set root [get_full_name $cell]
+    set pin ""
+    foreach p [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[llength [get_property $p clocks]] > 0} { set pin $p; break }
+    }
+    if {$pin eq ""} { return $root }
+  }
+}
+
+set by_unit [expr {[info exists ::env(CLOCK_UNITS)] && $::env(CLOCK_UNITS)}]
 foreach clock [all_clocks] {
   set low ""; set high ""
+  set units {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     set a [get_property $pin arrival_max_rise]
     if {$low eq "" || $a < [lindex $low 1]} { set low [list [get_full_name $pin] $a] }
     if {$high eq "" || $a > [lindex $high 1]} { set high [list [get_full_name $pin] $a] }
+    if {$by_unit} {
+      set unit [root_cell $pin]
+      if {![dict exists $units $unit] || $a > [lindex [dict get $units $unit] 1]} {
+        dict set units $unit [list [get_full_name $pin] $a]
+      }
+    }
   }
-  foreach {label sink} [list latest $high earliest $low] {
+  set reports [list latest $high earliest $low]
+  dict for {unit sink} $units {
+    lappend reports "latest below $unit" $sink
+  }
+  foreach {label sink} $reports {
     puts ""
     puts [format "%s %s sink %s at %.3f ns" [get_name $clock] $label {*}$sink]
     puts [format "  %-58s %-12s %4s %8s %6s %6s %6s %7s" stage cell fo "load/fF" slew_in delay wire arrival]
