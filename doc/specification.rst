@@ -471,27 +471,64 @@ enable from ``test_mode``) sit at each unit's branch near the root, on every
 register group that has an enable, on each channel table entry and on each
 rule's configuration.
 
-Each tree is built by our own script before the tree builder runs. Its root
-point is the centre of the clock's sinks, which one ``clkbuf_16`` beside the
-pin reaches (a further one every 1500 um on a longer way). The unit gates stand at the root point, together with a buffer that
-stands in for a gate in front of the registers and leaf gates that have no
-unit gate. Below each of them a distribution of ``clkbuf_16`` fans out to the
-leaves. At the bottom, one buffer drives up to ten leaves within 160 um, and
-above it every buffer drives one wire to a single node of the level below, so
-no net carries more than one long wire. A node that is alone in its group
-goes up a level without a buffer of its own. At the leaves, each group of at most
-20 sinks within 150 um gets its own copy of the RTL's gate, or a leaf buffer
-where the sinks have no gate, and drives its sinks through a ``clkbuf_16``,
-which holds the clock pins' slew within 150 ps at the typical corner. The arrivals are then evened out at the slow
-corner by ``clkbuf_1`` delay stages, in front of early distribution wires and
-early leaves. The AXI tree is built the same way and delayed at its root to
-the core clock's mean arrival. After routing, the closure stage sizes the
-free branch's buffers to their load and moves these delay stages again on
-the extracted arrivals, first for the units' top wires and then for the
-leaves, against their median; a delay stage alone below a gate whose enable
-is late moves in front of the gate.
+Each tree is built by our own script before the tree builder runs. The unit
+gates stand beside the clock pin on the west edge, which drives them
+directly, together with a ``clkbuf_16`` that stands in for a gate in front
+of the registers and leaf gates that have no unit gate. There is no root
+buffer: the wire from the pin into the die belongs to each unit's top
+stage instead. Below each unit gate a distribution of ``clkbuf_16`` fans out
+to the leaves. At the bottom one buffer drives up to ten leaves within
+160 um. Above it every buffer drives one wire to a single node of the level
+below, so no net carries more than one long wire, and a node that is alone
+in its group goes up a level without a buffer of its own. Once at most 12
+nodes are left, each gets a top buffer beside the unit gate that drives the
+wire from the pin to it. Each leaf is a copy of the RTL's gate
+(``sdlclkp_4``), or a ``clkbuf_4`` where the sinks have no gate, and drives
+at most 8 sinks within 45 um directly. That holds the clock pins' slew
+within 150 ps at the typical corner without a leaf buffer.
 
-A unit gate at the root point takes the clock about 2.5 ns before the
+Delay stages (``clkbuf_1``) then even out the arrivals at the slow corner.
+Each top wire gets whole stages until its latest leaf reaches the 90th
+percentile of the wires' latest leaves, and never more, so no delay stage
+pushes a leaf past the latest natural one. The leaves below are then
+brought up to the 90th percentile of the leaves. The AXI tree is built the
+same way from ``aclk`` on the south edge and delayed at its root to the core
+clock's mean arrival. After routing, the closure stage sizes the free
+branch's buffers to their load and moves the delay stages again on the
+extracted arrivals, and a delay stage alone below a gate whose enable is
+late moves in front of the gate.
+
+The insertion delay is budgeted stage by stage at the slow corner, for the
+latest sink, with placement-estimate parasitics at the tree stage. The
+budget leaves 0.3 ns of the 3.5 ns limit for routing and 0.15 ns of the
+0.6 ns skew limit:
+
+==============================  ===========  =================================
+stage                           budget (ns)  sizing
+==============================  ===========  =================================
+pin to unit gate                0.25         the SDC's ``buf_4`` driving about
+                                             60 fF
+unit gate (``sdlclkp_4``)       0.55         at most 12 top buffers
+top wire (``clkbuf_16``)        1.00         wire from the pin, up to about
+                                             2,000 um, and one node
+level 1 and above               0.60         one wire each
+level 0 (``clkbuf_16``)         0.35         up to ten leaves within 160 um
+leaf gate (``sdlclkp_4``)       0.45         up to 8 sinks within 45 um
+latest sink                     3.20
+skew at the tree stage          0.45
+==============================  ===========  =================================
+
+The insertion limit and the idle-power target pull against each other. A
+gate near the root stops the whole branch below it in idle, which the idle
+target needs, but it puts a slow latch-based cell and its fanout on every
+path. The budget settles this with one gate per unit at the pin and one at
+each leaf, and with no leaf buffer. Leaf gates drive their sinks directly,
+so a leaf costs one gate delay and nothing switches below a closed unit
+gate. The delay stages that balance the always-running free branch sit
+below its stand-in buffer, and they are the only cells that the budget adds
+to the idle clock load.
+
+A unit gate beside the pin takes the clock about 2.8 ns before the
 registers that launch its enable do. Every unit gate's enable is therefore
 shallow. The channel table and the deframer pipeline open for any data byte
 and for any flag while some enabled channel hunts or is in a frame, which

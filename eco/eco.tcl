@@ -471,6 +471,14 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 
+# The beyond-window gate taps the loop's outside_window net. Halfway to its
+# loads it added 160 um of wire to that net and took 5 ps off the loop, so
+# it stands beside the net's driver.
+set tap_driver [[$outside_window getFirstOutput] getInst]
+set beyond_gate [$block findInst eco_beyond_window_gate]
+$beyond_gate setLocation {*}[$tap_driver getLocation]
+$beyond_gate setPlacementStatus PLACED
+
 set locked {}
 foreach inst [$block getInsts] {
   if {$inst ni $eco_cells && [$inst getPlacementStatus] eq "PLACED"} {
