@@ -200,8 +200,16 @@ proc build_distribution {net name root} {
     incr level
   }
   utl::report "Clock tree $name: $level levels, [llength $nodes] wires from the root point"
+  # A wire longer than 1800 um gets a repeater halfway, since one clkbuf_16
+  # drove a free-branch wire across the die with a slew of 1.3 ns
   set count 0
   foreach node $nodes {
+    set distance [expr {abs([lindex $node 1] - [lindex $root 0]) + abs([lindex $node 2] - [lindex $root 1])}]
+    if {$distance > 1800.0} {
+      set middle [list [expr {([lindex $node 1] + [lindex $root 0]) / 2.0}] [expr {([lindex $node 2] + [lindex $root 1]) / 2.0}]]
+      set input [drive_node $node $middle ${name}_repeater_$count]
+      set node [list [list $input] {*}$middle]
+    }
     drive_node $node $root ${name}_top_$count
     incr count
   }

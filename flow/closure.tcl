@@ -97,65 +97,9 @@ source $::env(KML_FLOW)/clock_procs.tcl
 set ::delay_cell sky130_fd_sc_hd__clkbuf_1
 set ::delay_count 0
 
-proc delay_chain {inst pin} {
-  set chain {}
-  set net [[$inst findITerm $pin] getNet]
-  while {[$net getFirstOutput] ne "NULL"} {
-    set driver [[$net getFirstOutput] getInst]
-    if {![string match *clock_delay_* [$driver getName]]} break
-    lappend chain [$driver getName]
-    set net [[$driver findITerm A] getNet]
-  }
-  return $chain
-}
-
-proc top_arrivals {port} {
-  set block [ord::get_db_block]
-  set port_leaves [tree_leaves [[$block findBTerm $port] getNet]]
-  set arrivals {}
-  foreach inst [$block getInsts] {
-    if {![string match *clock_*_top_* [$inst getName]]} continue
-    set leaves [tree_leaves [[$inst findITerm X] getNet]]
-    if {![dict exists $port_leaves [lindex [dict keys $leaves] 0]]} continue
-    set pins [concat {*}[dict values $leaves]]
-    dict set arrivals [$inst getName] [mean [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
-  }
-  return $arrivals
-}
-
-proc rebalance {port level} {
-  set block [ord::get_db_block]
-  if {$level eq "top"} {
-    set arrivals [top_arrivals $port]
-  } else {
-    set arrivals [leaf_arrivals [tree_leaves [[$block findBTerm $port] getNet]]]
-  }
-  set target [percentile [dict values $arrivals] 0.5]
-  set removed {}
-  set added 0
-  dict for {name arrival} $arrivals {
-    set inst [$block findInst $name]
-    set pin [expr {$level eq "top" ? "A" : [clock_input $inst]}]
-    if {$arrival > $target + 0.15} {
-      set chain [delay_chain $inst $pin]
-      set count [expr {min([llength $chain], int(($arrival - $target) / 0.3 + 0.5))}]
-      lappend removed {*}[lrange $chain 0 [expr {$count - 1}]]
-    } elseif {$arrival < $target - 0.15} {
-      add_delays $inst $pin [expr {min(2, int(($target - $arrival) / 0.3 + 0.5))}] clock_delay_closure
-      incr added
-    }
-  }
-  # remove_buffers with no names would strip every buffer
-  if {[llength $removed] > 0} {
-    remove_buffers {*}$removed
-  }
-  utl::report [format "Closure: %s %s wires against a median of %.3f ns, %d delay stages removed, %d wires delayed" \
-    $port $level $target [llength $removed] $added]
-}
-
 foreach port {clk aclk} {
-  rebalance $port top
-  rebalance $port leaf
+  rebalance $port top mean 0.5 0.3 2
+  rebalance $port leaf mean 0.5 0.3 2
 }
 
 # SRAM inputs: a buffer beside the pin leaves the macro's own net short, and

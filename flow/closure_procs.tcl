@@ -99,6 +99,6 @@ proc report_loop {stage label} {
   set path [lindex [find_timing_paths -to [get_pins -of_objects [get_cells u_tracker/update_window*] \
     -filter "direction == input"] -path_delay max -group_path_count 1] 0]
   puts [format "%s %s: tracker loop setup %.3f ns (%s to %s)" $stage $label \
-    [sta::time_sta_ui [get_property $path slack]] [get_full_name [get_property $path startpoint]] \
+    [get_property $path slack] [get_full_name [get_property $path startpoint]] \
     [get_full_name [get_property $path endpoint]]]
 }

@@ -159,17 +159,17 @@ handoff: $(REPAIR_RESULTS)/6_final.gds
 CLOCK_GRT_DIR := $(BUILD)/own/clock-grt
 
 clock-grt: $(FLOW_RESULTS)/5_1_grt.odb
-	@test -f $(FLOW_RESULTS)/5_1_grt.spef || { echo "FAIL clock-grt: no global-route parasitics"; exit 1; }
+	@test -f $(FLOW_RESULTS)/5_1_grt_slow.spef || { echo "FAIL clock-grt: no global-route parasitics"; exit 1; }
 	@mkdir -p $(CLOCK_GRT_DIR)
 	@failed=""; \
 	for corner in ss_100C_1v60 tt_025C_1v80; do \
 	  log=$(CLOCK_GRT_DIR)/func_$$corner.log; \
-	  MODE=func CORNER=$$corner CLOCK_ODB=$(FLOW_RESULTS)/5_1_grt.odb CLOCK_SPEF=$(FLOW_RESULTS)/5_1_grt.spef \
+	  MODE=func CORNER=$$corner CLOCK_ODB=$(FLOW_RESULTS)/5_1_grt.odb CLOCK_SPEF=$(FLOW_RESULTS)/5_1_grt_slow.spef \
 	    openroad -no_init -no_splash -exit -threads 4 scripts/clock_tree.tcl > $$log 2>&1 && status=0 || status=$$?; \
 	  grep -v '^\[\(INFO\|WARNING\)' $$log || true; \
 	  if [ $$status != 0 ] || ! grep -q "^clock_tree: func $$corner pass" $$log; then failed="$$failed $$corner"; fi; \
 	done; \
-	MODE=func CORNER=ss_100C_1v60 CLOCK_UNITS=1 CLOCK_ODB=$(FLOW_RESULTS)/5_1_grt.odb CLOCK_SPEF=$(FLOW_RESULTS)/5_1_grt.spef \
+	MODE=func CORNER=ss_100C_1v60 CLOCK_UNITS=1 CLOCK_ODB=$(FLOW_RESULTS)/5_1_grt.odb CLOCK_SPEF=$(FLOW_RESULTS)/5_1_grt_slow.spef \
 	  openroad -no_init -no_splash -exit -threads 4 scripts/clock_stages.tcl 2>&1 | grep -v '^\[' > $(CLOCK_GRT_DIR)/stages.log; \
 	if [ -n "$$failed" ]; then echo "FAIL clock-grt:$$failed"; exit 1; fi; \
 	echo "clock-grt PASS"

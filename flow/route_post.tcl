@@ -9,5 +9,6 @@ check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 global_connect
 
-# Global-route parasitics, for the clock-tree figures at this stage
+# Global-route parasitics, for the clock-tree figures at this stage (one
+# file for each corner, 5_1_grt_slow.spef and 5_1_grt_fast.spef)
 estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/5_1_grt.spef

@@ -1,3 +1,22 @@
+# Clock arrivals rebalanced on the global route at the slow corner. The
+# tree stage balanced on the placement estimate, which put some wires 0.3 ns
+# early or late here. Top wires go by their latest leaf against the 90th
+# percentile of the wires, then the leaves against the 90th percentile of
+# the leaves, each followed by an incremental route of the changed nets.
+source $::env(KML_FLOW)/clock_procs.tcl
+set ::delay_cell sky130_fd_sc_hd__clkbuf_1
+set ::delay_count 0
+foreach level {top leaf} {
+  estimate_parasitics -global_routing
+  foreach port {clk aclk} {
+    rebalance $port $level max 0.9 0.25 4
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_$level.rpt
+}
+
 # Repair with global-route parasitics
 # Each incremental route allows congestion, so that an overflow left at a
 # macro edge is reported here and settled by detailed routing.
