@@ -13,6 +13,14 @@ set ::delay_count 0
 
 source $::env(KML_FLOW)/clock_procs.tcl
 
+# Every round measures a legal placement. Delay stages inserted at one point
+# and measured there read 0.15 ns each, and about 0.25 ns once the detailed
+# placement had spread them.
+proc legalize {} {
+  source $::env(KML_FLOW)/padding.tcl
+  detailed_placement
+}
+
 # Top wires: whole stages in front of each top buffer, never more than its
 # latest leaf needs to reach the target. Balancing a wire on its mean put
 # that wire's late leaves above every other sink.
@@ -34,6 +42,7 @@ proc balance_units {port rounds} {
   set block [ord::get_db_block]
   set target ""
   for {set round 0} {$round < $rounds} {incr round} {
+    legalize
     source $::env(KML_FLOW)/clock_parasitics.tcl
     set means [unit_means $port]
     if {$target eq ""} {
@@ -60,6 +69,7 @@ proc balance_leaves {port rounds} {
   set block [ord::get_db_block]
   set target ""
   for {set round 0} {$round < $rounds} {incr round} {
+    legalize
     source $::env(KML_FLOW)/clock_parasitics.tcl
     set arrivals [leaf_arrivals [tree_leaves [[$block findBTerm $port] getNet]]]
     if {$target eq ""} {
@@ -85,6 +95,7 @@ foreach port {clk aclk} {
 
 # AXI root delayed to the core clock's mean arrival
 proc arrival_difference {} {
+  legalize
   source $::env(KML_FLOW)/clock_parasitics.tcl
   return [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival axi_clk slow]}]
 }
