@@ -254,8 +254,14 @@ and the bit order are given under LFSR below.
 
 Hold queue. The queue has 512 slots, used in order. A fragment is released
 once its time has come and every fragment held before it has been released.
-A delay that finds the queue full is not held: the fragment passes, the
-verdict has action pass with rule_hit set, and ``HOLD_OVERFLOW`` counts it.
+One queue serves every rule, channel and bundle, so a short delay held behind
+a long one waits for it. For example, a tick is 768 ns at 83.3 MHz, and a
+fragment delayed by 1,302 ticks (1.0 ms) and held just after one delayed by
+6,510 ticks (5.0 ms) is released right after that one, about 5.0 ms after its
+own hold. A delay that finds the queue full is not held: the fragment passes,
+the verdict has action pass with rule_hit set, no release follows, and
+``HOLD_OVERFLOW`` counts it. With 512 fragments held, the 513th delay is the
+first to pass this way.
 
 Reorder tracker
 ---------------
@@ -281,6 +287,13 @@ d = 0                     class in-order, or reordered if a later number is alre
                           in-order
 d >= half range           class late, window unchanged
 ========================  ===================================================================
+
+The window keeps no record of the numbers below E, so a number that E has
+passed is late however close to E it lies. A repeat of a fragment that was
+received in order is therefore counted late, not duplicate. For example,
+with E = 1000, fragment 1000 moves E to 1001, and the same fragment again is
+late (d = -1), as is a repeat of 991 once E has reached 1001 (d = -10). Only a
+repeat of a number inside the window is a duplicate.
 
 The half range is 2,048 in the short format and 2^23 in the long one. The
 reorder depth of a reordered fragment is the highest received offset in the

@@ -168,6 +168,7 @@ module kimberlite_tb;
   bit record_verdicts = 1'b0;
   verdict_t recorded[$];
   longint unsigned release_edges[$];
+  expected_release_t release_holds[$];
 
   axi_access axi_queue[$];
   axi_access write_access = null;
@@ -421,11 +422,13 @@ module kimberlite_tb;
       held = model.releases.pop_front();
       model.release_seen();
       release_edges.push_back(offer_edge);
+      release_holds.push_back(held);
       if (word != held.word) begin
         fail($sformatf("release mismatch: expected %s, seen %s", show(held.word), show(word)));
       end
-      if (held.delay > 0 && clock_edge <= held.flag_edge + longint'(held.delay - 1) * 64) begin
-        fail($sformatf("release of slot %0d after %0d cycles, before its delay of %0d ticks", held.word.slot, clock_edge - held.flag_edge, held.delay));
+      if (clock_edge <= held.due_first) begin
+        fail($sformatf("release of slot %0d after %0d cycles, before its delay of %0d ticks or that of a hold ahead of it", held.word.slot,
+                       clock_edge - held.flag_edge, held.delay));
       end
       if (losses_allowed == 0 && model.verdicts.size() > 0 && model.verdicts[0].flag_edge <= held.flag_edge) begin
         fail($sformatf("release of slot %0d ahead of its hold verdict", held.word.slot));
@@ -494,7 +497,7 @@ module kimberlite_tb;
     if (model.releases.size() == 0) begin
       return;
     end
-    due = model.releases[0].flag_edge + 8 + longint'(model.releases[0].delay) * 64 + RELEASE_SLACK;
+    due = model.releases[0].due_last + RELEASE_SLACK;
     if (clock_edge > due && !valid) begin
       fail($sformatf("release of slot %0d overdue: held at %0d with delay %0d, link idle at %0d", model.releases[0].word.slot,
                      model.releases[0].flag_edge, model.releases[0].delay, clock_edge));
@@ -1209,7 +1212,7 @@ module kimberlite_tb;
       cycles(4);
     end
     foreach (model.releases[i]) begin
-      if (model.releases[i].flag_edge + 8 + longint'(model.releases[i].delay) * 64 + RELEASE_SLACK < cycle) begin
+      if (model.releases[i].due_last + RELEASE_SLACK < cycle) begin
         fail($sformatf("release of slot %0d never came", model.releases[i].word.slot));
         break;
       end

@@ -608,9 +608,12 @@ task automatic test_tracker();
   channel_entry(123, 18, 1, 1, 0, 0);
   channel_entry(124, 18, 1, 1, 1, 0);
   channel_entry(125, 45, 1, 1, 0, 0);
+  for (int c = 126; c < 132; c++) begin
+    channel_entry(c, (c < 129) ? 46 : 47, 1, 1, c % 2, c >= 129);
+  end
   framer_mode = FRAMER_SEQUENCE;
   open_channels('{10, 11, 12, 13, 14, 16, 30, 20, 21, 22, 23, 24, 25, 26, 27});
-  for (int c = 100; c < 126; c++) begin
+  for (int c = 100; c < 132; c++) begin
     send_flag(c);
   end
 
@@ -773,6 +776,9 @@ task automatic test_tracker();
 
   // Exact spacing between the fragments of one bundle
   tracker_pipeline_cases();
+
+  // Repeats of numbers that E has passed
+  repeat_cases();
 
   // Sweep stopped: holes stay
   cycles(5000);
@@ -1041,6 +1047,73 @@ task automatic tracker_pipeline_cases();
 endtask
 
 int reorder_steps[5] = '{1, 3, 0, 2, 4};
+
+// A repeat of a number that E has already passed is late, however near E
+// it lies, because the window keeps nothing below E. Bundle 46 (long) and
+// bundle 47 (short) each start a few numbers short of the wrap.
+task automatic repeat_cases();
+  logic [23:0] e;
+  int first_channel;
+  int b;
+  int late_before;
+  int repeats;
+  late_before = model.class_count[CLASS_LATE];
+  repeats = 0;
+  for (int form = 0; form < 2; form++) begin
+    first_channel = form ? 129 : 126;
+    b = form ? 47 : 46;
+    send_fragment(first_channel, form ? 24'h000FF8 : 24'hFFFFF8);
+    drain();
+
+    // E - 1 right after it moved E: spaced, then 1 to 5 cycles behind it
+    e = model.window_expected[b];
+    send_fragment(first_channel, e);
+    send_fragment(first_channel + 1, e);
+    repeats++;
+    drain();
+    for (int gap = 1; gap <= 5; gap++) begin
+      e = model.window_expected[b];
+      send_timed('{first_channel, first_channel + 1}, '{e, e}, '{0, gap});
+      repeats++;
+      drain();
+    end
+    check_bundle(b);
+
+    // E + 1 first, then E, which moves E by two across the wrap; then E - 1
+    // in the next cycle and E - 2 after it
+    e = model.window_expected[b];
+    send_timed('{first_channel, first_channel + 1, first_channel + 2},
+               '{format_wrap(first_channel, e + 24'd1), e, format_wrap(first_channel, e + 24'd1)}, '{0, 1, 2});
+    send_fragment(first_channel, e);
+    repeats += 2;
+    drain();
+    check_bundle(b);
+
+    // E - 10: ten in order, then the first of them again, spaced and in the
+    // cycle after the tenth
+    e = model.window_expected[b];
+    for (int i = 0; i < 10; i++) begin
+      send_fragment(first_channel, format_wrap(first_channel, e + 24'(i)));
+    end
+    drain();
+    send_fragment(first_channel + 1, e);
+    repeats++;
+    drain();
+    e = model.window_expected[b];
+    for (int i = 0; i < 9; i++) begin
+      send_fragment(first_channel, format_wrap(first_channel, e + 24'(i)));
+    end
+    drain();
+    send_timed('{first_channel, first_channel + 1}, '{format_wrap(first_channel, e + 24'd9), e}, '{0, 1});
+    repeats++;
+    drain();
+    check_bundle(b);
+  end
+  if (model.class_count[CLASS_LATE] - late_before != repeats) begin
+    fail($sformatf("the model classed %0d of %0d repeats late", model.class_count[CLASS_LATE] - late_before, repeats));
+  end
+  note($sformatf("%0d repeats of numbers below E classed late", repeats));
+endtask
 
 // The window at every ring position of E: a restart and one fragment put E
 // at position p, a run of numbers after E arrives in descending order (each
@@ -1412,6 +1485,17 @@ task automatic test_injector();
   rule_off(7);
   rule_off(8);
 
+  // Head of line: a delay of 1 tick held right behind one of 10 ticks
+  // leaves just after it, about 9 ticks later than its own delay; in the
+  // other order it is not held back
+  framer_mode = FRAMER_SEQUENCE;
+  rule_entry(6, 2, .channel(61), .delay(10));
+  rule_entry(7, 2, .channel(62), .delay(1));
+  head_of_line(61, 62, 1);
+  head_of_line(62, 61, 0);
+  rule_off(6);
+  rule_off(7);
+
   // vd_ready low for 16 cycles within 256 back-to-back closes: nothing lost
   flow_burst(2000, 16, 0, 0, 0);
   check_register(ADDRESS_VERDICT_OVERFLOW);
@@ -1452,6 +1536,11 @@ task automatic test_injector();
   check_register(ADDRESS_VERDICT_OVERFLOW);
   check_irq();
 
+  // The 513th hold: with 512 holds waiting, two more delays pass with
+  // rule_hit set and are counted, and only the 512 held are released
+  framer_mode = FRAMER_SEQUENCE;
+  hold_overflow_case();
+
   // Full hold queue: 512 holds, then delays pass and are counted
   framer_mode = FRAMER_SEQUENCE;
   rule_entry(9, 2, .channel(60), .delay(13'h1FFF));
@@ -1480,6 +1569,99 @@ task automatic test_injector();
   if (phase[1] != phase[0] || phase[2] != phase[0]) begin
     fail($sformatf("hold ticks do not restart with the initialization pass: phases %0d, %0d and %0d", phase[0], phase[1], phase[2]));
   end
+endtask
+
+// Two holds on channels first and second, closing a few cycles apart, and
+// their releases. With blocked set the second has the shorter delay, and
+// its release must wait for the first one's and then follow it at once.
+localparam int RELEASE_FOLLOW = 1;
+
+task automatic head_of_line(int first, int second, bit blocked);
+  longint unsigned held_for[2];
+  longint unsigned own_due;
+  release_edges.delete();
+  release_holds.delete();
+  send_fragment(first, 24'd1);
+  send_fragment(second, 24'd1);
+  drain();
+  wait_releases();
+  if (release_edges.size() != 2) begin
+    fail($sformatf("%0d releases for two holds", release_edges.size()));
+    return;
+  end
+  foreach (held_for[i]) begin
+    held_for[i] = release_edges[i] - release_holds[i].flag_edge;
+  end
+  note($sformatf("delays of %0d and %0d ticks, flags %0d cycles apart: released %0d and %0d cycles after their flags",
+                 release_holds[0].delay, release_holds[1].delay, release_holds[1].flag_edge - release_holds[0].flag_edge, held_for[0],
+                 held_for[1]));
+  if (blocked) begin
+    own_due = release_holds[1].flag_edge + 8 + longint'(release_holds[1].delay) * 64 + RELEASE_SLACK;
+    if (release_edges[1] <= release_holds[0].due_first || release_edges[1] > release_edges[0] + RELEASE_FOLLOW) begin
+      fail($sformatf("release of delay %0d behind delay %0d at edge %0d, expected right after the first at %0d",
+                     release_holds[1].delay, release_holds[0].delay, release_edges[1], release_edges[0]));
+    end
+    if (release_edges[1] <= own_due) begin
+      fail("the second release left within its own delay, so the case shows nothing");
+    end
+  end else begin
+    own_due = release_holds[0].flag_edge + 8 + longint'(release_holds[0].delay) * 64 + RELEASE_SLACK;
+    if (release_edges[0] > own_due || release_edges[0] >= release_holds[1].due_first) begin
+      fail($sformatf("release of delay %0d after %0d cycles with nothing ahead of it", release_holds[0].delay, held_for[0]));
+    end
+  end
+endtask
+
+// Fills the hold queue with delays long enough that nothing leaves while it
+// fills, then lets every held fragment go and holds one more, which takes
+// the first one's slot again
+task automatic hold_overflow_case();
+  int held;
+  int passed;
+  int first_passed;
+  rule_entry(10, 2, .channel(63), .delay(200));
+  record_verdicts = 1;
+  recorded.delete();
+  for (int i = 0; i < HOLD_DEPTH + 2; i++) begin
+    send_small(63, 24'(i));
+  end
+  drain();
+  check_register(ADDRESS_STATUS);
+  check_register(ADDRESS_HOLD_OVERFLOW);
+  check_register(ADDRESS_IRQ_STATUS);
+  check_irq();
+  held = 0;
+  passed = 0;
+  first_passed = -1;
+  foreach (recorded[i]) begin
+    if (recorded[i].action == ACTION_HOLD) begin
+      held++;
+    end else if (recorded[i].action == ACTION_PASS && recorded[i].rule_hit && recorded[i].rule == 5'd10) begin
+      first_passed = (passed == 0) ? int'(recorded[i].sequence_number) : first_passed;
+      passed++;
+    end
+  end
+  if (held != HOLD_DEPTH || passed != 2 || first_passed != HOLD_DEPTH) begin
+    fail($sformatf("%0d holds and %0d passes with rule_hit from number %0d, expected %0d and 2 from number %0d", held, passed,
+                   first_passed, HOLD_DEPTH, HOLD_DEPTH));
+  end
+  recorded.delete();
+  wait_releases(30000);
+  record_verdicts = 0;
+  if (recorded.size() != HOLD_DEPTH || recorded[HOLD_DEPTH - 1].sequence_number != 24'(HOLD_DEPTH - 1)) begin
+    fail($sformatf("%0d releases after the queue was full, expected %0d", recorded.size(), HOLD_DEPTH));
+  end
+  note($sformatf("%0d delays: %0d held, %0d passed for a full queue from number %0d on, %0d released", HOLD_DEPTH + 2, held, passed,
+                 first_passed, recorded.size()));
+  check_register(ADDRESS_STATUS);
+  send_small(63, 24'(HOLD_DEPTH + 2));
+  drain();
+  wait_releases();
+  check_rule_counters();
+  check_register(ADDRESS_HOLD_OVERFLOW);
+  write_register(ADDRESS_IRQ_STATUS, 2);
+  check_irq();
+  rule_off(10);
 endtask
 
 // Phase of the hold ticks against the end of a core reset: holds of delay 1

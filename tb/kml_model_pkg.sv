@@ -114,11 +114,16 @@ package kml_model_pkg;
     longint unsigned flag_edge;
   } expected_verdict_t;
 
+  // A release may not leave before due_first or after due_last, both counted
+  // from the flag and raised to those of the hold ahead, since releases
+  // leave in the order of the holds.
   typedef struct {
     verdict_t word;
     longint unsigned flag_edge;
     int delay;
     longint unsigned verdict_edge;
+    longint unsigned due_first;
+    longint unsigned due_last;
   } expected_release_t;
 
   // FCS-16 and FCS-32, reflected
@@ -659,6 +664,12 @@ package kml_model_pkg;
             held.flag_edge = clock_edge;
             held.delay = int'(rule_register[decided][RULE_DELAY][12:0]);
             held.verdict_edge = 0;
+            held.due_first = clock_edge + ((held.delay > 0) ? longint'(held.delay - 1) * 64 : 0);
+            held.due_last = clock_edge + 8 + longint'(held.delay) * 64;
+            if (releases.size() > 0) begin
+              held.due_first = (releases[$].due_first > held.due_first) ? releases[$].due_first : held.due_first;
+              held.due_last = (releases[$].due_last > held.due_last) ? releases[$].due_last : held.due_last;
+            end
             releases.push_back(held);
           end else begin
             word.action = ACTION_PASS;
