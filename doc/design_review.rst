@@ -7,7 +7,8 @@ that they could show with a failing case. R1 to R14 come from the review of
 the first plan, covering ordinary operation, limits and mode changes, and
 budgets. R15 to R18 come from the second review, of the later changes to the
 architecture, and R22 to R26 from a third review, of the changed clock plan.
-Every fix below is in the design specification or the interface
+R27 and R28 come from a second review of the plan itself (its cases 5 and
+6). Every fix below is in the design specification or the interface
 specification, and no requirement was eased.
 
 The testbench runs named below are workload, idle, resets, deframer,
@@ -114,8 +115,8 @@ marks), injector (rules, hold queue and verdict queue) and registers.
      - The sweep mark: every hole below the mark recorded at the previous visit times out at once.
      - tracker run: a two-link bundle with every second fragment missing, all holes timed out together by the second visit; window run: 80 visits judged one by one; rules model
 
-Three more faults were found after the reviews, by tests and models, and are
-fixed the same way:
+Later findings are kept the same way. R19 to R21 were found by tests and
+models after the reviews:
 
 .. list-table::
    :header-rows: 1
@@ -166,6 +167,16 @@ fixed the same way:
      - The change order's flop joins CONTROL's single-sink leaf and adds about 14 fF, which moves that leaf about 0.15 ns at the slow corner and can break hold on CONTROL[0] once the base is repaired to small margins.
      - The change order's ECO repairs hold on its own patch; it stays within its 150-cell budget.
      - to be covered by the change order's sign-off run
+   * - R27
+     - minor
+     - Releases keep the order of the holds in one queue for every rule, channel and bundle, so a short delay held behind a long one waits for it. A delay of 1,302 ticks (1.0 ms) held just after one of 6,510 ticks (5.0 ms) leaves about 5.0 ms after its hold. A delay that finds all 512 slots held had no test.
+     - No change to the design. Release by due time alone would need the queue to find the earliest due entry among 512, where it now reads one pointer ahead. The interface specification states the consequence with this example, and the integration notes list it as a known limit. A delay that finds the queue full passes with rule_hit set and is counted in ``HOLD_OVERFLOW``, as specified.
+     - injector run: a delay of 1 tick held just after one of 10 ticks is released in the cycle after it (616 and 602 cycles after their flags), and in the other order after its own tick (48 cycles); 514 delays of 200 ticks hold 512, pass the last two with the rule's hit and count them, then release exactly the 512 held
+   * - R28
+     - minor
+     - A repeat of a fragment already received in order is classed late, not duplicate. Fragment E moves E by one, and the same fragment again in the next cycle (d = -1) is late, as is a repeat of E - 10, so a link that repeats its frames shows up in the late counters.
+     - None in this revision, a known limit. The interface specification classes every number below E as late, and the RTL does so. Telling a repeat from a late fragment needs a record of the numbers below E inside the one-cycle window loop, which is the block's critical path (the change order's layout misses setup there by 5 ps), and the RTL is frozen. The integration notes list the limit.
+     - tracker run: repeats of E - 1 spaced and 1 to 5 cycles after the fragment that moved E, of E - 1 and E - 2 after E moved by two across the wrap, and of E - 10, in both formats; all 20 late in the model, the counters and the window
 
 R22 to R26 come from a review of the changed clock plan (unit gates at the
 root point, cloned leaf gates, the lookup-free branch-gate enables).

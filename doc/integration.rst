@@ -129,10 +129,7 @@ its met5 pins to the cells, with 4 mW in every SRAM, so the top's drop adds
 to that. Estimated current at full load is about 29 mA per rail: about 13 mW
 of standard cells and 40 mW for the ten SRAMs. In idle (flags on every
 channel, AXI quiet) the standard cells take at most 15% of their full-load
-power. That holds while every enabled channel sees flags: one enabled
-channel that never sees a flag (a failed link sending all ones) keeps the
-channel table's and the deframer's clock branches open on every flag, about
-2 mW more.
+power. That holds while every enabled channel sees flags (see Known limits).
 
 SRAMs
 -----
@@ -178,6 +175,28 @@ What the top must provide
 * ``test_mode`` and ``scan_en`` low in functional use.
 * Power straps onto the block's met5 pins, with the top's own drop added to
   the block's 3%.
+
+Known limits
+------------
+
+The block has these limits in both revisions. Software and the test
+procedures that drive it should allow for them.
+
+* Held fragments are released in the order of their holds, through one
+  queue for every rule, channel and bundle. A short delay held behind a long
+  one therefore waits for it. For example, a delay of 1.0 ms held just after
+  one of 5.0 ms leaves about 5.0 ms after its hold. With 512 fragments held,
+  further delays are not held but passed, and ``HOLD_OVERFLOW`` counts them
+  (design review, R27).
+* A repeat of a fragment that its bundle already received in order is
+  counted late, not duplicate, because the tracker keeps no record of the
+  numbers below the expected one. A link that repeats its frames therefore
+  shows up in the late counters. Keeping such a record would add to the
+  tracker's one-cycle window loop, which is the critical path of the block
+  (design review, R28).
+* One enabled channel that never sees a flag (a failed link sending all
+  ones) keeps the channel table's and the deframer's clock branches open on
+  every flag, about 2 mW more than the idle figure (design review, R25).
 
 Hand-off views
 --------------
