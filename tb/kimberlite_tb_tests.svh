@@ -886,6 +886,65 @@ task automatic test_tracker();
   // Sweep visits one by one, and a sweep due in every free cycle
   tracker_sweep_cases();
   check_globals();
+
+  // Windows left behind by traffic, then a core reset
+  tracker_after_reset();
+  check_globals();
+endtask
+
+// Every bundle gets a synchronized window with received numbers in both
+// bitmap words, then a core reset. The pass must leave each row empty: the
+// windows read back unsynchronized at 0, sweep visits find nothing to time
+// out, and the first fragment of every bundle is in-order with no loss.
+task automatic tracker_after_reset();
+  logic [23:0] first;
+
+  // Dirty rows
+  write_register(ADDRESS_SWEEP_INTERVAL, 0);
+  for (int b = 0; b < BUNDLES; b++) begin
+    channel_entry(b, b, 1, 1, 0, 0);
+    write_register(ADDRESS_BUNDLE_COMMAND, 32'h0000_0100 | 32'(b));
+  end
+  for (int b = 0; b < BUNDLES; b++) begin
+    send_flag(b);
+  end
+  for (int b = 0; b < BUNDLES; b++) begin
+    first = 24'h5A0000 + 24'(256 * b);
+    send_fragment(b, first);
+    send_fragment(b, first + 24'd2);
+    send_fragment(b, first + 24'd40);
+  end
+  drain();
+  for (int b = 0; b < BUNDLES; b++) begin
+    check_register(ADDRESS_WINDOW + 14'(4 * b));
+  end
+
+  // Core reset at its minimum length
+  core_reset(4);
+  wait_ready();
+
+  // Read back after three rounds of visits
+  for (int b = 0; b < BUNDLES; b++) begin
+    model.window_expected_known[b] = 1;
+  end
+  // A new interval only takes effect at the next tick, so we stop the
+  // sweep first rather than wait out the default of 4096.
+  write_register(ADDRESS_SWEEP_INTERVAL, 0);
+  write_register(ADDRESS_SWEEP_INTERVAL, 1);
+  cycles(3 * 64 + 100);
+  write_register(ADDRESS_SWEEP_INTERVAL, 0);
+  check_all_bundles();
+
+  // First fragment of every bundle
+  for (int b = 0; b < BUNDLES; b++) begin
+    channel_entry(b, b, 1, 1, 0, 0);
+    send_flag(b);
+  end
+  for (int b = 0; b < BUNDLES; b++) begin
+    send_fragment(b, 24'h000010);
+  end
+  drain();
+  check_all_bundles();
 endtask
 
 // Closing flags at chosen cycles: the frames' other bytes go first, then
