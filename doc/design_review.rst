@@ -7,8 +7,9 @@ that they could show with a failing case. R1 to R14 come from the review of
 the first plan, covering ordinary operation, limits and mode changes, and
 budgets. R15 to R18 come from the second review, of the later changes to the
 architecture, and R22 to R26 from a third review, of the changed clock plan.
-Every fix below is in the design specification or the interface
-specification, and no requirement was eased.
+R29 to R33 come from a review of the clock plan as changed again, with the
+tree built from the clock pin. Every fix below is in the design
+specification or the interface specification, and no requirement was eased.
 
 The testbench runs named below are workload, idle, resets, deframer,
 tracker, window (dense windows at every ring position, sweep visits and
@@ -166,6 +167,31 @@ fixed the same way:
      - The change order's flop joins CONTROL's single-sink leaf and adds about 14 fF, which moves that leaf about 0.15 ns at the slow corner and can break hold on CONTROL[0] once the base is repaired to small margins.
      - The change order's ECO repairs hold on its own patch; it stays within its 150-cell budget.
      - to be covered by the change order's sign-off run
+   * - R29
+     - serious
+     - Worked from Liberty at the loads that the plan states, the stage budget is short at the slow corner. The four fixed-load stages come to 0.31 ns over their rows (pin to unit gate 0.33 against 0.25 ns, unit gate 0.69 against 0.55 ns, level 0 0.40 against 0.35 ns, leaf gate 0.49 against 0.45 ns). The hold queue and verdict queue sit 2,250 to 2,600 um from the clock pin, beyond the 2,000 um budgeted for a top wire, so their latest sinks reach 3.33 to 3.41 ns at the tree stage with 0.15 fF/um of wire, and 3.63 to 3.71 ns with the 0.3 ns kept for routing. The group size above level 0 is not stated, so the number of levels, each about 0.5 ns, is open. These are hand estimates.
+     - The budget and the leaf rule are set from the measured tree.
+     - TBD-RUN
+   * - R30
+     - serious
+     - The plan holds clock-pin slew within 150 ps at the typical corner, but an sdlclkp_4 reaches 150 ps at about 47 fF, and 8 reset scan flops on 180 um of wire are 46 to 56 fF (0.149 to 0.174 ns). The unit gates' CLK pins see 0.172 ns from the SDC's buf_4 on 60 fF, and the node buffers at the end of a 2,000 to 2,600 um top wire see 0.38 to 0.48 ns. Under a clock-path slew limit in the SDC, every pin of the tree would have to meet it at the slow corner, where the leaves alone reach about 0.25 ns.
+     - The budget and the leaf rule are set from the measured tree. Note that the SDC sets no clock-path transition limit, and that the sign-off clock-pin slew check reads the sinks, which are the register and SRAM clock pins at the typical corner, not the CLK pins of the clock gates themselves. Its report on an earlier layout lists 0 of 13,428 such pins over.
+     - TBD-RUN
+   * - R31
+     - serious
+     - The enable table opens the deframer pipeline and tracker branch gates for no term of the initialization pass. If these gates also clocked the SRAMs and their write ports, D0, D1 and T0 to T2 would keep their power-up contents. A bundle that reads as synchronized with expected 0x3A9F12 would class its first fragment 0x000010 late, or slide and count millions of losses, and the first frame on each channel would start from a random CRC and fail its FCS.
+     - No change, because the premise does not hold. The clock pins of D0, D1 and T0 to T2 are on the ungated clock, under the stand-in buffer of the free branch, not below either unit gate. During the pass their write ports are driven by the register file's initialization counter (``init_active`` and ``init_row``), and both its leaf gate and the register file's unit gate open for the pass. ``init_active`` is the write enable and also selects the idle value as data, and ``init_row`` gives the row. In normal operation the write comes from the last stage of each pipeline, whose valid register is cleared by reset (its gate opens for reset) and stays clear behind the closed gate during the pass. D0 and D1 would be safe even without the pass, because every channel leaves reset in hunt and its first flag is accepted as a clear that writes the idle context before any byte of a frame reads it.
+     - resets run from random register and SRAM contents, which fails if the pass leaves T0 unwritten; tracker run: every bundle synchronized with numbers received in both bitmap words, a core reset of minimum length, then every window reads unsynchronized at 0 with no timeout after three rounds of sweep visits, and the first fragment of every bundle (0x000010) is in-order with no loss. It fails if the pass leaves any of T0 to T2 unwritten.
+   * - R32
+     - serious
+     - CONTROL's leaf is taken as full, with 8 reset scan flops on 180 um (46.5 fF, 0.149 ns at the typical corner). The change order's flop would be a ninth sink with about 30 um more wire, 53.5 fF and 0.168 ns, which breaks both the 8-sink rule and the 150 ps target on a tree that is frozen by then.
+     - No change, because the premise does not hold. CONTROL has a separate gate in the register file, below the register file's unit gate and open for reset or a write to CONTROL, and that gate clocks exactly one register (``inject_enable``, bit 0). Bits 31 to 1 are reserved and read as zero. Under the leaf rule of at most 8 sinks within 45 um that gate stays one leaf with one sink, and the change order's bit 1 makes two, six below the limit. The design specification (Change order) already puts the new bit on this register's existing gated clock. The hold effect of the added load is R26.
+     - registers run (CONTROL keeps bit 0 only when every bit is written); the change order's sign-off run, whose clock-pin slew check includes the new flop
+   * - R33
+     - minor
+     - The plan counts the clock root as adding to idle and full load alike. With 1.2 mW idle against 9.4 mW at full load, that leaves at most 0.25 mW for the always-running part of the clock, since (1.2 + X) / (9.4 + X) must stay at or below 0.15. The free branch (stand-in buffer, free top and level-0 buffers, clkbuf_4 leaves, the unit gates' latches and the delay stages, and about 4,100 um of wire to the sweep interval counter and the hold-queue tick counter) is about 0.6 mW at the typical corner by hand, which gives 18% under that accounting. The result then rests on the gated branches' clock power at full load, which the plan does not give.
+     - The budget and the leaf rule are set from the measured tree.
+     - TBD-RUN
 
 R22 to R26 come from a review of the changed clock plan (unit gates at the
 root point, cloned leaf gates, the lookup-free branch-gate enables).
