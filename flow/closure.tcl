@@ -89,16 +89,16 @@ proc size_free_branch {} {
 size_free_branch
 
 # Clock arrivals rebalanced with the extracted parasitics at the slow
-# corner, first the units' top wires, then the leaves. One that is more than
-# 0.15 ns late against the median loses a delay stage in front of it for
-# each 0.3 ns, as far as it has any, and an early one gets up to two. The
-# tree stage balanced on estimates, which left 1.1 ns of skew once routed.
+# corner, first the top wires by their latest leaf, then the leaves. One
+# that is more than 0.15 ns late against the median loses a delay stage in
+# front of it for each 0.3 ns, as far as it has any, and an early one gets
+# up to two.
 source $::env(KML_FLOW)/clock_procs.tcl
 set ::delay_cell sky130_fd_sc_hd__clkbuf_1
 set ::delay_count 0
 
 foreach port {clk aclk} {
-  rebalance $port top mean 0.5 0.3 2
+  rebalance $port top max 0.5 0.3 2
   rebalance $port leaf mean 0.5 0.3 2
 }
 
