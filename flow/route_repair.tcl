@@ -1,18 +1,18 @@
 # Clock arrivals rebalanced on the global route at the slow corner. The
 # tree stage balanced on the placement estimate, which put some wires 0.3 ns
 # early or late here. Top wires go by their latest leaf against the median
-# of the wires, then the leaves against the median of the leaves, each
-# followed by an incremental route of the changed nets. The placer must be
+# of the wires, then the leaves against the median of the leaves, two rounds
+# each, every one followed by an incremental route of the changed nets. The placer must be
 # set up first, since insert_buffer legalizes the new buffer.
 source $::env(KML_FLOW)/clock_procs.tcl
 set ::delay_cell sky130_fd_sc_hd__clkbuf_1
 set ::delay_count 0
 source $::env(KML_FLOW)/padding.tcl
 detailed_placement
-foreach level {top leaf} {
+foreach level {top top leaf leaf} {
   estimate_parasitics -global_routing
   foreach port {clk aclk} {
-    rebalance $port $level max 0.5 0.25 3
+    rebalance $port $level max 0.5 0.2 3
   }
   global_route -start_incremental
   detailed_placement
