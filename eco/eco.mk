@@ -54,13 +54,17 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 eco-signoff: eco
 	signoff run signoff/kimberlite_eco.toml -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/eco-signoff.log
 
-# The own checks that the change touches: the new flop's place in its scan
-# chain and its clock leaf, on the ECO layout with its sign-off parasitics
-eco-own-checks:
+# The own checks that the change touches, on the ECO layout with its sign-off
+# parasitics and on the patched copy: the four-state run of the patched RTL,
+# the new flop's place in its scan chain and its clock leaf, and idle power
+# from the patched bench's idle and workload runs
+ECO_PARASITICS ?= $(BUILD)/signoff/kimberlite_eco/parasitics
+
+eco-own-checks: eco-sources
 	@failed=""; \
-	for check in scan-shift clock-tree; do \
-	  $(MAKE) --no-print-directory $$check OWN_RESULTS=$(ECO_RESULTS) OWN_PARASITICS=$(BUILD)/signoff/kimberlite_eco/parasitics \
-	    OWN_DIR=$(BUILD)/own-eco || failed="$$failed $$check"; \
+	for check in fourstate scan-shift clock-tree idle-power; do \
+	  $(MAKE) --no-print-directory $$check OWN_DESIGN=$(ECO_SRC)/kimberlite_eco.json OWN_RESULTS=$(ECO_RESULTS) \
+	    OWN_PARASITICS=$(ECO_PARASITICS) OWN_DIR=$(BUILD)/own-eco || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL eco-own-checks:$$failed"; exit 1; fi; \
 	echo "eco-own-checks PASS"

@@ -6,7 +6,8 @@ OWN_RESULTS ?= $(BUILD)/flow/results/sky130hd/kimberlite/repair
 OWN_PARASITICS ?= $(BUILD)/signoff/kimberlite/parasitics
 OWN_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 OWN_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-OWN_JSON = python3 -c 'import json, sys; print(eval(sys.argv[1], {"d": json.load(open("design.json"))}))'
+OWN_DESIGN ?= design.json
+OWN_JSON = python3 -c 'import json, sys; print(eval(sys.argv[1], {"d": json.load(open("$(OWN_DESIGN)"))}))'
 OWN_OPENROAD = openroad -no_init -no_splash -exit -threads 4
 OWN_ICARUS = iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=\#1
 
@@ -26,7 +27,9 @@ own-checks:
 FOURSTATE_FILES ?= $(shell $(OWN_JSON) '" ".join(d["files"])')
 
 fourstate:
+	@test -f "$(OWN_DESIGN)" || { echo "FAIL fourstate: no design description $(OWN_DESIGN)"; exit 1; }
 	@mkdir -p $(OWN_DIR)/fourstate
+	@echo "fourstate: $(OWN_DESIGN)"
 	@$(OWN_ICARUS) -o $(OWN_DIR)/fourstate/sim.vvp -s kml_fourstate_tb $(FOURSTATE_FILES) models/*.v \
 	  $(OWN_CELLS)/primitives.v $(OWN_CELLS)/sky130_fd_sc_hd.v scripts/fourstate/kml_fourstate_tb.sv \
 	  > $(OWN_DIR)/fourstate/build.log 2>&1 || \
@@ -94,11 +97,14 @@ POWER_ODB ?= $(wildcard $(OWN_RESULTS)/6_final.odb)
 POWER_SPEF ?= $(OWN_PARASITICS)/tt_025C_1v80.spef
 POWER_DIR = $(OWN_DIR)/power
 POWER_BENCH = $(shell $(OWN_JSON) '" ".join(d["bench"]["files"])')
+POWER_PACKAGES = $(shell $(OWN_JSON) '" ".join(path for path in d["files"] if path.endswith("_pkg.sv"))')
+POWER_INCLUDE = $(shell $(OWN_JSON) '" ".join("-I" + path for path in d["bench"]["inc"])')
 POWER_FLAGS = --binary --timing --trace-saif --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-  -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -Itb -j 4
+  -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique $(POWER_INCLUDE) -j 4
 
-idle-power:
+idle-power: $(SRAM_VIEWS)
+	@test -f "$(OWN_DESIGN)" || { echo "FAIL idle-power: no design description $(OWN_DESIGN)"; exit 1; }
 	@test -n "$(POWER_ODB)" || { echo "FAIL idle-power: no final database under $(OWN_RESULTS)"; exit 1; }
 	@test "$(POWER_SPEF)" -nt "$(POWER_ODB)" || { echo "FAIL idle-power: no extracted parasitics newer than the database ($(POWER_SPEF))"; exit 1; }
 	@mkdir -p $(POWER_DIR)
@@ -106,5 +112,6 @@ idle-power:
 	@POWER_ODB=$(POWER_ODB) POWER_NETLIST=$(POWER_DIR)/kimberlite.v $(OWN_OPENROAD) scripts/idle_power/netlist.tcl \
 	  > $(POWER_DIR)/netlist.log 2>&1 || { tail $(POWER_DIR)/netlist.log; echo "FAIL idle-power: no netlist"; exit 1; }
 	@POWER_DIR=$(POWER_DIR) POWER_ODB=$(POWER_ODB) POWER_NETLIST=$(POWER_DIR)/kimberlite.v \
-	  POWER_BENCH="$(POWER_BENCH)" POWER_FLAGS="$(POWER_FLAGS)" POWER_SPEF=$(POWER_SPEF) \
+	  POWER_DESIGN=$(OWN_DESIGN) POWER_PACKAGES="$(POWER_PACKAGES)" POWER_BENCH="$(POWER_BENCH)" POWER_FLAGS="$(POWER_FLAGS)" \
+	  POWER_SPEF=$(POWER_SPEF) \
 	  OWN_OPENROAD="$(OWN_OPENROAD)" scripts/idle_power/idle_power.sh

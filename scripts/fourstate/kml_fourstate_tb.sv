@@ -279,6 +279,9 @@ module kml_fourstate_tb;
   task automatic register_traffic();
     axi_read(14'h0000, 2'b00);
     axi_write(14'h0014, 32'h0000_0003, 2'b00);
+    // CONTROL bit 1 is reserved in the base and discard_beyond in the change
+    // order, so the change order's run has its new flop set
+    axi_write(14'h0008, 32'h0000_0002, 2'b00);
     for (int c = 0; c < 8; c++) begin
       axi_write(14'h0400 + 14'(4 * c), 32'h0000_0300 | 32'(c) | (32'(c & 1) << 10), 2'b00);
     end

@@ -8,7 +8,8 @@ scope=kml_power_trace/bench/dut
 fail() { echo "FAIL idle-power: $*"; exit 1; }
 figure() { awk -v name="$2" '$1 == "FIGURE" && $2 == name {print $3; exit}' "$1"; }
 
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$POWER_DESIGN") ||
+  fail "no clock period in $POWER_DESIGN"
 
 # Cell models from the typical Liberty. The kit's own models are no use in
 # Verilator, whose flops built from them pass data through two stages on one
@@ -20,7 +21,7 @@ yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $PDK_ROOT/sky130A/l
 # without optimization, and still runs a whole bench run in a few minutes.
 verilator $POWER_FLAGS -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0 \
   --top-module kml_power_trace --Mdir "$dir/obj" -o trace \
-  "$POWER_NETLIST" models/*.v "$dir/cells.v" scripts/idle_power/sky130_clock_gates.v rtl/kml_pkg.sv $POWER_BENCH \
+  "$POWER_NETLIST" models/*.v "$dir/cells.v" scripts/idle_power/sky130_clock_gates.v $POWER_PACKAGES $POWER_BENCH \
   scripts/idle_power/kml_power_trace.sv > "$dir/build.log" 2>&1 ||
   fail "the bench does not build on the netlist (see $dir/build.log)"
 

@@ -1,6 +1,6 @@
 # Standard-cell power of one activity trace at the typical corner
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
-foreach lib [glob build/views/*.lib] {
+foreach lib [glob $::env(BUILD)/views/*.lib] {
   read_liberty $lib
 }
 read_db $::env(POWER_ODB)
