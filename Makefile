@@ -6,6 +6,8 @@
 # make signoff   the layout to GDS and its picture, the sign-off run and the
 #                own checks, then the change order's layout, sign-off run
 #                and own checks
+# make handoff   hand-off views of both revisions, in build/handoff and
+#                build/handoff-eco
 # make bench     the testbench runs on the RTL
 # make model     the Murphi models of the reorder tracker (outside CI)
 

@@ -7,7 +7,7 @@ ECO_BENCH_DIR ?= $(BUILD)/eco/bench
 ECO_FLOW_WORK := $(BUILD)/eco/flow
 ECO_SYNTH := $(ECO_FLOW_WORK)/results/sky130hd/kimberlite/eco/1_2_yosys.v
 
-.PHONY: eco-sources eco-bench eco-synth eco eco-signoff eco-own-checks
+.PHONY: eco-sources eco-bench eco-synth eco eco-signoff handoff-eco eco-own-checks
 
 # A clean copy every time. patch runs without fuzz, so a hunk that does not
 # apply exactly stops the build. Sign-off reads a design's files from the
@@ -53,6 +53,12 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 
 eco-signoff: eco
 	signoff run signoff/kimberlite_eco.toml -j 8 $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/eco-signoff.log
+
+# Hand-off views of the ECO revision, the same set as the base revision's
+ECO_HANDOFF_DIR := $(BUILD)/handoff-eco
+
+handoff-eco: $(ECO_RESULTS)/6_final.gds $(SRAM_VIEWS)
+	$(call handoff_views,$(ECO_RESULTS),$(ECO_HANDOFF_DIR))
 
 # The own checks that the change touches, on the ECO layout with its sign-off
 # parasitics and on the patched copy: the four-state run of the patched RTL,

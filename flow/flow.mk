@@ -133,22 +133,28 @@ early: $(FLOW_RESULTS)/3_place.odb
 
 ci-flow: place check-floorplan early
 
-# Hand-off views of the layout of record: GDS, abstract LEF, netlist, SDC by
-# mode, and SPEF and Liberty at each corner, each corner in a session of its
-# own
+# Hand-off views of one layout: GDS, abstract LEF, netlist, SDC by mode, and
+# SPEF and Liberty at each corner, each corner in a session of its own.
+# $(call handoff_views,RESULTS,FOLDER) writes those of RESULTS/6_final.odb.
+define handoff_views
+rm -rf $(2)
+mkdir -p $(2)
+cp $(1)/6_final.gds $(2)/kimberlite.gds
+cp constraints/kimberlite_func.sdc constraints/kimberlite_shift.sdc $(2)/
+for view in ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min; do \
+  CORNER=$${view%:*} RC=$${view#*:} HANDOFF_ODB=$(1)/6_final.odb HANDOFF_DIR=$(2) \
+    openroad -no_init -no_splash -exit -threads 2 scripts/handoff.tcl > $(2)/$${view%:*}.log 2>&1 & \
+done; \
+failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+  grep -q "^handoff: $$corner written" $(2)/$$corner.log || { echo "FAIL handoff: $$corner (see $(2)/$$corner.log)"; failed=1; }; \
+done; \
+test $$failed = 0 && test -s $(2)/kimberlite.lef && test -s $(2)/kimberlite.v
+endef
+
+# Both revisions: the change order's first (handoff-eco, in eco/eco.mk), then
+# the layout of record's
 HANDOFF_DIR := $(BUILD)/handoff
 
-handoff: $(REPAIR_RESULTS)/6_final.gds
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
-	cp $(REPAIR_RESULTS)/6_final.gds $(HANDOFF_DIR)/kimberlite.gds
-	cp constraints/kimberlite_func.sdc constraints/kimberlite_shift.sdc $(HANDOFF_DIR)/
-	for view in ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min; do \
-	  CORNER=$${view%:*} RC=$${view#*:} HANDOFF_ODB=$(REPAIR_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) \
-	    openroad -no_init -no_splash -exit -threads 4 scripts/handoff.tcl > $(HANDOFF_DIR)/$${view%:*}.log 2>&1 & \
-	done; \
-	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
-	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
-	  grep -q "^handoff: $$corner written" $(HANDOFF_DIR)/$$corner.log || { echo "FAIL handoff: $$corner (see $(HANDOFF_DIR)/$$corner.log)"; failed=1; }; \
-	done; \
-	test $$failed = 0 && test -s $(HANDOFF_DIR)/kimberlite.lef && test -s $(HANDOFF_DIR)/kimberlite.v
+handoff: $(REPAIR_RESULTS)/6_final.gds $(SRAM_VIEWS) handoff-eco
+	$(call handoff_views,$(REPAIR_RESULTS),$(HANDOFF_DIR))

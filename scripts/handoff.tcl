@@ -4,7 +4,7 @@ set corner $::env(CORNER)
 set out $::env(HANDOFF_DIR)
 
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-foreach lib [glob build/views/*.lib] {
+foreach lib [glob $::env(BUILD)/views/*.lib] {
   read_liberty $lib
 }
 read_db $::env(HANDOFF_ODB)
