@@ -1,8 +1,9 @@
 # Kimberlite-MLM build
 #
-# make ci        what CI runs: lock, design, bench, coverage and mutants,
-#                the change order's bench, the flow through global
-#                placement, the floorplan check and the early sign-off run
+# make ci        what CI runs, in two lanes side by side: lock, design,
+#                bench, coverage and mutants, then the change order's bench;
+#                the flow through global placement, the floorplan check and
+#                the early sign-off run
 # make signoff   the layout to GDS and its picture, the sign-off run and the
 #                own checks, then the change order's layout, sign-off run
 #                and own checks
@@ -28,15 +29,48 @@ include flow/flow.mk
 include signoff/own.mk
 include eco/eco.mk
 
+# CI runs in two lanes side by side within eight threads: the flow through
+# placement with six, and the function checks, then the change order's, with
+# two. Each part has a log of its own, printed whole when the part ends.
+CI_FLOW_CORES := 6
+CI_CHECK_CORES := 2
+CI_DIR = $(BUILD)/ci
+
 # Function checks on the sources
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CHECK_CORES) --out $(BUILD)/signoff/ci-function
 
 # The change order's patched sources: lock, design and bench
 ci-eco: eco-sources
-	signoff run signoff/kimberlite_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci-eco
+	signoff run signoff/kimberlite_eco.toml --only lock,design,bench -j $(CI_CHECK_CORES) --out $(BUILD)/signoff/ci-eco
 
-ci: ci-function ci-eco ci-flow
+# The lock keeps the two lanes from printing their logs into each other.
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@lane() { \
+	  for part in "$$@"; do \
+	    status=0; \
+	    $(MAKE) --no-print-directory $$part > $(CI_DIR)/$$part.log 2>&1 || status=$$?; \
+	    echo $$status > $(CI_DIR)/$$part.status; \
+	    { \
+	      flock 9; \
+	      echo; echo "ci: $$part log"; cat $(CI_DIR)/$$part.log; \
+	      if [ $$status = 0 ]; then echo "ci: $$part passed after $$((SECONDS / 60)) min"; \
+	      else echo "FAIL ci: $$part (exit $$status) after $$((SECONDS / 60)) min"; fi; \
+	    } 9> $(CI_DIR)/print.lock; \
+	  done; \
+	}; \
+	echo "ci: logs in $(CI_DIR)"; \
+	lane ci-function ci-eco & \
+	lane ci-flow & \
+	wait; \
+	passed=0; failed=""; \
+	for part in ci-function ci-eco ci-flow; do \
+	  if [ "$$(cat $(CI_DIR)/$$part.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); else failed="$$failed $$part"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$(echo $$failed | wc -w) failed"; \
+	if [ -n "$$failed" ]; then echo "FAIL ci:$$failed"; exit 1; fi
 
 # Layout, sign-off run and own checks. Each step after the layout runs even
 # when one before it fails, so that every miss is reported.

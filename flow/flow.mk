@@ -131,7 +131,12 @@ layout-image: $(REPAIR_RESULTS)/6_final.gds
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run signoff/kimberlite.toml --early $<
 
-ci-flow: place check-floorplan early
+# CI's part of the flow, at a thread count that leaves room for the function
+# checks beside it (CI_FLOW_CORES, in the Makefile). The early sign-off run is
+# that of the early target with the same count.
+ci-flow:
+	$(MAKE) --no-print-directory check-floorplan NUM_CORES=$(CI_FLOW_CORES)
+	signoff run signoff/kimberlite.toml --early $(FLOW_RESULTS)/3_place.odb -j $(CI_FLOW_CORES)
 
 # Hand-off views of one layout: GDS, abstract LEF, netlist, SDC by mode, and
 # SPEF and Liberty at each corner, each corner in a session of its own.
