@@ -1,15 +1,58 @@
 Kimberlite-MLM integration notes
 ================================
 
-Kimberlite-MLM is one hard macro of about 2,620 x 2,220 um that sits between
-the channelized framer (west) and the capture buffer manager (east), with
-its register interface toward the fabric (south). It is placed and routed
-flat in sky130hd and delivered as GDS, LEF, Liberty, a netlist, SPEF and
-SDC, in a base revision and a change-order revision with the same outline
-and pins. The outline is fixed at RTL freeze. Ports and registers are given
-in the interface specification, and the structure behind them in the design
+Kimberlite-MLM is one hard macro that sits between the channelized framer
+(west) and the capture buffer manager (east), with its register interface
+toward the fabric (south). It is placed and routed flat in sky130hd and
+delivered in two revisions, the base and the change order, with the same
+outline, pins and constraints. Ports and registers are given in the
+interface specification, and the structure behind them in the design
 specification. These notes list what the chip top must provide and what it
 can rely on.
+
+Outline and pins
+----------------
+
+The outline was fixed at RTL freeze. The die is 2,673.98 x 2,235.84 um
+(5.98 mm2) with its origin at the lower left corner, and the core is
+2,653.74 x 2,214.08 um at (10.12, 10.88). The margin of about 10 um around
+the core holds the pins.
+
+Each interface has its pins on the edge that faces its neighbour (design
+specification, Floorplan). The west pins lie in the deframer channel between
+D1 and D0, the verdict link in the channel between Q1 and Q0, and the AXI
+pins in the corridor between S1 and S2. The test pins are spread along the
+north edge. The positions below are pin centres along the edge, read from
+the abstract LEF of the repair layout of dcd9a84. Pins are placed with the
+cells, before the clock tree is built, and a new tree does not move them.
+West and east pins are 0.8 x 0.3 um shapes on met3 at x = 0 and
+x = 2,673.98. South and north pins are 0.14 x 0.485 um shapes on met2 at
+y = 0 and y = 2,235.84.
+
+=====  ======================================  =====  ===========================
+edge   ports                                   layer  along the edge (um)
+=====  ======================================  =====  ===========================
+west   ``rst_n``                               met3   y = 931.94
+west   ``fr_valid``, ``fr_chan[7:0]``,         met3   y = 974.10 to 995.86
+       ``fr_data[7:0]``
+west   ``clk``                                 met3   y = 1,118.26
+east   ``vd_valid``, ``vd_ready``              met3   y = 1,055.70 and 1,059.78
+east   ``vd_data[63:0]``                       met3   y = 1,092.42 to 1,265.14
+south  ``s_axi_*``, ``aresetn``, ``irq``       met2   x = 1,090.43 to 1,293.75
+south  ``aclk``                                met2   x = 1,158.51
+north  ``scan_in[7:0]``, ``scan_out[7:0]``,    met2   x = 198.03 to 2,270.79
+       ``test_mode``, ``scan_en``
+=====  ======================================  =====  ===========================
+
+The pin placer orders the bits of each group by the placement, not by index.
+The top should take each pin's position from the LEF. The change order's
+sign-off run compares ports, pins, pin order and outline with the base and
+finds them unchanged.
+
+``clk`` is placed by the pin script rather than the pin placer, at the
+middle of the deframer channel, which is the edge point nearest the centre
+of the logic. Its met3 shape runs from (0.00, 1,118.11) to (0.80, 1,118.41),
+and the top's clock tree must end at its centre, (0.40, 1,118.26).
 
 Clocks
 ------
@@ -25,34 +68,45 @@ The two clocks must come from one generator, with the rising edges of
 ``aclk`` aligned to every other rising edge of ``clk`` at the pins. The block
 times all paths between them as synchronous and has no synchronizer between
 the domains, so an offset between the pins adds directly to those paths.
-The target for each tree's insertion delay is 3.5 ns at the slow corner,
-and the two trees' mean insertion delays are matched within 0.6 ns. The
-layout of record (the repair layout of dcd9a84) misses the first: the core
-clock reaches its registers and SRAM clock pins 3.35 to 4.02 ns after the
-pin at the slow corner (mean 3.61 ns; latest 2.21 ns typical, 1.43 ns
-fast), the AXI clock by 3.73 ns at the latest, with means 0.10 ns apart
-(own clock-tree check, extracted). The top should therefore deliver the two pins with their
-edges aligned within its own clock skew budget for synchronous blocks, and
-allow for that insertion where it times paths into the block.
 
-Both clocks must run whenever a reset is applied, because the resets are
-synchronized inside the block.
+The eight unit clock gates (``sdlclkp_4``, one at the root of each unit's
+branch) sit beside the ``clk`` pin, and the pin drives them directly,
+together with one ``clkbuf_16`` for the ungated branch. There is no root buffer
+in the block, and the top's last clock driver sees this load at the pin. It
+is about 60 fF, estimated from the eight CLK pins (4.3 fF each at the
+typical corner), the buffer's input (7.4 fF) and the wire to them. The
+timing models written for the repair layout of dcd9a84 give 9.6 fF. That
+figure does not apply to this tree, because in that layout the pin drove a
+single root buffer.
+
+The target for each tree's insertion delay is 3.5 ns at the slow corner,
+and the two trees' mean insertion delays are matched within 0.6 ns. On the
+extracted layout the own clock-tree check measures the core clock's
+insertion, from the pin to its registers and SRAM clock pins, as
+CLK-FIGURES-TBD at the slow corner, CLK-FIGURES-TBD at the typical corner
+and CLK-FIGURES-TBD at the fast corner, and the AXI clock's as
+CLK-FIGURES-TBD, CLK-FIGURES-TBD and CLK-FIGURES-TBD at the same corners.
+The top should therefore deliver the two pins with their edges aligned
+within its own clock skew budget for synchronous blocks, and allow for that
+insertion where it times paths into the block.
 
 Resets
 ------
 
-=========  ========  ==================  ===========================================
-pin        edge      minimum low time    effect
-=========  ========  ==================  ===========================================
-rst_n      west      4 ``clk`` cycles    core domain: every unit, the statistics
-                                         and the register file
-aresetn    south     4 ``aclk`` cycles   AXI domain: the AXI4-Lite slave and ``irq``
-=========  ========  ==================  ===========================================
+=========  ==================  ===========================================
+pin        minimum low time    effect
+=========  ==================  ===========================================
+rst_n      4 ``clk`` cycles    core domain: every unit, the statistics
+                               and the register file
+aresetn    4 ``aclk`` cycles   AXI domain: the AXI4-Lite slave and ``irq``
+=========  ==================  ===========================================
 
 Both pins are asynchronous inputs. Each passes through a two-stage
-synchronizer on its own clock, for assertion and for release, so the reset
-acts two edges after the pin changes. The resets are independent, and either
-can be applied alone, at any time:
+synchronizer on its own clock, for assertion and for release. The
+registers behind it take their reset at the third rising edge after the pin
+falls and leave it at the third rising edge after the pin rises. Both
+clocks must therefore run whenever a reset is applied. The resets are
+independent, and either can be applied alone at any time:
 
 * After ``rst_n`` is released, the core runs a 256-cycle initialization pass
   (``STATUS.init_done`` rises at its end). Until then framer bytes are
@@ -63,29 +117,27 @@ can be applied alone, at any time:
   that the core had already taken is still completed (a write takes effect, a
   clear-on-read clears) but gets no response.
 
-In ``test_mode`` both reset pins act directly, without the synchronizers.
+Port timing budgets
+-------------------
 
-Pins and timing budgets
------------------------
-
-=====================  =====  =========  =====================================  ==========
-interface              edge   clock      budget outside the block               load
-=====================  =====  =========  =====================================  ==========
-``fr_valid``,          west   clk        4.8 ns input delay                     
+=====================  =========  =====================================  ==========
+interface              clock      budget outside the block               load
+=====================  =========  =====================================  ==========
+``fr_valid``,          clk        4.8 ns input delay
 ``fr_chan``,
 ``fr_data``
-``vd_valid``,          east   clk        5.4 ns output delay, 5.4 ns input      10 fF
-``vd_data``,                             delay on ``vd_ready``
+``vd_valid``,          clk        5.4 ns output delay, 5.4 ns input      10 fF
+``vd_data``,                      delay on ``vd_ready``
 ``vd_ready``
-``s_axi_*``            south  aclk       12 ns each way                         20 fF
-``irq``                south  aclk       12 ns                                  20 fF
-``scan_en``,           north  shift      16 ns each way in shift mode           10 fF
+``s_axi_*``            aclk       12 ns each way                         20 fF
+``irq``                aclk       12 ns                                  20 fF
+``scan_en``,           shift      16 ns each way in shift mode           10 fF
 ``test_mode``,
 ``scan_in``,
 ``scan_out``
-``clk``, ``rst_n``     west
-``aclk``, ``aresetn``  south
-=====================  =====  =========  =====================================  ==========
+``rst_n``,             shift      16 ns in shift mode, asynchronous in
+``aresetn``                       functional use
+=====================  =========  =====================================  ==========
 
 Every input is budgeted as driven by ``sky130_fd_sc_hd__buf_4``. Every output
 is driven from a register of its own clock. The registers on port paths sit
@@ -121,15 +173,61 @@ that. Unlisted addresses return SLVERR.
 Power
 -----
 
-The block's supply pins ``VDD`` and ``VSS`` are its met5 horizontal straps,
-1.6 um wide with one of each net every 27.2 um, which run across the whole
-block and meet the top's straps. Signals use met1 to met4 only. The
-block holds its own static drop within 3% per rail (54 mV at 1.80 V) from
-its met5 pins to the cells, with 4 mW in every SRAM, so the top's drop adds
-to that. Estimated current at full load is about 29 mA per rail: about 13 mW
-of standard cells and 40 mW for the ten SRAMs. In idle (flags on every
-channel, AXI quiet) the standard cells take at most 15% of their full-load
-power. That holds while every enabled channel sees flags (see Known limits).
+Signals use met1 to met4 only. The supply grid has met1 rails under the
+cell rows, vertical met4 straps inside the block and horizontal met5 straps
+across it:
+
+=====  ==========  ======  =============  =======  ====================
+layer  direction   width   pitch per net  per net  first centres
+=====  ==========  ======  =============  =======  ====================
+met5   horizontal  1.6 um  27.2 um        81       VSS y = 24.48,
+                                                   VDD y = 38.08
+met4   vertical    1.6 um  54.28 um       49       VSS x = 23.69,
+                                                   VDD x = 50.83
+=====  ==========  ======  =============  =======  ====================
+
+The met5 straps are the block's ``VDD`` and ``VSS`` pins. They run across
+the whole core, from x = 10.12 to 2,663.86, and the two nets alternate
+13.6 um apart, up to VSS at y = 2,200.48 and VDD at y = 2,214.08. The met4
+straps are cut around the SRAMs and are not pins. Because met4 also carries
+signals, its straps are half as dense as the kit's default. Each SRAM's
+met4 supply stripes join the met5 straps that cross it, and the top makes no
+connection to the macros.
+
+The block holds its own static drop within 3% per rail (54 mV at 1.80 V)
+from its met5 pins to the cells, with 4 mW in every SRAM. The top's drop
+adds to that. The seventh whole sign-off run, on the repair layout of
+dcd9a84 (runs record Closure, section The seventh whole sign-off run),
+measured the drop below at 96.9 mW, the power of the workload run at the
+typical corner, with 74.9 mW of it in the SRAMs. Because the SRAM power
+rests on the kit's typical Liberty and the 4 mW per macro, the drop is an
+estimate as well.
+
+=====  =========  =========  =====================================
+rail   drop       drop (mV)  worst point
+=====  =========  =========  =====================================
+VDD    0.041%     0.738      Q0, at (2,262.05, 1,498.38)
+VSS    0.038%     0.69       Q1, at (2,262.05, 737.46)
+=====  =========  =========  =====================================
+
+Note that this figure assumed a feed over every met5 pin of each rail. The
+sign-off configuration names no feed points, and sign-off then holds all
+81 met5 pins of each rail at the ideal supply along their whole length.
+The top's own feed points are not yet given, and the drop with them has not
+been measured.
+
+The top must feed every met5 strap of both rails. met5 is the kit's top
+metal, and the abstract LEF obstructs it over the block from x = 10.12 to
+2,663.86 um. The top can therefore join the straps only at their ends, in
+the margins at the west and east edges, and the drop will then be higher
+than measured. For straps fed at both ends only, the design specification
+(Power grid) estimates about 5 mV at the worst point with about 29 mA per
+rail. At the sign-off run's 96.9 mW, about 54 mA per rail, the same estimate
+gives about 9 mV, still well within the block's 54 mV.
+
+In idle (flags on every channel, AXI quiet) the standard cells take at most
+15% of their full-load power. That holds while every enabled channel sees
+flags (see Known limits).
 
 SRAMs
 -----
@@ -146,63 +244,40 @@ macro                                     count  instances
                                                  (Q0, Q1)
 ========================================  =====  =============================
 
-Their supply pins (``vccd1``, ``vssd1``) connect to the block's grid, so the
-top makes no connection to them. The kit gives typical Liberty only, so the
-block's timing derates their arcs by 10%, and power and timing figures that
-rest on them are estimates. The macros have no reset and no built-in test;
-their contents are written by the initialization pass after each core reset.
-The block contains no other hard IP.
+Their supply pins (``vccd1``, ``vssd1``) connect to the block's grid. The
+kit gives typical Liberty only, so the block's timing derates their arcs by
+10%, and power and timing figures that rest on them are estimates. The
+macros have no reset and no built-in test, and their contents are written by
+the initialization pass after each core reset. The block contains no other
+hard IP.
 
-Scan
-----
+Test mode and scan
+------------------
 
 Full scan uses eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]`` on the
-north edge. The AXI domain's registers are on chains of their own. For shift,
-set ``test_mode`` and ``scan_en`` high and run both clocks at 25 MHz with the
-same edge alignment as in functional mode. ``test_mode`` enables every clock
-gate and makes both reset pins act directly. In functional use
-``test_mode`` and ``scan_en`` must be tied low.
+north edge. The AXI domain's registers are on chains of their own. For
+shift, set ``test_mode`` and ``scan_en`` high and run both clocks at 25 MHz
+with the same edge alignment as in functional mode. ``test_mode`` enables
+every clock gate and makes both reset pins act directly, without their
+synchronizers, and the tester drives the resets in step with the scan
+inputs. In functional use ``test_mode`` and ``scan_en`` must be tied low.
 
-What the top must provide
--------------------------
+Revisions and hand-off views
+----------------------------
 
-* ``clk`` and ``aclk`` from one generator, ``aclk`` = ``clk`` / 2, rising
-  edges aligned at the pins.
-* Resets with the minimum low times above, with both clocks running.
-* A buffer manager that keeps the ``vd_ready`` bound.
-* An AXI4-Lite master on ``aclk`` that waits at least 256 ``clk`` cycles
-  before timing out an access.
-* ``test_mode`` and ``scan_en`` low in functional use.
-* Power straps onto the block's met5 pins, with the top's own drop added to
-  the block's 3%.
+The base revision is for every customer. The change-order revision adds one
+register bit, ``CONTROL.discard_beyond`` (bit 1, reset 0). With the bit set,
+a fragment beyond its bundle's window counts as one loss and is discarded,
+and the window and the expected sequence number stay where they were. With
+the bit clear the revision behaves at every port exactly as the base, cycle
+for cycle. ``rst_n`` clears the bit and an AXI reset alone leaves it as it
+was. The change order's document, section What "discarded" means, gives
+the full rule.
 
-Known limits
-------------
-
-The block has these limits in both revisions. Software and the test
-procedures that drive it should allow for them.
-
-* Held fragments are released in the order of their holds, through one
-  queue for every rule, channel and bundle. A short delay held behind a long
-  one therefore waits for it. For example, a delay of 1.0 ms held just after
-  one of 5.0 ms leaves about 5.0 ms after its hold. With 512 fragments held,
-  further delays are not held but passed, and ``HOLD_OVERFLOW`` counts them
-  (design review, R27).
-* A repeat of a fragment that its bundle already received in order is
-  counted late, not duplicate, because the tracker keeps no record of the
-  numbers below the expected one. A link that repeats its frames therefore
-  shows up in the late counters. Keeping such a record would add to the
-  tracker's one-cycle window loop, which is the critical path of the block
-  (design review, R28).
-* One enabled channel that never sees a flag (a failed link sending all
-  ones) keeps the channel table's and the deframer's clock branches open on
-  every flag, about 2 mW more than the idle figure (design review, R25).
-
-Hand-off views
---------------
-
-``make handoff`` writes the views of the layout of record to
-``build/handoff``:
+The two revisions have the same outline, pins and SDC, and the same macro
+name (``kimberlite``). A chip takes one or the other. ``make handoff``
+writes the views of both, the base to ``build/handoff`` and the change order
+to ``build/handoff-eco``, with the same file names in each:
 
 ==========================  ==================================================
 file                        contents
@@ -210,9 +285,10 @@ file                        contents
 ``kimberlite.gds``          the layout
 ``kimberlite.lef``          abstract with pins and obstructions
 ``kimberlite.v``            the routed netlist
-``kimberlite_func.sdc``,    the constraints by mode; they source sign-off's
+``kimberlite_func.sdc``,    the constraints by mode, which source sign-off's
 ``kimberlite_shift.sdc``    SDC helpers for the port budgets
-``kimberlite_CORNER.spef``  parasitics with the kit's deck for the corner
+``kimberlite_CORNER.spef``  parasitics at each corner, extracted with the
+                            kit's maximum, nominal or minimum deck
 ``kimberlite_CORNER.lib``   timing model at ss_100C_1v60, tt_025C_1v80 and
                             ff_n40C_1v95, each written in a session of its own
 ==========================  ==================================================
@@ -220,6 +296,52 @@ file                        contents
 The timing models come from the functional SDC without its
 ``set_driving_cell`` (the script writes that copy beside them as
 ``kimberlite_func_views_CORNER.sdc``), since a timing model counts the
-driving cell into every input arc; the integrating top applies its own.
+driving cell into every input arc. The integrating top applies its own.
 The SRAMs have typical views only, so arcs through them are estimates at
 the slow and fast corners.
+
+What the top must provide
+-------------------------
+
+* ``clk`` and ``aclk`` from one generator, ``aclk`` = ``clk`` / 2, rising
+  edges aligned at the pins.
+* A clock tree that ends at the ``clk`` pin at (0.40, 1,118.26) on met3 and
+  drives its load of about 60 fF.
+* Resets with the minimum low times above, with both clocks running.
+* A buffer manager that keeps the ``vd_ready`` bound.
+* An AXI4-Lite master on ``aclk`` that waits at least 256 ``clk`` cycles
+  before timing out an access.
+* ``test_mode`` and ``scan_en`` low in functional use.
+* A feed to both ends of every met5 strap of ``VDD`` and ``VSS``, with the
+  top's own drop added to the block's 3%.
+
+Known limits
+------------
+
+The block has these limits in both revisions. Software and the test
+procedures that drive it should allow for them.
+
+* A repeat of a fragment that its bundle already received in order is
+  counted late, not duplicate, because the tracker keeps no record of the
+  numbers below the expected one. For example, with an expected number of
+  1000, fragment 1000 moves it to 1001, and the same fragment again is
+  late. A link that repeats
+  its frames therefore shows up in the late counters. Keeping such a record
+  would add to the tracker's one-cycle window loop, which is the critical
+  path of the block (design review, R28).
+* Held fragments are released in the order of their holds, through one
+  queue for every rule, channel and bundle. A short delay held behind a long
+  one therefore waits for it. For example, a delay of 1.0 ms held just after
+  one of 5.0 ms leaves about 5.0 ms after its hold. With 512 fragments held,
+  further delays are not held but passed with the rule's hit set, and
+  ``HOLD_OVERFLOW`` counts them (design review, R27).
+* One enabled channel that never sees a flag (a failed link sending all
+  ones) keeps the channel table's and the deframer's clock branches open on
+  every flag of every channel. That costs about 2 mW more than the idle
+  figure, which is a hand estimate that no run has measured (design review,
+  R25). Clearing the channel's enable bit removes it from the gates' enables.
+
+In the change-order revision with ``discard_beyond`` set, a bundle whose
+sender jumps more than 63 numbers ahead is never moved again by its
+fragments, which stay beyond the window or late. Software must restart such
+a bundle with ``BUNDLE_COMMAND``.
