@@ -69,23 +69,25 @@ The two clocks must come from one generator, with the rising edges of
 times all paths between them as synchronous and has no synchronizer between
 the domains, so an offset between the pins adds directly to those paths.
 
-The eight unit clock gates (``sdlclkp_4``, one at the root of each unit's
-branch) sit beside the ``clk`` pin, and the pin drives them directly,
-together with one ``clkbuf_16`` for the ungated branch. There is no root buffer
-in the block, and the top's last clock driver sees this load at the pin. It
-is about 60 fF, estimated from the eight CLK pins (4.3 fF each at the
-typical corner), the buffer's input (7.4 fF) and the wire to them. The
-timing models written for the repair layout of dcd9a84 give 9.6 fF. That
-figure does not apply to this tree, because in that layout the pin drove a
-single root buffer.
+In the layout of record (the repair layout of dcd9a84) the ``clk`` pin
+drives one root buffer, and its timing models give the pin 9.6 fF. The
+flow of this revision builds a different tree, not yet signed off, in which
+the eight unit clock gates (``sdlclkp_4``, one at the root of each unit's
+branch) sit beside the ``clk`` pin and take the clock from it directly,
+together with one ``clkbuf_16`` for the ungated branch. The top's last
+clock driver then sees about 60 fF at the pin, estimated from the eight CLK
+pins (4.3 fF each at the typical corner), the buffer's input (7.4 fF) and
+the wire to them.
 
 The target for each tree's insertion delay is 3.5 ns at the slow corner,
 and the two trees' mean insertion delays are matched within 0.6 ns. On the
-extracted layout the own clock-tree check measures the core clock's
-insertion, from the pin to its registers and SRAM clock pins, as
-CLK-FIGURES-TBD at the slow corner, CLK-FIGURES-TBD at the typical corner
-and CLK-FIGURES-TBD at the fast corner, and the AXI clock's as
-CLK-FIGURES-TBD, CLK-FIGURES-TBD and CLK-FIGURES-TBD at the same corners.
+extracted layout of record the own clock-tree check measures the core
+clock's insertion, from the pin to its registers and SRAM clock pins, as
+3.35 to 4.02 ns at the slow corner (mean 3.61 ns), at most 2.21 ns at the
+typical corner and 1.43 ns at the fast corner, and the AXI clock's latest
+as 3.73, 2.01 and 1.33 ns at the same corners, with the two means 0.10 ns
+apart at the slow corner. The slow-corner insertion is over the target
+(runs record Clock tree).
 The top should therefore deliver the two pins with their edges aligned
 within its own clock skew budget for synchronous blocks, and allow for that
 insertion where it times paths into the block.

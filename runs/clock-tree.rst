@@ -198,3 +198,121 @@ stopped in the incremental global route (runs record Closure). Insertion
 stays 0.5 ns over the 3.5 ns limit at the slow corner: the tree still has
 the root stage, the unit gate, two or three distribution levels, the leaf
 gate and its buffer.
+
+Where the time goes on the dcd9a84 tree
+---------------------------------------
+
+``scripts/clock_stages.tcl`` walks the clock path of the earliest and the
+latest sink back to the pin and prints each stage. On the repair layout of
+dcd9a84 with the seventh sign-off run's extracted parasitics (func, slow
+corner), cell, fanout, load, input slew, cell delay and wire delay in ns::
+
+  latest sink u_deframer/u_d1/u_macro/clk1 at 4.018 ns
+  clock_clk_root_1         clkbuf_16   9  307.4 fF  0.107  0.533  0.078   0.614
+  clock_clk_free           clkbuf_8   12   92.1 fF  0.494  0.583  0.006   1.275
+  clock_delay_unit (2)     clkbuf_1    1          0.259  0.581          1.862
+  clock_clk_free_top_3     clkbuf_16   3  184.3 fF  0.327  0.524  0.041   2.387
+  clock_clk_free_level1_2  clkbuf_16  27  283.2 fF  0.305  0.583  0.138   3.011
+  clock_clk_free_leaf_7    clkbuf_4    1    3.4 fF  0.504  0.423  0.000   3.572
+  clock_delay_leaf         clkbuf_1    1    4.4 fF  0.058  0.175  0.000   3.748
+  clock_clk_free_sinks_7   clkbuf_4    1   10.3 fF  0.101  0.269  0.000   4.017
+
+  earliest sink u_deframer/u_channel_table/g_entry[62].config_entry[7] at 3.348 ns
+  clock_clk_root_1         clkbuf_16   9  307.4 fF  0.107  0.533  0.077   0.614
+  u_table_gate (unit)      sdlclkp_4   1   11.3 fF  0.494  0.488  0.000   1.179
+  ..._top_0                clkbuf_16  16  240.4 fF  0.098  0.481  0.033   1.661
+  ..._level2_0             clkbuf_16  10  131.0 fF  0.381  0.503  0.013   2.197
+  ..._level1_6             clkbuf_16   1   18.4 fF  0.223  0.304  0.001   2.513
+  ..._level0_63            clkbuf_16   5   27.7 fF  0.065  0.242  0.001   2.756
+  g_entry[62] config gate  sdlclkp_4   1    8.0 fF  0.077  0.320  0.000   3.078
+  leaf buffer              clkbuf_16   3   40.6 fF  0.084  0.269  0.001   3.347
+
+The earliest sink already passes eight stages: the root buffer and its
+1,300 um wire (0.61 ns), the unit gate (0.49 ns), four distribution levels
+(1.53 ns), the leaf gate and the leaf buffer (0.59 ns). Two of the levels
+drive a single short wire and cost 0.55 ns between them, and the leaf buffer
+exists only to hold the clock-pin slew. The latest sink is the same free
+branch that the closure moved, with a stand-in, two delay stages, a leaf
+buffer and a second ``clkbuf_4`` in front of one SRAM pin.
+
+Second structure: the tree from the pin
+---------------------------------------
+
+The design specification (Clock tree and scan) now budgets the tree stage
+by stage. The structure that the budget was written for:
+
+* The unit gates stand beside the pin and take the clock from it directly,
+  so the root buffer and its wire go. The wire into the die is part of each
+  unit's top stage.
+* Each leaf gate (or the ``clkbuf_4`` in place of one) drives at most 8
+  sinks within 45 um directly, with no leaf buffer.
+* Top wires over 1,800 um get a repeater halfway.
+* The tree-stage balance measures a legal placement in every round (delay
+  stages measured where they were inserted read 0.15 ns and 0.25 ns once
+  spread), and delays a top wire only as far as its latest leaf allows.
+* The routing stage rebalances on global-route parasitics, two rounds for
+  the top wires and two for the leaves, each followed by an incremental
+  global route. Delay stages move both ways against the median.
+
+The structure was chosen at the tree stage on the placed database of
+757dc97 (the same placement as this commit's, whose floorplan DEF is
+identical), slow corner, met3 placement estimate, before legalization,
+core clock (earliest, median and latest sink in ns):
+
+=======================================================  =====  ======  ======
+tree stage trial                                         early  median  latest
+=======================================================  =====  ======  ======
+unit gates at the pin, leaves as before (gate, buffer)   2.778  3.249   3.432
+one buffer per group above level 0                       2.606  3.572   3.968
+leaves of 8 sinks in 50 um driven by the gate            2.454  3.137   3.400
+leaves of 10 sinks in 70 um (tt pin slew 180 ps)         2.451  3.124   3.334
+8 in 45 um, top wires balanced on their latest leaf      2.978  3.092   3.283
+the same with groups of 24 above level 0                 2.988  3.117   3.351
+root buffer and unit gates halfway to the sinks' centre  3.062  3.179   3.412
+root buffer and unit gates at the sinks' centre          3.267  3.379   3.556
+=======================================================  =====  ======  ======
+
+A quick global route of three of these tree-stage databases (no repair)
+gave a latest sink of 3.441 ns with the gates at the pin, 3.502 ns halfway
+and 3.753 ns at the centre, so the gates stay at the pin. Leaves of 10 sinks
+in 70 um put 240 clock pins over 150 ps at the typical corner on the
+estimate, against none (worst 140 ps) at 8 in 45 um.
+
+The first full tree stage with these settings then read 3.9 ns at global
+route on a free-branch leaf that had 8 delay stages: they had been
+measured stacked at one point and then spread by legalization. With
+legalization in every balance round and the global-route rebalance, the
+routing stage of this commit gives (``make clock-grt``, func, global-route
+parasitics):
+
+==========================  ==========  ==========  ==========
+figure (ns)                 tree stage  global      limit
+                            (estimate)  route
+==========================  ==========  ==========  ==========
+core, earliest sink         3.249       3.162
+core, mean                  3.372       3.393
+core, latest sink           3.515       3.732       3.5
+core skew                   0.266       0.569       0.6
+AXI, latest sink            3.414       3.520       3.5
+typical corner, core skew               0.472       0.6
+==========================  ==========  ==========  ==========
+
+The latest sink at global route is again an SRAM clock pin at the far end
+of the free branch (S2's read clock), 2,600 um from the pin::
+
+  clock_clk_free          clkbuf_16  12   49.6 fF  0.325  0.391  0.001  0.642
+  delay stages (2)        clkbuf_1                        0.489         1.133
+  clock_clk_free_top_8    clkbuf_16   2  373.7 fF  0.224  0.530  0.289  1.663
+  repeater_8              clkbuf_16   3  296.5 fF  0.765  0.814  0.053  2.765
+  level1_7                clkbuf_16   1   47.4 fF  0.470  0.451  0.002  3.269
+  delay stage             clkbuf_1    1    4.5 fF  0.108  0.198  0.000  3.469
+  leaf_19 (stand-in)      clkbuf_4    1    8.5 fF  0.101  0.262  0.000  3.732
+
+Its two top stages cost 1.69 ns with their wires, against 1.0 ns in the
+budget: the global route reads the long wires 0.3 ns slower than the
+estimate, and 0.69 ns of delay stages remain on the path because the
+rebalance moves them in steps of one stage within a window of 0.15 ns. The
+gated branches' latest sinks lie between 3.46 and 3.72 ns. The latest sink
+has no margin against 3.2 ns at global route, so by the plan this tree
+should not have been routed; it was routed anyway, to measure how far the
+extracted figures move from the global route's, and the result is below.

@@ -247,3 +247,27 @@ base's does (core clock 4.018 ns and 0.670 ns of skew at the slow corner).
 Not run on the ECO layout: idle power and the four-state simulation of the
 patched RTL. ``runs/eco-layout.png`` now shows this layout.
 
+
+The beyond-window gate beside its tap
+-------------------------------------
+
+``eco/eco.tcl`` now places ``eco_beyond_window_gate`` at the driver of the
+loop net that it taps (``outside_window``, the ``or2_2`` above) before the
+legalization, instead of halfway between its inputs and its loads, so the
+tapped net gains a pin and a few microns of wire rather than 160 um. The
+rest of the script is unchanged. On the same repair layout of dcd9a84
+(script of commit b677165, ``make eco`` steps run by hand on a copy of that
+build, then ``signoff run signoff/kimberlite_eco.toml``)::
+
+  ECO: 0 cells of the base moved
+  ECO after the change: setup 0.464 ns, hold 0.047 ns, slew violations 5, capacitance violations 0
+  ECO: 0 new cells sized up, 4 buffers beside drivers
+  ECO after the slew step: setup 0.464 ns, hold 0.047 ns, slew violations 0, capacitance violations 0
+  SIGNOFF FAIL kimberlite_eco (not signed off): 30 passed; failed: slack; not applicable: rebuilt, levels, faults
+  fail pending/setup/func/ss_100C_1v60: nothing fails under the pending row kimberlite_eco:slack:setup/func/ss_100C_1v60: remove the row
+
+The only failure is the pending row itself: no path misses any more, and
+the worst setup is the base's own (+0.0146 ns, the channel table's
+written-gate enable), hold +0.0436 ns, 37 cells added (33 for the change,
+4 slew buffers), none of the base moved. The row is gone from
+signoff/pending, and the run was repeated without it (below).

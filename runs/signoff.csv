@@ -24,17 +24,17 @@ kimberlite_eco,bench_idle_end_ns,415746
 kimberlite_eco,bench_idle_start_ns,175746
 kimberlite_eco,bench_load_end_ns,656754
 kimberlite_eco,bench_load_start_ns,52434
-kimberlite_eco,cell_area_um2,837089
+kimberlite_eco,cell_area_um2,837099
 kimberlite_eco,core_area_um2,5.87559e+06
 kimberlite_eco,die_area_um2,5.97859e+06
 kimberlite_eco,excepted_endpoints,28
 kimberlite_eco,exceptions,8
-kimberlite_eco,hold_slack_ns,0.043651
+kimberlite_eco,hold_slack_ns,0.043644
 kimberlite_eco,max_delays_ns,6
 kimberlite_eco,moved_cells_pct,0
 kimberlite_eco,period_ns,12
-kimberlite_eco,power_mw,96.9423
-kimberlite_eco,setup_slack_ns,-0.005262
+kimberlite_eco,power_mw,96.9416
+kimberlite_eco,setup_slack_ns,0.014638
 kimberlite_eco,synth_cells,46866
 kimberlite_eco,timed_endpoints,61732
-kimberlite_eco,wire_length_um,4.51279e+06
+kimberlite_eco,wire_length_um,4.51297e+06

@@ -53,63 +53,82 @@ that layout.
 The change order (CONTROL[1], `discard_beyond`) is delivered as patches in
 `eco/` and as a layout ECO on the layout of record (`make eco`, runs record
 Change order layout). Its figures come from the ECO script of commit
-99dd0bc on the repair layout of dcd9a84 and its own sign-off run
-(`signoff/kimberlite_eco.toml`, the same limits, `make eco-signoff
-SIGNOFF_FLAGS=--record`, figures in runs/signoff.csv under
-`kimberlite_eco`), which ended `SIGNOFF FAIL kimberlite_eco (not signed off):
-29 passed; failed: slack`:
+b677165, which places the change's beyond-window gate beside the loop net
+that it taps, on the repair layout of dcd9a84, and its own sign-off run
+(`signoff/kimberlite_eco.toml`, the same limits, `signoff run
+signoff/kimberlite_eco.toml -j 8 --record` on a checkout of 07891cd, figures
+in runs/signoff.csv under `kimberlite_eco`), which ended `SIGNOFF PASS
+kimberlite_eco: 30 passed`:
 
 | target | specification | measured | status |
 |---|---|---|---|
-| function | the changed RTL | the patched bench passes its nine runs, on the RTL and the layout netlist; equiv proves all registers against the patched RTL's netlist | met |
-| size | at most 150 cells added, at most 2% of instances moved | 36 cells added (33 for the change, 3 slew buffers), 1 replaced, no cell of the base moved | met (frozen check and goals) |
-| clock tree and scan | tree frozen; the flop on CONTROL's clock leaf and an existing chain | frozen check passes with the one new sink; the flop follows inject_enable in its chain, and the scan-shift check passes on all 13,425 flops | met |
-| timing | as the base | setup -0.005 ns on one endpoint, a tracker loop path of the base (loop_sequence[16] to update_window[71], +0.259 ns in the base) whose net the change's beyond-window gate now loads; hold +0.044 ns; no slew or capacitance miss; clock insertion 4.018 ns and skew 0.670 ns at the slow corner, as the base (own check) | setup open by 5 ps |
+| function | the changed RTL | the patched bench passes its runs on the RTL and the layout netlist; equiv proves all registers against the patched RTL's netlist | met |
+| size | at most 150 cells added, at most 2% of instances moved | 37 cells added (33 for the change, 4 slew buffers), 1 replaced, no cell of the base moved | met (frozen check and goals) |
+| clock tree and scan | tree frozen; the flop on CONTROL's clock leaf and an existing chain | frozen check passes with the one new sink | met |
+| timing | as the base | setup +0.015 ns (the base's own worst path); the tracker loop's worst +0.06 ns and the tapped path +0.21 ns (+0.26 ns in the base; own query with the run's parasitics and 5% derates); hold +0.044 ns; no slew or capacitance miss | met |
 | layout | as the base | routing clean, no antenna miss, LVS passes, DRC clean | met |
 
-CI (`.ci/run`) passed on a clean clone of commit dcd9a84 (36 minutes). The
-commits after it change the change order's ECO script and the records.
+CI (`.ci/run`) passed on a clean clone of commit dcd9a84 (36 minutes), and
+on a clean clone of the two-lane CI of this session's branch (39 minutes,
+commit cbb213c). The commits since change the flow after placement, the
+change order's script and checks, the records and the documents.
 
 ## Status
 
 Signed off: the block `kimberlite`, on the repair layout of commit dcd9a84
-(`SIGNOFF PASS kimberlite: 29 passed`, seventh whole sign-off run).
+(`SIGNOFF PASS kimberlite: 29 passed`, seventh whole sign-off run), and the
+change order on that layout (`SIGNOFF PASS kimberlite_eco: 30 passed`).
+
+The flow of this commit is not the one that made the layout of record. It
+builds a new clock tree (unit gates beside the clock pin, leaf gates that
+drive their sinks directly, a rebalance on global-route parasitics), keeps
+0.6 ns of setup margin on the tracker loop in its repairs, and fixes the
+outline as numbers. Its first routed run is recorded in the runs record
+Clock tree; it has no sign-off run yet, and `make signoff` on this commit
+builds that tree, not the layout of record.
 
 Closed: the RTL at full size with its bench, coverage and mutants; the
 Murphi models; constraints by mode; the flow through placement with the
-floorplan check and the early sign-off run, which CI runs; own clock trees
-with cloned leaf gates; the closure stage with sign-off's extraction and the
-repair stage on its routing (one set of shared procedures); setup, hold,
+floorplan check and the early sign-off run, which CI runs; the closure stage
+with sign-off's extraction and the repair stage on its routing; setup, hold,
 slew, capacitance and antennas at sign-off; routing, DRC and LVS clean; the
-own checks run by `make signoff`, of which the floorplan, four-state, scan
-shift and idle-power checks pass; the hand-off views (`make handoff`); the
-change order's RTL, bench and document patches, whose bench passes in CI,
-and its layout ECO but for 5 ps of setup.
+floorplan, four-state, scan shift and idle-power own checks; the change
+order's RTL, bench and document patches and its layout ECO, signed off.
 
 Open:
 
-* Clock insertion at the slow corner is 4.018 ns against 3.5 ns (mean
-  3.607 ns), and the core clock's skew 0.670 ns against 0.6 ns (own check).
-  The skew is one leaf, D1's read clock, which the closure's new route made
-  about 0.4 ns later than the closure's balance saw; the rest lie within
-  0.564 ns. A post-route step that removes its delay stage stopped in the
-  incremental global route (GRT-0703) and is not in the flow. The insertion
-  needs a shallower tree: the root stage, the unit gate, two or three
-  distribution levels, the leaf gate and its buffer (runs record Clock
-  tree).
+* Clock insertion and skew. On the layout of record the core clock reaches
+  its latest sink 4.018 ns after the pin at the slow corner (limit 3.5 ns,
+  mean 3.607 ns) with 0.670 ns of skew (limit 0.6 ns), own check. The new
+  tree of this commit's flow reads 3.732 ns latest, 3.393 ns mean and
+  0.569 ns of skew at global route, so it misses the plan's 3.2 ns at that
+  stage too; the long wires from the west pin to the east SRAMs cost 0.7 ns
+  more than the stage budget (runs record Clock tree, design specification
+  Clock tree and scan). Two structures have been routed and both miss.
+* The tracker loop keeps +0.07 ns of setup in the base of record, not the
+  0.6 ns that the plan keeps for the change order (review table R7). This
+  commit's closure and repair hold that margin as a setup target on the
+  window update registers; its effect is not yet measured on a routed base.
+* Release 1.0 has not been made: the base is not closed, so neither the
+  release run from a clean checkout nor `signoff run --release` has run.
+* CI takes 39 minutes against an aim of 20, nearly all of it timing-driven
+  global placement. Running the checks beside the flow saved nothing.
 * Setup at the slow corner has 15 ps of margin (the channel table's written
   gate), the typical corner's clock pin slew 144.57 ps against 150 ps, and
   idle power 14.5% against 15%: all met, none with much to spare.
 * The cell count is a third above the statement of work's estimate, mostly
   the 256-entry channel table in flip-flops that the plan calls for.
-* The change order's layout misses setup by 5 ps on one endpoint (runs
-  record Change order layout): a tracker loop net that its beyond-window
-  gate loads from 160 um away (the path lost 0.26 ns). Its first run on this
-  base, without the slew step, met setup by 0.9 ps and broke the slew limit
-  on 8 pins; with the slew step, which cleared those, the worst is 6 ps
-  lower.
-* The change order's own checks ran the scan shift and the clock tree, but
-  not idle power or the four-state simulation of the patched RTL.
+
+Known limits of the design (integration notes, Known limits): held
+fragments are released in the order of their holds through one queue, so a
+short delay held behind a long one leaves with it (1.0 ms held just after
+5.0 ms leaves after 5.0 ms), and once 512 fragments are held further delays
+pass and are counted in `HOLD_OVERFLOW` (review table R27); a repeat of a
+fragment that its bundle already received in order is counted late, not
+duplicate, because the tracker keeps no record below the expected number
+and the one-cycle window loop is not changed in this revision (R28); one
+enabled channel that never sees a flag keeps the lookup-free enables high
+in idle (R25).
 
 ## Layout of the repository
 
@@ -144,7 +163,8 @@ make model       # the Murphi models (outside CI, about four minutes)
 make signoff     # every stage to GDS with the closure and repair stages, the layout picture, the sign-off run and the own checks, then the change order's layout, sign-off run and own checks
 make eco-bench   # the change order's patched bench
 make eco         # the change order's layout on the layout of record
-make handoff     # GDS, LEF, netlist, SDC, and SPEF and Liberty at each corner of the layout of record
+make handoff     # GDS, LEF, netlist, SDC, and SPEF and Liberty at each corner, for the layout of record (build/handoff) and the change order (build/handoff-eco)
+make clock-grt   # clock-tree figures and stage table on the global-route parasitics
 ```
 
 `make signoff-run SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a
