@@ -59,7 +59,7 @@ marks), injector (rules, hold queue and verdict queue) and registers.
      - serious
      - The 0.6 ns of loop slack kept for the change order is less than one derated mux2 at the slow corner (0.62 to 0.83 ns), so the changed revision would miss 12.0 ns.
      - The loop ends in a keep mux whose select is decoded early, and the change order adds one term to that select. The routed base keeps 1.5 ns on the select and 0.6 ns on the loop.
-     - routed base timing report of the keep select and the loop; the change order's sign-off
+     - routed base timing report of the keep select and the loop; the change order's sign-off. The base of record (repair layout of dcd9a84) keeps only +0.07 ns on the loop (``update_window[87]``) and +0.26 ns on the path that the change taps; the change order's layout passes sign-off with +0.06 and +0.21 ns there once its gate stands beside the tapped net (runs record Change order layout). The loop's 0.6 ns is now a setup target of the tree stage's, the closure's and the repair stage's timing repair, not yet measured on a routed base.
    * - R8
      - serious
      - ``irq`` registered on the core clock but budgeted on ``aclk`` is launched at 12 ns and captured at 24 ns with 12 ns outside, about -1.5 ns.
@@ -182,12 +182,12 @@ models after the reviews:
      - serious
      - Worked from Liberty at the loads that the plan states, the stage budget is short at the slow corner. The four fixed-load stages come to 0.31 ns over their rows (pin to unit gate 0.33 against 0.25 ns, unit gate 0.69 against 0.55 ns, level 0 0.40 against 0.35 ns, leaf gate 0.49 against 0.45 ns). The hold queue and verdict queue sit 2,250 to 2,600 um from the clock pin, beyond the 2,000 um budgeted for a top wire, so their latest sinks reach 3.33 to 3.41 ns at the tree stage with 0.15 fF/um of wire, and 3.63 to 3.71 ns with the 0.3 ns kept for routing. The group size above level 0 is not stated, so the number of levels, each about 0.5 ns, is open. These are hand estimates.
      - The budget and the leaf rule are set from the measured tree.
-     - TBD-RUN
+     - tree stage and global route of this revision's flow (runs record Clock tree, section Second structure): 3.515 ns latest on the estimate and 3.732 ns at global route, so the finding stands; the measured stages replace the budget's estimates there. Open.
    * - R30
      - serious
      - The plan holds clock-pin slew within 150 ps at the typical corner, but an sdlclkp_4 reaches 150 ps at about 47 fF, and 8 reset scan flops on 180 um of wire are 46 to 56 fF (0.149 to 0.174 ns). The unit gates' CLK pins see 0.172 ns from the SDC's buf_4 on 60 fF, and the node buffers at the end of a 2,000 to 2,600 um top wire see 0.38 to 0.48 ns. Under a clock-path slew limit in the SDC, every pin of the tree would have to meet it at the slow corner, where the leaves alone reach about 0.25 ns.
      - The budget and the leaf rule are set from the measured tree. Note that the SDC sets no clock-path transition limit, and that the sign-off clock-pin slew check reads the sinks, which are the register and SRAM clock pins at the typical corner, not the CLK pins of the clock gates themselves. Its report on an earlier layout lists 0 of 13,428 such pins over.
-     - TBD-RUN
+     - tree stage estimate of this revision's flow at the typical corner: worst sink 140 ps with 8 sinks in 45 um, against 180 ps (240 pins over) with 10 in 70 um (runs record Clock tree); sign-off's clock-pin slew check on a routed layout of this tree has not run yet.
    * - R31
      - serious
      - The enable table opens the deframer pipeline and tracker branch gates for no term of the initialization pass. If these gates also clocked the SRAMs and their write ports, D0, D1 and T0 to T2 would keep their power-up contents. A bundle that reads as synchronized with expected 0x3A9F12 would class its first fragment 0x000010 late, or slide and count millions of losses, and the first frame on each channel would start from a random CRC and fail its FCS.
@@ -202,7 +202,7 @@ models after the reviews:
      - minor
      - The plan counts the clock root as adding to idle and full load alike. With 1.2 mW idle against 9.4 mW at full load, that leaves at most 0.25 mW for the always-running part of the clock, since (1.2 + X) / (9.4 + X) must stay at or below 0.15. The free branch (stand-in buffer, free top and level-0 buffers, clkbuf_4 leaves, the unit gates' latches and the delay stages, and about 4,100 um of wire to the sweep interval counter and the hold-queue tick counter) is about 0.6 mW at the typical corner by hand, which gives 18% under that accounting. The result then rests on the gated branches' clock power at full load, which the plan does not give.
      - The budget and the leaf rule are set from the measured tree.
-     - TBD-RUN
+     - own idle-power check on the layout of record and on its change-order layout: 14.5% of full load (3.998 against 27.614 mW, and 3.999 against 27.615 mW). Not yet measured on a layout of this revision's tree.
 
 R22 to R26 come from a review of the changed clock plan (unit gates at the
 root point, cloned leaf gates, the lookup-free branch-gate enables).
