@@ -271,3 +271,21 @@ the worst setup is the base's own (+0.0146 ns, the channel table's
 written-gate enable), hold +0.0436 ns, 37 cells added (33 for the change,
 4 slew buffers), none of the base moved. The row is gone from
 signoff/pending, and the run was repeated without it (below).
+
+The repeated run (``signoff run signoff/kimberlite_eco.toml -j 8 --record``
+on a checkout of 07891cd, the same ECO layout) and ``make
+eco-own-checks``, which now runs the four-state simulation of the patched
+RTL and idle power on the ECO layout as well::
+
+  SIGNOFF PASS kimberlite_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+  FOURSTATE PASS
+  SCAN SHIFT PASS
+  idle-power: idle at 14.5% of full load, limit 15%
+  FAIL eco-own-checks: clock-tree
+
+The clock-tree check fails as the base's does (core clock 4.018 ns latest
+and 0.669 ns of skew at the slow corner, AXI clock 3.730 ns). With the
+run's slow-corner parasitics and 5% derates, an own query reads the tracker
+loop's worst endpoint at +0.06 ns (``update_window[87]``, +0.07 ns in the
+base) and the path that the change taps at +0.21 ns (``update_window[71]``,
++0.26 ns in the base). ``runs/eco-layout.png`` shows this layout.
