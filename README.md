@@ -67,6 +67,7 @@ kimberlite_eco: 30 passed`:
 | clock tree and scan | tree frozen; the flop on CONTROL's clock leaf and an existing chain | frozen check passes with the one new sink | met |
 | timing | as the base | setup +0.015 ns (the base's own worst path); the tracker loop's worst +0.06 ns and the tapped path +0.21 ns (+0.26 ns in the base; own query with the run's parasitics and 5% derates); hold +0.044 ns; no slew or capacitance miss | met |
 | layout | as the base | routing clean, no antenna miss, LVS passes, DRC clean | met |
+| own checks | as the base | `make eco-own-checks`: four-state simulation of the patched RTL and scan shift through every chain pass; idle power 14.5% of full load (3.998 against 27.615 mW); the clock-tree check fails as the base's (4.018 ns, skew 0.669 ns) | clock tree open |
 
 CI (`.ci/run`) passed on a clean clone of commit dcd9a84 (36 minutes), and
 on a clean clone of the two-lane CI of this session's branch (39 minutes,
