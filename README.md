@@ -80,6 +80,14 @@ Signed off: the block `kimberlite`, on the repair layout of commit dcd9a84
 (`SIGNOFF PASS kimberlite: 29 passed`, seventh whole sign-off run), and the
 change order on that layout (`SIGNOFF PASS kimberlite_eco: 30 passed`).
 
+Hand-off views of both revisions (GDS, abstract LEF, netlist, SDC by mode,
+and SPEF and Liberty at each corner, each corner in a session of its own)
+were written from the layout of record and its change-order layout with
+the recipe of `make handoff` (`handoff_views` in the flow's make file), run
+by hand on a copy of that build, since `make handoff` on this commit would
+first rebuild the layout with this commit's flow. Every corner's session
+reported its views written.
+
 The flow of this commit is not the one that made the layout of record. It
 builds a new clock tree (unit gates beside the clock pin, leaf gates that
 drive their sinks directly, a rebalance on global-route parasitics), keeps
