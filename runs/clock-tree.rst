@@ -316,3 +316,66 @@ gated branches' latest sinks lie between 3.46 and 3.72 ns. The latest sink
 has no margin against 3.2 ns at global route, so by the plan this tree
 should not have been routed; it was routed anyway, to measure how far the
 extracted figures move from the global route's, and the result is below.
+
+Routed, with the closure and repair stages
+------------------------------------------
+
+The tree was routed, closed and repaired with the flow of commit e74b1c7
+(its flow scripts unchanged since 8416f6d), and ``make signoff-run`` and
+``make own-checks`` ran on the repair layout::
+
+  SIGNOFF FAIL kimberlite (not signed off): 27 passed; failed: clocks, electrical
+  fail slew/func/ss_100C_1v60: 30 pins over; worst clock_u_injector_u_rules_gate_u_cell_level1_019963/A 1.642 ns (at most 1)
+  fail port_skew/func/ss_100C_1v60/core_clk: 0.56473 ns (at most 0.5), u_injector/u_hold_queue/occupancy[8]$_SDFFE_PN0P_/CLK at 3.792, mean 3.228; 7 of 134 port registers over
+
+Slack passes at every corner in both modes, and with more margin than on
+the layout of record; the clock tree does not:
+
+==================================  ==============  ==============
+figure                              dcd9a84 repair  this tree
+==================================  ==============  ==============
+setup, slow corner (ns)             +0.015          +0.225
+hold (ns)                           +0.044          +0.027
+tracker loop, slow corner (ns)      +0.07           +0.557
+clock-pin slew, typical (ps)        144.57          134.59
+core clock earliest sink (ns)       3.348           2.939
+core clock mean (ns)                3.607           3.389
+core clock latest sink (ns)         4.018           4.039
+core clock skew, slow (ns)          0.670           1.100
+core clock skew, typical (ns)       0.371           0.655
+AXI clock latest sink (ns)          3.730           3.323
+clock-tree pins over 1.0 ns         0               30
+cell area (um2)                     836,743         892,639
+power, workload (mW)                96.94           118.13
+==================================  ==============  ==============
+
+(clock figures from the own clock-tree check, func, extracted; the loop's
+from the repair stage's report on its extracted parasitics for this tree
+and from an own query for the layout of record). The latest sink is again
+at the far end of the free branch, the hold queue's prescaler::
+
+  clock_clk_free          clkbuf_8    12   59.0 fF  0.286  0.430  0.001  0.652
+  delay stage             clkbuf_1     1   18.4 fF  0.177  0.419  0.001  1.071
+  clock_clk_free_top_10   clkbuf_16    2  340.6 fF  0.355  0.494  0.414  1.567
+  repeater_10             clkbuf_16    8  250.2 fF  0.895  0.799  0.059  2.779
+  level1_9                clkbuf_4     2   42.5 fF  0.409  0.532  0.003  3.370
+  level0_3                clkbuf_4     5   27.5 fF  0.217  0.393  0.001  3.767
+  leaf_21 (stand-in)      clkbuf_4     2    5.3 fF  0.150  0.272  0.000  4.039
+
+Three causes show here. The closure sizes the free branch's buffers to
+their load, a step written for the old tree's idle power, and it turned
+this branch's lower levels into ``clkbuf_4`` (1.06 ns for two levels that
+took 0.7 ns at global route). The routed top wire is 0.41 ns of wire delay
+on its own, against 0.29 ns at global route, and its repeater then sees a
+0.9 ns slew. And the injector's rule unit has a top wire of 16 level-1
+buffers that no repeater splits (under 1,800 um), whose far end reached
+1.64 ns of slew once extracted. The tree also costs 56,000 um2 of cells and
+21 mW at full load, mostly the 4,073 leaf gates.
+
+This second structure therefore misses as well: routed, it is no better at
+the latest sink than the first, and worse in skew, though its mean is
+0.22 ns lower and the tracker loop keeps nearly its planned margin. The
+layout of record stays the repair layout of dcd9a84. The next structure
+would keep the gates at the pin but split every top wire by load rather
+than by distance, route the top wires first under a non-default rule, and
+leave the free branch's buffer sizes alone.

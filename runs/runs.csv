@@ -31,3 +31,6 @@ closure,repair stage of dcd9a84 on its closure (seventh full sign-off run; SIGNO
 eco,change order ECO on the dcd9a84 repair layout without the slew step (electrical failed on 8 pins),signoff,0.000859,,0.043651,,0,837064
 eco,change order ECO on the dcd9a84 repair layout; slew step sizing new cells (development copy; parasitics electrical slack and antenna groups),signoff,-0.005286,,0.043651,,,
 eco,change order ECO of 99dd0bc on the dcd9a84 repair layout; slew step with buffers (record run),signoff,-0.005262,,0.043651,,0,837089
+clock-tree,second structure (unit gates at the pin) at global route of the flow of 8416f6d: core latest 3.732 ns skew 0.569 ns,grt,-0.01,,0.10,,,
+clock-tree,second structure routed with closure and repair (flow of e74b1c7; SIGNOFF FAIL on clocks and electrical: 30 clock-tree pins over 1.0 ns; own check latest 4.039 ns skew 1.100 ns),signoff,0.2245,,0.0271,,0,892639
+eco,change order ECO of b677165 on the dcd9a84 repair layout; beyond-window gate beside its tap (SIGNOFF PASS kimberlite_eco: 30 passed),signoff,0.014638,,0.043644,,0,837099

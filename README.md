@@ -69,9 +69,8 @@ kimberlite_eco: 30 passed`:
 | layout | as the base | routing clean, no antenna miss, LVS passes, DRC clean | met |
 | own checks | as the base | `make eco-own-checks`: four-state simulation of the patched RTL and scan shift through every chain pass; idle power 14.5% of full load (3.998 against 27.615 mW); the clock-tree check fails as the base's (4.018 ns, skew 0.669 ns) | clock tree open |
 
-CI (`.ci/run`) passed on a clean clone of commit dcd9a84 (36 minutes), and
-on a clean clone of the two-lane CI of this session's branch (39 minutes,
-commit cbb213c). The commits since change the flow after placement, the
+CI (`.ci/run`) passed on a clean clone of commit e74b1c7 in 39 minutes
+(`ci: 3 passed, 0 failed`). The commits since change the flow after placement, the
 change order's script and checks, the records and the documents.
 
 ## Status
@@ -92,9 +91,9 @@ The flow of this commit is not the one that made the layout of record. It
 builds a new clock tree (unit gates beside the clock pin, leaf gates that
 drive their sinks directly, a rebalance on global-route parasitics), keeps
 0.6 ns of setup margin on the tracker loop in its repairs, and fixes the
-outline as numbers. Its first routed run is recorded in the runs record
-Clock tree; it has no sign-off run yet, and `make signoff` on this commit
-builds that tree, not the layout of record.
+outline as numbers. Its routed run failed sign-off on the clock tree (runs record
+Clock tree), and `make signoff` on this commit builds that tree, not the
+layout of record.
 
 Closed: the RTL at full size with its bench, coverage and mutants; the
 Murphi models; constraints by mode; the flow through placement with the
@@ -108,16 +107,23 @@ Open:
 
 * Clock insertion and skew. On the layout of record the core clock reaches
   its latest sink 4.018 ns after the pin at the slow corner (limit 3.5 ns,
-  mean 3.607 ns) with 0.670 ns of skew (limit 0.6 ns), own check. The new
-  tree of this commit's flow reads 3.732 ns latest, 3.393 ns mean and
-  0.569 ns of skew at global route, so it misses the plan's 3.2 ns at that
-  stage too; the long wires from the west pin to the east SRAMs cost 0.7 ns
-  more than the stage budget (runs record Clock tree, design specification
-  Clock tree and scan). Two structures have been routed and both miss.
+  mean 3.607 ns) with 0.670 ns of skew (limit 0.6 ns), own check. This
+  commit's flow builds a second structure (unit gates beside the pin, leaf
+  gates driving their sinks, a rebalance on global-route parasitics). It
+  read 3.732 ns latest and 0.569 ns of skew at global route, against the
+  plan's 3.2 ns there, and routed with the closure and repair stages it
+  reached 4.039 ns latest, 3.389 ns mean and 1.100 ns of skew, and failed
+  sign-off's clocks and electrical checks (`SIGNOFF FAIL kimberlite: 27
+  passed`, 30 clock-tree pins over 1.0 ns of slew, port skew 0.565 ns),
+  though setup improved to +0.225 ns and the tracker loop to +0.557 ns.
+  The long top wires from the west pin to the east and south-east SRAMs
+  and the closure's sizing of the free branch are the causes (runs record
+  Clock tree). Both structures miss, so the layout of record stays.
 * The tracker loop keeps +0.07 ns of setup in the base of record, not the
   0.6 ns that the plan keeps for the change order (review table R7). This
   commit's closure and repair hold that margin as a setup target on the
-  window update registers; its effect is not yet measured on a routed base.
+  window update registers, and reached +0.557 ns on the second structure's
+  routed layout, which is not signed off.
 * Release 1.0 has not been made: the base is not closed, so neither the
   release run from a clean checkout nor `signoff run --release` has run.
 * CI takes 39 minutes against an aim of 20, nearly all of it timing-driven
