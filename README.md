@@ -34,6 +34,7 @@ that layout.
 | hold | 50 ps uncertainty, fast corner too | +0.044 ns worst (fast corner, func and shift) | met |
 | flag to verdict, uncontended | at most 8 cycles | 7 cycles | met (sign-off goals) |
 | throughput | one fragment per cycle | 1000 fragments per kcycle over 256 back-to-back closes | met (sign-off goals) |
+| outline | die area 5,960,000 to 5,990,000 um2, fixed at RTL freeze | die 2673.98 x 2235.84 um, 5,978,591 um2 (now set as numbers in the floorplan settings; figure of the change order's sign-off run) | met |
 | starting utilization | 46%, aspect 1:1 to 1.5:1 | 46.01%, core 2653.74 x 2214.08 um, aspect 1.199 | met (floorplan check) |
 | clock skew | 0.6 ns | core clock 0.670 ns at the slow corner (one leaf, D1's read clock, at 4.018 ns; the rest within 0.564 ns), 0.371 typical, 0.221 fast; AXI 0.076 (own check, extracted) | open |
 | clock insertion | 3.5 ns | core clock 4.018 ns at the slow corner (mean 3.607), 2.212 typical, 1.432 fast; AXI 3.730 slow (own check, extracted) | open |
