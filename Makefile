@@ -72,14 +72,29 @@ ci:
 	echo "ci: $$passed passed, $$(echo $$failed | wc -w) failed"; \
 	if [ -n "$$failed" ]; then echo "FAIL ci:$$failed"; exit 1; fi
 
-# Layout, sign-off run and own checks. Each step after the layout runs even
-# when one before it fails, so that every miss is reported.
+# Layout, sign-off run and own checks, in two lanes once the layout stands:
+# the base's picture, sign-off run and own checks, and beside them the
+# change order's layout, sign-off run and own checks (eight threads each).
+# Each step runs even when one before it fails, so that every miss is
+# reported, and each lane's log is printed whole when the lane ends.
+SIGNOFF_LANES = $(BUILD)/signoff-lanes
+
 signoff: layout
-	@failed=""; \
-	for target in layout-image signoff-run own-checks eco-signoff eco-own-checks; do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "FAIL signoff:$$failed"; exit 1; fi
+	@rm -rf $(SIGNOFF_LANES)
+	@mkdir -p $(SIGNOFF_LANES)
+	@lane() { \
+	  name=$$1; shift; failed=""; \
+	  for target in "$$@"; do \
+	    $(MAKE) --no-print-directory $$target >> $(SIGNOFF_LANES)/$$name.log 2>&1 || failed="$$failed $$target"; \
+	  done; \
+	  echo "$$failed" > $(SIGNOFF_LANES)/$$name.failed; \
+	  { flock 9; echo; echo "signoff: $$name lane log"; cat $(SIGNOFF_LANES)/$$name.log; } 9> $(SIGNOFF_LANES)/print.lock; \
+	}; \
+	lane base layout-image signoff-run own-checks & \
+	lane eco eco-signoff eco-own-checks & \
+	wait; \
+	failed="$$(cat $(SIGNOFF_LANES)/base.failed 2>/dev/null || echo ' base lane')$$(cat $(SIGNOFF_LANES)/eco.failed 2>/dev/null || echo ' eco lane')"; \
+	if [ -n "$$(echo $$failed)" ]; then echo "FAIL signoff:$$failed"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)/*

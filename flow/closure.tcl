@@ -53,40 +53,11 @@ foreach port [concat [all_inputs] [all_outputs]] {
 source $::env(KML_FLOW)/route_global.tcl
 remove_fillers
 
-# The free branch's buffers (the part of the core tree above no gate, which
-# switches in idle too) are sized to their extracted load: a clkbuf_4 below
-# 40 fF and a clkbuf_8 below 120 fF. The tree stage gave every one a
-# clkbuf_16, and most drive a single SRAM clock pin or one buffer of the
-# level below. On the 757dc97 closure, a static trial with the idle trace
-# cut the cells' idle power at the typical corner by 0.62 mW (57 buffers),
-# and moved the slow corner's earliest and latest core sinks from 3.514 and
-# 4.129 ns to 3.550 and 4.117 ns, but the input stage's registers, which
-# launch the channel table's gate enables, by +0.23 ns. The rebalance below
-# then works on the new arrivals, and the gate-enable step after it. A rule
-# that allowed each buffer 20 ps more delay at its loads sized 69 buffers
-# and was run through the whole closure on the same base: setup -0.211 ns
-# and 47 pins over the slew limit, against -0.034 ns and 39 with this rule
-# (runs record Closure).
-proc size_free_branch {} {
-  set sized 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match *clock_clk_free* [$inst getName]]} continue
-    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__clkbuf_16"} continue
-    set net [lindex [get_nets -of_objects [get_pins [$inst getName]/X]] 0]
-    set load [expr {[$net capacitance [sta::cmd_scene] max] * 1e12}]
-    if {$load < 0.04} {
-      set next sky130_fd_sc_hd__clkbuf_4
-    } elseif {$load < 0.12} {
-      set next sky130_fd_sc_hd__clkbuf_8
-    } else {
-      continue
-    }
-    $inst swapMaster [[ord::get_db] findMaster $next]
-    incr sized
-  }
-  utl::report "Closure: $sized free-branch clock buffers sized to their load"
-}
-size_free_branch
+# The free branch's buffers (the part of the core tree above no gate)
+# keep the tree stage's clkbuf_16. The first tree's closure sized them to
+# their extracted load for idle power; on the tree of commit e74b1c7 that
+# made two levels of the free branch clkbuf_4 and put its latest sink
+# 0.36 ns later (runs record Clock tree).
 
 # Clock arrivals rebalanced with the extracted parasitics at the slow
 # corner, first the top wires by their latest leaf, then the leaves. One
@@ -267,7 +238,7 @@ utl::report "Closure: [llength $changed] new or resized cells, $nets nets routed
 foreach port [concat [all_inputs] [all_outputs]] {
   unset_dont_touch [get_nets [get_name $port]]
 }
-global_route -allow_congestion -congestion_iterations 30
+global_route -allow_congestion -congestion_iterations 30 -resistance_aware
 repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 

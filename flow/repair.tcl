@@ -35,7 +35,7 @@ foreach inst [$block getInsts] {
 
 source $::env(KML_FLOW)/route_global.tcl
 remove_fillers
-global_route -start_incremental
+global_route -start_incremental -resistance_aware
 
 # Slew: the driver of every pin within 15% of the limit steps up in size
 # until its net's pins are within that, or no larger size is left. Sizing
@@ -161,7 +161,7 @@ foreach net $nets {
   }
 }
 utl::report "Repair: [llength $changed] new or resized cells, [llength $nets] nets routed again"
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion -resistance_aware
 set route_args [list -output_drc $::env(REPORTS_DIR)/repair_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 

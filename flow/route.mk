@@ -8,6 +8,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(KML_FLOW)/route_global.tcl
 export POST_GLOBAL_ROUTE_TCL = $(KML_FLOW)/route_post.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
+# Resistance-aware layer assignment. Without it the global router put long
+# runs of the clock tree's top wires on met1 and met2 (up to 925 um of met2
+# and 449 um of met1 on one top wire of the e74b1c7 tree, whose routed wire
+# then cost 0.41 ns), although clock nets are given met3 and met4. Every
+# global_route call in the hooks passes the flag too, since each call sets
+# it anew.
+export ENABLE_RESISTANCE_AWARE = 1
+
 # Timing repair at global route runs in the POST hook. The stock repair's
 # incremental route stops on any overflow, and four GCells at D1's read-port
 # edge (2.1 um into a GCell row) kept an overflow of one track after repair.

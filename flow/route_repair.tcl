@@ -14,9 +14,9 @@ foreach level {top top leaf leaf} {
   foreach port {clk aclk} {
     rebalance $port $level max 0.5 0.2 3
   }
-  global_route -start_incremental
+  global_route -start_incremental -resistance_aware
   detailed_placement
-  global_route -end_incremental -allow_congestion \
+  global_route -end_incremental -allow_congestion -resistance_aware \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_$level.rpt
 }
 
@@ -25,17 +25,17 @@ foreach level {top top leaf leaf} {
 # macro edge is reported here and settled by detailed routing.
 estimate_parasitics -global_routing
 repair_design_helper
-global_route -start_incremental
+global_route -start_incremental -resistance_aware
 detailed_placement
-global_route -end_incremental -allow_congestion \
+global_route -end_incremental -allow_congestion -resistance_aware \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing_helper -setup
 repair_timing_helper -hold
-global_route -start_incremental
+global_route -start_incremental -resistance_aware
 detailed_placement
-global_route -end_incremental -allow_congestion \
+global_route -end_incremental -allow_congestion -resistance_aware \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
