@@ -93,7 +93,10 @@ foreach port {clk aclk} {
   balance_leaves $port 3
 }
 
-# AXI root delayed to the core clock's mean arrival
+# AXI root delayed towards the core clock's mean arrival, stopping within
+# 0.3 ns below it. The means may differ by 0.6 ns, and an AXI tree delayed
+# to the core's mean reached its latest sink 3.515 ns after the pin at global
+# route (commit 6124856), over the insertion limit.
 proc arrival_difference {} {
   legalize
   source $::env(KML_FLOW)/clock_parasitics.tcl
@@ -102,7 +105,7 @@ proc arrival_difference {} {
 
 set difference [arrival_difference]
 set added 0
-while {$difference > 0.15 && $added < 24} {
+while {$difference > 0.3 && $added < 24} {
   set loads {}
   foreach iterm [[[[ord::get_db_block] findBTerm aclk] getNet] getITerms] {
     if {[$iterm getIoType] eq "INPUT"} {
