@@ -247,7 +247,11 @@ global_route -allow_congestion -congestion_iterations 30 -resistance_aware
 # which a new global route puts on met3 and met4. As at the routing stage:
 # the top wires by their latest leaf, then the leaves, two rounds each, each
 # legalized with only the new cells free and routed again incrementally,
-# then hold repaired on the new arrivals.
+# then hold repaired on the new arrivals. Delay stages are only added here:
+# removing buffers once the global router holds routes crashed OpenROAD in
+# GlobalRouter::removeNet (SIGSEGV inside remove_buffers, in the second leaf
+# round of the release run of commit 508535c), so remove_buffers is stood in
+# for during these rounds and a late wire or leaf keeps its stages.
 proc legalize_new {before} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -271,6 +275,10 @@ proc cell_names {} {
   return $names
 }
 
+rename remove_buffers remove_buffers_stock
+proc remove_buffers {args} {
+  utl::report "Closure: [llength $args] late delay stages kept"
+}
 foreach level {top top leaf leaf} {
   estimate_parasitics -global_routing
   set names [cell_names]
@@ -281,6 +289,8 @@ foreach level {top top leaf leaf} {
   legalize_new $names
   global_route -end_incremental -allow_congestion -resistance_aware
 }
+rename remove_buffers {}
+rename remove_buffers_stock remove_buffers
 estimate_parasitics -global_routing
 set names [cell_names]
 repair_timing -hold -hold_margin 0.05
