@@ -79,16 +79,24 @@ $(CLOSURE_RESULTS)/6_final.gds: $(CLOSURE_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=closure do-gds
 
 # Repair: the last misses of the closure layout fixed by ECO on its routing,
-# only the changed nets routed again. This variant is the layout of record,
-# which sign-off reads and the change order starts from.
+# only the changed nets routed again, in two passes. The second pass's
+# variant is the layout of record, which sign-off reads and the change order
+# starts from.
+REPAIR_FIRST_RESULTS := $(FLOW_WORK)/results/sky130hd/kimberlite/repair_first
 REPAIR_RESULTS := $(FLOW_WORK)/results/sky130hd/kimberlite/repair
 
 repair: $(REPAIR_RESULTS)/6_final.gds
 
-$(REPAIR_RESULTS)/6_1_fill.odb: $(CLOSURE_RESULTS)/6_final.gds flow/repair.tcl flow/closure_procs.tcl
+$(REPAIR_FIRST_RESULTS)/6_1_fill.odb: $(CLOSURE_RESULTS)/6_final.gds flow/repair.tcl flow/closure_procs.tcl
+	rm -rf $(REPAIR_FIRST_RESULTS) $(FLOW_WORK)/logs/sky130hd/kimberlite/repair_first \
+	  $(FLOW_WORK)/reports/sky130hd/kimberlite/repair_first $(FLOW_WORK)/objects/sky130hd/kimberlite/repair_first
+	KML_REPAIR_SOURCE=closure $(ORFS) FLOW_VARIANT=repair_first RUN_SCRIPT=$(CURDIR)/flow/repair.tcl RUN_LOG_NAME_STEM=6_0_repair run
+	test -f $@
+
+$(REPAIR_RESULTS)/6_1_fill.odb: $(REPAIR_FIRST_RESULTS)/6_1_fill.odb
 	rm -rf $(REPAIR_RESULTS) $(FLOW_WORK)/logs/sky130hd/kimberlite/repair $(FLOW_WORK)/reports/sky130hd/kimberlite/repair \
 	  $(FLOW_WORK)/objects/sky130hd/kimberlite/repair
-	$(ORFS) FLOW_VARIANT=repair RUN_SCRIPT=$(CURDIR)/flow/repair.tcl RUN_LOG_NAME_STEM=6_0_repair run
+	KML_REPAIR_SOURCE=repair_first $(ORFS) FLOW_VARIANT=repair RUN_SCRIPT=$(CURDIR)/flow/repair.tcl RUN_LOG_NAME_STEM=6_0_repair run
 	test -f $@
 
 $(REPAIR_RESULTS)/6_final.gds: $(REPAIR_RESULTS)/6_1_fill.odb

@@ -9,8 +9,20 @@
 # Registers keep their size, so that no clock net is routed again. The
 # other cells stay locked and every other net keeps its wires; the changed
 # nets are routed again incrementally, with the flow's antenna rounds after.
+#
+# The stage runs twice. The first pass starts from the closure, the second
+# from the first pass's layout and extraction: the first pass's own new
+# routes can move a path by 0.1 ns (D1's read address, -0.074 ns after a
+# first pass that had sized it to +0.024 ns).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../closure/6_final.odb ../closure/6_1_fill.sdc
+set source [expr {[info exists ::env(KML_REPAIR_SOURCE)] ? $::env(KML_REPAIR_SOURCE) : "closure"}]
+if {$source eq "closure"} {
+  load_design ../closure/6_final.odb ../closure/6_1_fill.sdc
+  set source_spef closure
+} else {
+  load_design ../$source/6_1_fill.odb ../$source/6_1_fill.sdc
+  set source_spef repair
+}
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -19,11 +31,11 @@ source $::env(KML_FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $::env(KML_FLOW)/closure_procs.tcl
 
-# The closure extracted this database after writing it, with sign-off's
-# decks. No extraction runs here ahead of write_db, since it drops the
-# router's minimum-area patches.
+# The closure (or the first pass) extracted this database after writing
+# it, with sign-off's decks. No extraction runs here ahead of write_db,
+# since it drops the router's minimum-area patches.
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/../closure/closure_$corner.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/../$source/${source_spef}_$corner.spef
 }
 report_state repair "before"
 report_loop repair "before"
