@@ -239,67 +239,6 @@ foreach port [concat [all_inputs] [all_outputs]] {
   unset_dont_touch [get_nets [get_name $port]]
 }
 global_route -allow_congestion -congestion_iterations 30 -resistance_aware
-
-# Clock arrivals rebalanced once more, on this route's own global-route
-# parasitics, since the rebalance above read the routed base's wires, which
-# this route replaces. On the tree of commit 6124856 the base's incremental
-# routes had put 450 to 600 um of three top wires on met1 (one wire 0.39 ns),
-# which a new global route puts on met3 and met4. As at the routing stage:
-# the top wires by their latest leaf, then the leaves, two rounds each, each
-# legalized with only the new cells free and routed again incrementally,
-# then hold repaired on the new arrivals. Delay stages are only added here:
-# removing buffers once the global router holds routes crashed OpenROAD in
-# GlobalRouter::removeNet (SIGSEGV inside remove_buffers, in the second leaf
-# round of the release run of commit 508535c), so remove_buffers is stood in
-# for during these rounds and a late wire or leaf keeps its stages.
-proc legalize_new {before} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  source $::env(KML_FLOW)/padding.tcl
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-proc cell_names {} {
-  set names {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set names [$inst getName] 1
-  }
-  return $names
-}
-
-rename remove_buffers remove_buffers_stock
-proc remove_buffers {args} {
-  utl::report "Closure: [llength $args] late delay stages kept"
-}
-foreach level {top top leaf leaf} {
-  estimate_parasitics -global_routing
-  set names [cell_names]
-  foreach port {clk aclk} {
-    rebalance $port $level max 0.5 0.2 3
-  }
-  global_route -start_incremental -resistance_aware
-  legalize_new $names
-  global_route -end_incremental -allow_congestion -resistance_aware
-}
-rename remove_buffers {}
-rename remove_buffers_stock remove_buffers
-estimate_parasitics -global_routing
-set names [cell_names]
-repair_timing -hold -hold_margin 0.05
-global_route -start_incremental -resistance_aware
-legalize_new $names
-global_route -end_incremental -allow_congestion -resistance_aware
-estimate_parasitics -global_routing
-report_state closure "after the rebalance on its global route"
-report_loop closure "after the rebalance on its global route"
 repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 
