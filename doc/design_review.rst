@@ -8,8 +8,10 @@ the first plan, covering ordinary operation, limits and mode changes, and
 budgets. R15 to R18 come from the second review, of the later changes to the
 architecture, and R22 to R26 from a third review, of the changed clock plan.
 R27 and R28 come from a second review of the plan itself (its cases 5 and
-6), and R29 to R33 from a review of the clock plan as changed again, with
-the tree built from the clock pin. Every fix below is in the design
+6), R29 to R33 from a review of the clock plan as changed again, with
+the tree built from the clock pin, and R34 to R41 from a review of the
+clock plan once the tree's routing and rebalancing after the tree stage had
+changed. Every fix below is in the design
 specification or the interface specification, and no requirement was eased.
 
 The testbench runs named below are workload, idle, resets, deframer,
@@ -203,6 +205,46 @@ models after the reviews:
      - The plan counts the clock root as adding to idle and full load alike. With 1.2 mW idle against 9.4 mW at full load, that leaves at most 0.25 mW for the always-running part of the clock, since (1.2 + X) / (9.4 + X) must stay at or below 0.15. The free branch (stand-in buffer, free top and level-0 buffers, clkbuf_4 leaves, the unit gates' latches and the delay stages, and about 4,100 um of wire to the sweep interval counter and the hold-queue tick counter) is about 0.6 mW at the typical corner by hand, which gives 18% under that accounting. The result then rests on the gated branches' clock power at full load, which the plan does not give.
      - The budget and the leaf rule are set from the measured tree.
      - own idle-power check on the layout of record and on its change-order layout: 14.5% of full load (3.998 against 27.614 mW, and 3.999 against 27.615 mW). Not yet measured on a layout of this revision's tree.
+   * - R34
+     - serious
+     - The deframer pipeline's gate was taken to open only for bytes being accepted. With one frame open and flags on every other channel, the gate would close behind the closing flag at stage 1, and its descriptor would wait for the next data byte anywhere.
+     - No change, because the premise does not hold. The enable table (design specification, Idle power) also opens that gate for a byte in the read or update stage, an upper sequence write and a descriptor, and each unit gate's enable is given there. The review was given the clock section only.
+     - idle run: traffic on one link of every bundle, then flags on every channel, and every closed frame's verdict taken before the idle window starts; every run: each uncontended verdict exactly 7 cycles after its flag
+   * - R35
+     - serious
+     - From Liberty at the plan's loads, the unit gate takes 0.60 to 0.72 ns against 0.55, the pin net and level 0 are also over, and the latest sink comes to 3.01 to 3.44 ns against the budgeted 3.2 ns, which leaves as little as 0.06 ns for routing. A branch with two levels above level 0 reaches 3.41 to 3.91 ns.
+     - The finding stands in its conclusion. The unit gates drive 4 to 5 cells once delay stages stand in front of top buffers (39 to 44 fF, 0.53 to 0.55 ns), but the far top wires and their repeaters take 0.58 and 0.77 ns, and the latest sink at global route is 3.580 ns. Open.
+     - global route of this tree (runs record Clock tree, section Third structure): 3.580 ns latest, 3.35 ns on the far units' paths without delay stages; the development closure of 25ab755: 3.666 ns latest. Open.
+   * - R36
+     - serious
+     - Nothing keeps the port registers within 0.4 ns of their clock's mean. The ``vd_*`` registers on the east edge are natural late sinks, and a tree with 0.55 ns of skew can leave them 0.5 ns off the mean.
+     - No change to the plan. The own clock-tree check reports the port registers' spread against the mean at every corner and mode, and sign-off checks port skew. The second structure missed sign-off's port skew (0.565 ns, the hold queue's occupancy registers).
+     - own clock-tree check: 0.167 ns at global route of this tree, 0.246 ns on its routed base; the development closure of 25ab755: 0.280 ns; sign-off's port skew passed on its repair layout (clocks check)
+   * - R37
+     - minor
+     - The typical corner's 150 ps clock-pin slew holds only for a leaf net up to about 32 fF. Eight sinks within 45 um can need 200 to 250 um of wire, 0.16 to 0.18 ns.
+     - No change. Leaves are built as groups whose extent is at most 45 um, and sign-off's clock-pin slew check reads every sink at the typical corner.
+     - tree stage estimate: worst sink 140 ps (runs record Clock tree); second structure at sign-off 134.59 ps; sign-off's clocks check passed on the development repair layout of 25ab755
+   * - R38
+     - minor
+     - The plan does not say how the slew target is carried. A 150 ps clock-path limit in the SDC could not be met at the slow corner.
+     - No change. The SDC sets 1.0 ns on every pin, the tree included, which sign-off's electrical check reads at every corner, and the 150 ps target is sign-off's clock-pin slew check at the typical corner (R30).
+     - sign-off electrical and clocks checks; sign-off's electrical check passed on the development repair layout of 25ab755
+   * - R39
+     - minor
+     - A whole delay stage is 0.19 to 0.26 ns at the slow corner, so stages added until the 90th percentile is reached can push a leaf past the latest natural one, and stages held back leave up to 0.26 ns.
+     - The design specification now says that a wire may stay up to one stage short of its target and that the skew budget carries one stage.
+     - skew figures of the own clock-tree check at global route (0.455 ns) and on the 0.574 ns on the development closure of 25ab755
+   * - R40
+     - minor
+     - CONTROL's leaf may be full, so the change order's flop would be a ninth sink, and nothing stops the change order's run from moving delay stages on the frozen tree.
+     - No change (as R32). CONTROL's gate clocks one register, so the new flop makes two sinks. The change order's script moves no delay stage and resizes no clock cell, and the frozen check compares the tree.
+     - change order's sign-off run (frozen and clock-pin slew checks); the change order's script on the development repair layout of 25ab755: completed, no cell of the base moved (its sign-off run not made)
+   * - R41
+     - minor
+     - The plan counted only the free branch's delay stages as added idle clock load, but a delay stage moved in front of a unit gate and the AXI root delay switch in idle too.
+     - The design specification now counts all three.
+     - idle-power check: 8.7% at global route of this tree; not yet measured on a routed layout of this tree
 
 R22 to R26 come from a review of the changed clock plan (unit gates at the
 root point, cloned leaf gates, the lookup-free branch-gate enables).

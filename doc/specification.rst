@@ -488,15 +488,25 @@ at most 8 sinks within 45 um directly. That holds the clock pins' slew
 within 150 ps at the typical corner without a leaf buffer.
 
 Delay stages (``clkbuf_1``) then even out the arrivals at the slow corner.
-Each top wire gets whole stages until its latest leaf reaches the 90th
-percentile of the wires' latest leaves, and never more, so no delay stage
-pushes a leaf past the latest natural one. The leaves below are then
-brought up to the 90th percentile of the leaves. The AXI tree is built the
-same way from ``aclk`` on the south edge and delayed at its root to the core
-clock's mean arrival. After routing, the closure stage sizes the free
-branch's buffers to their load and moves the delay stages again on the
-extracted arrivals, and a delay stage alone below a gate whose enable is
-late moves in front of the gate.
+Each top wire gets as many whole stages as fit below the 90th percentile
+of the wires' latest leaves. A stage is 0.19 to 0.26 ns at the slow corner,
+so a wire can stay up to one stage short of that target, and the skew
+budget carries one stage for it. The leaves below are then brought to the
+90th percentile of the leaves in whole stages. The AXI tree is built the
+same way from ``aclk`` on the south edge and delayed at its root until its
+mean arrival is within 0.3 ns below the core clock's. Delayed all the way
+to the core's mean, its latest sink passed 3.5 ns.
+
+The tree's wires run on met3 and met4. Every global route of the flow is
+resistance-aware, since the router otherwise put long runs of top wires on
+met1 and met2, whose resistance is nearly six times met3's. Delay stages
+move again twice after the tree stage: at the routing stage on the global
+route, and in the closure stage on the routed base's extraction, where a
+delay stage alone below a gate whose enable is late also moves in front of
+the gate.
+The free branch's buffers stay ``clkbuf_16``: sizing them to their load, a
+step of the first tree for idle power, cost the free branch's latest sink
+0.36 ns in the second.
 
 The insertion delay is budgeted stage by stage at the slow corner, for the
 latest sink, with placement-estimate parasitics at the tree stage. The
@@ -518,15 +528,22 @@ latest sink                     3.20
 skew at the tree stage          0.45
 ==============================  ===========  =================================
 
+The built tree does not meet this budget. At global route the far units'
+top wire and its repeater take about 1.4 ns between them, against 1.0 ns,
+and a level-1 buffer fed by the repeater's slow edge takes 0.47 ns. The
+latest sink reads 3.58 ns there, with no 0.3 ns left for routing (runs
+record Clock tree).
+
 The insertion limit and the idle-power target pull against each other. A
 gate near the root stops the whole branch below it in idle, which the idle
 target needs, but it puts a slow latch-based cell and its fanout on every
 path. The budget settles this with one gate per unit at the pin and one at
 each leaf, and with no leaf buffer. Leaf gates drive their sinks directly,
 so a leaf costs one gate delay and nothing switches below a closed unit
-gate. The delay stages that balance the always-running free branch sit
-below its stand-in buffer, and they are the only cells that the budget adds
-to the idle clock load.
+gate. The cells that the budget adds to the idle clock load are the free
+branch's delay stages below its stand-in buffer, a delay stage that moved in
+front of a unit gate because the gate's enable was late, and the AXI tree's
+root delay. Each is a ``clkbuf_1`` or ``clkbuf_4`` switching a few fF.
 
 A unit gate beside the pin takes the clock about 2.8 ns before the
 registers that launch its enable do. Every unit gate's enable is therefore

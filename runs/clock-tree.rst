@@ -379,3 +379,142 @@ layout of record stays the repair layout of dcd9a84. The next structure
 would keep the gates at the pin but split every top wire by load rather
 than by distance, route the top wires first under a non-default rule, and
 leave the free branch's buffer sizes alone.
+
+Third structure: the tree's wires kept on met3 and met4
+--------------------------------------------------------
+
+The clock nets are given met3 and met4, but the routed base of the second
+structure (flow of e74b1c7) carried 100.7 mm of its 486 mm of clock wire on
+met1 and 131.8 mm on met2. The top wire of the free branch towards S2 alone
+had 398 um of met1 and 820 um of met2. The global router had put them there,
+and the detailed route followed its guides. Fresh global routes of the same
+tree-stage database, with the flow's layer settings and with the router's
+resistance-aware layer assignment, gave these guides on three top wires
+(met1 and met2 in um; a guide at each pin is about 12 um)::
+
+  top wire                              flow settings   resistance-aware
+  free branch to S2 (u_s2 ... top_8)    126 / 134       12 / 12
+  register file top_7                   184 / 283       12 / 12
+  tracker top_1                          60 /  60       60 / 60
+
+Every global route of the flow now runs resistance-aware (commit 6124856),
+and the closure leaves the free branch's buffers at ``clkbuf_16``. The tree
+itself is the second structure's: at the tree stage it reads the same. At
+global route (``make clock-grt`` figures, func, global-route parasitics):
+
+==========================  ==============  ==============  ==========
+figure (ns)                 second          third           limit
+==========================  ==============  ==============  ==========
+core, earliest sink         3.162           3.126
+core, mean                  3.393           3.334
+core, latest sink           3.732           3.580           3.5
+core skew                   0.569           0.455           0.6
+AXI, latest sink            3.520           3.515           3.5
+typical corner, core skew   0.472           0.300           0.6
+clock-tree slew, slow       --              0.788           1.0
+==========================  ==============  ==============  ==========
+
+The global route had no overflow. The latest sink is now a gated branch,
+the verdict queue's, 2,000 um east of the pin, with no delay stage above
+its leaf::
+
+  u_verdict_queue/u_queue_gate  sdlclkp_4   4   43.9 fF  0.319  0.549  0.001  0.796
+  ..._top_0                     clkbuf_16   1  274.4 fF  0.230  0.584  0.036  1.381
+  ..._repeater_0                clkbuf_16  16  381.3 fF  0.429  0.772  0.057  2.188
+  ..._level1_0                  clkbuf_16   1   26.4 fF  0.591  0.473  0.001  2.718
+  ..._level0_0                  clkbuf_16   7   47.4 fF  0.082  0.277  0.001  2.996
+  clock_delay_leaf              clkbuf_1    1    7.6 fF  0.104  0.239  0.000  3.237
+  g_entry[14] entry gate        sdlclkp_4   1    6.3 fF  0.158  0.343  0.000  3.580
+
+Every unit's latest sink lies between 3.47 and 3.58 ns, since the balance
+brings the units to the 90th percentile of their latest leaves. The far
+units' natural paths (no delay stage above the leaf) take about 3.35 ns, so
+this structure has no 0.3 ns in hand at global route. A trial that moved
+each repeater past halfway until its load matched its top buffer's
+(381 fF against 274 fF above) gave the same unit figures (3.43 to 3.58 ns)
+and is not kept. Idle power on the global-route database, with the slow
+corner's global-route parasitics and the typical cells, read 8.7% of full
+load (4.424 against 50.674 mW), so the free branch's larger buffers leave
+the idle target met.
+
+The routed base of this flow (detailed route of the same database,
+extracted with sign-off's deck at the slow corner) moved less than the
+second structure's, by about 0.1 ns, but its latest sink was a top wire of
+the tracker that still ran 600 um on met1 out of the pin's GCell row::
+
+  u_tracker/u_tracker_gate   sdlclkp_4   5   39.0 fF  0.303  0.527  0.001  0.762
+  clock_delay_unit           clkbuf_1    1    8.3 fF  0.209  0.295  0.000  1.058
+  ..._top_0                  clkbuf_16  15  386.6 fF  0.172  0.442  0.392  1.501
+  ..._level1_0               clkbuf_16   2   89.4 fF  0.902  0.643  0.009  2.536
+  clock_delay_leaf (3)       clkbuf_1                        0.738         3.282
+  read gate clone            sdlclkp_4   1    9.5 fF  0.209  0.377  0.001  3.660
+
+==========================  ==============  ==============
+figure (ns)                 global route    routed base
+==========================  ==============  ==============
+core, earliest sink         3.126           3.028
+core, mean                  3.334           3.348
+core, latest sink           3.580           3.660
+core skew                   0.455           0.632
+==========================  ==============  ==============
+
+Those met1 runs come from the routing stage's incremental routes, not from
+its first one: a fresh resistance-aware route of the tree-stage database
+left 2.5 mm of the top wires' long guides on met1 and met2, the routing
+stage's final database 4.4 mm. The rebalance moves top buffers when it
+legalizes the delay stages in front of them, and their wires are then
+routed again in what is left of met3 near the pin. The closure stage
+routes every net again, so its rebalance on the routed base's extraction
+would correct for wires that its own route no longer has. Commit 25ab755
+therefore made the closure rebalance once more on its own global route,
+ahead of its detailed route, and repair hold on the new arrivals. The AXI
+tree's root delay now stops within 0.3 ns below the core clock's mean,
+since delayed to the mean its latest sink passed 3.5 ns (commit 508535c).
+
+A development run of the closure and repair stages of commit 25ab755 on
+that routed base (the same placement as the release run below, with the
+AXI root delay of the earlier rule) gave, from the own check on the
+closure's extracted parasitics (func, slow corner):
+
+==========================  ==============  ==============  ==========
+figure (ns)                 routed base     closure         limit
+==========================  ==============  ==============  ==========
+core, earliest sink         3.028           3.092
+core, mean                  3.348           3.373
+core, latest sink           3.660           3.666           3.5
+core skew                   0.632           0.574           0.6
+port registers, spread      0.246           0.280           0.4
+clock-tree slew, slow       0.949           0.870           1.0
+==========================  ==============  ==============  ==========
+
+The rebalance on the closure's own route brought the skew within the limit,
+but the latest sink stays about 0.17 ns over it. The same rebalance delayed
+the channel-table registers that launch the deframer pipeline gate's
+enable, which missed its clock-gating check by 0.49 ns after the closure
+(-0.764 ns on the closure's extraction). The repair stage sized that path
+back (+0.024 ns before its new routes), and its rerouted nets left setup at
+-0.074 ns on D1's read address, whose clock arrives 0.22 ns before the
+launching input register's.
+
+A second pass of the repair stage on that repair layout, reading its own
+extraction, sized 5 cells, routed 10 nets again and ended at +0.074 ns of
+setup, +0.043 ns of hold and +0.694 ns on the tracker loop. The repair
+stage now runs twice (commit 5d5e37e).
+
+The rebalance on the closure's own route did not survive the release run's
+build, whose routed base differs from the development one only in the AXI
+tree. In its second leaf round, ``remove_buffers`` crashed OpenROAD::
+
+  Signal 11 received
+   2# grt::GlobalRouter::removeNet(odb::dbNet*)
+   3# odb::dbNet::destroy(odb::dbNet*)
+   4# odb::dbNet::mergeNet(odb::dbNet*)
+   5# rsz::UnbufferMove::removeBuffer(sta::Instance*)
+
+With delay stages only added in those rounds (commit 49dcd59) the
+incremental routes left congested guides, and detailed routing stopped::
+
+  [ERROR DRT-0352] Input route guides are congested.
+
+The closure is back to its rebalance on the routed base's extraction ahead
+of its new route (commit abec265), as it ran on the second structure.

@@ -34,3 +34,4 @@ eco,change order ECO of 99dd0bc on the dcd9a84 repair layout; slew step with buf
 clock-tree,second structure (unit gates at the pin) at global route of the flow of 8416f6d: core latest 3.732 ns skew 0.569 ns,grt,-0.01,,0.10,,,
 clock-tree,second structure routed with closure and repair (flow of e74b1c7; SIGNOFF FAIL on clocks and electrical: 30 clock-tree pins over 1.0 ns; own check latest 4.039 ns skew 1.100 ns),signoff,0.2245,,0.0271,,0,892639
 eco,change order ECO of b677165 on the dcd9a84 repair layout; beyond-window gate beside its tap (SIGNOFF PASS kimberlite_eco: 30 passed),signoff,0.014638,,0.043644,,0,837099
+clock-tree,third structure (resistance-aware global route) at global route of the release run's build (commit 508535c): core latest 3.576 ns skew 0.450 ns; AXI latest 3.380 ns,grt,-0.07,,0.10,0,,

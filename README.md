@@ -70,9 +70,9 @@ kimberlite_eco: 30 passed`:
 | layout | as the base | routing clean, no antenna miss, LVS passes, DRC clean | met |
 | own checks | as the base | `make eco-own-checks`: four-state simulation of the patched RTL and scan shift through every chain pass; idle power 14.5% of full load (3.998 against 27.615 mW); the clock-tree check fails as the base's (4.018 ns, skew 0.669 ns) | clock tree open |
 
-CI (`.ci/run`) passed on a clean clone of commit e74b1c7 in 39 minutes
-(`ci: 3 passed, 0 failed`). The commits since change the flow after placement, the
-change order's script and checks, the records and the documents.
+CI (`.ci/run`) passed on a clean clone of commit 508535c in 37 minutes
+(`ci: 3 passed, 0 failed`). The commits since change the closure and repair
+stages, which CI does not run, the records and the documents.
 
 ## Status
 
@@ -89,12 +89,15 @@ first rebuild the layout with this commit's flow. Every corner's session
 reported its views written.
 
 The flow of this commit is not the one that made the layout of record. It
-builds a new clock tree (unit gates beside the clock pin, leaf gates that
-drive their sinks directly, a rebalance on global-route parasitics), keeps
-0.6 ns of setup margin on the tracker loop in its repairs, and fixes the
-outline as numbers. Its routed run failed sign-off on the clock tree (runs record
-Clock tree), and `make signoff` on this commit builds that tree, not the
-layout of record.
+builds a third clock structure: the second structure's tree (unit gates
+beside the clock pin, leaf gates that drive their sinks directly), routed
+by a resistance-aware global router so that its top wires stay on met3 and
+met4, with the free branch's buffers left at ``clkbuf_16``, the AXI root
+delay stopped within 0.3 ns below the core clock's mean, and the repair
+stage in two passes. It keeps 0.6 ns of setup margin on the tracker loop in
+its repairs and fixes the outline as numbers. No layout of this flow has
+passed sign-off yet (runs record Clock tree, section Third structure), and
+`make signoff` on this commit builds it, not the layout of record.
 
 Closed: the RTL at full size with its bench, coverage and mutants; the
 Murphi models; constraints by mode; the flow through placement with the
@@ -108,27 +111,36 @@ Open:
 
 * Clock insertion and skew. On the layout of record the core clock reaches
   its latest sink 4.018 ns after the pin at the slow corner (limit 3.5 ns,
-  mean 3.607 ns) with 0.670 ns of skew (limit 0.6 ns), own check. This
-  commit's flow builds a second structure (unit gates beside the pin, leaf
-  gates driving their sinks, a rebalance on global-route parasitics). It
-  read 3.732 ns latest and 0.569 ns of skew at global route, against the
-  plan's 3.2 ns there, and routed with the closure and repair stages it
-  reached 4.039 ns latest, 3.389 ns mean and 1.100 ns of skew, and failed
-  sign-off's clocks and electrical checks (`SIGNOFF FAIL kimberlite: 27
-  passed`, 30 clock-tree pins over 1.0 ns of slew, port skew 0.565 ns),
-  though setup improved to +0.225 ns and the tracker loop to +0.557 ns.
-  The long top wires from the west pin to the east and south-east SRAMs
-  and the closure's sizing of the free branch are the causes (runs record
-  Clock tree). Both structures miss, so the layout of record stays.
+  mean 3.607 ns) with 0.670 ns of skew (limit 0.6 ns), own check. The
+  second structure (unit gates beside the pin) routed to 4.039 ns and
+  1.100 ns of skew and failed sign-off's clocks and electrical checks. Its
+  routed top wires ran up to 925 um on met2 and 449 um on met1, where the
+  global router had put them. The third structure keeps them on met3 and
+  met4 with resistance-aware routing: at global route of the release build
+  the core clock reads 3.576 ns latest and 0.450 ns of skew, AXI 3.380 ns,
+  and a development closure on the same placement 3.666 ns latest and
+  0.574 ns of skew. The far units' paths take about 3.35 ns with no delay
+  stage, so this structure has no room under 3.5 ns once routed. Three
+  structures miss the insertion limit (runs record Clock tree).
 * The tracker loop keeps +0.07 ns of setup in the base of record, not the
-  0.6 ns that the plan keeps for the change order (review table R7). This
-  commit's closure and repair hold that margin as a setup target on the
-  window update registers, and reached +0.557 ns on the second structure's
-  routed layout, which is not signed off.
-* Release 1.0 has not been made: the base is not closed, so neither the
-  release run from a clean checkout nor `signoff run --release` has run.
-* CI takes 39 minutes against an aim of 20, nearly all of it timing-driven
-  global placement. Running the checks beside the flow saved nothing.
+  0.6 ns that the plan keeps for the change order (review table R7). The
+  closure and repair stages hold that margin as a setup target on the
+  window update registers. On the development repair layout of the third
+  structure (25ab755's closure, two repair passes) the loop keeps
+  +0.694 ns, which is not signed off.
+* Release 1.0 has not been made. A release run started from a clean
+  checkout of 508535c with an empty build folder and reached its routed
+  base. Its closure stage then crashed OpenROAD (SIGSEGV in the global
+  router's net removal inside ``remove_buffers``), and with the closure's
+  second rebalance changed to add stages only, detailed routing stopped on
+  congested guides (DRT-0352). That rebalance is gone (commit abec265), and
+  the same build is being continued from its routed base with this
+  commit's flow. Neither `make handoff` for it nor `signoff run --release`
+  has run.
+* CI takes 37 minutes (clean clone of 508535c) against an aim of 20. Its
+  timing-driven global placement alone takes 30 minutes and runs on about
+  one core (122% CPU), so more threads in the flow lane cannot shorten it,
+  and the function checks already run beside it.
 * Setup at the slow corner has 15 ps of margin (the channel table's written
   gate), the typical corner's clock pin slew 144.57 ps against 150 ps, and
   idle power 14.5% against 15%: all met, none with much to spare.
