@@ -499,7 +499,34 @@ launching input register's.
 A second pass of the repair stage on that repair layout, reading its own
 extraction, sized 5 cells, routed 10 nets again and ended at +0.074 ns of
 setup, +0.043 ns of hold and +0.694 ns on the tracker loop. The repair
-stage now runs twice (commit 5d5e37e).
+stage now runs twice (commit 5d5e37e). A sign-off run on that development
+layout (``signoff run signoff/kimberlite.toml -D variant=repair2 -j 6``,
+without ``--record``) passed every check but the record, which compares
+with the figures of the layout of record::
+
+  SIGNOFF FAIL kimberlite (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+  fail cell_area_um2: 8.9088e+05, recorded as 8.3674e+05 (within 1.67e+04)
+  fail power_mw: 117.83, recorded as 96.941 (within 1.94)
+
+The own clock-tree check on its sign-off parasitics, func mode:
+
+==========================  ============  ============  ============
+figure (ns)                 slow          typical       fast
+==========================  ============  ============  ============
+core, earliest sink         3.093         1.680         1.086
+core, mean                  3.371         1.839         1.202
+core, latest sink           3.660         1.988         1.299
+core skew                   0.567         0.308         0.213
+port registers, spread      0.278         0.155         0.098
+clock-tree slew             0.871         0.565         0.405
+AXI, latest sink            3.319         1.797         1.189
+AXI skew                    0.130         0.085         0.060
+==========================  ============  ============  ============
+
+Only the core clock's insertion at the slow corner misses (3.660 ns against
+3.5 ns, at a channel-table configuration register). It is the best layout
+of the three structures, but the flow that made it (25ab755's closure) is
+not the committed one, for the reason below.
 
 The rebalance on the closure's own route did not survive the release run's
 build, whose routed base differs from the development one only in the AXI

@@ -35,3 +35,4 @@ clock-tree,second structure (unit gates at the pin) at global route of the flow 
 clock-tree,second structure routed with closure and repair (flow of e74b1c7; SIGNOFF FAIL on clocks and electrical: 30 clock-tree pins over 1.0 ns; own check latest 4.039 ns skew 1.100 ns),signoff,0.2245,,0.0271,,0,892639
 eco,change order ECO of b677165 on the dcd9a84 repair layout; beyond-window gate beside its tap (SIGNOFF PASS kimberlite_eco: 30 passed),signoff,0.014638,,0.043644,,0,837099
 clock-tree,third structure (resistance-aware global route) at global route of the release run's build (commit 508535c): core latest 3.576 ns skew 0.450 ns; AXI latest 3.380 ns,grt,-0.07,,0.10,0,,
+clock-tree,third structure: development closure (25ab755) and two repair passes on the release build's placement (sign-off without --record: all checks pass but record; own check core latest 3.660 ns skew 0.567 ns),signoff,0.073518,,0.042526,,0,890880
