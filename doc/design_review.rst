@@ -61,7 +61,7 @@ marks), injector (rules, hold queue and verdict queue) and registers.
      - serious
      - The 0.6 ns of loop slack kept for the change order is less than one derated mux2 at the slow corner (0.62 to 0.83 ns), so the changed revision would miss 12.0 ns.
      - The loop ends in a keep mux whose select is decoded early, and the change order adds one term to that select. The routed base keeps 1.5 ns on the select and 0.6 ns on the loop.
-     - routed base timing report of the keep select and the loop; the change order's sign-off. The base of record (repair layout of dcd9a84) keeps only +0.07 ns on the loop (``update_window[87]``) and +0.26 ns on the path that the change taps; the change order's layout passes sign-off with +0.06 and +0.21 ns there once its gate stands beside the tapped net (runs record Change order layout). The loop's 0.6 ns is now a setup target of the tree stage's, the closure's and the repair stage's timing repair, not yet measured on a routed base.
+     - routed base timing report of the keep select and the loop; the change order's sign-off. The base of record (repair layout of dcd9a84) keeps only +0.07 ns on the loop (``update_window[87]``) and +0.26 ns on the path that the change taps; the change order's layout passes sign-off with +0.06 and +0.21 ns there once its gate stands beside the tapped net (runs record Change order layout). The loop's 0.6 ns is now a setup target of the tree stage's, the closure's and the repair stage's timing repair. On the third structure's development layout (25ab755's closure with two repair passes, not signed off by the committed flow) the loop keeps +0.694 ns.
    * - R8
      - serious
      - ``irq`` registered on the core clock but budgeted on ``aclk`` is launched at 12 ns and captured at 24 ns with 12 ns outside, about -1.5 ns.
@@ -214,27 +214,27 @@ models after the reviews:
      - serious
      - From Liberty at the plan's loads, the unit gate takes 0.60 to 0.72 ns against 0.55, the pin net and level 0 are also over, and the latest sink comes to 3.01 to 3.44 ns against the budgeted 3.2 ns, which leaves as little as 0.06 ns for routing. A branch with two levels above level 0 reaches 3.41 to 3.91 ns.
      - The finding stands in its conclusion. The unit gates drive 4 to 5 cells once delay stages stand in front of top buffers (39 to 44 fF, 0.53 to 0.55 ns), but the far top wires and their repeaters take 0.58 and 0.77 ns, and the latest sink at global route is 3.580 ns. Open.
-     - global route of this tree (runs record Clock tree, section Third structure): 3.580 ns latest, 3.35 ns on the far units' paths without delay stages; the development closure of 25ab755: 3.666 ns latest. Open.
+     - global route of this tree (runs record Clock tree, section Third structure): 3.580 ns latest, 3.35 ns on the far units' paths without delay stages; the development layout of 25ab755's closure with two repair passes: 3.660 ns latest at sign-off's extraction. Open.
    * - R36
      - serious
      - Nothing keeps the port registers within 0.4 ns of their clock's mean. The ``vd_*`` registers on the east edge are natural late sinks, and a tree with 0.55 ns of skew can leave them 0.5 ns off the mean.
      - No change to the plan. The own clock-tree check reports the port registers' spread against the mean at every corner and mode, and sign-off checks port skew. The second structure missed sign-off's port skew (0.565 ns, the hold queue's occupancy registers).
-     - own clock-tree check: 0.167 ns at global route of this tree, 0.246 ns on its routed base; the development closure of 25ab755: 0.280 ns; sign-off's port skew passed on its repair layout (clocks check)
+     - own clock-tree check: 0.167 ns at global route of this tree, 0.246 ns on its routed base; the development layout of 25ab755's closure with two repair passes: 0.278, 0.155 and 0.098 ns at the slow, typical and fast corners, and sign-off's port skew passed (clocks check)
    * - R37
      - minor
      - The typical corner's 150 ps clock-pin slew holds only for a leaf net up to about 32 fF. Eight sinks within 45 um can need 200 to 250 um of wire, 0.16 to 0.18 ns.
      - No change. Leaves are built as groups whose extent is at most 45 um, and sign-off's clock-pin slew check reads every sink at the typical corner.
-     - tree stage estimate: worst sink 140 ps (runs record Clock tree); second structure at sign-off 134.59 ps; sign-off's clocks check passed on the development repair layout of 25ab755
+     - tree stage estimate: worst sink 140 ps (runs record Clock tree); second structure at sign-off 134.59 ps; sign-off's clocks check passed on the development layout of 25ab755's closure with two repair passes
    * - R38
      - minor
      - The plan does not say how the slew target is carried. A 150 ps clock-path limit in the SDC could not be met at the slow corner.
      - No change. The SDC sets 1.0 ns on every pin, the tree included, which sign-off's electrical check reads at every corner, and the 150 ps target is sign-off's clock-pin slew check at the typical corner (R30).
-     - sign-off electrical and clocks checks; sign-off's electrical check passed on the development repair layout of 25ab755
+     - sign-off electrical and clocks checks; sign-off's electrical check passed on the development layout of 25ab755's closure with two repair passes (worst clock-tree pin 0.871 ns at the slow corner)
    * - R39
      - minor
      - A whole delay stage is 0.19 to 0.26 ns at the slow corner, so stages added until the 90th percentile is reached can push a leaf past the latest natural one, and stages held back leave up to 0.26 ns.
      - The design specification now says that a wire may stay up to one stage short of its target and that the skew budget carries one stage.
-     - skew figures of the own clock-tree check at global route (0.455 ns) and on the 0.574 ns on the development closure of 25ab755
+     - skew figures of the own clock-tree check at global route (0.455 ns) and on the 0.567 ns on the development layout of 25ab755's closure with two repair passes
    * - R40
      - minor
      - CONTROL's leaf may be full, so the change order's flop would be a ninth sink, and nothing stops the change order's run from moving delay stages on the frozen tree.

@@ -116,12 +116,15 @@ Open:
   1.100 ns of skew and failed sign-off's clocks and electrical checks. Its
   routed top wires ran up to 925 um on met2 and 449 um on met1, where the
   global router had put them. The third structure keeps them on met3 and
-  met4 with resistance-aware routing: at global route of the release build
-  the core clock reads 3.576 ns latest and 0.450 ns of skew, AXI 3.380 ns,
-  and a development closure on the same placement 3.666 ns latest and
-  0.574 ns of skew. The far units' paths take about 3.35 ns with no delay
-  stage, so this structure has no room under 3.5 ns once routed. Three
-  structures miss the insertion limit (runs record Clock tree).
+  met4 with resistance-aware routing. At global route of the release build
+  the core clock reads 3.576 ns latest and 0.450 ns of skew, AXI 3.380 ns.
+  A development layout on the same placement (25ab755's closure, two
+  repair passes) passed every sign-off check but the comparison with the
+  recorded figures, and its own check fails only the core clock's
+  insertion at the slow corner: 3.660 ns, with 0.567 ns of skew and every
+  typical and fast figure met. The far units' paths take about 3.35 ns with
+  no delay stage, so this structure has no room under 3.5 ns once routed.
+  Three structures miss the insertion limit (runs record Clock tree).
 * The tracker loop keeps +0.07 ns of setup in the base of record, not the
   0.6 ns that the plan keeps for the change order (review table R7). The
   closure and repair stages hold that margin as a setup target on the
