@@ -29,4 +29,4 @@ inputs are the same in 508535c and abec265, so the run was continued in the
 same build folder from its routed base with ``make signoff
 SIGNOFF_FLAGS=--record`` and ``make handoff`` on a checkout of abec265.
 
-The continued run's figures are added here once it ends.
+The continued run had not ended when this record was written.
