@@ -545,3 +545,26 @@ incremental routes left congested guides, and detailed routing stopped::
 
 The closure is back to its rebalance on the routed base's extraction ahead
 of its new route (commit abec265), as it ran on the second structure.
+
+On the release build, that closure (abec265, continued from the routed base
+of 508535c) left a worse tree than the development closure, own check on
+its extraction (func, slow corner):
+
+==========================  ==============  ==============  ==========
+figure (ns)                 development     release build   limit
+                            (25ab755)       (abec265)
+==========================  ==============  ==============  ==========
+core, earliest sink         3.092           2.993
+core, mean                  3.373           3.324
+core, latest sink           3.666           3.749           3.5
+core skew                   0.574           0.756           0.6
+clock-tree slew             0.870           1.074           1.0
+==========================  ==============  ==============  ==========
+
+Without the second rebalance the closure's new route again moves leaves
+that the first rebalance placed on the routed base's wires, and the
+injector's rule unit has 16 level-1 inputs over 1.0 ns of slew. A rebalance
+on the closure's own route that removes delay stages without the crash
+above, for example by removing them before a second fresh global route,
+is the next step for this structure.
+
