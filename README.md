@@ -96,8 +96,10 @@ met4, with the free branch's buffers left at ``clkbuf_16``, the AXI root
 delay stopped within 0.3 ns below the core clock's mean, and the repair
 stage in two passes. It keeps 0.6 ns of setup margin on the tracker loop in
 its repairs and fixes the outline as numbers. No layout of this flow has
-passed sign-off yet (runs record Clock tree, section Third structure), and
-`make signoff` on this commit builds it, not the layout of record.
+passed sign-off yet (runs record Clock tree, section Third structure).
+`make signoff` on this commit builds it, not the layout of record, and on
+the release build it stopped in the repair stage (runs record Release
+run).
 
 Closed: the RTL at full size with its bench, coverage and mutants; the
 Murphi models; constraints by mode; the flow through placement with the
@@ -136,10 +138,12 @@ Open:
   base. Its closure stage then crashed OpenROAD (SIGSEGV in the global
   router's net removal inside ``remove_buffers``), and with the closure's
   second rebalance changed to add stages only, detailed routing stopped on
-  congested guides (DRT-0352). That rebalance is gone (commit abec265), and
-  the same build is being continued from its routed base with this
-  commit's flow. Neither `make handoff` for it nor `signoff run --release`
-  has run.
+  congested guides (DRT-0352). With that rebalance removed (commit abec265)
+  the same build, continued from its routed base, closed at -0.595 ns of
+  setup with 94 slew misses, and the repair stage's antenna round stopped on
+  congested guides as well. The run judged neither revision, and neither
+  `make handoff` for it nor `signoff run --release` has run (runs record
+  Release run).
 * CI takes 37 minutes (clean clone of 508535c) against an aim of 20. Its
   timing-driven global placement alone takes 30 minutes and runs on about
   one core (122% CPU), so more threads in the flow lane cannot shorten it,
