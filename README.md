@@ -92,7 +92,7 @@ The flow of this commit is not the one that made the layout of record. It
 builds a third clock structure: the second structure's tree (unit gates
 beside the clock pin, leaf gates that drive their sinks directly), routed
 by a resistance-aware global router so that its top wires stay on met3 and
-met4, with the free branch's buffers left at ``clkbuf_16``, the AXI root
+met4, with the free branch's buffers left at `clkbuf_16`, the AXI root
 delay stopped within 0.3 ns below the core clock's mean, and the repair
 stage in two passes. It keeps 0.6 ns of setup margin on the tracker loop in
 its repairs and fixes the outline as numbers. No layout of this flow has
@@ -136,7 +136,7 @@ Open:
 * Release 1.0 has not been made. A release run started from a clean
   checkout of 508535c with an empty build folder and reached its routed
   base. Its closure stage then crashed OpenROAD (SIGSEGV in the global
-  router's net removal inside ``remove_buffers``), and with the closure's
+  router's net removal inside `remove_buffers`), and with the closure's
   second rebalance changed to add stages only, detailed routing stopped on
   congested guides (DRT-0352). With that rebalance removed (commit abec265)
   the same build, continued from its routed base, closed at -0.595 ns of
