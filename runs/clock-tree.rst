@@ -563,8 +563,11 @@ clock-tree slew             0.870           1.074           1.0
 
 Without the second rebalance the closure's new route again moves leaves
 that the first rebalance placed on the routed base's wires, and the
-injector's rule unit has 16 level-1 inputs over 1.0 ns of slew. A rebalance
-on the closure's own route that removes delay stages without the crash
-above, for example by removing them before a second fresh global route,
-is the next step for this structure.
+injector's rule unit has 16 level-1 inputs over 1.0 ns of slew. The crash is not
+a matter of order: a trial on the release build with each round's edits
+inside ``global_route -start_incremental`` crashed at the same call. The
+next step for this structure is a rebalance on the closure's own route
+whose edits run in a session that has no global route loaded (the
+decisions written out after the global route, the database read again
+without routes, the edits made, and the new route made from scratch).
 
