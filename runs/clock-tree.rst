@@ -524,7 +524,9 @@ AXI skew                    0.130         0.085         0.060
 ==========================  ============  ============  ============
 
 Only the core clock's insertion at the slow corner misses (3.660 ns against
-3.5 ns, at a channel-table configuration register). It is the best layout
+3.5 ns, at a channel-table configuration register). The picture of that
+layout is ``runs/third-structure.png`` (written by ``scripts/layout_image.py``
+from its GDS). It is the best layout
 of the three structures, but the flow that made it (25ab755's closure) is
 not the committed one, for the reason below.
 
