@@ -70,9 +70,9 @@ kimberlite_eco: 30 passed`:
 | layout | as the base | routing clean, no antenna miss, LVS passes, DRC clean | met |
 | own checks | as the base | `make eco-own-checks`: four-state simulation of the patched RTL and scan shift through every chain pass; idle power 14.5% of full load (3.998 against 27.615 mW); the clock-tree check fails as the base's (4.018 ns, skew 0.669 ns) | clock tree open |
 
-CI (`.ci/run`) passed on a clean clone of commit 508535c in 37 minutes
-(`ci: 3 passed, 0 failed`). The commits since change the closure and repair
-stages, which CI does not run, the records and the documents.
+CI (`.ci/run`) passed on a clean clone of commit b9f13c0 in 43 minutes
+(`ci: 3 passed, 0 failed`), and on 508535c in 37 minutes on an idle machine.
+The commits since b9f13c0 change only the records.
 
 ## Status
 
@@ -144,7 +144,7 @@ Open:
   congested guides as well. The run judged neither revision, and neither
   `make handoff` for it nor `signoff run --release` has run (runs record
   Release run).
-* CI takes 37 minutes (clean clone of 508535c) against an aim of 20. Its
+* CI takes 37 to 43 minutes (clean clones of 508535c and b9f13c0) against an aim of 20. Its
   timing-driven global placement alone takes 30 minutes and runs on about
   one core (122% CPU), so more threads in the flow lane cannot shorten it,
   and the function checks already run beside it.
