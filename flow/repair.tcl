@@ -55,6 +55,10 @@ global_route -start_incremental -resistance_aware
 # sized: a sized register's clock net is routed again, and in a trial on
 # the 757dc97 closure two such leaf nets came out with 183 ps of slew at the
 # typical corner's clock pins (limit 150 ps). They get a buffer below.
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 proc worst_slew {net} {
   set worst 0
   foreach pin [get_pins -of_objects $net] {
@@ -85,11 +89,18 @@ dict for {inst net} $drivers {
 utl::report "Repair: [dict size $drivers] drivers near the slew limit, $resized sized up, $short still over [format %.2f $target] ns"
 
 # A register, or a driver at its largest size, whose net is still over the
-# target gets a buf_16 beside it that takes all its loads, where its setup slack can pay
-# for the buffer (0.3 ns) or its net is over the limit itself. On the
-# closure of the 757dc97 base these were the input stage's channel registers
-# (sdfxtp_4), whose outputs cross to the channel table with 0.22 to 0.24 pF,
-# and four mux4_4 in the channel table. The new net has no extracted wire in
+# target gets a buf_16 that takes all its loads, where its setup slack can pay
+# for the buffer (0.3 ns) or its net is over the limit itself. Where the
+# loads' centre stands more than 150 um from the driver, the buffer goes
+# half way, as a repeater, and each of the two nets is given half the old
+# wire; otherwise it stands beside the driver. In the release build's
+# closure (abec265 on the routed base of 508535c) the driver of the
+# deframer's pipeline enable, an o21ai_4, drove 0.26 pF of a route that
+# detoured up the deframer channel to a load 240 um away (2.68 ns of slew,
+# -0.595 ns), and a buf_16 beside it left the same wire to drive (-0.716 ns).
+# On the closure of the 757dc97 base the buffered drivers were the input
+# stage's channel registers (sdfxtp_4), whose outputs cross to the channel
+# table with 0.22 to 0.24 pF, and four mux4_4 in the channel table. The new net has no extracted wire in
 # this session, so it is given the old net's wire capacitance as a load, and
 # the setup repair below sees what the buffer costs. Without that, a buffer
 # on the core reset's distribution (slack -0.03 ns) looked free here and
@@ -109,11 +120,33 @@ dict for {inst net} $drivers {
   if {$slack < 0.3 && $slew <= 1.0} continue
   set wire [expr {[[lindex $net 0] capacitance [sta::cmd_scene] max] - [[lindex $net 0] pin_capacitance [sta::cmd_scene] max]}]
   set loads [get_pins -of_objects $net -filter "direction==input"]
-  set obox [$output getBBox]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -buffer_name slew_buffer -load_pins $loads \
-    -location [list [expr {([$obox xMin] + [$obox xMax]) / 2000.0}] [expr {([$obox yMin] + [$obox yMax]) / 2000.0}]]
-  set_load [expr {$wire * 1e12}] [get_nets -of_objects [lindex $loads 0]]
-  utl::report [format "Repair: %s (slack %.3f ns, slew %.2f ns) gets a buffer" [$inst getName] $slack $slew]
+  lassign [centre [$output getBBox]] dx dy
+  set lx 0
+  set ly 0
+  foreach load $loads {
+    lassign [centre [[sta::sta_to_db_pin $load] getBBox]] px py
+    set lx [expr {$lx + $px / double([llength $loads])}]
+    set ly [expr {$ly + $py / double([llength $loads])}]
+  }
+  set distance [expr {(abs($lx - $dx) + abs($ly - $dy)) / 1000.0}]
+  if {$distance > 150} {
+    set bx [expr {($dx + $lx) / 2000.0}]
+    set by [expr {($dy + $ly) / 2000.0}]
+    set share 0.5
+    set place "half way to its loads"
+  } else {
+    set bx [expr {$dx / 1000.0}]
+    set by [expr {$dy / 1000.0}]
+    set share 1.0
+    set place "beside it"
+  }
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -buffer_name slew_buffer -load_pins $loads -location [list $bx $by]
+  set_load [expr {$share * $wire * 1e12}] [get_nets -of_objects [lindex $loads 0]]
+  if {$share < 1.0} {
+    set_load [expr {$share * $wire * 1e12}] [lindex $net 0]
+  }
+  utl::report [format "Repair: %s (slack %.3f ns, slew %.2f ns, loads %.0f um away) gets a buffer %s" \
+    [$inst getName] $slack $slew $distance $place]
   incr buffered
 }
 set_max_transition 1.0 [current_design]
@@ -177,10 +210,14 @@ global_route -end_incremental -allow_congestion -resistance_aware
 set route_args [list -output_drc $::env(REPORTS_DIR)/repair_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
-# Antenna rounds on the new wires, as in the closure
+# Antenna rounds on the new wires, as in the closure. The antenna repair's
+# own incremental route may pass through GCells that the repair's route left
+# congested; without -allow_congestion it marks those guides congested and
+# the detailed route stops on them (DRT-0352, in the first pass of the
+# release build on abec265).
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   utl::report "Repair: antenna round $round"
-  repair_antennas
+  repair_antennas -allow_congestion
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/repair_antennas.log
