@@ -87,17 +87,20 @@ REPAIR_RESULTS := $(FLOW_WORK)/results/sky130hd/kimberlite/repair
 
 repair: $(REPAIR_RESULTS)/6_final.gds
 
-$(REPAIR_FIRST_RESULTS)/6_1_fill.odb: $(CLOSURE_RESULTS)/6_final.gds flow/repair.tcl flow/closure_procs.tcl
+$(REPAIR_FIRST_RESULTS)/6_1_fill.odb: $(CLOSURE_RESULTS)/6_final.gds flow/repair.tcl flow/repair_report.tcl flow/closure_procs.tcl
 	rm -rf $(REPAIR_FIRST_RESULTS) $(FLOW_WORK)/logs/sky130hd/kimberlite/repair_first \
 	  $(FLOW_WORK)/reports/sky130hd/kimberlite/repair_first $(FLOW_WORK)/objects/sky130hd/kimberlite/repair_first
 	KML_REPAIR_SOURCE=closure $(ORFS) FLOW_VARIANT=repair_first RUN_SCRIPT=$(CURDIR)/flow/repair.tcl RUN_LOG_NAME_STEM=6_0_repair run
 	test -f $@
+	KML_REPAIR_VARIANT=repair_first $(ORFS) FLOW_VARIANT=repair_first RUN_SCRIPT=$(CURDIR)/flow/repair_report.tcl \
+	  RUN_LOG_NAME_STEM=6_0_repair_report run
 
 $(REPAIR_RESULTS)/6_1_fill.odb: $(REPAIR_FIRST_RESULTS)/6_1_fill.odb
 	rm -rf $(REPAIR_RESULTS) $(FLOW_WORK)/logs/sky130hd/kimberlite/repair $(FLOW_WORK)/reports/sky130hd/kimberlite/repair \
 	  $(FLOW_WORK)/objects/sky130hd/kimberlite/repair
 	KML_REPAIR_SOURCE=repair_first $(ORFS) FLOW_VARIANT=repair RUN_SCRIPT=$(CURDIR)/flow/repair.tcl RUN_LOG_NAME_STEM=6_0_repair run
 	test -f $@
+	KML_REPAIR_VARIANT=repair $(ORFS) FLOW_VARIANT=repair RUN_SCRIPT=$(CURDIR)/flow/repair_report.tcl RUN_LOG_NAME_STEM=6_0_repair_report run
 
 $(REPAIR_RESULTS)/6_final.gds: $(REPAIR_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=repair do-6_report

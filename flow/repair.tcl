@@ -227,6 +227,23 @@ global_connect
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
+# The wire loads given to the new buffers' nets above stay out of the
+# written constraints. A net's set_load takes precedence over its
+# parasitics in OpenSTA, so with them the next pass, the change order and
+# the final report would time those nets with the estimate and not their
+# extracted wires. In the second pass on the release build's closure the
+# channel register u_deframer/input_channel[7] drove 0.45 pF once
+# extracted and read 0.10 pF from the first pass's set_load, so it was
+# left alone at -0.39 ns.
+set sdc [open $::env(RESULTS_DIR)/6_1_fill.sdc]
+set lines [split [read $sdc] "\n"]
+close $sdc
+set kept [lsearch -all -inline -not -regexp $lines {^set_load .*\[get_nets }]
+utl::report "Repair: [expr {[llength $lines] - [llength $kept]}] net loads left out of the written constraints"
+set sdc [open $::env(RESULTS_DIR)/6_1_fill.sdc w]
+puts -nonewline $sdc [join $kept "\n"]
+close $sdc
+
+# Extraction for the next pass and the report, which runs in a session of
+# its own for the same reason (flow/repair_report.tcl)
 extract repair
-report_state repair "after"
-report_loop repair "after"

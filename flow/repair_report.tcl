@@ -1,0 +1,19 @@
+# The repair pass's result, timed in a session of its own
+#
+# The repair gives each net of a new buffer its old wire as a load
+# (set_load), and in OpenSTA a net's set_load takes precedence over its
+# parasitics, so the repair's own session goes on timing those nets with
+# the estimate after its extraction. This session reads the pass's database,
+# its constraints (written without those loads) and its extraction, and
+# reports what the next pass and the final report will see.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../$::env(KML_REPAIR_VARIANT)/6_1_fill.odb ../$::env(KML_REPAIR_VARIANT)/6_1_fill.sdc
+set ::clock_tree_built 1
+source $::env(KML_FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(KML_FLOW)/closure_procs.tcl
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/../$::env(KML_REPAIR_VARIANT)/repair_$corner.spef
+}
+report_state repair "after"
+report_loop repair "after"
