@@ -79,28 +79,34 @@ $(CLOSURE_RESULTS)/6_final.gds: $(CLOSURE_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=closure do-gds
 
 # Repair: the last misses of the closure layout fixed by ECO on its routing,
-# only the changed nets routed again, in two passes. The second pass's
-# variant is the layout of record, which sign-off reads and the change order
-# starts from.
+# only the changed nets routed again, in three passes, each from the one
+# before: on the release build's closure the first pass left -0.439 ns, the
+# second -0.049 ns with 29 slew misses, and the third +0.065 ns with the
+# clock nets' 16. The last pass's variant is the layout of record, which
+# sign-off reads and the change order starts from.
 REPAIR_FIRST_RESULTS := $(FLOW_WORK)/results/sky130hd/kimberlite/repair_first
+REPAIR_SECOND_RESULTS := $(FLOW_WORK)/results/sky130hd/kimberlite/repair_second
 REPAIR_RESULTS := $(FLOW_WORK)/results/sky130hd/kimberlite/repair
 
 repair: $(REPAIR_RESULTS)/6_final.gds
 
-$(REPAIR_FIRST_RESULTS)/6_1_fill.odb: $(CLOSURE_RESULTS)/6_final.gds flow/repair.tcl flow/repair_report.tcl flow/closure_procs.tcl
-	rm -rf $(REPAIR_FIRST_RESULTS) $(FLOW_WORK)/logs/sky130hd/kimberlite/repair_first \
-	  $(FLOW_WORK)/reports/sky130hd/kimberlite/repair_first $(FLOW_WORK)/objects/sky130hd/kimberlite/repair_first
-	KML_REPAIR_SOURCE=closure $(ORFS) FLOW_VARIANT=repair_first RUN_SCRIPT=$(CURDIR)/flow/repair.tcl RUN_LOG_NAME_STEM=6_0_repair run
-	test -f $@
-	KML_REPAIR_VARIANT=repair_first $(ORFS) FLOW_VARIANT=repair_first RUN_SCRIPT=$(CURDIR)/flow/repair_report.tcl \
-	  RUN_LOG_NAME_STEM=6_0_repair_report run
+# repair_pass(variant, source variant)
+define repair_pass
+	rm -rf $(FLOW_WORK)/results/sky130hd/kimberlite/$(1) $(FLOW_WORK)/logs/sky130hd/kimberlite/$(1) \
+	  $(FLOW_WORK)/reports/sky130hd/kimberlite/$(1) $(FLOW_WORK)/objects/sky130hd/kimberlite/$(1)
+	KML_REPAIR_SOURCE=$(2) $(ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/flow/repair.tcl RUN_LOG_NAME_STEM=6_0_repair run
+	test -f $(FLOW_WORK)/results/sky130hd/kimberlite/$(1)/6_1_fill.odb
+	KML_REPAIR_VARIANT=$(1) $(ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/flow/repair_report.tcl RUN_LOG_NAME_STEM=6_0_repair_report run
+endef
 
-$(REPAIR_RESULTS)/6_1_fill.odb: $(REPAIR_FIRST_RESULTS)/6_1_fill.odb
-	rm -rf $(REPAIR_RESULTS) $(FLOW_WORK)/logs/sky130hd/kimberlite/repair $(FLOW_WORK)/reports/sky130hd/kimberlite/repair \
-	  $(FLOW_WORK)/objects/sky130hd/kimberlite/repair
-	KML_REPAIR_SOURCE=repair_first $(ORFS) FLOW_VARIANT=repair RUN_SCRIPT=$(CURDIR)/flow/repair.tcl RUN_LOG_NAME_STEM=6_0_repair run
-	test -f $@
-	KML_REPAIR_VARIANT=repair $(ORFS) FLOW_VARIANT=repair RUN_SCRIPT=$(CURDIR)/flow/repair_report.tcl RUN_LOG_NAME_STEM=6_0_repair_report run
+$(REPAIR_FIRST_RESULTS)/6_1_fill.odb: $(CLOSURE_RESULTS)/6_final.gds flow/repair.tcl flow/repair_report.tcl flow/closure_procs.tcl
+	$(call repair_pass,repair_first,closure)
+
+$(REPAIR_SECOND_RESULTS)/6_1_fill.odb: $(REPAIR_FIRST_RESULTS)/6_1_fill.odb
+	$(call repair_pass,repair_second,repair_first)
+
+$(REPAIR_RESULTS)/6_1_fill.odb: $(REPAIR_SECOND_RESULTS)/6_1_fill.odb
+	$(call repair_pass,repair,repair_second)
 
 $(REPAIR_RESULTS)/6_final.gds: $(REPAIR_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=repair do-6_report

@@ -152,6 +152,45 @@ dict for {inst net} $drivers {
 set_max_transition 1.0 [current_design]
 utl::report "Repair: $buffered registers or drivers at their largest size get a buffer"
 
+# Clock nets over 0.95 ns of slew: the top wires of the unit gates beside
+# the clock pin cross the die to their first level (up to about 2 mm, the
+# injector's rule unit from a clkbuf_16 at the west edge), and once routed
+# in detail eight level-one inputs of the rule unit and eight of the tracker
+# read 1.03 to 1.08 ns at the slow corner (third repair pass on the release
+# build's closure), against 0.76 ns on the global route. Their drivers are
+# at their largest size, so each such net gets a clkbuf_16 half way to its
+# loads' centre, which halves the wire that each buffer drives. Its sinks'
+# arrival moves by the buffer's delay less what the shorter wires save.
+set clock_buffered 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+  set sta_net [get_nets -quiet -of_objects [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+  if {[llength $sta_net] != 1} continue
+  set slew [worst_slew $sta_net]
+  if {$slew <= 0.95} continue
+  set loads [get_pins -of_objects $sta_net -filter "direction==input"]
+  lassign [centre [$driver getBBox]] dx dy
+  set lx 0
+  set ly 0
+  foreach load $loads {
+    lassign [centre [[sta::sta_to_db_pin $load] getBBox]] px py
+    set lx [expr {$lx + $px / double([llength $loads])}]
+    set ly [expr {$ly + $py / double([llength $loads])}]
+  }
+  set wire [expr {[[lindex $sta_net 0] capacitance [sta::cmd_scene] max] - [[lindex $sta_net 0] pin_capacitance [sta::cmd_scene] max]}]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -buffer_name clock_repeater -load_pins $loads \
+    -location [list [expr {($dx + $lx) / 2000.0}] [expr {($dy + $ly) / 2000.0}]]
+  [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
+  set_load [expr {0.5 * $wire * 1e12}] [get_nets -of_objects [lindex $loads 0]]
+  set_load [expr {0.5 * $wire * 1e12}] [lindex $sta_net 0]
+  utl::report [format "Repair: clock net %s (slew %.2f ns, %d loads %.0f um away) gets a clkbuf_16 half way" \
+    [$net getName] $slew [llength $loads] [expr {(abs($lx - $dx) + abs($ly - $dy)) / 1000.0}]]
+  incr clock_buffered
+}
+utl::report "Repair: $clock_buffered clock nets get a clock buffer half way"
+
 # Setup by sizing and pin swaps only, with the registers held, then hold
 # (the hold repair only inserts buffers, and it cannot on a held driver)
 set registers [lmap inst [$block getInsts] {
