@@ -408,6 +408,16 @@ blockages where global routing shows overflow.
 The region under the tracker loop and the register file is placed at no
 more than 60% local density, for the change order.
 
+The placer's target density is 0.40. The cells take about 16% of the core
+outside the macros, and at the first target of 0.55 the placer packed the
+channel table at that density in the deframer's channel. Its global route
+then needed eight rip-up iterations to remove the overflow, and the nets
+that it and the later repairs routed through the channel took long
+detours round D1 (0.47 pF on one channel register's net between pins 245
+um apart). At 0.40 the routed base on the same floorplan read -0.015 ns of
+setup and one slew pin at sign-off's extraction, against -1.766 ns and 118
+(runs record Release runs, section Placement density).
+
 Pins
 ~~~~
 
