@@ -61,7 +61,7 @@ marks), injector (rules, hold queue and verdict queue) and registers.
      - serious
      - The 0.6 ns of loop slack kept for the change order is less than one derated mux2 at the slow corner (0.62 to 0.83 ns), so the changed revision would miss 12.0 ns.
      - The loop ends in a keep mux whose select is decoded early, and the change order adds one term to that select. The routed base keeps 1.5 ns on the select and 0.6 ns on the loop.
-     - routed base timing report of the keep select and the loop; the change order's sign-off. The base of record (repair layout of dcd9a84) keeps only +0.07 ns on the loop (``update_window[87]``) and +0.26 ns on the path that the change taps; the change order's layout passes sign-off with +0.06 and +0.21 ns there once its gate stands beside the tapped net (runs record Change order layout). The loop's 0.6 ns is now a setup target of the tree stage's, the closure's and the repair stage's timing repair. On the third structure's development layout (25ab755's closure with two repair passes, not signed off by the committed flow) the loop keeps +0.694 ns.
+     - routed base timing report of the keep select and the loop; the change order's sign-off. The base of record (repair layout of dcd9a84) keeps only +0.07 ns on the loop (``update_window[87]``) and +0.26 ns on the path that the change taps; the change order's layout passes sign-off with +0.06 and +0.21 ns there once its gate stands beside the tapped net (runs record Change order layout). The loop's 0.6 ns is now a setup target of the tree stage's, the closure's and the repair stage's timing repair. On the layout of record of the flow of 1274d79 (placement target density 0.40, signed off) the repair stage's own report reads the loop at +0.701 ns with sign-off's extraction at the slow corner, and the change order's layout passes sign-off at +0.236 ns worst setup (runs record Release runs, section Placement density; runs record Change order layout).
    * - R8
      - serious
      - ``irq`` registered on the core clock but budgeted on ``aclk`` is launched at 12 ns and captured at 24 ns with 12 ns outside, about -1.5 ns.

@@ -23,8 +23,11 @@ specification, Floorplan). The west pins lie in the deframer channel between
 D1 and D0, the verdict link in the channel between Q1 and Q0, and the AXI
 pins in the corridor between S1 and S2. The test pins are spread along the
 north edge. The positions below are pin centres along the edge, read from
-the abstract LEF of the repair layout of dcd9a84. Pins are placed with the
-cells, before the clock tree is built, and a new tree does not move them.
+the layout of record (the repair layout of a development build of the
+flow of commit 1274d79, placement target density 0.40). Pins are placed
+with the cells, before the clock tree is built, and a new tree does not
+move them; a new placement does, and these positions differ from those of
+the earlier layout of dcd9a84 in all groups but ``rst_n`` and ``clk``.
 West and east pins are 0.8 x 0.3 um shapes on met3 at x = 0 and
 x = 2,673.98. South and north pins are 0.14 x 0.485 um shapes on met2 at
 y = 0 and y = 2,235.84.
@@ -33,14 +36,14 @@ y = 0 and y = 2,235.84.
 edge   ports                                   layer  along the edge (um)
 =====  ======================================  =====  ===========================
 west   ``rst_n``                               met3   y = 931.94
-west   ``fr_valid``, ``fr_chan[7:0]``,         met3   y = 974.10 to 995.86
+west   ``fr_valid``, ``fr_chan[7:0]``,         met3   y = 989.06 to 1,017.62
        ``fr_data[7:0]``
 west   ``clk``                                 met3   y = 1,118.26
-east   ``vd_valid``, ``vd_ready``              met3   y = 1,055.70 and 1,059.78
-east   ``vd_data[63:0]``                       met3   y = 1,092.42 to 1,265.14
-south  ``s_axi_*``, ``aresetn``, ``irq``       met2   x = 1,090.43 to 1,293.75
-south  ``aclk``                                met2   x = 1,158.51
-north  ``scan_in[7:0]``, ``scan_out[7:0]``,    met2   x = 198.03 to 2,270.79
+east   ``vd_valid``, ``vd_ready``              met3   y = 1,012.18 and 1,038.02
+east   ``vd_data[63:0]``                       met3   y = 1,051.62 to 1,250.18
+south  ``s_axi_*``, ``aresetn``, ``irq``       met2   x = 1,090.43 to 1,363.67
+south  ``aclk``                                met2   x = 1,149.31
+north  ``scan_in[7:0]``, ``scan_out[7:0]``,    met2   x = 173.19 to 2,303.91
        ``test_mode``, ``scan_en``
 =====  ======================================  =====  ===========================
 
@@ -69,25 +72,23 @@ The two clocks must come from one generator, with the rising edges of
 times all paths between them as synchronous and has no synchronizer between
 the domains, so an offset between the pins adds directly to those paths.
 
-In the layout of record (the repair layout of dcd9a84) the ``clk`` pin
-drives one root buffer, and its timing models give the pin 9.6 fF. The
-flow of this revision builds a different tree, not yet signed off, in which
-the eight unit clock gates (``sdlclkp_4``, one at the root of each unit's
-branch) sit beside the ``clk`` pin and take the clock from it directly,
-together with one ``clkbuf_16`` for the ungated branch. The top's last
-clock driver then sees about 60 fF at the pin, estimated from the eight CLK
-pins (4.3 fF each at the typical corner), the buffer's input (7.4 fF) and
-the wire to them.
+In the layout of record the eight unit clock gates (``sdlclkp_4``, one at
+the root of each unit's branch) sit beside the ``clk`` pin and take the
+clock from it directly, together with one ``clkbuf_16`` for the ungated
+branch. The top's last clock driver therefore sees 55.3 fF at the pin at
+the slow corner, 56.1 fF at the typical and 55.9 fF at the fast corner
+(the layout of record's hand-off Liberty, written by ``make handoff``).
+(In the earlier layout of dcd9a84 the pin drove one root buffer, 9.6 fF.)
 
 The target for each tree's insertion delay is 3.5 ns at the slow corner,
 and the two trees' mean insertion delays are matched within 0.6 ns. On the
 extracted layout of record the own clock-tree check measures the core
 clock's insertion, from the pin to its registers and SRAM clock pins, as
-3.35 to 4.02 ns at the slow corner (mean 3.61 ns), at most 2.21 ns at the
-typical corner and 1.43 ns at the fast corner, and the AXI clock's latest
-as 3.73, 2.01 and 1.33 ns at the same corners, with the two means 0.10 ns
-apart at the slow corner. The slow-corner insertion is over the target
-(runs record Clock tree).
+3.11 to 3.59 ns at the slow corner (mean 3.29 ns), at most 1.96 ns at the
+typical corner and 1.28 ns at the fast corner, and the AXI clock's latest
+as 3.26, 1.75 and 1.16 ns at the same corners, with the two means 0.12 ns
+apart at the slow corner. The core clock's slow-corner insertion is 89 ps
+over the target (runs record Clock tree).
 The top should therefore deliver the two pins with their edges aligned
 within its own clock skew budget for synchronous blocks, and allow for that
 insertion where it times paths into the block.
@@ -198,17 +199,18 @@ connection to the macros.
 
 The block holds its own static drop within 3% per rail (54 mV at 1.80 V)
 from its met5 pins to the cells, with 4 mW in every SRAM. The top's drop
-adds to that. The seventh whole sign-off run, on the repair layout of
-dcd9a84 (runs record Closure, section The seventh whole sign-off run),
-measured the drop below at 96.9 mW, the power of the workload run at the
-typical corner, with 74.9 mW of it in the SRAMs. Because the SRAM power
-rests on the kit's typical Liberty and the 4 mW per macro, the drop is an
-estimate as well.
+adds to that. The sign-off run of the layout of record (runs record
+Release runs, section Placement density) measured the drop below at
+116.0 mW, the power of the workload run at the typical corner, with 34.9 mW
+of it in the ten SRAMs (the sum of their rows in that run's power table).
+Because the SRAM power rests on the kit's typical Liberty and the 4 mW per
+macro, the drop is an estimate as well.
 
 =====  =========  =========  =====================================
 rail   drop       drop (mV)  worst point
 =====  =========  =========  =====================================
-VDD    0.041%     0.738      Q0, at (2,262.05, 1,498.38)
+VDD    0.073%     1.32       a clock delay stage beside the ``clk``
+                             pin, at (10.81, 1,112.48)
 VSS    0.038%     0.69       Q1, at (2,262.05, 737.46)
 =====  =========  =========  =====================================
 
@@ -224,8 +226,8 @@ metal, and the abstract LEF obstructs it over the block from x = 10.12 to
 the margins at the west and east edges, and the drop will then be higher
 than measured. For straps fed at both ends only, the design specification
 (Power grid) estimates about 5 mV at the worst point with about 29 mA per
-rail. At the sign-off run's 96.9 mW, about 54 mA per rail, the same estimate
-gives about 9 mV, still well within the block's 54 mV.
+rail. At the sign-off run's 116.0 mW, about 64 mA per rail, the same
+estimate gives about 11 mV, still well within the block's 54 mV.
 
 In idle (flags on every channel, AXI quiet) the standard cells take at most
 15% of their full-load power. That holds while every enabled channel sees

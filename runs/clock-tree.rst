@@ -83,17 +83,17 @@ Results
 Tree stage, func mode, slow corner, met3 estimate (commit 8cfb739 RTL with
 the flow of 90b6f8a), against the first layout's tree at sign-off:
 
-=================================  ================  =====================
+=================================  =================  =====================
 figure                             e58ff56 (signoff)  8cfb739 tree stage
-=================================  ================  =====================
-core insertion, latest (ns)        5.58              3.99
-core skew (ns)                     1.93              0.36
-core mean against AXI mean (ns)    1.59              0.12
-clock pins over 1.0 ns slew        62                0
-gate clones                        0                 1,099
-distribution buffers               --                878
-delay stages                       --                1,935
-=================================  ================  =====================
+=================================  =================  =====================
+core insertion, latest (ns)        5.58               3.99
+core skew (ns)                     1.93               0.36
+core mean against AXI mean (ns)    1.59               0.12
+clock pins over 1.0 ns slew        62                 0
+gate clones                        0                  1,099
+distribution buffers               --                 878
+delay stages                       --                 1,935
+=================================  =================  =====================
 
 The insertion is over the 3.5 ns target: two root stages (about 0.9 ns), the
 unit gate (0.36 ns), two or three distribution levels, the leaf gate (about
@@ -177,15 +177,15 @@ check on the repair layout of commit dcd9a84 (``make signoff``, extracted
 parasitics of the seventh whole sign-off run), core clock, slow corner,
 both modes:
 
-======================  ==============  ==============
-figure                  757dc97 closure dcd9a84 repair
-======================  ==============  ==============
-earliest sink (ns)      3.514           3.348
-mean (ns)               3.764           3.607
-latest sink (ns)        4.129           4.018
-skew (ns)               0.615           0.670
-AXI latest (ns)         3.735           3.730
-======================  ==============  ==============
+======================  ===============  ==============
+figure                  757dc97 closure  dcd9a84 repair
+======================  ===============  ==============
+earliest sink (ns)      3.514            3.348
+mean (ns)               3.764            3.607
+latest sink (ns)        4.129            4.018
+skew (ns)               0.615            0.670
+AXI latest (ns)         3.735            3.730
+======================  ===============  ==============
 
 The typical and fast corners pass (latest 2.212 and 1.432 ns, skew 0.371
 and 0.221 ns). The latest sink is again D1's read clock, a free-branch leaf
@@ -573,3 +573,26 @@ whose edits run in a session that has no global route loaded (the
 decisions written out after the global route, the database read again
 without routes, the edits made, and the new route made from scratch).
 
+
+At a placement target density of 0.40 (commit 1274d79; runs record Release
+runs, section Placement density) the same closure leaves a better tree,
+since the channel table no longer packs the deframer's channel and fewer
+nets, clock nets included, take detours. Own check on the development
+build's extraction, func mode, slow corner:
+
+==========================  ==============  ==============  ==========
+figure (ns)                 routed base     closure         limit
+==========================  ==============  ==============  ==========
+core, earliest sink         3.072           3.111
+core, mean                  3.328           3.286
+core, latest sink           3.621           3.589           3.5
+core skew                   0.549           0.478           0.6
+clock-tree slew             0.813           0.786           1.0
+AXI, latest sink            3.247           3.263           3.5
+==========================  ==============  ==============  ==========
+
+The skew is within the limit with no second rebalance, and the latest sink
+(the hold queue's ``write_delay[0]``) stays 89 ps over: the far units'
+paths still take about 3.35 ns with no delay stage. From commit 46b4368 the
+repair stage also gives a clock net over 0.95 ns of slew a clkbuf_16 half
+way; on this layout no clock net needed one.

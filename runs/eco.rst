@@ -289,3 +289,33 @@ run's slow-corner parasitics and 5% derates, an own query reads the tracker
 loop's worst endpoint at +0.06 ns (``update_window[87]``, +0.07 ns in the
 base) and the path that the change taps at +0.21 ns (``update_window[71]``,
 +0.26 ns in the base). ``runs/eco-layout.png`` shows this layout.
+
+On the layout of record of the flow of 1274d79
+----------------------------------------------
+
+The same ECO script ran on the repair layout of the development build of
+the flow of 1274d79 (placement target density 0.40; runs record Release
+runs, section Placement density), inside ``make signoff
+SIGNOFF_FLAGS=--record`` on that build. It found every object by query
+again::
+
+  ECO before the change: setup 0.345 ns, hold 0.039 ns, slew violations 0, capacitance violations 0
+  ECO: the keep term goes into 12 slices
+  ECO: 32 cells added, 1 removed (u_tracker/_4395_), 91 nets with changed pins
+  ECO: 0 cells of the base moved
+  ECO: 0 new cells sized up, 4 buffers beside drivers
+  ECO after the slew step: setup 0.345 ns, hold 0.039 ns, slew violations 0, capacitance violations 0
+  SIGNOFF PASS kimberlite_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+  FOURSTATE PASS
+  SCAN SHIFT PASS
+  idle-power: idle at 7.6% of full load, limit 15%
+  FAIL eco-own-checks: clock-tree
+
+Sign-off reads setup +0.236 ns at the slow corner (the tracker's count-gate
+enable; +0.238 ns in the base), hold +0.052 ns, 36 cells added against the
+limit of 150 and no cell of the base moved. The clock-tree check fails as
+the base's does, at the core clock's slow-corner insertion (3.591 ns
+latest against 3.589 ns in the base, both modes). The own query of the
+tracker loop's endpoints with 5% derates that the earlier section reports
+was not run on this layout; the base's repair stage reads the loop at
++0.701 ns. ``runs/eco-layout.png`` still shows the ECO layout of dcd9a84.

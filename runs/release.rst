@@ -1,9 +1,12 @@
-Release run
-===========
+Release runs
+============
 
-The release run builds both revisions from an empty build folder with
+A release run builds both revisions from an empty build folder with
 ``make signoff SIGNOFF_FLAGS=--record`` and then ``make handoff``, 8 threads
 in each flow step.
+
+First release run (508535c)
+---------------------------
 
 It started from a clean checkout of commit 508535c. Synthesis, the
 floorplan, placement, the clock trees and global and detailed routing ran
@@ -59,3 +62,164 @@ and ``make signoff`` on this flow stops in the repair stage on this
 build. Not run: the sign-off runs of both levels, the own checks, the
 change order's layout and its checks, ``make handoff`` and
 ``signoff run --release``.
+
+Second release run (7152873)
+----------------------------
+
+The second release run started from a clean checkout of commit
+7152873 (the repair stage's buffer half way to distant loads and the
+antenna rounds with ``-allow_congestion``) with an empty build folder,
+before the trials below had shown what else the repair stage needed. Its
+stages came out as the first run's: the closure's first and last lines
+(-1.766 ns, 118 slew pins; -0.595 ns, 94) and the repair passes' lines are
+the same as those of the first run and of the trials below, as expected at
+a fixed thread count. Both repair passes completed their antenna rounds,
+so the flow no longer stops there, and the stage ended at::
+
+  repair after: setup -0.636 ns, hold 0.032 ns, slew violations 47, capacitance violations 1
+
+The second pass had timed the first pass's 28 buffered nets with the first
+pass's estimate (below), so this layout misses setup and slew.
+Its sign-off lanes then ran beside the development layout's sign-off
+(below), and the kernel's out-of-memory killer ended both of its sign-off
+runs (the ``signoff`` processes held 8 and 10 GB; two levels of each
+layout were being judged at once in 47 GB). Before that, the base's run
+had failed two checks::
+
+  FAIL  electrical   11 of 19 items passed
+        fail slew/func/ss_100C_1v60: 54 pins over; worst slew_buffer26058/A 3.085 ns (at most 1)
+        fail capacitance/func/ss_100C_1v60: 3 pins over; worst place17640/X 514.4 fF (at most 353.4)
+  FAIL  slack        35 of 36 items passed
+        fail setup/func/ss_100C_1v60: -0.38879 ns (at least 0), u_deframer/input_channel[7]$_DFF_P_/Q
+        to u_deframer/u_d1/u_macro/addr1[5]; 13 of 33794 endpoints miss
+
+and passed lock, design, size, structure, bench, coverage, crossings,
+equiv, grid, antenna, placement, macros, gatesim, parasitics, corners and
+power; the change order's run had passed its first ten checks. The own
+checks of both revisions ran: floorplan, four-state and scan shift pass,
+and the clock-tree check fails at the slow corner (core latest 3.749 ns,
+skew 0.756 ns, 16 clock-tree pins up to 1.074 ns, and in shift mode the
+port registers 0.424 ns from the mean). The change order's ECO placed its
+33 cells with no base cell moved. ``make handoff`` then wrote the views of
+both revisions. So this run judged both revisions as failing but did not
+finish either sign-off run; the miss of its own resource plan (a second
+full sign-off beside it) is why. ``signoff run --release`` was not run.
+
+Repair passes on the first run's closure (development)
+------------------------------------------------------
+
+The first run's closure database (abec265's closure on the routed base of
+508535c) was repaired again in a development build folder of its own, one
+pass after another, each from the one before, with the repair script as it
+changed over these trials (8 threads; the third to fifth passes 4). The
+figures are each pass's own report and, marked "read", a session that reads
+the pass's database and extraction with the ``func`` constraints at the
+slow corner and nothing else.
+
+====  ====================  ====================  =======  =========
+pass  repair script         setup ns              hold ns  slew pins
+====  ====================  ====================  =======  =========
+1     7152873               -0.334 (read -0.439)  +0.030   92
+2     7152873               -0.636 (read -0.389)  +0.032   47
+2     a5e75c0, from pass 1  -0.049                +0.031   29
+3     a5e75c0               +0.065                +0.031   16
+4     46b4368               +0.077                -0.012   0
+5     46b4368               +0.100                +0.033   0
+====  ====================  ====================  =======  =========
+
+What the trials showed:
+
+* DRT-0352 no longer stops the antenna rounds: with ``-allow_congestion``
+  on the antenna repair, every pass above completed its antenna rounds.
+* Detours. Nets routed again inside the deframer's channel between D1 and
+  D0, where the channel table sits, take long detours. The first pass's
+  buffer for the channel register ``u_deframer/input_channel[7]`` stands
+  245 um from the register, and the new net's guides span 41 to 600 um by
+  55 to 979 um, round D1: 0.47 pF, 1.96 ns of slew. The closure's own full
+  route had done the same to the pipeline enable (0.26 pF between pins
+  240 um apart). A first pass with 5% in place of the layer adjustments on
+  met2 to met4 reported -0.131 ns in its own session and read -2.910 ns,
+  with the same kind of detour on ``input_channel[0]``; it is not kept.
+* The first pass's wire loads on new nets (``set_load``) went into its
+  written constraints, and a net's ``set_load`` takes precedence over its
+  parasitics in OpenSTA. The second pass, the change order and the final
+  report therefore timed those 28 nets with the first pass's estimate:
+  ``input_channel[7]`` read 0.10 pF in the second pass against 0.45 pF
+  extracted, and was left at -0.39 ns. The passes' own "after" lines were
+  wrong the same way (-0.334 ns reported, -0.439 ns read). From a5e75c0 the
+  loads stay out of the written constraints and each pass's result is
+  timed in a session of its own.
+* The remaining 16 slew pins after the third pass were on the clock tree:
+  the top wires from the rule unit's and the tracker's gates beside the
+  clock pin run about 1.7 mm to their first level, and read 1.03 to 1.08 ns
+  once routed in detail, against 0.76 ns on the global route. From 46b4368
+  such a net gets a clkbuf_16 half way (two nets in the fourth pass), and
+  the repair stage runs three passes.
+* The hold miss of the fourth pass (-0.012 ns) came with the two clock
+  repeaters, whose sinks moved after the pass's hold repair; the fifth
+  pass repaired it, with no slew or capacitance pin left. That layout's
+  sign-off run is in the next section but one.
+
+Placement density (development)
+-------------------------------
+
+The detours come from routing congestion in the deframer's channel: the
+routed base's global route needed eight extra rip-up iterations to remove
+its overflow, and the congestion map of the closure is red over the
+channel table. The cells take about 16% of the core outside the macros,
+but the placer packs the channel table at its target density of 0.55. A
+development build placed the same floorplan (the first run's) at a target
+density of 0.40, 6 threads, and ran it through the routed base and the
+closure; the figures of the first release run's base are in brackets.
+
+* Global route: 5 extra iterations (8), no overflow, 6,235,978 um of wire
+  (6,102,415 um), setup +0.03 ns after its repair (-0.07 ns). Clock tree on
+  the global route, slow corner: core latest 3.628 ns (3.576), mean 3.331
+  ns (3.334), skew 0.485 ns (0.450); AXI latest 3.337 ns (3.380).
+* Detailed route: 18,903 violations after the first iteration (52,261).
+* Routed base, sign-off's extraction at the slow corner (the closure's
+  first lines): setup -0.015 ns (-1.766), hold +0.021 ns (+0.056), one
+  slew pin (118), no capacitance pin (3). Own clock check on it: core
+  latest 3.621 ns (3.673), skew 0.549 ns (0.661), worst clock-tree slew
+  0.813 ns (21 pins over 1.0 ns); AXI latest 3.247 ns.
+* Closure (the flow's closure stage on that routed base, 6 threads): its
+  own lines read::
+
+    closure after repair: setup 0.239 ns, hold 0.061 ns, slew violations 0, capacitance violations 0
+    closure after repair: tracker loop setup 0.609 ns
+
+  against -0.595 ns, 94 slew pins and a loop of 0.593 ns on the first
+  run's closure. Own clock check on the closure, slow corner: core latest
+  3.589 ns (3.749), mean 3.286 ns, skew 0.478 ns (0.756), worst clock-tree
+  slew 0.786 ns; the latest sink is the hold queue's
+  ``write_delay[0]``, 89 ps over the limit.
+* Repair stage, three passes with the repair script of 46b4368 (8
+  threads): the first pass buffered one channel register
+  (``update_channel[6]``, 0.94 ns of slew, loads 416 um away) and repaired
+  the antennas that its route left; each pass ends at::
+
+    repair after: setup 0.238 ns, hold 0.061 ns, slew violations 0, capacitance violations 0
+    repair after: tracker loop setup 0.701 ns
+
+  The loop keeps the 0.6 ns that the plan holds for the change order.
+* Sign-off: ``make signoff SIGNOFF_FLAGS=--record`` on a checkout of
+  1274d79 over that build folder (its stages made up to date, so that make
+  rebuilt none of them) ended::
+
+    SIGNOFF PASS kimberlite: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+  with setup +0.238 ns (slow corner), hold +0.052 ns (fast corner), no
+  slew, capacitance or antenna miss, DRC and LVS clean. The own checks:
+  floorplan, four-state and scan shift pass; the clock-tree check fails
+  only the core clock's insertion at the slow corner, 3.589 ns in both
+  modes, with 0.478 ns of skew; idle power passes at 7.6% of full load (3.943 against 51.569 mW of cells). The change order's layout, made by the
+  same ``make signoff``, ended ``SIGNOFF PASS kimberlite_eco: 30 passed``
+  (runs record Change order layout), and its own checks match the base's.
+  ``make signoff`` itself ended ``FAIL signoff: own-checks
+  eco-own-checks``, for the clock-tree check of each revision.
+
+Commit 1274d79 sets the target density to 0.40. This layout is the layout
+of record (README). It is a development build,
+not a release run: its synthesis and floorplan are the first run's, its
+stages ran by hand with the flow's recipes, and at 6 threads where a
+release run uses 8.

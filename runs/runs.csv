@@ -36,3 +36,12 @@ clock-tree,second structure routed with closure and repair (flow of e74b1c7; SIG
 eco,change order ECO of b677165 on the dcd9a84 repair layout; beyond-window gate beside its tap (SIGNOFF PASS kimberlite_eco: 30 passed),signoff,0.014638,,0.043644,,0,837099
 clock-tree,third structure (resistance-aware global route) at global route of the release run's build (commit 508535c): core latest 3.576 ns skew 0.450 ns; AXI latest 3.380 ns,grt,-0.07,,0.10,0,,
 clock-tree,third structure: development closure (25ab755) and two repair passes on the release build's placement (sign-off without --record: all checks pass but record; own check core latest 3.660 ns skew 0.567 ns),signoff,0.073518,,0.042526,,0,890880
+release,first release run (508535c; closure of abec265 continued on its routed base): closure's own report; repair stage stopped on DRT-0352,closure,-0.595,,-0.024,,,
+repair-trials,first release run's closure repaired again in five passes (repair scripts of 7152873 then a5e75c0 then 46b4368; development): fifth pass's own report; no slew or capacitance pin,repair,0.100,,0.033,,,
+density,placement target density 0.40 (flow of 1274d79; development build on the first release run's floorplan): global route after its repair; 5 extra rip-up iterations,grt,0.03,,0.10,0,,
+density,target density 0.40: routed base with sign-off's extraction at the slow corner (closure's first report); 1 slew pin,route,-0.015,,0.021,,,
+density,target density 0.40: closure stage's own report; tracker loop +0.609 ns,closure,0.239,,0.061,,,
+density,target density 0.40: repair stage (three passes of 46b4368) own report; tracker loop +0.701 ns,repair,0.238,,0.061,,,
+release,second release run (clean checkout of 7152873): repair stage after its two passes (own report; the second pass timed 28 nets with the first pass's set_load),repair,-0.636,,0.032,,,
+density,layout of record: development build of the flow of 1274d79 (target density 0.40; closure and three repair passes); make signoff --record: SIGNOFF PASS kimberlite: 29 passed; own clock check core latest 3.589 ns skew 0.478 ns,signoff,0.238159,,0.052035,,0,908443
+eco,change order ECO (eco.tcl unchanged) on the layout of record of the flow of 1274d79: SIGNOFF PASS kimberlite_eco: 30 passed; 36 cells added; none moved,signoff,0.235519,,0.052085,,0,908799
