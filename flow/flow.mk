@@ -11,6 +11,14 @@ FLOW_WORK := $(BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/kimberlite/base
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK)
 
+# Thread counts are pinned by stage, since placement, the tree, routing and
+# repair give the same result again only at the same count: synthesis, the
+# floorplan, the repair passes and the change order at NUM_CORES (8, in
+# flow/config.mk), placement through closure at six. These are the counts
+# that the layout of record was built with.
+PLACE_CORES := 6
+ORFS_PLACE = $(ORFS) NUM_CORES=$(PLACE_CORES)
+
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SRAM_VIEWS := $(foreach sram,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8,\
   $(BUILD)/views/$(sram).lef $(BUILD)/views/$(sram)_TT_1p8V_25C.lib)
@@ -41,25 +49,25 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/floorplan.mk \
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/place.mk flow/pins.tcl flow/scan_stitch.tcl flow/padding.tcl \
     flow/global_connect.tcl
-	$(ORFS) clean_place
-	$(ORFS) place
+	$(ORFS_PLACE) clean_place
+	$(ORFS_PLACE) place
 
 # Later stages start from the saved database with ORFS's do- targets, so
 # that a stage never reruns the ones before it on its own account.
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/closure_procs.tcl \
     flow/clock_tree.tcl flow/clock_balance.tcl flow/clock_procs.tcl flow/clock_parasitics.tcl flow/padding.tcl
-	$(ORFS) clean_cts
-	$(ORFS) do-cts
+	$(ORFS_PLACE) clean_cts
+	$(ORFS_PLACE) do-cts
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/route.mk flow/route_global.tcl \
     flow/route_post.tcl flow/route_repair.tcl
-	$(ORFS) clean_route
-	$(ORFS) do-route
+	$(ORFS_PLACE) clean_route
+	$(ORFS_PLACE) do-route
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
-	$(ORFS) clean_finish
-	$(ORFS) do-finish
-	$(ORFS) do-gds
+	$(ORFS_PLACE) clean_finish
+	$(ORFS_PLACE) do-finish
+	$(ORFS_PLACE) do-gds
 
 # Closure: the repair of the routed base with extracted parasitics, and a
 # new route of every signal net, written as the fill stage of its own
@@ -71,12 +79,12 @@ closure: $(CLOSURE_RESULTS)/6_final.gds
 $(CLOSURE_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.gds flow/closure.tcl flow/closure_procs.tcl flow/clock_procs.tcl
 	rm -rf $(CLOSURE_RESULTS) $(FLOW_WORK)/logs/sky130hd/kimberlite/closure $(FLOW_WORK)/reports/sky130hd/kimberlite/closure \
 	  $(FLOW_WORK)/objects/sky130hd/kimberlite/closure
-	$(ORFS) FLOW_VARIANT=closure RUN_SCRIPT=$(CURDIR)/flow/closure.tcl RUN_LOG_NAME_STEM=6_0_closure run
+	$(ORFS_PLACE) FLOW_VARIANT=closure RUN_SCRIPT=$(CURDIR)/flow/closure.tcl RUN_LOG_NAME_STEM=6_0_closure run
 	test -f $@
 
 $(CLOSURE_RESULTS)/6_final.gds: $(CLOSURE_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=closure do-6_report
-	$(ORFS) FLOW_VARIANT=closure do-gds
+	$(ORFS_PLACE) FLOW_VARIANT=closure do-6_report
+	$(ORFS_PLACE) FLOW_VARIANT=closure do-gds
 
 # Repair: the last misses of the closure layout fixed by ECO on its routing,
 # only the changed nets routed again, in three passes, each from the one
