@@ -76,3 +76,33 @@ at the typical corner, the own check measured::
   idle-power: idle at 14.5% of full load, limit 15%
 
 against 4.63 and 28.20 mW (16.4%) on the 757dc97 closure.
+
+Full load on the third structure
+--------------------------------
+
+On the layout of record of the flow of 1274d79 the workload run's cells
+draw 51.569 mW, against 27.614 mW on dcd9a84's layout, while idle stays at
+3.943 mW (3.998 mW). The power report's groups put the whole rise in the
+clock group (18.3 to 42.3 mW). Sequential and combinational power did not
+change (1.38 and 7.94 mW). Summed by master from the same workload trace
+and the same sign-off parasitics at the typical corner
+(``scripts/idle_power/power_by_master.tcl``, run by hand on both layouts)::
+
+  master          dcd9a84 cells   mW       1274d79 cells   mW
+  sdlclkp_4             2009     3.468           5602     9.371
+  clkbuf_16             2720    13.658           1761    31.656
+  clkbuf_4               160     0.528            153     0.280
+  clkbuf_1              1164     0.378            980     0.972
+  other clock cells      300     0.455            261     0.035
+  total                         18.487                   42.314
+
+On dcd9a84's tree each leaf gate drove its registers through a
+``clkbuf_16``, so a leaf buffer switched only in cycles that opened its
+gate. The third structure puts each unit's ``clkbuf_16`` levels between
+the unit gate and gate clones that drive their sinks directly, so under
+load, with the unit gates open, those buffers switch every cycle. Each
+draws 18.0 uW against 5.0 uW before, which is 18.0 mW of the rise, and
+the 3,593 added gate latches bring 5.9 mW more. In idle the unit gates are
+closed, so idle power did not move and the ratio fell from 14.5% to 7.6%
+on a larger full-load figure. Sign-off's power figure, which also counts
+the SRAMs, rose from 96.9 to 116.0 mW for the same reason.

@@ -142,10 +142,13 @@ Open:
   beside it.
 * Full-load power is up on this layout: the idle-power check's cells draw
   51.569 mW in the workload run (27.614 mW on dcd9a84's layout) and
-  sign-off's power figure is 116.0 mW (96.9 mW), so the idle ratio of 7.6%
-  comes partly from a larger denominator. The difference has not been
-  broken down; the third clock structure's 4,634 gate clones are the
-  likeliest part of it, by reasoning, not by a measurement.
+  sign-off's power figure is 116.0 mW (96.9 mW). The rise is all clock
+  power. The third clock structure's ``clkbuf_16`` levels sit between the
+  unit gates and the leaf gate clones, so they switch every cycle under
+  load (31.7 against 13.7 mW), and its 5,602 gate latches draw 9.4 mW
+  (3.5 mW for 2,009). Idle power did not move, so the idle ratio of 7.6%
+  comes from the larger full-load figure (runs record Idle power, section
+  Full load on the third structure).
 * Setup has 0.238 ns of margin at the slow corner and hold 0.052 ns at the
   fast corner; the typical corner's clock pin slew is 118 ps against 150 ps.
 * The cell count is a third above the statement of work's estimate, mostly
