@@ -204,7 +204,7 @@ models after the reviews:
      - minor
      - The plan counts the clock root as adding to idle and full load alike. With 1.2 mW idle against 9.4 mW at full load, that leaves at most 0.25 mW for the always-running part of the clock, since (1.2 + X) / (9.4 + X) must stay at or below 0.15. The free branch (stand-in buffer, free top and level-0 buffers, clkbuf_4 leaves, the unit gates' latches and the delay stages, and about 4,100 um of wire to the sweep interval counter and the hold-queue tick counter) is about 0.6 mW at the typical corner by hand, which gives 18% under that accounting. The result then rests on the gated branches' clock power at full load, which the plan does not give.
      - The budget and the leaf rule are set from the measured tree.
-     - own idle-power check on the layout of record and on its change-order layout: 14.5% of full load (3.998 against 27.614 mW, and 3.999 against 27.615 mW). Not yet measured on a layout of this revision's tree.
+     - own idle-power check on the layout of record (third structure, flow of 1274d79) and on its change-order layout: 7.6% of full load (3.943 against 51.569 mW, and 3.944 against 51.569 mW). The third structure's buffers below the unit gates switch every cycle under load, which raised full load (runs record Idle power).
    * - R34
      - serious
      - The deframer pipeline's gate was taken to open only for bytes being accepted. With one frame open and flags on every other channel, the gate would close behind the closing flag at stage 1, and its descriptor would wait for the next data byte anywhere.
