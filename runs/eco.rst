@@ -185,9 +185,9 @@ Not run on the ECO layout: idle power and the four-state simulation of the
 patched RTL.
 
 
-``runs/eco-layout.png`` shows the ECO layout (``klayout -zz -r
-scripts/layout_image.py`` on its GDS, as ``make layout-image`` does for the
-base).
+The picture ``runs/eco-layout.png`` is made with ``klayout -zz -r
+scripts/layout_image.py`` on an ECO layout's GDS, as ``make layout-image``
+does for the base.
 
 On the repair layout of dcd9a84
 -------------------------------
@@ -245,7 +245,7 @@ routing, LVS and DRC pass. The own checks: the scan shift passes through
 all eight chains with 13,425 flops; the clock-tree check fails as the
 base's does (core clock 4.018 ns and 0.670 ns of skew at the slow corner).
 Not run on the ECO layout: idle power and the four-state simulation of the
-patched RTL. ``runs/eco-layout.png`` now shows this layout.
+patched RTL.
 
 
 The beyond-window gate beside its tap
@@ -288,7 +288,7 @@ and 0.669 ns of skew at the slow corner, AXI clock 3.730 ns). With the
 run's slow-corner parasitics and 5% derates, an own query reads the tracker
 loop's worst endpoint at +0.06 ns (``update_window[87]``, +0.07 ns in the
 base) and the path that the change taps at +0.21 ns (``update_window[71]``,
-+0.26 ns in the base). ``runs/eco-layout.png`` shows this layout.
++0.26 ns in the base).
 
 On the layout of record of the flow of 1274d79
 ----------------------------------------------
@@ -318,4 +318,9 @@ the base's does, at the core clock's slow-corner insertion (3.591 ns
 latest against 3.589 ns in the base, both modes). The own query of the
 tracker loop's endpoints with 5% derates that the earlier section reports
 was not run on this layout; the base's repair stage reads the loop at
-+0.701 ns. ``runs/eco-layout.png`` still shows the ECO layout of dcd9a84.
++0.701 ns.
+
+The third release run (clean checkout of dfe1783, runs record Release runs)
+rebuilt the same base and ran the same ECO on it, with the same lines as
+above and the same sign-off figures. ``runs/eco-layout.png`` shows that
+run's ECO layout.

@@ -2,8 +2,10 @@ Release runs
 ============
 
 A release run builds both revisions from an empty build folder with
-``make signoff SIGNOFF_FLAGS=--record`` and then ``make handoff``, 8 threads
-in each flow step.
+``make signoff SIGNOFF_FLAGS=--record`` and then ``make handoff``. The first
+two ran every flow step at 8 threads. From commit dfe1783 the flow pins
+placement through the closure at 6 threads and the rest at 8, the counts
+that the layout of record was built with.
 
 First release run (508535c)
 ---------------------------
@@ -223,3 +225,82 @@ of record (README). It is a development build,
 not a release run: its synthesis and floorplan are the first run's, its
 stages ran by hand with the flow's recipes, and at 6 threads where a
 release run uses 8.
+
+Third release run (dfe1783): release 1.0
+----------------------------------------
+
+The third release run started at 17:27 UTC from a clean checkout of commit
+dfe1783 with an empty build folder, ``make signoff SIGNOFF_FLAGS=--record``
+and then ``make handoff``. A CI run of the same commit shared the machine
+during its first hour, and nothing else ran beside its sign-off lanes.
+
+The flow's own log gives a SHA-1 for each stage's database, and up to the
+routed base these are those of the layout of record's development build
+(section Placement density), for example::
+
+  3_3_place_gp                    2533           1104 540c6e5d74f90ca13590
+  4_1_cts                          749           1431 0526ef72c235592e58bb
+  5_2_route                       1763           5394 6b32f84c92c18fd99f3d
+
+The global route's database differs from the development one in 20 bytes,
+since it keeps a path under the checkout's folder, and its global-route
+parasitics at both corners are the same byte for byte. The closure's log
+and each repair pass's report are the development build's line for line,
+apart from run times, and both sign-off reports give the same figures as
+the development build's, apart from the bench's run time. The final GDS of
+each revision differs from the development build's only in the library's
+and the structures' timestamps (574 and 575 records; compared record by
+record with a short Python reader), and the slow corner's sign-off SPEF
+only in its date. So this run rebuilt the layout of record from committed
+files.
+
+=====================================  ==========  =====================
+step                                   end (min)   result
+=====================================  ==========  =====================
+synthesis, floorplan                   6
+placement                              54          density 0.40
+clock trees, global route              81          no overflow
+detailed route, base GDS               116         0 router violations
+closure                                168         +0.239 ns, 0 slew pins
+repair, three passes                   198         +0.238 ns, loop +0.701
+change order's layout                  213         36 cells added
+sign-off, base                         224         SIGNOFF PASS, 29 passed
+sign-off, change order                 245         SIGNOFF PASS, 30 passed
+own checks of both, ``make signoff``   262         clock-tree check fails
+hand-off views of both revisions       269         written
+=====================================  ==========  =====================
+
+The sign-off runs ended::
+
+  SIGNOFF PASS kimberlite: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS kimberlite_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with setup +0.238 ns at the slow corner and hold +0.052 ns at the fast
+corner for the base (+0.236 and +0.052 ns for the change order), no slew,
+capacitance or antenna miss, DRC and LVS clean, cell area 908,443 um2 and
+a power figure of 116.0 mW. ``--record`` wrote runs/signoff.csv with no
+change. The own checks of both revisions ran in the same make: floorplan,
+four-state, scan shift (8 chains, 13,424 flops in the base and 13,425 in
+the change order) and idle power (7.6% of full load, 3.943 against
+51.569 mW) pass, and the clock-tree check fails the core clock's insertion
+at the slow corner in both modes::
+
+  FAIL clock_tree: core_clk func ss_100C_1v60: insertion, latest 3.589 ns over the limit of 3.5 ns
+  FAIL clock_tree: core_clk shift ss_100C_1v60: insertion, latest 3.589 ns over the limit of 3.5 ns
+
+so ``make signoff`` ended ``FAIL signoff: own-checks eco-own-checks``.
+
+``make handoff`` then wrote the views of both revisions (GDS, abstract LEF,
+netlist, SDC by mode, and SPEF and Liberty at each corner), each corner in
+an OpenROAD session of its own, and every session reported its views
+written. The run ended 269 minutes after it started. The views are the
+development build's byte for byte (Liberty, LEF and netlist compared), and
+each corner's Liberty carries its own corner's delays: ``vd_valid`` leaves
+``clk`` after 4.189 ns in the slow view and 1.463 ns in the fast view, at
+the smallest load. The ``clk`` pin reads 55.3, 56.1 and 55.9 fF at the
+slow, typical and fast corners in both revisions.
+
+This run is release 1.0. Both levels passed the sign-off command, but the
+own clock-tree check fails and its row stays in signoff/pending, so
+``signoff run --release``, which allows nothing open, was not run on either
+configuration.

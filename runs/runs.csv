@@ -45,3 +45,5 @@ density,target density 0.40: repair stage (three passes of 46b4368) own report; 
 release,second release run (clean checkout of 7152873): repair stage after its two passes (own report; the second pass timed 28 nets with the first pass's set_load),repair,-0.636,,0.032,,,
 density,layout of record: development build of the flow of 1274d79 (target density 0.40; closure and three repair passes); make signoff --record: SIGNOFF PASS kimberlite: 29 passed; own clock check core latest 3.589 ns skew 0.478 ns,signoff,0.238159,,0.052035,,0,908443
 eco,change order ECO (eco.tcl unchanged) on the layout of record of the flow of 1274d79: SIGNOFF PASS kimberlite_eco: 30 passed; 36 cells added; none moved,signoff,0.235519,,0.052085,,0,908799
+release,third release run (clean checkout of dfe1783; release 1.0): make signoff --record: SIGNOFF PASS kimberlite: 29 passed; own clock check core latest 3.589 ns skew 0.478 ns (fails insertion); same layout as the development build of 1274d79,signoff,0.238159,,0.052035,,0,908443
+release,third release run (clean checkout of dfe1783): change order ECO: SIGNOFF PASS kimberlite_eco: 30 passed; 36 cells added; none moved,signoff,0.235519,,0.052085,,0,908799

@@ -18,20 +18,19 @@ RTL freeze was declared at commit fb616f0. One change followed it, for a
 failing test: Icarus could not elaborate the injector's write-enable loop, so
 the four-state check could not run (commit 9446a6b, same logic).
 
-The layout of record is the repair layout of a development build of the
-flow of commit 1274d79 (placement target density 0.40, the third clock
-structure, the closure stage and three repair passes). Synthesis and the
-floorplan come from the first release run's build (commit 508535c, whose
-inputs to those stages are the same); placement through the closure ran at
-6 threads and the three repair passes at 8, each stage with the flow's
-recipe, in a build folder of its own (runs record Release runs, section
-Placement density). The figures below come from `make signoff
-SIGNOFF_FLAGS=--record` on a checkout of 1274d79 over that folder, whose
-sign-off run ended `SIGNOFF PASS kimberlite: 29 passed`, and from the own
-checks of the same run, of which the clock-tree check fails. No release run
-of this flow from a clean checkout has been made, and the layout depends
-on the thread count, so a clean build at 8 threads will not be the same
-layout. The picture shows the layout of record.
+Release 1.0 is commit dfe1783. Its release run (runs record Release runs,
+section Third release run) started from a clean checkout with an empty
+build folder and ran `make signoff SIGNOFF_FLAGS=--record`, then `make
+handoff`, in 4 h 29 min. It built both revisions: the base's sign-off run
+ended `SIGNOFF PASS kimberlite: 29 passed` and the change order's `SIGNOFF
+PASS kimberlite_eco: 30 passed`, and of the own checks only the clock-tree
+check fails, at the core clock's insertion at the slow corner. The design
+is therefore not signed off as a whole, and `signoff run --release` was not
+run. The layout of record is that run's repair layout. Its GDS is the one
+of the development build that had been the layout of record before (flow of
+1274d79), record for record but for the timestamps, since the flow now pins
+its thread counts by stage. The figures
+below and the picture come from this run.
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -76,18 +75,20 @@ the same limits, `--record` in the same `make signoff`) ended
 | layout | as the base | routing clean, no antenna miss, LVS passes, DRC clean | met |
 | own checks | as the base | `make eco-own-checks` in the same run: four-state simulation of the patched RTL and scan shift through every chain pass; idle power 7.6% of full load on the ECO layout (3.943 against 51.569 mW); the clock-tree check fails as the base's (3.591 ns, skew 0.479 ns) | clock tree open |
 
-CI (`.ci/run`) passed on a clean clone of commit 1274d79 in 53 minutes
-under load (`ci: 3 passed, 0 failed`), and on 508535c in 37 minutes on an
-idle machine.
+CI (`.ci/run`) passed on a clean clone of commit dfe1783 in 55 minutes
+(`ci: 3 passed, 0 failed`), beside the release run's placement, and on
+508535c in 37 minutes on an idle machine.
 
 ## Status
 
-Signed off: the block `kimberlite` on the layout of record above
-(`SIGNOFF PASS kimberlite: 29 passed`, with `--record`, figures in
-runs/signoff.csv), and the change order on it (`SIGNOFF PASS
-kimberlite_eco: 30 passed`). Hand-off views of both revisions were written
-by `make handoff` in the same folder (every corner's session reported its
-views written); they are not committed.
+Signed off by the sign-off command, in the release run of dfe1783: the
+block `kimberlite` on the layout of record above (`SIGNOFF PASS kimberlite:
+29 passed`, with `--record`, figures in runs/signoff.csv), and the change
+order on it (`SIGNOFF PASS kimberlite_eco: 30 passed`). Not signed off: the
+design as a whole, because the own clock-tree check fails the core clock's
+insertion at the slow corner in both revisions (below). Hand-off views of
+both revisions were written by `make handoff` in the same run (every
+corner's session reported its views written); they are not committed.
 
 The earlier layout of record, the repair layout of dcd9a84 (seventh whole
 sign-off run, `SIGNOFF PASS kimberlite: 29 passed`; core clock 4.018 ns
@@ -109,6 +110,9 @@ record Release runs:
   `set_load` takes precedence over its parasitics, so the next pass had
   timed 28 nets with the estimate), reports each pass from a session of its
   own, and runs three passes.
+* Thread counts are pinned by stage (placement through the closure at 6,
+  the rest at 8), because the placer, the router and repair give the same
+  result again only at the same count.
 
 Closed: the RTL at full size with its bench, coverage and mutants; the
 Murphi models; constraints by mode; the flow through placement with the
@@ -117,7 +121,8 @@ with sign-off's extraction and the repair stage on its routing; setup, hold,
 slew, capacitance and antennas at sign-off; routing, DRC and LVS clean; the
 clock skew; the tracker loop's margin for the change order; the floorplan,
 four-state, scan shift and idle-power own checks; the change order's RTL,
-bench and document patches and its layout ECO.
+bench and document patches and its layout ECO; the release run of both
+revisions from a clean checkout, with the hand-off views of both.
 
 Open:
 
@@ -127,19 +132,16 @@ Open:
   AXI clock pass. The far units' paths take about 3.35 ns with no delay
   stage, so the third structure has no room under 3.5 ns once routed.
   Three structures miss (runs record Clock tree; signoff/pending).
-* Release 1.0 has not been made. The first release run (508535c) stopped
-  in its repair stage on congested guides (DRT-0352). The second (7152873)
-  completed its repair stage at -0.636 ns of setup and 47 slew pins, before
-  the repair stage's later fixes and the density change; its own checks
-  and `make handoff` ran, and its two sign-off runs, which had already
-  failed slack (-0.389 ns) and electrical (54 slew pins) on the base, were
-  ended by the out-of-memory killer while a second sign-off ran beside
-  them. No release run of the flow of 1274d79 has run, and `signoff run
-  --release` has not run (runs record Release runs).
-* CI takes 37 to 53 minutes against an aim of 20. Its timing-driven global
-  placement alone takes about 30 minutes on about one core, so more threads
-  in the flow lane cannot shorten it, and the function checks already run
-  beside it.
+* `signoff run --release` has not run, since the clock-tree row is still
+  pending. Two earlier release runs did not judge the design: the first
+  (508535c) stopped in its repair stage on congested guides (DRT-0352),
+  and the second (7152873) missed setup and slew after its repair stage,
+  and its sign-off runs were ended by the out-of-memory killer while a
+  second sign-off ran beside them (runs record Release runs).
+* CI takes 37 to 55 minutes against an aim of 20. Its timing-driven global
+  placement alone takes 32 to 42 minutes on about one core (routability
+  mode, 1,549 of its 1,936 iterations), so more threads in the flow lane
+  cannot shorten it, and the function checks already run beside it.
 * Full-load power is up on this layout: the idle-power check's cells draw
   51.569 mW in the workload run (27.614 mW on dcd9a84's layout) and
   sign-off's power figure is 116.0 mW (96.9 mW). The rise is all clock
