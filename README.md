@@ -145,7 +145,7 @@ Open:
 * Full-load power is up on this layout: the idle-power check's cells draw
   51.569 mW in the workload run (27.614 mW on dcd9a84's layout) and
   sign-off's power figure is 116.0 mW (96.9 mW). The rise is all clock
-  power. The third clock structure's ``clkbuf_16`` levels sit between the
+  power. The third clock structure's `clkbuf_16` levels sit between the
   unit gates and the leaf gate clones, so they switch every cycle under
   load (31.7 against 13.7 mW), and its 5,602 gate latches draw 9.4 mW
   (3.5 mW for 2,009). Idle power did not move, so the idle ratio of 7.6%
