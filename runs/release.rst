@@ -301,6 +301,17 @@ the smallest load. The ``clk`` pin reads 55.3, 56.1 and 55.9 fF at the
 slow, typical and fast corners in both revisions.
 
 This run is release 1.0. Both levels passed the sign-off command, but the
-own clock-tree check fails and its row stays in signoff/pending, so
-``signoff run --release``, which allows nothing open, was not run on either
-configuration.
+own clock-tree check fails and its row stays in signoff/pending, so the
+condition for a release run of the sign-off command (both levels passed
+and nothing pending) is not met. To learn whether its release bars add a
+miss, ``signoff run signoff/kimberlite.toml --release -j 6`` was run on
+this build afterwards, with an output folder of its own, beside a CI run.
+It ended::
+
+  SIGNOFF PASS kimberlite: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the record check passing against runs/signoff.csv. The sign-off
+command does not read the project's own key, so its verdict says nothing
+about the clock-tree check, and the design stays not signed off as a whole.
+Its mutants check reported the same three survivors as the recorded run
+(README, Status).

@@ -132,12 +132,26 @@ Open:
   AXI clock pass. The far units' paths take about 3.35 ns with no delay
   stage, so the third structure has no room under 3.5 ns once routed.
   Three structures miss (runs record Clock tree; signoff/pending).
-* `signoff run --release` has not run, since the clock-tree row is still
-  pending. Two earlier release runs did not judge the design: the first
-  (508535c) stopped in its repair stage on congested guides (DRT-0352),
-  and the second (7152873) missed setup and slew after its repair stage,
-  and its sign-off runs were ended by the out-of-memory killer while a
-  second sign-off ran beside them (runs record Release runs).
+* Release bars. `signoff run --release` on the base, run on the release
+  build after the release run, ended `SIGNOFF PASS kimberlite: 30 passed`.
+  It does not judge the own clock-tree check, which stays pending, so this
+  is not a sign-off of the design. The change order's run with `--release`
+  is in the runs record Release runs. Two earlier release runs did not judge
+  the design: the first (508535c) stopped in its repair stage on congested
+  guides (DRT-0352), and the second (7152873) missed setup and slew after
+  its repair stage, and its sign-off runs were ended by the out-of-memory
+  killer while a second sign-off ran beside them.
+* Three mutants survive the bench, in the recorded sign-off run and with
+  `--release` alike (the limits are met at 28 of 30 and 19 of 20), and no
+  better test has been written for them yet. Survivor 26 holds bit 13 of
+  `SWEEP_INTERVAL` at 0: no test writes an interval with that bit set
+  (the registers run writes 0x1234 in the low half, the ageing test 64),
+  so a write and read-back of such a value would catch it. Survivor 29 holds a term of the tracker loop's
+  `beyond_mark` at 1, which feeds the hole-then-received detection; the
+  window case that exposes it has not been worked out. Survivor 107 takes
+  reset out of the hold queue's tick-counter clear, leaving only the
+  initialization pass; by reasoning it is equivalent, since that pass
+  clears the counter after every reset, but this is not proved.
 * CI takes 37 to 55 minutes against an aim of 20. Its timing-driven global
   placement alone takes 32 to 42 minutes on about one core (routability
   mode, 1,549 of its 1,936 iterations), so more threads in the flow lane
