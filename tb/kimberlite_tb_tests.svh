@@ -1861,6 +1861,8 @@ task automatic test_registers();
   check_register(ADDRESS_IRQ_STATUS);
   write_register(ADDRESS_SWEEP_INTERVAL, 32'hABCD_1234);
   check_register(ADDRESS_SWEEP_INTERVAL);
+  write_register(ADDRESS_SWEEP_INTERVAL, 32'h5432_EDCB);
+  check_register(ADDRESS_SWEEP_INTERVAL);
   write_register(ADDRESS_SWEEP_INTERVAL, 0);
   check_register(ADDRESS_SWEEP_INTERVAL);
   write_register(ADDRESS_LFSR_SEED, 32'hDEAD_BEEF);
