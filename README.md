@@ -53,7 +53,7 @@ below and the picture come from this run.
 | four-state simulation | no control output unknown after reset | passes (Icarus 13) | met |
 | scan shift simulation | every chain | 8 chains, 13,424 flops, pass | met |
 | cells | about 35,000 (estimate); the limits allow 105,000 synthesized | 46,858 synthesized with RULES = 12 | above the estimate (runs record Synthesis settings) |
-| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 8 runs pass on the RTL and on the routed netlist; 99.84% lines, 98.14% branches; mutants 28 of 30 and 19 of 20 | met |
+| bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 8 runs pass on the RTL and on the routed netlist; 99.84% lines, 98.14% branches; mutants 28 of 30 and 19 of 20 (29 of 30 and 19 of 20 in CI of ef2fde2, with the registers run's new pattern) | met |
 | RTL against the layout | equivalence and register pairing | equiv and rtl pass | met |
 | tracker loop margin | 0.6 ns kept for the change order (review table R7) | +0.701 ns in the repair stage's own report (extracted, slow corner) | met |
 | Murphi models | under five minutes each | tracker rules 35 s, tracker pipeline about 3 min, both pass | met (make model) |
@@ -141,17 +141,18 @@ Open:
   guides (DRT-0352), and the second (7152873) missed setup and slew after
   its repair stage, and its sign-off runs were ended by the out-of-memory
   killer while a second sign-off ran beside them.
-* Three mutants survive the bench, in the recorded sign-off run and with
-  `--release` alike (the limits are met at 28 of 30 and 19 of 20), and no
-  better test has been written for them yet. Survivor 26 holds bit 13 of
-  `SWEEP_INTERVAL` at 0: no test writes an interval with that bit set
-  (the registers run writes 0x1234 in the low half, the ageing test 64),
-  so a write and read-back of such a value would catch it. Survivor 29 holds a term of the tracker loop's
-  `beyond_mark` at 1, which feeds the hole-then-received detection; the
-  window case that exposes it has not been worked out. Survivor 107 takes
-  reset out of the hold queue's tick-counter clear, leaving only the
-  initialization pass; by reasoning it is equivalent, since that pass
-  clears the counter after every reset, but this is not proved.
+* Two mutants survive the bench. The release run's mutants check had
+  three survivors (the limits are met at 28 of 30 and 19 of 20). Survivor
+  26 held bit 13 of `SWEEP_INTERVAL` at 0, which no test wrote as 1: the
+  registers run now also writes the inverse of its first pattern (commit
+  ef2fde2), and CI's mutants check of that commit no longer lists it (29
+  of 30). Survivor 29 holds a term of the tracker loop's `beyond_mark` at
+  1, which feeds the hole-then-received detection; the window case that
+  exposes it has not been worked out, and no better test has been written
+  yet. Survivor 107 takes reset out of the hold queue's tick-counter
+  clear, leaving only the initialization pass; by reasoning it is
+  equivalent, since that pass clears the counter after every reset, but
+  this is not proved.
 * CI takes 37 to 55 minutes against an aim of 20. Its timing-driven global
   placement alone takes 32 to 42 minutes on about one core (routability
   mode, 1,549 of its 1,936 iterations), so more threads in the flow lane
