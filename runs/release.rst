@@ -310,7 +310,11 @@ It ended::
 
   SIGNOFF PASS kimberlite: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-with the record check passing against runs/signoff.csv. The sign-off
+with the record check passing against runs/signoff.csv. The change order's
+configuration, run the same way at 8 threads, ended::
+
+  SIGNOFF PASS kimberlite_eco: 31 passed; not applicable: rebuilt, levels, faults
+ The sign-off
 command does not read the project's own key, so its verdict says nothing
 about the clock-tree check, and the design stays not signed off as a whole.
 Its mutants check reported the same three survivors as the recorded run

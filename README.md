@@ -136,7 +136,7 @@ Open:
   build after the release run, ended `SIGNOFF PASS kimberlite: 30 passed`.
   It does not judge the own clock-tree check, which stays pending, so this
   is not a sign-off of the design. The change order's run with `--release`
-  is in the runs record Release runs. Two earlier release runs did not judge
+  ended `SIGNOFF PASS kimberlite_eco: 31 passed`. Two earlier release runs did not judge
   the design: the first (508535c) stopped in its repair stage on congested
   guides (DRT-0352), and the second (7152873) missed setup and slew after
   its repair stage, and its sign-off runs were ended by the out-of-memory
