@@ -25,8 +25,9 @@ handoff`, in 4 h 29 min. It built both revisions: the base's sign-off run
 ended `SIGNOFF PASS kimberlite: 29 passed` and the change order's `SIGNOFF
 PASS kimberlite_eco: 30 passed`, and of the own checks only the clock-tree
 check fails, at the core clock's insertion at the slow corner. The design
-is therefore not signed off as a whole, and `signoff run --release` was not
-run. The layout of record is that run's repair layout. Its GDS is the one
+is therefore not signed off as a whole. `signoff run --release`, run on
+the same build afterwards, passed both levels, but it does not judge that
+own check (Status). The layout of record is that run's repair layout. Its GDS is the one
 of the development build that had been the layout of record before (flow of
 1274d79), record for record but for the timestamps, since the flow now pins
 its thread counts by stage. The figures
