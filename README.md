@@ -76,9 +76,10 @@ the same limits, `--record` in the same `make signoff`) ended
 | layout | as the base | routing clean, no antenna miss, LVS passes, DRC clean | met |
 | own checks | as the base | `make eco-own-checks` in the same run: four-state simulation of the patched RTL and scan shift through every chain pass; idle power 7.6% of full load on the ECO layout (3.943 against 51.569 mW); the clock-tree check fails as the base's (3.591 ns, skew 0.479 ns) | clock tree open |
 
-CI (`.ci/run`) passed on a clean clone of commit dfe1783 in 55 minutes
-(`ci: 3 passed, 0 failed`), beside the release run's placement, and on
-508535c in 37 minutes on an idle machine.
+CI (`.ci/run`) passed on a clean clone of commit ef2fde2, the last
+change to a checked file, in 56 minutes (`ci: 3 passed, 0 failed`), beside
+a sign-off run. It passed on dfe1783 in 55 minutes, beside the release
+run's placement, and on 508535c in 37 minutes on an idle machine.
 
 ## Status
 
@@ -154,7 +155,7 @@ Open:
   clear, leaving only the initialization pass; by reasoning it is
   equivalent, since that pass clears the counter after every reset, but
   this is not proved.
-* CI takes 37 to 55 minutes against an aim of 20. Its timing-driven global
+* CI takes 37 to 59 minutes against an aim of 20. Its timing-driven global
   placement alone takes 32 to 42 minutes on about one core (routability
   mode, 1,549 of its 1,936 iterations), so more threads in the flow lane
   cannot shorten it, and the function checks already run beside it.
