@@ -608,12 +608,13 @@ task automatic test_tracker();
   channel_entry(123, 18, 1, 1, 0, 0);
   channel_entry(124, 18, 1, 1, 1, 0);
   channel_entry(125, 45, 1, 1, 0, 0);
+  channel_entry(132, 25, 1, 1, 0, 0);
   for (int c = 126; c < 132; c++) begin
     channel_entry(c, (c < 129) ? 46 : 47, 1, 1, c % 2, c >= 129);
   end
   framer_mode = FRAMER_SEQUENCE;
   open_channels('{10, 11, 12, 13, 14, 16, 30, 20, 21, 22, 23, 24, 25, 26, 27});
-  for (int c = 100; c < 132; c++) begin
+  for (int c = 100; c < 133; c++) begin
     send_flag(c);
   end
 
@@ -1240,6 +1241,7 @@ endtask
 // acts 150 to 200 cycles after a visit and well before the next one.
 task automatic tracker_sweep_cases();
   localparam int N = 64;
+  localparam logic [23:0] WRAPPED_MARK_BASE = 24'h000328;
   longint unsigned first;
   longint unsigned visit;
   logic [31:0] data;
@@ -1252,6 +1254,7 @@ task automatic tracker_sweep_cases();
   send_fragment(120, 24'h000102);
   send_fragment(121, 24'h000200);
   send_fragment(122, 24'h000006);
+  send_fragment(132, WRAPPED_MARK_BASE - 24'd1);
   drain();
   check_register(ADDRESS_WINDOW + 14'(4 * 17));
   check_register(ADDRESS_WINDOW + 14'(4 * 33));
@@ -1278,6 +1281,19 @@ task automatic tracker_sweep_cases();
   model.window_mark_known[17] = 1;
   check_register(ADDRESS_WINDOW + 14'(4 * 17));
 
+  // Bundle 25: E at ring position 40 and the mark M = E + 29 at ring
+  // position 5, past the top of the ring. Then E + 63 at position 39 with
+  // E + 62 missing, so the hole after the mark sits at position 38 and the
+  // visit that times out E to M - 1 must leave the mark valid.
+  send_fragment(132, WRAPPED_MARK_BASE + 24'd29);
+  drain();
+  wait_until(first + 8 * N + 150);
+  model.visit(25, first + 8 * N);
+  send_fragment(132, WRAPPED_MARK_BASE + 24'd63);
+  drain();
+  model.window_mark_known[25] = 1;
+  check_register(ADDRESS_WINDOW + 14'(4 * 25));
+
   // Bundle 33: mark M = 0x202 at its next visit, then fragment M + 64,
   // whose slide passes the mark and sets the bit at its ring position
   send_fragment(121, 24'h000202);
@@ -1299,12 +1315,17 @@ task automatic tracker_sweep_cases();
   check_register(ADDRESS_WINDOW + 14'(4 * 49));
 
   // Two more rounds of visits. Bundle 17: the second visit times out 0x101
-  // and leaves no mark behind, the third changes nothing.
+  // and leaves no mark behind, the third changes nothing. Bundle 25: the
+  // second visit times out 29 numbers and marks E + 63, the third times out
+  // the 33 numbers below that mark.
   for (int round = 1; round <= 2; round++) begin
     visit = first + longint'(round * 64 * N);
     wait_until(visit + 200);
     model.visit(17, visit);
     check_bundle(17);
+    wait_until(visit + 8 * N + 200);
+    model.visit(25, visit + 8 * N);
+    check_bundle(25);
     wait_until(visit + 16 * N + 200);
     model.visit(33, visit + 16 * N);
     check_bundle(33);
@@ -1339,6 +1360,7 @@ task automatic tracker_sweep_cases();
   for (int b = 17; b <= 18; b++) begin
     check_bundle(b);
   end
+  check_bundle(25);
   check_bundle(33);
   check_bundle(49);
   for (int b = 40; b <= 45; b++) begin
