@@ -46,3 +46,12 @@ bench: $(BENCH_DIR)/obj/bench
 	@grep -h "^FIGURE" $(BENCH_DIR)/run.*.log || true
 	@rm -f $(BENCH_DIR)/args.*
 	@test ! -f $(BENCH_DIR)/failed
+
+# Proof that the hold queue's tick counter needs no reset clear
+# (SymbiYosys, outside CI, a few minutes on two threads)
+PROOF_DIR ?= build/proof
+
+.PHONY: prove
+prove:
+	@mkdir -p $(PROOF_DIR)
+	cd tb && sby -f -j 2 --prefix $(abspath $(PROOF_DIR))/tick_clear tick_clear.sby
