@@ -87,22 +87,24 @@ $(CLOSURE_RESULTS)/6_final.gds: $(CLOSURE_RESULTS)/6_1_fill.odb
 	$(ORFS_PLACE) FLOW_VARIANT=closure do-gds
 
 # Repair: the last misses of the closure layout fixed by ECO on its routing,
-# only the changed nets routed again, in three passes, each from the one
+# only the changed nets routed again, in four passes, each from the one
 # before: on the release build's closure the first pass left -0.439 ns, the
 # second -0.049 ns with 29 slew misses, and the third +0.065 ns with the
-# clock nets' 16. The last pass's variant is the layout of record, which
-# sign-off reads and the change order starts from.
+# clock nets' 16. The fourth also trims the core clock's latest sinks
+# (KML_CLOCK_TRIM). Its variant is the layout of record, which sign-off
+# reads and the change order starts from.
 REPAIR_FIRST_RESULTS := $(FLOW_WORK)/results/sky130hd/kimberlite/repair_first
 REPAIR_SECOND_RESULTS := $(FLOW_WORK)/results/sky130hd/kimberlite/repair_second
+REPAIR_THIRD_RESULTS := $(FLOW_WORK)/results/sky130hd/kimberlite/repair_third
 REPAIR_RESULTS := $(FLOW_WORK)/results/sky130hd/kimberlite/repair
 
 repair: $(REPAIR_RESULTS)/6_final.gds
 
-# repair_pass(variant, source variant)
+# repair_pass(variant, source variant, settings)
 define repair_pass
 	rm -rf $(FLOW_WORK)/results/sky130hd/kimberlite/$(1) $(FLOW_WORK)/logs/sky130hd/kimberlite/$(1) \
 	  $(FLOW_WORK)/reports/sky130hd/kimberlite/$(1) $(FLOW_WORK)/objects/sky130hd/kimberlite/$(1)
-	KML_REPAIR_SOURCE=$(2) $(ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/flow/repair.tcl RUN_LOG_NAME_STEM=6_0_repair run
+	KML_REPAIR_SOURCE=$(2) $(3) $(ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/flow/repair.tcl RUN_LOG_NAME_STEM=6_0_repair run
 	test -f $(FLOW_WORK)/results/sky130hd/kimberlite/$(1)/6_1_fill.odb
 	KML_REPAIR_VARIANT=$(1) $(ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/flow/repair_report.tcl RUN_LOG_NAME_STEM=6_0_repair_report run
 endef
@@ -113,8 +115,11 @@ $(REPAIR_FIRST_RESULTS)/6_1_fill.odb: $(CLOSURE_RESULTS)/6_final.gds flow/repair
 $(REPAIR_SECOND_RESULTS)/6_1_fill.odb: $(REPAIR_FIRST_RESULTS)/6_1_fill.odb
 	$(call repair_pass,repair_second,repair_first)
 
-$(REPAIR_RESULTS)/6_1_fill.odb: $(REPAIR_SECOND_RESULTS)/6_1_fill.odb
-	$(call repair_pass,repair,repair_second)
+$(REPAIR_THIRD_RESULTS)/6_1_fill.odb: $(REPAIR_SECOND_RESULTS)/6_1_fill.odb
+	$(call repair_pass,repair_third,repair_second)
+
+$(REPAIR_RESULTS)/6_1_fill.odb: $(REPAIR_THIRD_RESULTS)/6_1_fill.odb flow/clock_trim.tcl
+	$(call repair_pass,repair,repair_third,KML_CLOCK_TRIM=1)
 
 $(REPAIR_RESULTS)/6_final.gds: $(REPAIR_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=repair do-6_report

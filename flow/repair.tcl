@@ -10,10 +10,10 @@
 # other cells stay locked and every other net keeps its wires; the changed
 # nets are routed again incrementally, with the flow's antenna rounds after.
 #
-# The stage runs twice. The first pass starts from the closure, the second
-# from the first pass's layout and extraction: the first pass's own new
-# routes can move a path by 0.1 ns (D1's read address, -0.074 ns after a
-# first pass that had sized it to +0.024 ns).
+# The stage runs four times, each pass from the layout and extraction of the
+# one before: a pass's own new routes can move a path by 0.1 ns (D1's read
+# address, -0.074 ns after a first pass that had sized it to +0.024 ns). The
+# last pass also trims the core clock's latest sinks (flow/clock_trim.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 set source [expr {[info exists ::env(KML_REPAIR_SOURCE)] ? $::env(KML_REPAIR_SOURCE) : "closure"}]
 if {$source eq "closure"} {
@@ -48,6 +48,12 @@ foreach inst [$block getInsts] {
 source $::env(KML_FLOW)/route_global.tcl
 remove_fillers
 global_route -start_incremental -resistance_aware
+
+# Clock insertion, in the last pass only
+set trimmed_nets {}
+if {[info exists ::env(KML_CLOCK_TRIM)]} {
+  source $::env(KML_FLOW)/clock_trim.tcl
+}
 
 # Slew: the driver of every pin within 15% of the limit steps up in size
 # until its net's pins are within that, or no larger size is left. Sizing
@@ -229,8 +235,9 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# The changed cells' nets are routed again
-set nets {}
+# The changed cells' nets are routed again, and the nets that the clock
+# trim joined
+set nets [lsort -unique $trimmed_nets]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
