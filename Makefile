@@ -1,7 +1,8 @@
 # Kimberlite-MLM build
 #
 # make ci        what CI runs, in two lanes side by side: lock, design,
-#                bench, coverage and mutants, then the change order's bench;
+#                bench, coverage and mutants, then the change order's bench
+#                and the tick-clear proof;
 #                the flow through global placement, the floorplan check and
 #                the early sign-off run
 # make signoff   the layout to GDS and its picture, the sign-off run and the
@@ -19,7 +20,7 @@ SHELL := /bin/bash
 export BUILD := $(CURDIR)/build
 SIGNOFF_CONFIG := signoff/kimberlite.toml
 
-.PHONY: all ci ci-function ci-eco signoff bench model clean
+.PHONY: all ci ci-function ci-eco ci-prove signoff bench model clean
 
 all: bench
 
@@ -39,6 +40,10 @@ CI_DIR = $(BUILD)/ci
 # Function checks on the sources
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_CHECK_CORES) --out $(BUILD)/signoff/ci-function
+
+# The hold queue's tick-clear proof
+ci-prove:
+	$(MAKE) --no-print-directory prove PROOF_DIR=$(BUILD)/ci/proof
 
 # The change order's patched sources: lock, design and bench
 ci-eco: eco-sources
@@ -62,11 +67,11 @@ ci:
 	  done; \
 	}; \
 	echo "ci: logs in $(CI_DIR)"; \
-	lane ci-function ci-eco & \
+	lane ci-function ci-eco ci-prove & \
 	lane ci-flow & \
 	wait; \
 	passed=0; failed=""; \
-	for part in ci-function ci-eco ci-flow; do \
+	for part in ci-function ci-eco ci-prove ci-flow; do \
 	  if [ "$$(cat $(CI_DIR)/$$part.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); else failed="$$failed $$part"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$(echo $$failed | wc -w) failed"; \

@@ -48,10 +48,16 @@ bench: $(BENCH_DIR)/obj/bench
 	@test ! -f $(BENCH_DIR)/failed
 
 # Proof that the hold queue's tick counter needs no reset clear
-# (SymbiYosys, outside CI, a few minutes on two threads)
+# (SymbiYosys, a few minutes on two threads). Each task must end PASS:
+# a failed or undecided proof fails the target.
 PROOF_DIR ?= build/proof
 
 .PHONY: prove
 prove:
+	@rm -rf $(PROOF_DIR)
 	@mkdir -p $(PROOF_DIR)
 	cd tb && sby -f -j 2 --prefix $(abspath $(PROOF_DIR))/tick_clear tick_clear.sby
+	@for task in queue regfile; do \
+	  grep -q "DONE (PASS, rc=0)" $(PROOF_DIR)/tick_clear_$$task/logfile.txt || { echo "FAIL prove: $$task"; exit 1; }; \
+	done; \
+	echo "prove PASS"
