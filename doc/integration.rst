@@ -74,21 +74,24 @@ the domains, so an offset between the pins adds directly to those paths.
 
 In the layout of record the eight unit clock gates (``sdlclkp_4``, one at
 the root of each unit's branch) sit beside the ``clk`` pin and take the
-clock from it directly, together with one ``clkbuf_16`` for the ungated
-branch. The top's last clock driver therefore sees 55.3 fF at the pin at
-the slow corner, 56.1 fF at the typical and 55.9 fF at the fast corner
-(the layout of record's hand-off Liberty, written by ``make handoff``).
-(In the earlier layout of dcd9a84 the pin drove one root buffer, 9.6 fF.)
+clock from it directly, together with one clone of the rule unit's gate and
+one ``clkbuf_16`` for the ungated branch. Release 1.0's hand-off Liberty,
+written by ``make handoff`` before the clone was added, gives 55.3 fF at the
+pin at the slow corner, 56.1 fF at the typical and 55.9 fF at the fast
+corner. The clone adds about 5 fF (the pin's net reads 70.5 against
+65.3 fF at the slow corner, extracted), and the hand-off views of the
+layout of record will give the figure. (In the earlier layout of dcd9a84
+the pin drove one root buffer, 9.6 fF.)
 
 The target for each tree's insertion delay is 3.5 ns at the slow corner,
 and the two trees' mean insertion delays are matched within 0.6 ns. On the
 extracted layout of record the own clock-tree check measures the core
 clock's insertion, from the pin to its registers and SRAM clock pins, as
-3.11 to 3.59 ns at the slow corner (mean 3.29 ns), at most 1.96 ns at the
-typical corner and 1.28 ns at the fast corner, and the AXI clock's latest
-as 3.26, 1.75 and 1.16 ns at the same corners, with the two means 0.12 ns
-apart at the slow corner. The core clock's slow-corner insertion is 89 ps
-over the target (runs record Clock tree).
+2.96 to 3.47 ns at the slow corner (mean 3.27 ns), 1.65 to 1.91 ns at the
+typical corner and 1.07 to 1.25 ns at the fast corner, and the AXI clock's
+latest as 3.26, 1.75 and 1.16 ns at the same corners, with the two means
+0.11 ns apart at the slow corner (runs record Clock tree, section Fourth
+attempt).
 The top should therefore deliver the two pins with their edges aligned
 within its own clock skew budget for synchronous blocks, and allow for that
 insertion where it times paths into the block.

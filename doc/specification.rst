@@ -473,8 +473,9 @@ most 3.5 ns, which matches the neighbouring blocks, and a skew of at most
 0.6 ns over all registers and SRAM clock pins. The two trees' mean insertion
 delays are matched within 0.6 ns as well, because the crossings between
 them are timed as synchronous paths. The SRAM clock pins are balanced with
-the registers that read them, and the registers on port paths stay within
-0.4 ns of their clock's mean arrival at every corner.
+the registers that read them, except where the last repair pass trims the
+tree (below), and the registers on port paths stay within 0.4 ns of their
+clock's mean arrival at every corner.
 
 Clock gates (``sky130_fd_sc_hd__sdlclkp`` through ``kml_clock_gate``, test
 enable from ``test_mode``) sit at each unit's branch near the root, on every
@@ -513,7 +514,17 @@ met1 and met2, whose resistance is nearly six times met3's. Delay stages
 move again twice after the tree stage: at the routing stage on the global
 route, and in the closure stage on the routed base's extraction, where a
 delay stage alone below a gate whose enable is late also moves in front of
-the gate.
+the gate. Once routed, that balance still leaves a few hundred sinks
+between 3.45 and 3.59 ns, so the last repair pass trims the core tree on
+the routed database. While a sink is over 3.40 ns in the pass's timing, it
+takes out the delay stage on that sink's path with the least delay that
+covers the excess and 0.1 ns more, as long as no sink of the branch can
+fall below 2.9 ns. The rule unit's far top buffers have no delay stage, so
+the rule unit's gate gets one clone beside it that drives them. A clone
+loads the clock pin, which makes every sink about 0.045 ns later, so there
+is only one. Some SRAM read clocks on the free branch (Q0, Q1, T1 and T2)
+then run up to 0.36 ns ahead of the registers that read them, and those
+paths are timed like any other.
 The free branch's buffers stay ``clkbuf_16``: sizing them to their load, a
 step of the first tree for idle power, cost the free branch's latest sink
 0.36 ns in the second.

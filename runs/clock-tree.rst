@@ -596,3 +596,121 @@ The skew is within the limit with no second rebalance, and the latest sink
 paths still take about 3.35 ns with no delay stage. From commit 46b4368 the
 repair stage also gives a clock net over 0.95 ns of slew a clkbuf_16 half
 way; on this layout no clock net needed one.
+
+Fourth attempt: insertion trim in the last repair pass
+------------------------------------------------------
+
+Once routed, the third structure's latest sinks stand in small groups: the
+hold queue's write registers behind three delay stages (3.589 ns), the rule
+unit's far top buffers with no delay stage (rules 8 to 11, up to 3.528 ns),
+one statistics SRAM behind six delay stages (3.515 ns) and about 300 more
+sinks between 3.45 and 3.5 ns, most of them verdict-queue leaves behind one
+delay stage each. Since the balance left delay stages on most late paths,
+we take them out on the routed database, as an ECO in a fourth repair pass
+(``flow/clock_trim.tcl``, sourced by ``flow/repair.tcl`` when
+``KML_CLOCK_TRIM`` is set). While a sink is over the target (3.40 ns in the
+pass's own timing), the delay stage on its path with the least delay that
+covers the excess and a 0.1 ns allowance comes out, unless that could pull
+a sink of its branch below 2.9 ns. The rule unit's far paths have no stage,
+so their unit gate gets one clone beside it that takes the gate's top
+buffers whose sinks reach past the target. The joined and moved nets are
+routed again with the pass's other changes, and the pass extracts with
+sign-off's decks as the others do.
+
+The latest sink's clock path, slow corner, func mode, extracted, before
+(third pass) and after the trim:
+
+=====================================================  =========  ============  ============
+stage                                                  cell       before (ns)   after (ns)
+=====================================================  =========  ============  ============
+clock pin to the hold queue's unit gate                           0.227         0.244
+unit gate ``u_queue_gate``                             sdlclkp_4  0.472         0.499
+delay stage ``clock_delay_unit22395``                  clkbuf_1   0.189         0.199
+delay stage ``clock_delay_unit22396``                  clkbuf_1   0.210         0.256
+delay stage ``clock_delay_unit22431``                  clkbuf_1   0.283         removed
+top, repeater, level 1, level 0 with wires             clkbuf_16  1.883         1.885
+leaf gate to ``write_delay[0]``                        sdlclkp_4  0.325         0.325
+total                                                             3.589         3.409
+=====================================================  =========  ============  ============
+
+The rule unit's ``match_count[17]`` of rule 11 went from 3.528 to 3.425 ns
+(unit gate 0.575 ns with eight loads, the clone 0.511 ns with three, and
+the top buffer 0.574 to 0.526 ns on the sharper edge). The latest sink after
+the trim is a statistics stage register behind a delay stage that the
+closure had added (3.467 ns).
+
+Own check on the pass's extraction, slow corner (func and shift give the
+same insertion and skew):
+
+==========================  ============  ============  ==========
+figure (ns)                 third pass    trim pass     limit
+==========================  ============  ============  ==========
+core, earliest sink         3.111         2.956
+core, mean                  3.286         3.271
+core, latest sink           3.589         3.467         3.5
+core skew                   0.478         0.512         0.6
+mean against AXI            0.122         0.107         0.6
+AXI, latest sink            3.263         3.263         3.5
+==========================  ============  ============  ==========
+
+The pass's own report gives setup +0.302 ns and hold +0.056 ns after it
+(+0.238 and +0.061 ns before), with no slew or capacitance miss and a clean
+route. It removed 113 delay stages, added the clone and four hold buffers
+(the hold repair found four endpoints under its 0.03 ns margin), and routed
+71 nets again.
+
+The sign-off run of that layout (``make signoff`` in the development build,
+below) extracts it again with the same decks, and the own check on that
+extraction gives the same slow-corner figures. By corner and mode:
+
+==========================  ==========  ==========  ==========  ==========
+figure (ns)                 slow        typical     fast        limit
+==========================  ==========  ==========  ==========  ==========
+core, earliest sink         2.956       1.649       1.066
+core, mean                  3.271       1.790       1.173
+core, latest sink           3.467       1.905       1.249       3.5
+core skew                   0.512       0.255       0.182       0.6
+mean against AXI            0.107       0.087       0.044       0.6
+port registers, func        0.164       0.114       0.058       0.4
+port registers, shift       -0.290      -0.141      -0.107      0.4
+AXI, latest sink            3.263       1.750       1.156       3.5
+AXI skew                    0.218       0.119       0.077       0.6
+clock-tree slew             0.786       0.511       0.363       1.0
+==========================  ==========  ==========  ==========  ==========
+
+Only the port-register spread differs between the modes. In shift mode the
+reset pin reaches the reset registers directly, so 6,430 registers count as
+port registers, and the tracker's ``sweep_remaining[8]`` sits 0.290 ns
+before the mean at the slow corner (0.048 ns after it before the trim).
+
+The edit rules came from five development runs of the pass on the same
+third-pass layout, read with the own check on each pass's extraction. None
+of their settings is committed:
+
+* Clones of every unit gate whose late path had no usable stage (three
+  clones) made every sink later: the clock port's net went from 9 to 12
+  loads and 0.061 to 0.074 pF, the unit gates' clock inputs from 0.293 to
+  0.353 ns of slew and 0.227 to 0.273 ns of arrival, and the latest sink
+  came out at 3.546 ns. A single clone still cost 0.045 ns at every sink,
+  so only one gate is cloned.
+* Taking out the rule unit's level-one buffers, which drive one level-zero
+  buffer each up to 200 um away, joined that load to their repeater's
+  1,100 um net. The repeater went from 0.712 to 0.754 ns and its far slew
+  from 0.554 to 0.616 ns, so the branches left behind it came out 0.08 ns
+  later (latest 3.538 ns).
+* The stage with the least delay that just covered the excess (target
+  3.42 ns) gave 3.491 ns: with ``clock_delay_unit22395`` gone, the next
+  clkbuf_1 was driven over a longer wire and its delay rose from 0.210 to
+  0.255 ns. Hence the allowance.
+* A target of 3.38 ns with a second clone (the verdict queue's gate) ran
+  into the 150-round cap and gave 3.517 ns and 0.607 ns of skew.
+* A clone that took every load of the rule unit's gate, delay stages
+  included, only moved the gate, and that run was stopped before routing.
+
+The script does not call ``remove_buffers``, for two reasons. It passes its
+names on as one list, which escapes a hierarchical name's brackets a second
+time, and with no match it strips every buffer. Inside the incremental
+global route it also merges the two nets' routes, and it stopped with
+GRT-0703 where they did not meet at the buffer's pins. The script joins the
+nets by hand and estimates the joined nets from placement until the route
+is made.

@@ -322,5 +322,38 @@ was not run on this layout; the base's repair stage reads the loop at
 
 The third release run (clean checkout of dfe1783, runs record Release runs)
 rebuilt the same base and ran the same ECO on it, with the same lines as
-above and the same sign-off figures. ``runs/eco-layout.png`` shows that
-run's ECO layout.
+above and the same sign-off figures.
+
+On the trimmed layout of record (flow of 6377b89)
+-------------------------------------------------
+
+The script ran unchanged on the layout that the fourth repair pass trims
+(runs record Clock tree, section Fourth attempt), in ``make signoff
+SIGNOFF_FLAGS=--record`` on the development build of 6377b89::
+
+  ECO before the change: setup 0.447 ns, hold 0.028 ns, slew violations 0, capacitance violations 0
+  ECO: the keep term goes into 12 slices
+  ECO: 32 cells added, 1 removed (u_tracker/_4395_), 91 nets with changed pins
+  ECO: 0 cells of the base moved
+  ECO after the change: setup 0.394 ns, hold 0.028 ns, slew violations 5, capacitance violations 0
+  ECO: 0 new cells sized up, 4 buffers beside drivers
+  ECO after the slew step: setup 0.398 ns, hold 0.028 ns, slew violations 0, capacitance violations 0
+  SIGNOFF PASS kimberlite_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+  FOURSTATE PASS
+  SCAN SHIFT PASS
+  idle-power: idle at 7.6% of full load, limit 15%
+  eco-own-checks PASS
+
+Sign-off reads setup +0.243 ns at the slow corner (the tracker's count-gate
+enable; +0.302 ns in the base) and hold +0.056 ns, with 36 cells added and
+no cell of the base moved, and the frozen check finds the clock tree
+unchanged. The own clock-tree check passes at every corner and mode: the
+core clock's latest sink is 3.468 ns at the slow corner (3.467 ns in the
+base) with 0.512 ns of skew. Idle power is 3.938 against 51.498 mW of cells
+(7.6%). The script's own session reads the base's setup as 0.447 ns where
+sign-off reads 0.302 ns (0.345 against 0.238 ns on the earlier layout), so
+its figures serve only to compare before and after. The own query of the
+tracker loop's endpoints with 5% derates was not run on this layout.
+
+``runs/eco-layout.png`` shows this ECO layout (written by
+``scripts/layout_image.py`` from its GDS).

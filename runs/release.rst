@@ -319,3 +319,21 @@ command does not read the project's own key, so its verdict says nothing
 about the clock-tree check, and the design stays not signed off as a whole.
 Its mutants check reported the same three survivors as the recorded run
 (README, Status).
+
+Fourth release run (6377b89)
+----------------------------
+
+The fourth release run started at 02:18 UTC from a clean checkout of commit
+6377b89 (the flow with the clock trim in a fourth repair pass) with an
+empty build folder, ``make signoff SIGNOFF_FLAGS=--record`` and then ``make
+handoff``. The development build's sign-off runs and a CI run of the same
+commit shared the machine during its first hour and a half. Its stage
+databases equal the layout of record's up to the tree stage, by the SHA-1
+of each file::
+
+  2_floorplan.odb  7dcada754d0d  (release run of dfe1783: 7dcada754d0d)
+  3_place.odb      07ad0a37dd70  (07ad0a37dd70)
+  4_cts.odb        0526ef72c235  (0526ef72c235)
+
+It had reached detailed routing (at 78 minutes) when this section was
+written, and its sign-off and hand-off steps had not run.

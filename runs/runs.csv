@@ -47,3 +47,6 @@ density,layout of record: development build of the flow of 1274d79 (target densi
 eco,change order ECO (eco.tcl unchanged) on the layout of record of the flow of 1274d79: SIGNOFF PASS kimberlite_eco: 30 passed; 36 cells added; none moved,signoff,0.235519,,0.052085,,0,908799
 release,third release run (clean checkout of dfe1783; release 1.0): make signoff --record: SIGNOFF PASS kimberlite: 29 passed; own clock check core latest 3.589 ns skew 0.478 ns (fails insertion); same layout as the development build of 1274d79,signoff,0.238159,,0.052035,,0,908443
 release,third release run (clean checkout of dfe1783): change order ECO: SIGNOFF PASS kimberlite_eco: 30 passed; 36 cells added; none moved,signoff,0.235519,,0.052085,,0,908799
+trim,fourth repair pass (clock trim) on the third pass of the release build of dfe1783 (flow of 6377b89): 113 delay stages removed and one gate clone; own check core latest 3.467 ns skew 0.512 ns on the pass's extraction,repair,0.302,,0.056,,0,
+trim,layout of record: development build of 6377b89; make signoff --record: SIGNOFF PASS kimberlite: 29 passed; every own check passes (core latest 3.467 ns skew 0.512 ns; idle 7.6%),signoff,0.301909,,0.055582,,0,908081
+trim,development build of 6377b89: change order ECO (eco.tcl unchanged): SIGNOFF PASS kimberlite_eco: 30 passed; 36 cells added; none moved; own clock check core latest 3.468 ns,signoff,0.24261,,0.055905,,0,908440
