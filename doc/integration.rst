@@ -75,13 +75,12 @@ the domains, so an offset between the pins adds directly to those paths.
 In the layout of record the eight unit clock gates (``sdlclkp_4``, one at
 the root of each unit's branch) sit beside the ``clk`` pin and take the
 clock from it directly, together with one clone of the rule unit's gate and
-one ``clkbuf_16`` for the ungated branch. Release 1.0's hand-off Liberty,
-written by ``make handoff`` before the clone was added, gives 55.3 fF at the
-pin at the slow corner, 56.1 fF at the typical and 55.9 fF at the fast
-corner. The clone adds about 5 fF (the pin's net reads 70.5 against
-65.3 fF at the slow corner, extracted), and the hand-off views of the
-layout of record will give the figure. (In the earlier layout of dcd9a84
-the pin drove one root buffer, 9.6 fF.)
+one ``clkbuf_16`` for the ungated branch. The top's last clock driver
+therefore sees 60.5 fF at the pin at the slow corner, 61.5 fF at the
+typical and 61.3 fF at the fast corner (the layout of record's hand-off
+Liberty, written by ``make handoff`` on its development build). The clone
+added about 5 fF (release 1.0 gave 55.3, 56.1 and 55.9 fF). (In the earlier
+layout of dcd9a84 the pin drove one root buffer, 9.6 fF.)
 
 The target for each tree's insertion delay is 3.5 ns at the slow corner,
 and the two trees' mean insertion delays are matched within 0.6 ns. On the

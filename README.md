@@ -94,8 +94,11 @@ change order on it (`SIGNOFF PASS kimberlite_eco: 30 passed`) with every
 own check. The build is not a clean checkout, because its stages up to the
 third repair pass come from the release build of dfe1783; the release run of
 6377b89 from a clean checkout is the one that will judge it (runs record
-Release runs). Hand-off views of this layout have not been written yet;
-those of release 1.0 were written by `make handoff` in its release run.
+Release runs). `make handoff` on the same build wrote the views of both
+revisions (every corner's session reported its views written; the `clk`
+pin is 60.5, 61.5 and 61.3 fF at the slow, typical and fast corners, and
+the fast view gives `vd_valid` 1.464 ns after `clk` against 4.187 ns in
+the slow view). They are not committed.
 
 What changed in the flow since release 1.0, with the evidence in the runs
 record Clock tree, section Fourth attempt:
