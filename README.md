@@ -98,7 +98,9 @@ Release runs). `make handoff` on the same build wrote the views of both
 revisions (every corner's session reported its views written; the `clk`
 pin is 60.5, 61.5 and 61.3 fF at the slow, typical and fast corners, and
 the fast view gives `vd_valid` 1.464 ns after `clk` against 4.187 ns in
-the slow view). They are not committed.
+the slow view). They are not committed. `signoff run --release`, run on
+the same build afterwards with output folders of its own, ended `SIGNOFF
+PASS kimberlite: 30 passed` and `SIGNOFF PASS kimberlite_eco: 31 passed`.
 
 What changed in the flow since release 1.0, with the evidence in the runs
 record Clock tree, section Fourth attempt:
@@ -131,8 +133,7 @@ and its layout ECO.
 Open:
 
 * The release run of 6377b89 from a clean checkout, with its hand-off
-  views, had not ended when this was written. `signoff run --release` has
-  not been run on this layout (on release 1.0 it passed both levels).
+  views, had not ended when this was written.
 * The insertion margin is 33 ps (3.467 ns against 3.5 ns). The trim's own
   timing does not see its edits, and its error against the routed
   extraction runs from -0.12 to +0.12 ns, so the pass meets the limit on
