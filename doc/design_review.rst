@@ -62,7 +62,7 @@ marks), injector (rules, hold queue and verdict queue) and registers.
      - serious
      - The 0.6 ns of loop slack kept for the change order is less than one derated mux2 at the slow corner (0.62 to 0.83 ns), so the changed revision would miss 12.0 ns.
      - The loop ends in a keep mux whose select is decoded early, and the change order adds one term to that select. The routed base keeps 1.5 ns on the select and 0.6 ns on the loop.
-     - routed base timing report of the keep select and the loop; the change order's sign-off. The base of record (repair layout of dcd9a84) keeps only +0.07 ns on the loop (``update_window[87]``) and +0.26 ns on the path that the change taps; the change order's layout passes sign-off with +0.06 and +0.21 ns there once its gate stands beside the tapped net (runs record Change order layout). The loop's 0.6 ns is now a setup target of the tree stage's, the closure's and the repair stage's timing repair. On the layout of record (placement target density 0.40, rebuilt from a clean checkout by the release run of dfe1783, signed off) the repair stage's own report reads the loop at +0.701 ns with sign-off's extraction at the slow corner, and the change order's layout passes sign-off at +0.236 ns worst setup (runs record Release runs, section Placement density; runs record Change order layout).
+     - routed base timing report of the keep select and the loop; the change order's sign-off. The base of record (repair layout of dcd9a84) keeps only +0.07 ns on the loop (``update_window[87]``) and +0.26 ns on the path that the change taps; the change order's layout passes sign-off with +0.06 and +0.21 ns there once its gate stands beside the tapped net (runs record Change order layout). The loop's 0.6 ns is now a setup target of the tree stage's, the closure's and the repair stage's timing repair. On release 1.0's layout (placement target density 0.40, rebuilt from a clean checkout by the release run of dfe1783) the repair stage's own report reads the loop at +0.701 ns with sign-off's extraction at the slow corner, and the change order's layout passes sign-off at +0.236 ns worst setup. The trimmed layout of record (flow of 6377b89, development build) keeps the loop at +0.701 ns in the last pass's report, and its change order passes sign-off at +0.243 ns worst setup (runs record Release runs, section Placement density; runs record Change order layout).
    * - R8
      - serious
      - ``irq`` registered on the core clock but budgeted on ``aclk`` is launched at 12 ns and captured at 24 ns with 12 ns outside, about -1.5 ns.
@@ -205,7 +205,7 @@ models after the reviews:
      - minor
      - The plan counts the clock root as adding to idle and full load alike. With 1.2 mW idle against 9.4 mW at full load, that leaves at most 0.25 mW for the always-running part of the clock, since (1.2 + X) / (9.4 + X) must stay at or below 0.15. The free branch (stand-in buffer, free top and level-0 buffers, clkbuf_4 leaves, the unit gates' latches and the delay stages, and about 4,100 um of wire to the sweep interval counter and the hold-queue tick counter) is about 0.6 mW at the typical corner by hand, which gives 18% under that accounting. The result then rests on the gated branches' clock power at full load, which the plan does not give.
      - The budget and the leaf rule are set from the measured tree.
-     - own idle-power check on the layout of record (third structure, flow of 1274d79) and on its change-order layout: 7.6% of full load (3.943 against 51.569 mW, and 3.943 against 51.569 mW). The third structure's buffers below the unit gates switch every cycle under load, which raised full load (runs record Idle power).
+     - own idle-power check on the trimmed layout of record (flow of 6377b89, development build) and on its change-order layout: 7.6% of full load (3.938 against 51.498 mW for both); 7.6% on release 1.0's layout as well (3.943 against 51.569 mW). The third structure's buffers below the unit gates switch every cycle under load, which raised full load (runs record Idle power).
    * - R34
      - serious
      - The deframer pipeline's gate was taken to open only for bytes being accepted. With one frame open and flags on every other channel, the gate would close behind the closing flag at stage 1, and its descriptor would wait for the next data byte anywhere.

@@ -23,8 +23,9 @@ specification, Floorplan). The west pins lie in the deframer channel between
 D1 and D0, the verdict link in the channel between Q1 and Q0, and the AXI
 pins in the corridor between S1 and S2. The test pins are spread along the
 north edge. The positions below are pin centres along the edge, read from
-the layout of record (the repair layout of release 1.0, commit dfe1783,
-placement target density 0.40). Pins are placed
+the layout of record (the trimmed repair layout of the flow of 6377b89,
+whose pins and placement are release 1.0's, placement target density
+0.40). Pins are placed
 with the cells, before the clock tree is built, and a new tree does not
 move them; a new placement does, and these positions differ from those of
 the earlier layout of dcd9a84 in all groups but ``rst_n`` and ``clk``.
