@@ -79,7 +79,7 @@ clock from it directly, together with one clone of the rule unit's gate and
 one ``clkbuf_16`` for the ungated branch. The top's last clock driver
 therefore sees 60.5 fF at the pin at the slow corner, 61.5 fF at the
 typical and 61.3 fF at the fast corner (the layout of record's hand-off
-Liberty, written by ``make handoff`` on its development build). The clone
+Liberty, written by ``make handoff`` in the release run of 6377b89). The clone
 added about 5 fF (release 1.0 gave 55.3, 56.1 and 55.9 fF). (In the earlier
 layout of dcd9a84 the pin drove one root buffer, 9.6 fF.)
 

@@ -714,3 +714,8 @@ global route it also merges the two nets' routes, and it stopped with
 GRT-0703 where they did not meet at the buffer's pins. The script joins the
 nets by hand and estimates the joined nets from placement until the route
 is made.
+
+The release run of 6377b89 (runs record Release runs, section Fourth
+release run) rebuilt this layout from a clean checkout: the trim pass wrote
+the same 115 lines and the same database, and the own check gives the same
+figures.

@@ -320,20 +320,60 @@ about the clock-tree check, and the design stays not signed off as a whole.
 Its mutants check reported the same three survivors as the recorded run
 (README, Status).
 
-Fourth release run (6377b89)
-----------------------------
+Fourth release run (6377b89): release 1.1
+-----------------------------------------
 
 The fourth release run started at 02:18 UTC from a clean checkout of commit
 6377b89 (the flow with the clock trim in a fourth repair pass) with an
 empty build folder, ``make signoff SIGNOFF_FLAGS=--record`` and then ``make
-handoff``. The development build's sign-off runs and a CI run of the same
-commit shared the machine during its first hour and a half. Its stage
-databases equal the layout of record's up to the tree stage, by the SHA-1
-of each file::
+handoff``. The development build's sign-off runs, its hand-off and release
+bars, and a CI run of the same commit shared the machine during its first
+two and a half hours.
 
-  2_floorplan.odb  7dcada754d0d  (release run of dfe1783: 7dcada754d0d)
-  3_place.odb      07ad0a37dd70  (07ad0a37dd70)
-  4_cts.odb        0526ef72c235  (0526ef72c235)
+It rebuilt the layout of record of the development build exactly. Its
+stage databases equal the release build of dfe1783's up to the third
+repair pass, and the trim pass's database and netlist equal the
+development build's, by the SHA-1 of each file::
 
-It had reached detailed routing (at 78 minutes) when this section was
-written, and its sign-off and hand-off steps had not run.
+  2_floorplan.odb               7dcada754d0d  (release run of dfe1783: 7dcada754d0d)
+  3_place.odb                   07ad0a37dd70  (07ad0a37dd70)
+  4_cts.odb                     0526ef72c235  (0526ef72c235)
+  repair_third/6_1_fill.odb     e5115c552002  (development build: e5115c552002)
+  repair/6_1_fill.odb           1316996a1181  (1316996a1181)
+  repair/6_final.v              13f6ec3d8546  (13f6ec3d8546)
+
+The closure's log and the trim pass's lines are the development build's
+line for line, apart from run times and paths, the trim pass's slow-corner
+extraction differs only in its header, and the figures that
+``--record`` wrote to ``runs/signoff.csv`` are the committed ones, value
+for value.
+
+=====================================  ==========  =====================================
+step                                   end (min)   result
+=====================================  ==========  =====================================
+synthesis, floorplan                   3
+placement                              47          density 0.40
+clock trees, global route              72          no overflow
+detailed route, base GDS               98          0 router violations
+closure                                146         +0.239 ns, 0 slew pins
+repair, three passes                   175         +0.238 ns, loop +0.701
+trim pass, layout of record            189         113 stages out, +0.302 ns, loop +0.701
+change order's layout                  212         36 cells added, none moved
+sign-off, base                         220         SIGNOFF PASS, 29 passed
+own checks of the base                 240         all pass, latest sink 3.467 ns
+sign-off and own checks, change order  260         SIGNOFF PASS, 30 passed; all pass
+hand-off views of both revisions       264         written, the development build's
+=====================================  ==========  =====================================
+
+The sign-off runs ended::
+
+  SIGNOFF PASS kimberlite: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS kimberlite_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+and the own checks of both revisions passed: four-state simulation, scan
+shift through every chain, the clock-tree check at every corner and mode
+(core clock 3.467 ns latest at the slow corner in the base and 3.468 ns in
+the change order, skew 0.512 ns) and idle power (7.6%). ``make handoff``
+then wrote the views of both revisions, and the Liberty view of each
+corner equals the development build's byte for byte (``clk`` pin 60.5,
+61.5 and 61.3 fF). Commit 6377b89 is release 1.1.

@@ -50,3 +50,5 @@ release,third release run (clean checkout of dfe1783): change order ECO: SIGNOFF
 trim,fourth repair pass (clock trim) on the third pass of the release build of dfe1783 (flow of 6377b89): 113 delay stages removed and one gate clone; own check core latest 3.467 ns skew 0.512 ns on the pass's extraction,repair,0.302,,0.056,,0,
 trim,layout of record: development build of 6377b89; make signoff --record: SIGNOFF PASS kimberlite: 29 passed; every own check passes (core latest 3.467 ns skew 0.512 ns; idle 7.6%),signoff,0.301909,,0.055582,,0,908081
 trim,development build of 6377b89: change order ECO (eco.tcl unchanged): SIGNOFF PASS kimberlite_eco: 30 passed; 36 cells added; none moved; own clock check core latest 3.468 ns,signoff,0.24261,,0.055905,,0,908440
+release,fourth release run (clean checkout of 6377b89; release 1.1): make signoff --record: SIGNOFF PASS kimberlite: 29 passed; every own check passes (core latest 3.467 ns skew 0.512 ns); same layout as the development build of 6377b89,signoff,0.301909,,0.055582,,0,908081
+release,fourth release run (clean checkout of 6377b89): change order ECO: SIGNOFF PASS kimberlite_eco: 30 passed; 36 cells added; none moved; every own check passes,signoff,0.24261,,0.055905,,0,908440

@@ -18,19 +18,18 @@ RTL freeze was declared at commit fb616f0. One change followed it, for a
 failing test: Icarus could not elaborate the injector's write-enable loop, so
 the four-state check could not run (commit 9446a6b, same logic).
 
-The layout of record is the one of the flow of commit 6377b89, whose last
-repair pass trims the core clock tree on the routed database (runs record
-Clock tree, section Fourth attempt). Its figures below and the picture come
-from a development build: the release build of dfe1783, continued by make
-in a checkout of 6377b89 from its third repair pass (the first three passes
-are unchanged), then `make signoff SIGNOFF_FLAGS=--record`. That run ended
-`SIGNOFF PASS kimberlite: 29 passed` and `SIGNOFF PASS kimberlite_eco: 30
-passed`, and every own check of both revisions passed, the clock-tree check
-at every corner and mode included. A release run of 6377b89 from a clean
-checkout was started beside it (runs record Release runs, section Fourth
-release run); its stage checksums equal the release build of dfe1783's
-through the tree stage, and it had not ended when these figures were
-written.
+Release 1.1 is commit 6377b89, whose flow's last repair pass trims the core
+clock tree on the routed database (runs record Clock tree, section Fourth
+attempt). Its release run (runs record Release runs, section Fourth
+release run) started from a clean checkout with an empty build folder and
+ran `make signoff SIGNOFF_FLAGS=--record`, then `make handoff`, in 4 h 24
+min. It ended `SIGNOFF PASS kimberlite: 29 passed` and `SIGNOFF PASS
+kimberlite_eco: 30 passed`, and every own check of both revisions passed,
+the clock-tree check at every corner and mode included. The layout of
+record is that run's repair layout. Its database and netlist are the
+development build's of 6377b89 (the release build of dfe1783 continued
+from its third repair pass) by SHA-1, and so are its sign-off figures and
+picture, so the figures below hold for both.
 
 Release 1.0 (commit dfe1783, runs record Release runs, section Third release
 run) is superseded. Its clean-checkout run passed both levels of the
@@ -87,20 +86,18 @@ release run's placement, and on 508535c in 37 minutes on an idle machine.
 
 ## Status
 
-Signed off, on the development build of 6377b89: the block `kimberlite` on
-the layout of record above (`SIGNOFF PASS kimberlite: 29 passed`, with
-`--record`, figures in runs/signoff.csv) with every own check, and the
-change order on it (`SIGNOFF PASS kimberlite_eco: 30 passed`) with every
-own check. The build is not a clean checkout, because its stages up to the
-third repair pass come from the release build of dfe1783; the release run of
-6377b89 from a clean checkout is the one that will judge it (runs record
-Release runs). `make handoff` on the same build wrote the views of both
+Signed off, in the release run of 6377b89 (release 1.1): the block
+`kimberlite` on the layout of record above (`SIGNOFF PASS kimberlite: 29
+passed`, with `--record`, figures in runs/signoff.csv) with every own check,
+and the change order on it (`SIGNOFF PASS kimberlite_eco: 30 passed`) with
+every own check. `make handoff` in the same run wrote the views of both
 revisions (every corner's session reported its views written; the `clk`
 pin is 60.5, 61.5 and 61.3 fF at the slow, typical and fast corners, and
-the fast view gives `vd_valid` 1.464 ns after `clk` against 4.187 ns in
-the slow view). They are not committed. `signoff run --release`, run on
-the same build afterwards with output folders of its own, ended `SIGNOFF
-PASS kimberlite: 30 passed` and `SIGNOFF PASS kimberlite_eco: 31 passed`.
+the fast view gives `vd_valid` 1.464 ns after `clk` against 4.187 ns in the
+slow view). They are not committed. `signoff run --release`, run on the
+development build of the same layout with output folders of its own, ended
+`SIGNOFF PASS kimberlite: 30 passed` and `SIGNOFF PASS kimberlite_eco: 31
+passed`.
 
 What changed in the flow since release 1.0, with the evidence in the runs
 record Clock tree, section Fourth attempt:
@@ -128,12 +125,11 @@ slew, capacitance and antennas at sign-off; routing, DRC and LVS clean; the
 clock insertion and skew at every corner and mode; the tracker loop's
 margin for the change order; the floorplan, four-state, scan shift and
 idle-power own checks; the change order's RTL, bench and document patches
-and its layout ECO.
+and its layout ECO; the release run of both revisions from a clean
+checkout, with the hand-off views of both.
 
 Open:
 
-* The release run of 6377b89 from a clean checkout, with its hand-off
-  views, had not ended when this was written.
 * The insertion margin is 33 ps (3.467 ns against 3.5 ns). The trim's own
   timing does not see its edits, and its error against the routed
   extraction runs from -0.12 to +0.12 ns, so the pass meets the limit on
