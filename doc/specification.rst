@@ -493,16 +493,40 @@ to the leaves. At the bottom one buffer drives up to ten leaves within
 below, so no net carries more than one long wire, and a node that is alone
 in its group goes up a level without a buffer of its own. Once at most 12
 nodes are left, each gets a top buffer beside the unit gate that drives the
-wire from the pin to it. Each leaf is a copy of the RTL's gate
-(``sdlclkp_4``), or a ``clkbuf_4`` where the sinks have no gate, and drives
-at most 8 sinks within 45 um directly. That holds the clock pins' slew
-within 150 ps at the typical corner without a leaf buffer.
+wire from the pin to it. The free branch, which runs in idle, goes on
+until at most 4 nodes are left, so that few of its wires cross the die.
+Each leaf is a copy of the RTL's gate, or a ``clkbuf_4`` where the sinks
+have no gate, and drives its sinks directly. A leaf takes as many sinks as
+keep its estimated load within 36 fF, at most 16. The estimate counts the
+clock pins and a wire of the half perimeter of the sinks' box at
+0.17 fF/um, a tenth longer for each sink over three. That wire estimate is
+close for compact groups, but the wires of sparse ones (five or six sinks
+over 140 to 220 um) came to 10 to 22% more on the global route, so the
+limit leaves room for that: at 42 fF, seven leaves read 150 to 160 ps at
+their clock pins with the slow corner's wires and the typical cells. An
+``sdlclkp_4`` drives 43 fF with about 140 ps there.
+
+Once built, every stage is sized to its load, from the leaves up. Each
+cell takes the smallest of ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``
+(``sdlclkp_2`` and ``sdlclkp_4`` for a leaf gate) that keeps the latest
+sink below it under the sizing target: the core clock's 90th percentile
+less 0.05 ns, with every stage at its largest cell. That is about where the
+balance would bring an early branch with delay stages, so on early branches
+a smaller cell takes the place of a delay stage. Where the sinks are
+already later than that, the stage keeps its largest cell. A stage's output
+slew stays within 0.45 ns at the slow corner, and a leaf gate's within
+0.18 ns. The step reads the arrival at each cell's own loads, with the
+whole stage swapped to one candidate, so a slower edge into the stage below
+and a mix of masters in one stage are not in the reading. They move a
+sink by up to about 0.07 ns, and the balance that follows reads the sinks
+themselves.
 
 Delay stages (``clkbuf_1``) then even out the arrivals at the slow corner.
 Each top wire gets as many whole stages as fit below the 90th percentile
-of the wires' latest leaves. A stage is 0.19 to 0.26 ns at the slow corner,
-so a wire can stay up to one stage short of that target, and the skew
-budget carries one stage for it. The leaves below are then brought to the
+of the wires' latest leaves. A stage is 0.24 to 0.30 ns at the slow corner
+once legalized, and the balance counts it as 0.27 ns. A wire can stay up
+to one stage short of that target, and the skew budget carries one stage
+for it. The leaves below are then brought to the
 90th percentile of the leaves in whole stages. The AXI tree is built the
 same way from ``aclk`` on the south edge and delayed at its root until its
 mean arrival is within 0.3 ns below the core clock's. Delayed all the way
@@ -525,35 +549,63 @@ loads the clock pin, which makes every sink about 0.045 ns later, so there
 is only one. Some SRAM read clocks on the free branch (Q0, Q1, T1 and T2)
 then run up to 0.36 ns ahead of the registers that read them, and those
 paths are timed like any other.
-The free branch's buffers stay ``clkbuf_16``: sizing them to their load, a
-step of the first tree for idle power, cost the free branch's latest sink
-0.36 ns in the second.
 
-The insertion delay is budgeted stage by stage at the slow corner, for the
-latest sink, with placement-estimate parasitics at the tree stage. The
-budget leaves 0.3 ns of the 3.5 ns limit for routing and 0.15 ns of the
-0.6 ns skew limit:
+The trim times the nets that it joins on their placement estimate, which
+read a statistics register 0.069 ns early on release 1.1. The pass
+therefore reads the latest sink again on the extraction of its own routed
+edits. While that is over 3.43 ns (the target and 0.03 ns), the trim runs
+again on that extraction, hold is repaired, and the edits are routed and
+extracted again, for at most two more rounds. The pass's last line gives
+the latest sink on the extraction that carries every edit, and the own
+clock-tree check reads it on sign-off's extraction. The pass's extraction
+uses sign-off's rules: on release 1.1's layout both read 3.467 ns.
+Sizing by load alone, a step of the first tree for idle power, cost the
+free branch's latest sink 0.36 ns in the second, so sizing now goes by the
+slack of the sinks below each stage, and a late branch keeps its
+``clkbuf_16``.
 
-==============================  ===========  =================================
-stage                           budget (ns)  sizing
-==============================  ===========  =================================
-pin to unit gate                0.25         the SDC's ``buf_4`` driving about
-                                             60 fF
-unit gate (``sdlclkp_4``)       0.55         at most 12 top buffers
-top wire (``clkbuf_16``)        1.00         wire from the pin, up to about
-                                             2,000 um, and one node
-level 1 and above               0.60         one wire each
-level 0 (``clkbuf_16``)         0.35         up to ten leaves within 160 um
-leaf gate (``sdlclkp_4``)       0.45         up to 8 sinks within 45 um
-latest sink                     3.20
+Each stage of the tree has a budget of insertion delay at the slow corner,
+for the latest sink, with placement-estimate parasitics at the tree stage,
+and a budget of power under load, at the typical corner in the bench's
+workload run. The delay budget leaves 0.25 ns of the 3.5 ns limit for
+routing and 0.15 ns of the 0.6 ns skew limit. The power budget starts from
+the breakdown of release 1.1's tree at global route (runs record Idle
+power, section Where the clock power goes under load), where the clock
+cells drew 43.0 of the 52.3 mW:
+
+==============================  =====  ========  ========  =========================
+stage                           delay  power     release   sizing
+                                (ns)   (mW)      1.1 (mW)
+==============================  =====  ========  ========  =========================
+pin to unit gate                0.25   --        --        the SDC's ``buf_4``
+                                                           driving about 60 fF
+unit gates and stand-ins        0.55   0.1       0.07      at most 12 top buffers
+top wires and repeaters         1.00   2.0       1.35      wire from the pin, up to
+                                                           about 2,000 um
+level 1 and above               0.60   6.0       15.20     one wire each, sized to
+                                                           the slack below
+level 0                         0.35   6.0       15.70     up to ten leaves within
+                                                           160 um, sized the same
+delay stages                    --     5.0       1.05      ``clkbuf_1``, 0.27 ns
+leaf gates and buffers          0.50   5.5       9.60      up to 24 fF estimated,
+                                                           16 sinks
+clock cells                            24.6      43.0
+registers, logic and the rest          9.5       9.3
+cells at full load                     34.1      52.3      limit 36
+latest sink                     3.25
 skew at the tree stage          0.45
-==============================  ===========  =================================
+==============================  =====  ========  ========  =========================
 
-The built tree does not meet this budget. At global route the far units'
-top wire and its repeater take about 1.4 ns between them, against 1.0 ns,
-and a level-1 buffer fed by the repeater's slow edge takes 0.47 ns. The
-latest sink reads 3.58 ns there, with no 0.3 ns left for routing (runs
-record Clock tree).
+The channel table's branch is open in every cycle of the workload and
+holds most of the tree, so the budget is mostly that branch's: about 2,300
+buffers at 14 mW and 1,900 leaf gates at 4 mW on the trees tried so far
+(runs record Clock power at full load). The 1.9 mW between the budget and
+the 36 mW limit covers the difference between global route and sign-off's
+extraction, which read 0.8 mW lower on release 1.1. The delay stages rise
+from release 1.1's, because the leaf balance evens out leaves whose loads
+now differ by a factor of six. A gate for each group of the channel table's
+entries would stop most of that branch in most cycles and is the next
+lever, at the cost of a change to the RTL.
 
 The insertion limit and the idle-power target pull against each other. A
 gate near the root stops the whole branch below it in idle, which the idle
@@ -642,6 +694,16 @@ input stage's frame-state lookup, against about 9.4 mW at full load (13%).
 The clock tree's root adds to both runs alike, so the margin is small. The
 project's idle-power script measures the ratio on the final netlist with
 extracted parasitics.
+
+Release 1.1 measured 3.938 mW in idle against 51.498 mW at full load
+(7.6%). Its tree bought the insertion limit with clock power under load,
+which the ratio hides, so release 1.2 holds both figures: full load at
+most 36 mW, and idle at most 3.938 mW and 15% of full load. At about
+34 mW of full load, 15% would allow 5.1 mW, so the absolute figure binds.
+In idle the free branch is nearly all of the tree's power (2.37 of
+2.57 mW at global route on release 1.1). Its top wires are the costly part,
+each crossing the die in every cycle, so the free branch keeps at most four
+of them, and its stages are sized like any other.
 
 Change order
 ------------

@@ -8,7 +8,7 @@
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 set ::delay_cell sky130_fd_sc_hd__clkbuf_1
-set ::delay_step 0.2
+set ::delay_step 0.27
 set ::delay_count 0
 
 source $::env(KML_FLOW)/clock_procs.tcl

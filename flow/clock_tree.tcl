@@ -4,9 +4,13 @@
 # the wire from the pin into the die is part of each unit's top stage and no
 # root buffer is needed. Below each unit gate (or the buffer that stands in
 # for one) a distribution of clkbuf_16 fans out to the leaves. A leaf is a
-# clone of the RTL's gate, or a clkbuf_4 in place of a gate, that drives at
-# most 8 sinks within 45 um directly, which keeps the clock pins' slew within
-# 150 ps at the typical corner without a leaf buffer. clock_balance.tcl then
+# clone of the RTL's gate, or a clkbuf_4 in place of a gate, that drives up
+# to 16 sinks directly within an estimated load of 36 fF (pins and wire),
+# which keeps the clock pins' slew within 150 ps at the typical corner
+# without a leaf buffer. On the global route of a 42 fF limit, the wires of
+# sparse groups (five or six sinks over 140 to 220 um) came to 10 to 22%
+# more than the estimate, and seven leaves read 150 to 160 ps with the slow
+# corner's wires and the typical cells. clock_balance.tcl then
 # evens out the arrivals with delay stages below the unit gates and at the
 # leaves.
 set ::block [ord::get_db_block]
@@ -14,10 +18,12 @@ set ::dbu [expr {double([$::block getDbUnitsPerMicron])}]
 set ::tree_cell sky130_fd_sc_hd__clkbuf_16
 set ::gate_cell sky130_fd_sc_hd__sdlclkp_4
 set ::leaf_cell sky130_fd_sc_hd__clkbuf_4
-set ::leaf_size 8
-set ::leaf_extent 45.0
+set ::leaf_size 16
+set ::leaf_load 36.0
+set ::wire_cap 0.17
 set ::root_inset 20.0
 set ::top_nodes 12
+set ::free_top_nodes 4
 set ::level0_size 10
 set ::level0_extent 160.0
 set ::level_size 16
@@ -73,6 +79,55 @@ proc clusters {items size extent} {
     [clusters [lrange $sorted $half end] $size $extent]]
 }
 
+# Clock pin capacitance of a sink in fF, from the Liberty of the loaded corner
+# (get_property gives it in the Liberty's unit, pF here)
+proc pin_cap {iterm} {
+  set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+  if {![info exists ::pin_caps($key)]} {
+    set pins [get_lib_pins -quiet */$key]
+    if {[llength $pins] == 0} {
+      utl::error FLW 941 "Clock tree: no Liberty pin $key"
+    }
+    set ::pin_caps($key) [expr {[sta::capacitance_ui_sta [get_property [lindex $pins 0] capacitance]] * 1e15}]
+  }
+  return $::pin_caps($key)
+}
+
+# Estimated load of one leaf group in fF: its pins, and a wire of the half
+# perimeter of their box (met1 and met2, 0.17 fF/um), longer by a tenth for
+# each sink over three, as a Steiner tree of more pins is
+proc group_load {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $items]
+  set load [expr {$span * $::wire_cap * (1.0 + 0.1 * max(0, $count - 3))}]
+  foreach item $items {
+    set load [expr {$load + [pin_cap [lindex $item 0]]}]
+  }
+  return $load
+}
+
+# Leaf groups: halve along the longer side until each group's load is
+# within the leaf load and it has at most the leaf size
+proc leaf_clusters {items} {
+  if {[llength $items] <= $::leaf_size && [group_load $items] <= $::leaf_load} {
+    return [list $items]
+  }
+  if {[llength $items] == 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [leaf_clusters [lrange $sorted 0 [expr {$half - 1}]]] \
+    [leaf_clusters [lrange $sorted $half end]]]
+}
+
 proc place_at {inst location} {
   global dbu
   set master [$inst getMaster]
@@ -95,10 +150,10 @@ proc add_buffer {cell items name} {
 # Leaf stage of one gate: the gate keeps the first group, a clone takes each
 # other, and each drives its few sinks directly
 proc split_gate {gate} {
-  global block ::gate_cell ::leaf_size ::leaf_extent ::clone_count
+  global block ::gate_cell ::clone_count
   set master [[ord::get_db] findMaster $gate_cell]
   set output [[$gate findITerm GCLK] getNet]
-  set groups [clusters [net_loads $output] $leaf_size $leaf_extent]
+  set groups [leaf_clusters [net_loads $output]]
   $gate swapMaster $master
   place_at $gate [centre [lindex $groups 0]]
   set count 0
@@ -125,7 +180,7 @@ proc split_gate {gate} {
 # Leaf stage below one unit gate: leaf gates, and a leaf buffer standing in
 # for a gate in front of each group of other sinks
 proc build_leaves {net name} {
-  global ::leaf_cell ::leaf_size ::leaf_extent ::leaf_count
+  global ::leaf_cell ::leaf_count
   set direct {}
   foreach load [net_loads $net] {
     if {[is_gate [lindex $load 0]]} {
@@ -136,7 +191,7 @@ proc build_leaves {net name} {
   }
   if {[llength $direct] == 0} return
   set count 0
-  foreach group [clusters $direct $leaf_size $leaf_extent] {
+  foreach group [leaf_clusters $direct] {
     add_buffer $leaf_cell $group ${name}_leaf_$count
     incr count
     incr leaf_count
@@ -178,7 +233,9 @@ proc build_distribution {net name root} {
   }
   set level 1
   set extent $::level_extent
-  while {[llength $nodes] > $::top_nodes} {
+  # The free branch runs in idle, so its top wires across the die are few
+  set top_nodes [expr {[string match *_free $name] ? $::free_top_nodes : $::top_nodes}]
+  while {[llength $nodes] > $top_nodes} {
     set groups [clusters $nodes $::level_size $extent]
     set next {}
     set count 0

@@ -73,7 +73,12 @@ proc trim_remove {inst} {
 
 set sinks [all_registers -clock [get_clocks core_clk] -clock_pins]
 set skipped {}
-set cloned {}
+# One clone in the whole pass: the pass may trim again after routing
+# (flow/repair.tcl), and a second clone there made every sink 0.045 ns
+# later again on release 1.1's layout
+if {![info exists cloned]} {
+  set cloned {}
+}
 for {set round 0} {$round < 300} {incr round} {
   set latest 0
   set worst ""
@@ -107,7 +112,7 @@ for {set round 0} {$round < 300} {incr round} {
   if {$chosen ne ""} {
     lassign $chosen inst delay
     set name [$inst getName]
-    lappend trimmed_nets [trim_remove $inst]
+    lappend trimmed_nets [[trim_remove $inst] getName]
     utl::report [format "Clock trim: %s at %.3f ns, delay stage %s (%.3f ns) removed" \
       [get_full_name $worst] $latest $name $delay]
     continue
@@ -156,7 +161,7 @@ for {set round 0} {$round < 300} {incr round} {
   }
   $clone setLocation {*}[$gate getLocation]
   $clone setPlacementStatus PLACED
-  lappend trimmed_nets $output
+  lappend trimmed_nets [$output getName]
   utl::report [format "Clock trim: %s at %.3f ns, unit gate %s cloned for %s" \
     [get_full_name $worst] $latest [$gate getName] [join [lmap iterm $moved {[$iterm getInst] getName}] ", "]]
 }

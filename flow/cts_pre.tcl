@@ -1,2 +1,3 @@
 source $::env(KML_FLOW)/padding.tcl
 source $::env(KML_FLOW)/clock_tree.tcl
+source $::env(KML_FLOW)/clock_size.tcl

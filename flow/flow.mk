@@ -23,8 +23,8 @@ FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 SRAM_VIEWS := $(foreach sram,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8,\
   $(BUILD)/views/$(sram).lef $(BUILD)/views/$(sram)_TT_1p8V_25C.lib)
 
-.PHONY: synth floorplan place cts route final closure repair layout signoff-run check-floorplan placed-timing placement-image clock-grt \
-  layout-image early ci-flow handoff
+.PHONY: synth floorplan place cts route final closure repair layout signoff-run feed-points check-floorplan placed-timing placement-image clock-grt \
+  layout-image tree-image early ci-flow handoff
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -55,7 +55,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/place.mk flow/
 # Later stages start from the saved database with ORFS's do- targets, so
 # that a stage never reruns the ones before it on its own account.
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/closure_procs.tcl \
-    flow/clock_tree.tcl flow/clock_balance.tcl flow/clock_procs.tcl flow/clock_parasitics.tcl flow/padding.tcl
+    flow/clock_tree.tcl flow/clock_size.tcl flow/clock_balance.tcl flow/clock_procs.tcl flow/clock_parasitics.tcl flow/padding.tcl
 	$(ORFS_PLACE) clean_cts
 	$(ORFS_PLACE) do-cts
 
@@ -158,6 +158,12 @@ placement-image: $(FLOW_RESULTS)/3_place.odb
 layout-image: $(REPAIR_RESULTS)/6_final.gds
 	klayout -zz -r scripts/layout_image.py -rd layout=$< -rd image=runs/layout.png
 
+# Placement and clock-tree picture of the layout of record: cells by kind and
+# the clock nets' routed wires by tree level, with no supply grid or fill
+tree-image: $(REPAIR_RESULTS)/6_final.gds scripts/tree_image.tcl scripts/tree_image.py
+	TREE_ODB=$(REPAIR_RESULTS)/6_final.odb TREE_SHAPES=$(FLOW_WORK)/tree_shapes.txt openroad -no_init -no_splash -exit scripts/tree_image.tcl
+	klayout -zz -r scripts/tree_image.py -rd shapes=$(FLOW_WORK)/tree_shapes.txt -rd image=runs/tree.png
+
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run signoff/kimberlite.toml --early $<
 
@@ -214,3 +220,9 @@ clock-grt: $(FLOW_RESULTS)/5_1_grt.odb
 	  openroad -no_init -no_splash -exit -threads 4 scripts/clock_stages.tcl 2>&1 | grep -v '^\[' > $(CLOCK_GRT_DIR)/stages.log; \
 	if [ -n "$$failed" ]; then echo "FAIL clock-grt:$$failed"; exit 1; fi; \
 	echo "clock-grt PASS"
+
+# Sign-off's feed points for the static drop, from the floorplan's met5
+# straps, spliced into both sign-off configurations
+feed-points: $(FLOW_RESULTS)/2_floorplan.odb scripts/feed_points.tcl scripts/feed_points.py
+	FEED_ODB=$< FEED_TOML=$(FLOW_WORK)/feed_points.toml openroad -no_init -no_splash -exit scripts/feed_points.tcl
+	python3 scripts/feed_points.py $(FLOW_WORK)/feed_points.toml signoff/kimberlite.toml signoff/kimberlite_eco.toml

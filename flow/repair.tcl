@@ -215,81 +215,137 @@ foreach inst $registers {
 repair_timing -hold -hold_margin 0.03
 report_state repair "before routing"
 
-# Only new and resized cells move
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+# The pass's edits placed, routed, written and extracted: only new and
+# resized cells move (against the names and masters in before), and their
+# nets and the nets that the clock trim joined are routed again
+proc finish_pass {before trimmed_nets} {
+  global block
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } elseif {![[$inst getMaster] isFiller]} {
+      lappend changed $inst
     }
-  } elseif {![[$inst getMaster] isFiller]} {
-    lappend changed $inst
   }
-}
-source $::env(KML_FLOW)/padding.tcl
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+  source $::env(KML_FLOW)/padding.tcl
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
-# The changed cells' nets are routed again, and the nets that the clock
-# trim joined
-set nets [lsort -unique $trimmed_nets]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
+  # The changed cells' nets are routed again, and the nets that the clock
+  # trim joined. The trim keeps their names, since a later removal in the
+  # same chain can destroy a net that an earlier one kept.
+  set nets {}
+  foreach name [lsort -unique $trimmed_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
       lappend nets $net
     }
   }
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::report "Repair: [llength $changed] new or resized cells, [llength $nets] nets routed again"
+  global_route -end_incremental -allow_congestion -resistance_aware
+  set route_args [list -output_drc $::env(REPORTS_DIR)/repair_drc.rpt -droute_end_iter 64 -verbose 1]
+  detailed_route {*}$route_args
+
+  # Antenna rounds on the new wires, as in the closure. The antenna repair's
+  # own incremental route may pass through GCells that the repair's route left
+  # congested; without -allow_congestion it marks those guides congested and
+  # the detailed route stops on them (DRT-0352, in the first pass of the
+  # release build on abec265).
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    utl::report "Repair: antenna round $round"
+    repair_antennas -allow_congestion
+    detailed_route {*}$route_args
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/repair_antennas.log
+
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+  # The wire loads given to the new buffers' nets above stay out of the
+  # written constraints. A net's set_load takes precedence over its
+  # parasitics in OpenSTA, so with them the next pass, the change order and
+  # the final report would time those nets with the estimate and not their
+  # extracted wires. In the second pass on the release build's closure the
+  # channel register u_deframer/input_channel[7] drove 0.45 pF once
+  # extracted and read 0.10 pF from the first pass's set_load, so it was
+  # left alone at -0.39 ns.
+  set sdc [open $::env(RESULTS_DIR)/6_1_fill.sdc]
+  set lines [split [read $sdc] "\n"]
+  close $sdc
+  set kept [lsearch -all -inline -not -regexp $lines {^set_load .*\[get_nets }]
+  utl::report "Repair: [expr {[llength $lines] - [llength $kept]}] net loads left out of the written constraints"
+  set sdc [open $::env(RESULTS_DIR)/6_1_fill.sdc w]
+  puts -nonewline $sdc [join $kept "\n"]
+  close $sdc
+
+  # Extraction for the next pass and the report, which runs in a session of
+  # its own for the same reason (flow/repair_report.tcl)
+  extract repair
 }
-foreach net $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+
+finish_pass $before $trimmed_nets
+
+# The trim's edits, timed. The trim itself times the nets that it joins on
+# their placement estimate, so its last figure is not what the route gives
+# (3.414 ns in the pass against 3.467 ns routed on release 1.1). The pass's
+# extraction above carries every edit: while a core sink is still later on
+# it than the trim's target and a tolerance, the trim runs again on that
+# extraction, hold is repaired, and the edits are routed and extracted
+# again, for at most two more rounds. The trim stops only on a figure read
+# from the extraction of its own edits, which the pass reports.
+if {[info exists ::env(KML_CLOCK_TRIM)]} {
+  set trim_tolerance 0.03
+  set sinks [all_registers -clock [get_clocks core_clk] -clock_pins]
+  for {set check 0} {1} {incr check} {
+    set latest 0
+    set worst ""
+    foreach pin $sinks {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival > $latest} {
+        set latest $arrival
+        set worst [get_full_name $pin]
+      }
+    }
+    utl::report [format "Clock trim: latest sink %.3f ns (%s) on the extraction of routed round %d (target %.2f ns, tolerance %.2f ns)" \
+      $latest $worst $check $trim_target $trim_tolerance]
+    if {$latest <= $trim_target + $trim_tolerance} break
+    if {$check >= 2} {
+      utl::report "Clock trim: still over the target after two routed rounds; the own clock-tree check judges the layout"
+      break
+    }
+    set before {}
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+    remove_fillers
+    global_route -start_incremental -resistance_aware
+    set trimmed_nets {}
+    source $::env(KML_FLOW)/clock_trim.tcl
+    repair_timing -hold -hold_margin 0.03
+    report_state repair "trim round [expr {$check + 1}] before routing"
+    finish_pass $before $trimmed_nets
   }
 }
-utl::report "Repair: [llength $changed] new or resized cells, [llength $nets] nets routed again"
-global_route -end_incremental -allow_congestion -resistance_aware
-set route_args [list -output_drc $::env(REPORTS_DIR)/repair_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-
-# Antenna rounds on the new wires, as in the closure. The antenna repair's
-# own incremental route may pass through GCells that the repair's route left
-# congested; without -allow_congestion it marks those guides congested and
-# the detailed route stops on them (DRT-0352, in the first pass of the
-# release build on abec265).
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  utl::report "Repair: antenna round $round"
-  repair_antennas -allow_congestion
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/repair_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# The wire loads given to the new buffers' nets above stay out of the
-# written constraints. A net's set_load takes precedence over its
-# parasitics in OpenSTA, so with them the next pass, the change order and
-# the final report would time those nets with the estimate and not their
-# extracted wires. In the second pass on the release build's closure the
-# channel register u_deframer/input_channel[7] drove 0.45 pF once
-# extracted and read 0.10 pF from the first pass's set_load, so it was
-# left alone at -0.39 ns.
-set sdc [open $::env(RESULTS_DIR)/6_1_fill.sdc]
-set lines [split [read $sdc] "\n"]
-close $sdc
-set kept [lsearch -all -inline -not -regexp $lines {^set_load .*\[get_nets }]
-utl::report "Repair: [expr {[llength $lines] - [llength $kept]}] net loads left out of the written constraints"
-set sdc [open $::env(RESULTS_DIR)/6_1_fill.sdc w]
-puts -nonewline $sdc [join $kept "\n"]
-close $sdc
-
-# Extraction for the next pass and the report, which runs in a session of
-# its own for the same reason (flow/repair_report.tcl)
-extract repair

@@ -17,3 +17,11 @@ foreach corner {slow fast} {
 }
 report_state repair "after"
 report_loop repair "after"
+
+# Clock insertion on the pass's extraction (slow corner, the later of the
+# two loaded). The own clock-tree check on sign-off's extraction judges it.
+foreach clock {core_clk axi_clk} {
+  set arrivals [lmap pin [all_registers -clock [get_clocks $clock] -clock_pins] {get_property $pin arrival_max_rise}]
+  puts [format "repair after: %s insertion earliest %.3f ns, latest %.3f ns over %d clock pins" $clock \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+}

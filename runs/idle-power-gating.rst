@@ -106,3 +106,58 @@ the 3,593 added gate latches bring 5.9 mW more. In idle the unit gates are
 closed, so idle power did not move and the ratio fell from 14.5% to 7.6%
 on a larger full-load figure. Sign-off's power figure, which also counts
 the SRAMs, rose from 96.9 to 116.0 mW for the same reason.
+
+Where the clock power goes under load
+-------------------------------------
+
+``scripts/idle_power/power_by_level.tcl`` puts every clock cell of a
+database in one tree level, by its name and its place in the tree, and sums
+for each level the cells, the load they drive, their outputs' toggle rate
+against the clock's own and their power. It takes the same workload trace,
+parasitics and typical corner as the idle-power check, and it also sums
+each branch below a unit gate. Here it read release 1.1's layout of record,
+rebuilt from commit 0da9b8c (``repair/6_final.odb``, SHA-1 1316996a1181,
+the same as the release run's), with sign-off's typical extraction of that
+build. Its cells draw 51.498 mW in the workload run and 3.938 mW in idle,
+exactly the release run's figures. The clock cells take 42.198 mW of the
+51.498 mW::
+
+  level             cells    load fF   fF/cell  activity    total mW
+  unit gates            9      264.3      29.4     0.283       0.043
+  root stand-ins        2       60.0      30.0     0.750       0.033
+  top                  48    12340.7     257.1     0.282       0.982
+  repeaters            18     5279.0     293.3     0.199       0.319
+  level 2              45     7953.0     176.7     1.000       2.822
+  level 1             831    23756.8      28.6     0.703      12.353
+  level 0             808    39114.3      48.4     0.691      15.145
+  delay stages        874     4546.6       5.2     0.381       0.904
+  leaf buffers        133     1084.5       8.2     0.311       0.248
+  leaf gates         5594    52994.9       9.5     0.172       9.330
+  repair               11      758.1      68.9     0.220       0.018
+  total              8373   148152.2                          42.198
+
+By master the same cells are 1,761 ``clkbuf_16`` (31.672 mW), 5,603
+``sdlclkp_4`` (9.374 mW), 867 ``clkbuf_1`` delay stages (0.883 mW) and
+153 ``clkbuf_4`` (0.280 mW), with the rest under 0.03 mW. Levels 0 to 2 are
+``clkbuf_16`` throughout, and the leaf gates are clones of 968 RTL gates,
+about 2.4 sinks each: a leaf took at most 8 sinks within 45 um, and the
+registers behind one gate are spread wider than that.
+
+The activity column says which levels switch every cycle under load. The
+channel table's unit gate opens for every data byte and for every flag while
+a channel hunts or is in a frame, which in the workload is every cycle
+(activity 1.000). Everything below it therefore switches in every cycle:
+1,253 distribution buffers with 43.0 pF of load (27.2 mW) and the clock
+pins and latches of 3,621 leaf gates (8.3 mW), 35.5 of the 42.2 mW. Level
+2 reads 1.000 because all of it sits on that branch and the free one. The
+free branch switches in every cycle by design (2.3 mW), and the deframer
+pipeline's gate is open in every cycle of the workload (1.9 mW). The other
+unit gates open in 0.4% to 13% of the cycles, which leaves their branches
+at 0.03 to 0.7 mW each. The leaf gates' outputs switch at 17% of the clock
+rate on average, so the sinks behind them are not where the power goes.
+
+In idle the unit gates are closed. The clock cells then draw
+@IDLE_CLOCK@ mW, of which the free branch takes @IDLE_FREE@ mW: its four
+top wires with their repeaters, 13 level-2 and 25 level-1 ``clkbuf_16``,
+and its leaf buffers and delay stages. The design specification (Clock tree
+and scan, Idle power) turns these figures into a budget for each stage.
