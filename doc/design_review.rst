@@ -11,8 +11,10 @@ R27 and R28 come from a second review of the plan itself (its cases 5 and
 6), R29 to R33 from a review of the clock plan as changed again, with
 the tree built from the clock pin, R34 to R41 from a review of the
 clock plan once the tree's routing and rebalancing after the tree stage had
-changed, and R42 to R47 from a review of the insertion trim in the last
-repair pass, made on its development layout. Every fix below is in the design
+changed, R42 to R47 from a review of the insertion trim in the last
+repair pass, made on its development layout, and R48 to R55 from a review
+of the plan for release 1.2's clock power (design specification, Clock tree
+and scan and Idle power), made before its first structure was routed. Every fix below is in the design
 specification or the interface specification, and no requirement was eased.
 
 The testbench runs named below are workload, idle, resets, deframer,
@@ -249,8 +251,8 @@ models after the reviews:
    * - R42
      - serious
      - The trim's own timing does not see its edits. Eleven of the 59 joined nets carry no wire, other edited nets keep their old extraction, and the clone's load on the clock pin's net reads 0.46 fF against 5.2 fF routed. Routed minus predicted arrival runs from -0.116 to +0.124 ns, wider than the 0.1 ns between the 3.40 ns target and the limit. A statistics stage register read 3.398 ns in the pass, was left alone, and routed at 3.467 ns.
-     - No change to the pass in this revision. It is judged on its routed extraction by the own clock-tree check, which fails make signoff over 3.5 ns. Timing the edited nets on their global route and trimming again on the routed extraction is open.
-     - own clock-tree check on the trim pass's development layout: 3.467 ns latest at the slow corner, func and shift (runs record Clock tree, section Fourth attempt). Open.
+     - The last repair pass now reads the latest sink on the extraction of its own routed edits (sign-off's rules) and, while it is over 3.43 ns, trims again on that extraction, repairs hold, and routes and extracts again, at most twice. Only one gate clone is made in the whole pass.
+     - the pass on release 1.1's third pass (development run with four threads): its first extraction read 3.467 ns, as sign-off does; a second clone in the next round put every sink 0.045 ns later again (3.463 ns), which the one-clone rule now prevents. The release run of 19380ed: the pass's last line and the own clock-tree check on sign-off's extraction.
    * - R43
      - moderate
      - The clone adds a load to the clock pin's net (9 to 10 loads, 65.3 to 70.5 fF), so 9,182 sinks became later by up to 0.057 ns, and the pass routes that net and the rule gate's 58-pin test enable again from scratch.
@@ -264,18 +266,58 @@ models after the reviews:
    * - R45
      - moderate
      - The trim loop ends without an error at its round cap or with a skipped sink over the limit, its last line gives the figure in its own timing (3.414 against 3.467 ns routed), and nothing in the flow measures insertion after the route.
-     - No change to the pass. The own clock-tree check in make signoff measures the routed insertion and fails the build over the limit. An insertion report in the repair report session is open.
-     - own clock-tree check in make signoff
+     - The pass's report session now gives each clock's earliest and latest sink on the pass's extraction, and the pass's last trim line gives the latest sink on that extraction (R42). The own clock-tree check in make signoff still fails the build over the limit.
+     - repair report of the release run of 19380ed; own clock-tree check in make signoff
    * - R46
      - minor
      - A net destroyed by a later removal can stay in the list of nets that the pass routes again, when two stages of one chain go in separate rounds, and the route step would then read a freed handle.
-     - Open. It did not happen on this layout (no removed stage had a removed driver or load).
-     - trim pass log of the development layout
+     - The trim now keeps the joined nets' names, and the pass looks each up before it routes it again, leaving out a net that no longer exists.
+     - trim pass log of the release run of 19380ed
    * - R47
      - minor
      - The trim's record gave the slow corner only and said that func and shift read the same, but shift mode's port-register spread is -0.290 ns against 0.164 ns in func (limit 0.4).
      - The record now gives every corner and mode.
      - own clock-tree check on the sign-off run's extraction at every corner and mode (runs record Clock tree, section Fourth attempt)
+   * - R48
+     - serious
+     - The insertion budget added up to exactly 3.5 ns, and three of its rows were already exceeded by measured paths: a unit gate with 12 top buffers carries about 89 fF (0.72 ns, not 0.55), the far units' top wire and repeater take about 1.4 ns, and the far path adds up to 3.65 ns at global route.
+     - The budget now follows the far path as measured (3.65 ns at global route) and gives the trim its share: the last repair pass takes the latest sinks to 3.40 ns on its own extraction and stops at 3.43 ns at most.
+     - own clock-tree check at global route of each structure (runs record Clock power at full load) and on sign-off's extraction in the release run of 19380ed
+   * - R49
+     - serious
+     - The trim still could not see its own edits (R42), so a sink left at 3.40 ns could route at up to 3.524 ns.
+     - As R42.
+     - as R42
+   * - R50
+     - moderate
+     - Idle had no budget and no margin, and the plan aimed at the free branch's top wires, while its level-1 and level-2 buffers cost more in idle (1.48 against 0.47 mW at global route on release 1.1). The first two structures read 4.17 and 4.18 mW in idle at global route, about 0.19 mW over 3.938 mW once scaled to sign-off's extraction.
+     - The design specification (Idle power) now gives an idle budget by part, from release 1.1's sign-off extraction. The free branch keeps four top wires.
+     - idle-power method at global route: 3.818 and 3.831 mW for the third and fourth structures; idle-power check of the release run of 19380ed
+   * - R51
+     - moderate
+     - The power budget reused the second structure's figures for a structure that had not been run, and one sentence of it (buffer and leaf gate counts and their power) had no source.
+     - The budget table now gives release 1.1's sign-off figures and the fourth structure's global-route figures beside each row, and the sentence is gone.
+     - power by level at global route of the fourth structure; idle-power check's full-load figure in the release run of 19380ed
+   * - R52
+     - serious
+     - The 150 ps clock-pin slew rested on a driver-pin figure and an unmeasured load. At a 35 fF leaf the wire adds about 31 ps to the driver's 119 ps, and an ``sdlclkp_2`` sized to 0.2 ns at the slow corner can pass 150 ps at the typical one.
+     - The fault was larger than stated: the leaf estimate read the clock pins' capacitance in pF and added it to the wire in fF, so the limit bound only the wire, and the third structure had 72 pins over 150 ps. The estimate now counts the pins in fF, the limit is 36 fF for pins and wire, and an ``sdlclkp_2`` leaf may take 0.18 ns at the slow corner.
+     - clock-pin slew at global route of each structure (28 pins over 150 ps at 42 fF, worst 160 ps); sign-off's clock-pin slew check in the release run of 19380ed
+   * - R53
+     - moderate
+     - The skew budget added up to the limit, the second structure read 0.458 ns at the tree stage against 0.45 ns, and a branch trimmed to the floor with R44's undershoot could end 0.627 ns from the latest sink.
+     - No change to the budget. The design specification now says that skew after the trim is measured at every corner and mode, not derived.
+     - own clock-tree check on sign-off's extraction at every corner and mode in the release run of 19380ed
+   * - R54
+     - minor
+     - The sizing step reads the arrival at each cell's own loads with the whole stage swapped to one candidate, so the slower edge into the stage below (up to 0.07 ns) and a mix of masters in one stage are not in its reading.
+     - No change to the step. The design specification states the error, and the balance after it reads the sinks themselves.
+     - tree stage's balance log (latest sink after the balance) of each structure
+   * - R55
+     - minor
+     - The plan deferred the channel table's sub-gating, the largest lever, and did not assess wider clock wires, though the first structure had almost no margin.
+     - Sub-gating changes the RTL and the change order's patch, which this release does not carry, and it stays open. Wider wires act on the top wires, 1.0 of 42.2 mW, so they were not tried for power. Open.
+     - not run
 
 R22 to R26 come from a review of the changed clock plan (unit gates at the
 root point, cloned leaf gates, the lookup-free branch-gate enables).

@@ -201,36 +201,31 @@ met4 supply stripes join the met5 straps that cross it, and the top makes no
 connection to the macros.
 
 The block holds its own static drop within 3% per rail (54 mV at 1.80 V)
-from its met5 pins to the cells, with 4 mW in every SRAM. The top's drop
-adds to that. The sign-off run of the layout of record (runs record
-Release runs, section Placement density) measured the drop below at
-116.0 mW, the power of the workload run at the typical corner, with 34.9 mW
-of it in the ten SRAMs (the sum of their rows in that run's power table).
-Because the SRAM power rests on the kit's typical Liberty and the 4 mW per
-macro, the drop is an estimate as well.
+from its met5 straps to the cells, with 4 mW in every SRAM. The top's drop
+adds to that. met5 is the kit's top metal, and the abstract LEF obstructs
+it over the block from x = 10.12 to 2,663.86 um, so the top can join the
+straps only at their ends, in the margins at the west and east edges.
+Sign-off therefore feeds each rail only there: at both ends of each of its
+81 met5 straps (x = 10.92 and 2,663.06 um), 162 points a rail, the rest of
+the strap carrying current like any other wire. The sign-off
+configurations list the points, written from the floorplan's straps by
+``make feed-points``.
+
+With that feed, sign-off's static drop at the workload run's power
+(116.0 mW at the typical corner, 34.9 mW of it in the ten SRAMs) on
+release 1.1's layout of record, rebuilt from commit 0da9b8c, is:
 
 =====  =========  =========  =====================================
 rail   drop       drop (mV)  worst point
 =====  =========  =========  =====================================
-VDD    0.073%     1.32       a clock delay stage beside the ``clk``
-                             pin, at (10.81, 1,112.48)
-VSS    0.038%     0.69       Q1, at (2,262.05, 737.46)
+VDD    0.290%     5.21       T1, at (1,336.99, 1,965.54)
+VSS    0.298%     5.36       T1, at (1,336.99, 1,965.54)
 =====  =========  =========  =====================================
 
-Note that this figure assumed a feed over every met5 pin of each rail. The
-sign-off configuration names no feed points, and sign-off then holds all
-81 met5 pins of each rail at the ideal supply along their whole length.
-The top's own feed points are not yet given, and the drop with them has not
-been measured.
-
-The top must feed every met5 strap of both rails. met5 is the kit's top
-metal, and the abstract LEF obstructs it over the block from x = 10.12 to
-2,663.86 um. The top can therefore join the straps only at their ends, in
-the margins at the west and east edges, and the drop will then be higher
-than measured. For straps fed at both ends only, the design specification
-(Power grid) estimates about 5 mV at the worst point with about 29 mA per
-rail. At the sign-off run's 116.0 mW, about 64 mA per rail, the same
-estimate gives about 11 mV, still well within the block's 54 mV.
+Because the SRAM power rests on the kit's typical Liberty and the 4 mW per
+macro, the drop is an estimate as well. Fed over the whole length of every
+met5 strap, as sign-off held it before, the same layout read 0.073% and
+0.038%, so the end feed costs about 4 mV, well within the block's 54 mV.
 
 In idle (flags on every channel, AXI quiet) the standard cells take at most
 15% of their full-load power. That holds while every enabled channel sees

@@ -559,53 +559,65 @@ extracted again, for at most two more rounds. The pass's last line gives
 the latest sink on the extraction that carries every edit, and the own
 clock-tree check reads it on sign-off's extraction. The pass's extraction
 uses sign-off's rules: on release 1.1's layout both read 3.467 ns.
+
 Sizing by load alone, a step of the first tree for idle power, cost the
 free branch's latest sink 0.36 ns in the second, so sizing now goes by the
 slack of the sinks below each stage, and a late branch keeps its
 ``clkbuf_16``.
 
-Each stage of the tree has a budget of insertion delay at the slow corner,
-for the latest sink, with placement-estimate parasitics at the tree stage,
-and a budget of power under load, at the typical corner in the bench's
-workload run. The delay budget leaves 0.25 ns of the 3.5 ns limit for
-routing and 0.15 ns of the 0.6 ns skew limit. The power budget starts from
-the breakdown of release 1.1's tree at global route (runs record Idle
-power, section Where the clock power goes under load), where the clock
-cells drew 43.0 of the 52.3 mW:
+Each stage of the tree has a budget of insertion delay on the latest path
+at the slow corner, on the global route's parasitics, and a budget of power
+under load, at the typical corner in the testbench's workload run. The
+delay rows follow the far units' path, the latest one, with the delays
+measured on such paths at global route on release 1.1 and on the structures
+tried for this one. They add up to more than the limit, which
+is why the last repair pass trims: it takes the latest sinks from about
+3.6 ns to 3.40 ns on its own extraction, and stops at 3.43 ns at most,
+0.07 ns inside the limit. The power rows start from release 1.1's layout
+of record and the global route of the structure before this one (runs
+records Idle power, section Where the clock power goes under load, and
+Clock power at full load):
 
-==============================  =====  ========  ========  =========================
-stage                           delay  power     release   sizing
-                                (ns)   (mW)      1.1 (mW)
-==============================  =====  ========  ========  =========================
-pin to unit gate                0.25   --        --        the SDC's ``buf_4``
-                                                           driving about 60 fF
-unit gates and stand-ins        0.55   0.1       0.07      at most 12 top buffers
-top wires and repeaters         1.00   2.0       1.35      wire from the pin, up to
-                                                           about 2,000 um
-level 1 and above               0.60   6.0       15.20     one wire each, sized to
-                                                           the slack below
-level 0                         0.35   6.0       15.70     up to ten leaves within
-                                                           160 um, sized the same
-delay stages                    --     5.0       1.05      ``clkbuf_1``, 0.27 ns
-leaf gates and buffers          0.50   5.5       9.60      up to 24 fF estimated,
-                                                           16 sinks
-clock cells                            24.6      43.0
-registers, logic and the rest          9.5       9.3
-cells at full load                     34.1      52.3      limit 36
-latest sink                     3.25
-skew at the tree stage          0.45
-==============================  =====  ========  ========  =========================
+==============================  =====  =====  =======  =======  ====================
+stage                           delay  power  release  42 fF    sizing
+                                (ns)   (mW)   1.1      at GR
+                                              (mW)     (mW)
+==============================  =====  =====  =======  =======  ====================
+pin to unit gate                0.25   --     --       --       the SDC's ``buf_4``
+                                                                driving about 60 fF
+unit gates and stand-ins        0.70   0.1    0.08     0.07     at most 12 top
+                                                                buffers
+top wires and repeaters         1.40   1.0    1.30     0.99     wire from the pin,
+                                                                repeater past
+                                                                1,800 um
+level 1 and above               0.50   7.0    15.18    6.22     one wire each,
+                                                                sized to the slack
+level 0                         0.35   6.0    15.15    5.27     up to ten leaves in
+                                                                160 um, sized the
+                                                                same
+delay stages                    --     6.0    0.90     5.47     ``clkbuf_1``, 0.27 ns
+leaf gates and buffers          0.45   6.0    9.58     5.13     36 fF estimated, 16
+                                                                sinks
+clock cells                            26.1   42.20    23.17
+registers, logic and the rest          9.4    9.30     9.25
+cells at full load                     35.5   51.50    32.41    limit 36
+latest sink at global route     3.65
+latest sink after the trim      3.43                            limit 3.5
+==============================  =====  =====  =======  =======  ====================
 
 The channel table's branch is open in every cycle of the workload and
-holds most of the tree, so the budget is mostly that branch's: about 2,300
-buffers at 14 mW and 1,900 leaf gates at 4 mW on the trees tried so far
-(runs record Clock power at full load). The 1.9 mW between the budget and
-the 36 mW limit covers the difference between global route and sign-off's
-extraction, which read 0.8 mW lower on release 1.1. The delay stages rise
-from release 1.1's, because the leaf balance evens out leaves whose loads
-now differ by a factor of six. A gate for each group of the channel table's
-entries would stop most of that branch in most cycles and is the next
-lever, at the cost of a change to the RTL.
+holds most of the tree, so most of the budget is that branch's (18.1 of
+the 23.2 mW of clock cells at 42 fF). Its leaves now differ in load by a
+factor of six, and the balance evens them out with delay stages, which is
+why that row rose from 0.9 to 5.5 mW. The budget leaves 0.5 mW to the
+limit, and global route read 0.8 mW more than sign-off's extraction on
+release 1.1. A gate for each group of the channel table's entries would
+stop most of that branch in most cycles, at the cost of a change to the
+RTL and to the change order's patch, and it is not part of this release.
+
+Skew has 0.45 ns at the tree stage and 0.15 ns for routing. The trim's
+floor of 2.9 ns can be undershot by up to 0.06 ns (R44), so the skew after
+the trim is measured at every corner and mode, not derived.
 
 The insertion limit and the idle-power target pull against each other. A
 gate near the root stops the whole branch below it in idle, which the idle
@@ -700,10 +712,24 @@ Release 1.1 measured 3.938 mW in idle against 51.498 mW at full load
 which the ratio hides, so release 1.2 holds both figures: full load at
 most 36 mW, and idle at most 3.938 mW and 15% of full load. At about
 34 mW of full load, 15% would allow 5.1 mW, so the absolute figure binds.
-In idle the free branch is nearly all of the tree's power (2.37 of
-2.57 mW at global route on release 1.1). Its top wires are the costly part,
-each crossing the die in every cycle, so the free branch keeps at most four
-of them, and its stages are sized like any other.
+
+In idle only the free branch, the AXI tree and the closed gates' clock
+pins switch. On release 1.1 the clock cells drew 2.495 mW of the 3.938 mW
+in idle, 2.301 mW of it on the free branch, whose level-1 and level-2
+buffers cost more than its four top wires. The idle budget therefore
+holds the free branch to four top wires and sizes its stages like any
+other, and the rest of idle stays as it was:
+
+==========================  ==========  =========  ==========
+part                        budget      release    42 fF
+                            (mW)        1.1 (mW)   at GR (mW)
+==========================  ==========  =========  ==========
+free branch                 2.3         2.30       2.30
+AXI tree and the rest       0.2         0.19
+clock cells                 2.5         2.50
+other cells                 1.4         1.44
+cells in idle               3.9         3.938      3.831
+==========================  ==========  =========  ==========
 
 Change order
 ------------

@@ -156,8 +156,9 @@ unit gates open in 0.4% to 13% of the cycles, which leaves their branches
 at 0.03 to 0.7 mW each. The leaf gates' outputs switch at 17% of the clock
 rate on average, so the sinks behind them are not where the power goes.
 
-In idle the unit gates are closed. The clock cells then draw
-@IDLE_CLOCK@ mW, of which the free branch takes @IDLE_FREE@ mW: its four
-top wires with their repeaters, 13 level-2 and 25 level-1 ``clkbuf_16``,
-and its leaf buffers and delay stages. The design specification (Clock tree
-and scan, Idle power) turns these figures into a budget for each stage.
+In idle the unit gates are closed. The clock cells then draw 2.495 mW, of
+which the free branch takes 2.301 mW (87 distribution cells, delay stages
+included, and 36 leaves) and the AXI tree 0.166 mW. Its level-2 and
+level-1 buffers, nearly all of those levels' idle power (0.625 and
+0.792 mW), cost more than its top wires and repeaters (0.513 mW). The design specification (Clock tree and scan, Idle
+power) turns these figures into a budget for each stage.

@@ -31,6 +31,17 @@ development build's of 6377b89 (the release build of dfe1783 continued
 from its third repair pass) by SHA-1, and so are its sign-off figures and
 picture, so the figures below hold for both.
 
+Release 1.2 (commit 19380ed) changes only the clock tree, to take back the
+full-load clock power that release 1.1's tree spent (runs record Clock
+power at full load). Its leaves are grouped by estimated load, every stage
+is sized to the slack of its sinks, and the last repair pass trims again on
+the extraction of its own routed edits. At global route on the release
+placement, the structure before it drew 32.4 mW of cells under load and
+3.83 mW in idle, against 52.3 and 3.99 mW for release 1.1's flow. Its
+release run from a clean checkout is under way and its results are not in
+yet, so the figures below are still release 1.1's, and HEAD's flow no
+longer builds release 1.1's layout. Release 1.1 builds from its tag v1.1.
+
 Release 1.0 (commit dfe1783, runs record Release runs, section Third release
 run) is superseded. Its clean-checkout run passed both levels of the
 sign-off command but failed the own clock-tree check at 3.589 ns.
@@ -51,7 +62,7 @@ sign-off command but failed the own clock-tree check at 3.589 ns.
 | clock pin slew | 150 ps at the typical corner | 118.31 ps | met |
 | routing, DRC, LVS | no violation, met1 to met4 | router check and DRC clean, LVS passes, no net over the antenna ratio | met |
 | slew, capacitance | Liberty and SDC limits | no pin over; worst slew 0.736 ns at the slow corner (an SRAM address) | met |
-| static IR drop | 3% per rail, 4 mW per SRAM | 0.074% (VDD), 0.038% (VSS), fed over every met5 pin of each rail; the top's feed points are not yet given | met as measured, weak figure |
+| static IR drop | 3% per rail, 4 mW per SRAM | 0.290% (VDD), 0.298% (VSS), fed at both ends of every met5 strap as the top can feed them (sign-off run with `--only power,ir` on the layout of record rebuilt from 0da9b8c, with 19380ed's configuration); 0.074% and 0.038% fed over the whole straps | met |
 | idle power | at most 15% of full load | 7.6% (3.938 against 51.498 mW of cells, extracted, typical corner) | met |
 | four-state simulation | no control output unknown after reset | passes (Icarus 13) | met |
 | scan shift simulation | every chain | 8 chains, 13,424 flops, pass | met |
@@ -160,10 +171,11 @@ Open:
 * Full-load power is up since the third clock structure: the idle-power
   check's cells draw 51.498 mW in the workload run (27.614 mW on dcd9a84's
   layout) and sign-off's power figure is 116.0 mW (96.9 mW). The rise is
-  all clock power. The `clkbuf_16` levels sit between the unit gates and
-  the leaf gate clones, so they switch every cycle under load, and the gate
-  latches add to it (runs record Idle power, section Full load on the third
-  structure).
+  all clock power (runs record Idle power, section Where the clock power
+  goes under load). Release 1.2 aims at 36 mW with idle at most 3.938 mW
+  and every other target kept; it has been judged at global route only, and
+  its release run is under way. The channel table's sub-gating and wider
+  clock wires were not tried (review table R55).
 * Setup has 0.302 ns of margin at the slow corner and hold 0.056 ns at the
   fast corner; the typical corner's clock pin slew is 118 ps against 150 ps.
 * The cell count is a third above the statement of work's estimate, mostly
@@ -217,6 +229,8 @@ make eco-bench   # the change order's patched bench
 make eco         # the change order's layout on the layout of record
 make handoff     # GDS, LEF, netlist, SDC, and SPEF and Liberty at each corner, for the layout of record (build/handoff) and the change order (build/handoff-eco)
 make clock-grt   # clock-tree figures and stage table on the global-route parasitics
+make tree-image  # runs/tree.png: cells and the clock nets by tree level on the layout of record, no supply grid or fill
+make feed-points # sign-off's feed points at both ends of every met5 strap, written into both sign-off configurations
 ```
 
 `make signoff-run SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a
