@@ -52,3 +52,8 @@ trim,layout of record: development build of 6377b89; make signoff --record: SIGN
 trim,development build of 6377b89: change order ECO (eco.tcl unchanged): SIGNOFF PASS kimberlite_eco: 30 passed; 36 cells added; none moved; own clock check core latest 3.468 ns,signoff,0.24261,,0.055905,,0,908440
 release,fourth release run (clean checkout of 6377b89; release 1.1): make signoff --record: SIGNOFF PASS kimberlite: 29 passed; every own check passes (core latest 3.467 ns skew 0.512 ns); same layout as the development build of 6377b89,signoff,0.301909,,0.055582,,0,908081
 release,fourth release run (clean checkout of 6377b89): change order ECO: SIGNOFF PASS kimberlite_eco: 30 passed; 36 cells added; none moved; every own check passes,signoff,0.24261,,0.055905,,0,908440
+clock-power,release 1.1's flow rebuilt on the release placement (0da9b8c): core latest 3.628 ns skew 0.485 ns; cells 52.297 mW under load 3.985 mW idle (GR parasitics),grt,0.03,,0.10,0,,
+clock-power,first structure (leaf wire 32 fF; sizing by slack; step 0.2 ns): core latest 3.721 ns; 762 clock pins over 150 ps; cells 34.404 mW under load 4.167 mW idle,grt,-0.00,,0.10,0,,
+clock-power,second structure (step 0.27 ns): core latest 3.545 ns; 773 clock pins over 150 ps; cells 32.960 mW under load 4.181 mW idle,grt,0.00,,0.10,0,,
+clock-power,third structure (leaf wire 24 fF; free branch four top wires): core latest 3.582 ns; 72 clock pins over 150 ps; cells 34.458 mW under load 3.818 mW idle,grt,-0.04,,0.10,0,,
+clock-power,fourth structure (leaf 42 fF with the pins): core latest 3.580 ns skew 0.494 ns; 28 clock pins over 150 ps; cells 32.414 mW under load 3.831 mW idle,grt,0.01,,0.10,0,,
