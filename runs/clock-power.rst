@@ -63,22 +63,22 @@ Attempts
 At the tree stage (slow corner, placement estimate) and at global route
 (func, slow corner; power at the typical corner, in mW)::
 
-  figure                        1.1 flow   1       2       3       4
-  leaf limit (fF)               8 sinks    32 w    32 w    24 w    42
-  delay step (ns)               0.20       0.20    0.27    0.27    0.27
-  free branch top wires, most   12         12      12      4       4
-  tree: earliest sink (ns)      3.263      3.225   3.167   3.172   3.154
-  tree: median (ns)             3.379      3.357   3.313   3.329   3.308
-  tree: latest sink (ns)        3.606      3.672   3.625   3.572   3.579
-  GR: earliest sink (ns)        3.143      3.130   3.100   3.119   3.086
-  GR: mean (ns)                 3.331      3.313   3.280   3.291   3.271
-  GR: latest sink (ns)          3.628      3.721   3.545   3.582   3.580
-  GR: skew (ns)                 0.485      0.591   0.445   0.463   0.494
-  pins over 150 ps              0          762     773     72      28
-  worst pin slew (ns)           0.122      0.181   0.181   0.165   0.160
-  cells, full load              52.297     34.404  32.960  34.458  32.414
-  cells, idle                   3.985      4.167   4.181   3.818   3.831
-  clock cells, full load        42.996     25.153  23.663  25.192  23.167
+  figure                        1.1 flow   1       2       3       4       5
+  leaf limit (fF)               8 sinks    32 w    32 w    24 w    42      36
+  delay step (ns)               0.20       0.20    0.27    0.27    0.27    0.27
+  free branch top wires, most   12         12      12      4       4       4
+  tree: earliest sink (ns)      3.263      3.225   3.167   3.172   3.154   3.171
+  tree: median (ns)             3.379      3.357   3.313   3.329   3.308   3.317
+  tree: latest sink (ns)        3.606      3.672   3.625   3.572   3.579   3.573
+  GR: earliest sink (ns)        3.143      3.130   3.100   3.119   3.086   3.090
+  GR: mean (ns)                 3.331      3.313   3.280   3.291   3.271   3.280
+  GR: latest sink (ns)          3.628      3.721   3.545   3.582   3.580   3.524
+  GR: skew (ns)                 0.485      0.591   0.445   0.463   0.494   0.433
+  pins over 150 ps              0          762     773     72      28       0
+  worst pin slew (ns)           0.122      0.181   0.181   0.165   0.160   0.141
+  cells, full load              52.297     34.404  32.960  34.458  32.414  33.912
+  cells, idle                   3.985      4.167   4.181   3.818   3.831   3.842
+  clock cells, full load        42.996     25.153  23.663  25.192  23.167  24.637
 
 A leaf limit marked w bound only the wire, as found in attempt 4 (below).
 Attempt 1 read its latest sink at S1's read clock on the free branch,
@@ -117,10 +117,36 @@ over 150 ps sit on seven leaves of three to six sinks spread over 140 to
   g_entry_74 config gate, clone 2                3          207 um     49.7   0.156 ns
   g_entry_224 upper gate, clone 1                6          142 um     48.4   0.152 ns
 
-An ``sdlclkp_4`` reads about 140 ps at 43 fF here, so the next structure
-keeps the estimate and lowers the limit to 36 fF, and an ``sdlclkp_2`` leaf
-may take at most 0.18 ns of slew at the slow corner (0.2 ns before, which
-left one leaf of seven sinks at 142 ps).
+An ``sdlclkp_4`` reads about 140 ps at 43 fF here, so attempt 5 keeps the
+estimate and lowers the limit to 36 fF, and an ``sdlclkp_2`` leaf may take
+at most 0.18 ns of slew at the slow corner (0.2 ns before, which left one
+leaf of seven sinks at 142 ps).
+
+Attempt 5 is release 1.2's structure (commit 19380ed). It has 2,483 clones
+(3,443 leaf gates, 1,195 of them ``sdlclkp_2``), no clock pin over 150 ps
+(worst 141 ps, 21 over 135 ps), and the lowest latest sink and skew of all
+(3.524 and 0.433 ns at global route). Under load its cells draw 33.912 mW,
+2.1 mW inside the limit, and 3.842 mW in idle. By level (global route,
+typical corner)::
+
+  level             cells    load fF   activity    total mW
+  unit gates            8      273.4     0.313       0.041
+  root stand-ins        2       43.0     0.750       0.031
+  top                  39    10249.7     0.285       0.797
+  repeaters            14     3735.8     0.221       0.272
+  level 2              27     3911.5     1.000       1.360
+  level 1             499    15726.6     0.640       4.680
+  level 0             465    24504.3     0.624       5.652
+  delay stages       2447    13233.9     0.890       5.923
+  leaf buffers         96     1462.6     0.390       0.248
+  leaf gates         3443    70775.9     0.275       5.634
+  total              7045   144234.9                24.637
+
+Against release 1.1 (idle-power record, on sign-off's extraction) the
+distribution above the leaves fell from 31.7 to 12.8 mW and the leaf gates
+from 9.6 to 5.9 mW, while the delay stages rose from 0.9 to 5.9 mW, as the
+balance now evens out leaves of very different loads.
 
 Not run on attempts 1 to 4: detailed routing, the repair passes and
-sign-off. Their GR figures decided the next structure only.
+sign-off. Their global-route figures decided the next structure only.
+Attempt 5 went on to the release run (runs record Release runs).

@@ -57,3 +57,4 @@ clock-power,first structure (leaf wire 32 fF; sizing by slack; step 0.2 ns): cor
 clock-power,second structure (step 0.27 ns): core latest 3.545 ns; 773 clock pins over 150 ps; cells 32.960 mW under load 4.181 mW idle,grt,0.00,,0.10,0,,
 clock-power,third structure (leaf wire 24 fF; free branch four top wires): core latest 3.582 ns; 72 clock pins over 150 ps; cells 34.458 mW under load 3.818 mW idle,grt,-0.04,,0.10,0,,
 clock-power,fourth structure (leaf 42 fF with the pins): core latest 3.580 ns skew 0.494 ns; 28 clock pins over 150 ps; cells 32.414 mW under load 3.831 mW idle,grt,0.01,,0.10,0,,
+clock-power,fifth structure (leaf 36 fF with the pins; leaf gate slew 0.18 ns; release 1.2's tree at 19380ed): core latest 3.524 ns skew 0.433 ns; no clock pin over 150 ps (worst 141 ps); cells 33.912 mW under load 3.842 mW idle,grt,-0.01,,0.10,0,,

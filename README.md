@@ -36,8 +36,9 @@ full-load clock power that release 1.1's tree spent (runs record Clock
 power at full load). Its leaves are grouped by estimated load, every stage
 is sized to the slack of its sinks, and the last repair pass trims again on
 the extraction of its own routed edits. At global route on the release
-placement, the structure before it drew 32.4 mW of cells under load and
-3.83 mW in idle, against 52.3 and 3.99 mW for release 1.1's flow. Its
+placement it draws 33.9 mW of cells under load and 3.84 mW in idle,
+against 52.3 and 3.99 mW for release 1.1's flow, with no clock pin over
+150 ps and a latest sink of 3.524 ns before the trim. Its
 release run from a clean checkout is under way and its results are not in
 yet, so the figures below are still release 1.1's, and HEAD's flow no
 longer builds release 1.1's layout. Release 1.1 builds from its tag v1.1.
