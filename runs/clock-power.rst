@@ -150,3 +150,30 @@ balance now evens out leaves of very different loads.
 Not run on attempts 1 to 4: detailed routing, the repair passes and
 sign-off. Their global-route figures decided the next structure only.
 Attempt 5 went on to the release run (runs record Release runs).
+
+The trim's routed rounds
+------------------------
+
+The last repair pass now reads the latest sink on the extraction of its own
+routed edits and trims again while it is over 3.43 ns (review table R42).
+We ran the pass with the new script on release 1.1's third repair pass
+(rebuilt from 0da9b8c, four threads, a variant of its own; not a release
+layout). The pass's own lines::
+
+  Clock trim: latest sink 3.414 ns after 115 rounds (target 3.40 ns)
+  Clock trim: latest sink 3.467 ns (u_statistics/u_event_pipeline/stage3_increment[10]$_DFF_P_/CLK) on the extraction of routed round 0
+  repair trim round 1 before routing: setup 0.343 ns, hold 0.042 ns, slew violations 0, capacitance violations 0
+  Clock trim: latest sink 3.435 ns (u_tracker/classify_kind[0]$_DFF_P_/CLK) on the extraction of routed round 1
+  repair trim round 2 before routing: setup 0.171 ns, hold 0.052 ns, slew violations 0, capacitance violations 0
+  Clock trim: latest sink 3.431 ns (u_injector/u_verdict_queue/entries[389]$_DFF_P_/CLK) on the extraction of routed round 2
+  Clock trim: still over the target after two routed rounds; the own clock-tree check judges the layout
+
+The first extraction reads 3.467 ns, the figure that sign-off's extraction
+gave the release, so the pass now sees what sign-off sees. Two more rounds
+took the margin from 33 to 69 ps, and the last sink left, below the verdict
+queue's gate, has no delay stage to take out. The first version of the
+rounds made a second gate clone in round 1, which loaded the clock pin's
+net and put every sink 0.045 ns later again (3.463 ns after the round);
+the pass now makes one clone at most. Setup fell to +0.171 ns in round 2,
+since each stage taken out makes its registers capture earlier. The
+layouts of these rounds were not signed off.
