@@ -90,8 +90,10 @@ the same limits, `--record` in the same `make signoff`) ended
 | layout | as the base | routing clean, no antenna miss, LVS passes, DRC clean | met |
 | own checks | as the base | `make eco-own-checks` in the same run: four-state simulation of the patched RTL, scan shift through every chain and the clock-tree check (3.468 ns, skew 0.512 ns) pass; idle power 7.6% of full load on the ECO layout (3.938 against 51.498 mW) | met |
 
-CI (`.ci/run`) passed on a clean clone of commit 6377b89, the last change
-to a checked file, in 45 minutes (`ci: 4 passed, 0 failed`, the tick-clear
+CI (`.ci/run`) passed on a clean clone of commit 4d41dba (release 1.2's
+flow with its records) in 57 minutes (`ci: 4 passed, 0 failed`), beside
+release 1.2's release run. It passed on a clean clone of commit 6377b89 in
+45 minutes (`ci: 4 passed, 0 failed`, the tick-clear
 proof included), beside the release run of 6377b89 and the development
 build's sign-off runs. It passed on dfe1783 in 55 minutes, beside the
 release run's placement, and on 508535c in 37 minutes on an idle machine.
