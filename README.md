@@ -167,7 +167,7 @@ Open:
 * The register pairing check (rtl) rests 5 of its 40,734 compare points
   on 20,000 random cycles (the tracker's `stat_event_count[2]` to `[6]`),
   not on a full proof, as in every run since fb616f0.
-* CI takes 37 to 59 minutes against an aim of 20 (45 on 6377b89). Its timing-driven global
+* CI takes 37 to 59 minutes against an aim of 20 (57 on 4d41dba, beside a release run). Its timing-driven global
   placement alone takes 32 to 42 minutes on about one core (routability
   mode, 1,549 of its 1,936 iterations), so more threads in the flow lane
   cannot shorten it, and the function checks already run beside it.
