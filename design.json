@@ -69,7 +69,8 @@
       "+test=tracker",
       "+test=window",
       "+test=injector",
-      "+test=registers"
+      "+test=registers",
+      "+test=hold_wait"
     ]
   },
   "spec": "doc/interface.rst",

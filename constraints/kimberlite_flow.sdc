@@ -8,6 +8,16 @@ create_clock -name axi_clk -period 24.0 [get_ports aclk]
 set_clock_uncertainty -setup 0.36 [get_clocks core_clk]
 set_clock_uncertainty -setup 0.72 [get_clocks axi_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks {core_clk axi_clk}]
+# The paths between the clocks have no synchronizer, and the top may deliver
+# aclk's edge up to 1.0 ns after clk's (a divide-by-two flop that is not
+# deskewed) or up to 0.5 ns before it. That offset window is added to the
+# uncertainty of every path between the clocks: a late aclk takes from the
+# hold of paths into aclk and the setup of paths out of it, an early one the
+# other way round. Setup keeps aclk's own 0.72 ns under it in both directions.
+set_clock_uncertainty -hold 1.05 -from [get_clocks core_clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup 1.22 -from [get_clocks core_clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold 0.55 -from [get_clocks axi_clk] -to [get_clocks core_clk]
+set_clock_uncertainty -setup 1.72 -from [get_clocks axi_clk] -to [get_clocks core_clk]
 
 # Test controls
 # scan_en and test_mode stay free here, so that the flow also repairs hold on

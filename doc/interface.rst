@@ -230,12 +230,16 @@ A matching rule fires when, in addition:
 
 The lowest-numbered firing rule decides: drop, duplicate, or delay. A delay
 gives a hold verdict with the next hold-queue slot. Hold time is counted in
-ticks of 64 cycles by a 14-bit tick counter that starts at 0 when the
+ticks of 64 cycles by a 15-bit tick counter that starts at 0 when the
 initialization pass ends. A fragment held in tick T becomes due in tick
-T + ``delay`` (modulo 2^14), and its release is sent in the first cycle from
+T + ``delay`` (modulo 2^15), and its release is sent in the first cycle from
 then on in which it is at the head of the queue and the link is free. The
-hold's tick is the tick of the cycle after the verdict is decided, and an
-entry is due while (tick - due tick) modulo 2^14 is below 2^13. The link is
+hold's tick is the tick of the cycle after the verdict is decided. An entry
+stays due from its due tick until it is released, however long it waits
+behind others: it is due while (tick - due tick) modulo 2^15 is below 2^14,
+and every hold ahead of it falls due within 2^13 ticks of its own due tick,
+after which the traffic that this specification allows leaves the link free
+for the queue's releases within a few hundred ticks. The link is
 free when no verdict is being decided, the verdict queue is empty and the
 output register is empty or being taken. The earliest release comes 4
 cycles after its hold verdict. With no firing rule the fragment passes. A rule's match counter counts its

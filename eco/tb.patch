@@ -1,16 +1,25 @@
-diff -ruN a/tb/kimberlite_tb.sv b/tb/kimberlite_tb.sv
+--- a/design.json
++++ b/design.json
+@@ -70,6 +70,7 @@
+       "+test=window",
+       "+test=injector",
+       "+test=registers",
++      "+test=discard",
+       "+test=hold_wait"
+     ]
+   },
 --- a/tb/kimberlite_tb.sv
 +++ b/tb/kimberlite_tb.sv
-@@ -1236,7 +1236,7 @@
+@@ -1239,7 +1239,7 @@
      model = new();
      random = new(64'(seed) * 64'h2545_F491_4F6C_DD1D + 64'd7);
      ready_source = new(64'(seed) + 64'd99);
--    if (!(test_name inside {"workload", "idle", "resets", "deframer", "tracker", "window", "injector", "registers"})) begin
-+    if (!(test_name inside {"workload", "idle", "resets", "deframer", "tracker", "window", "injector", "registers", "discard"})) begin
+-    if (!(test_name inside {"workload", "idle", "resets", "deframer", "tracker", "window", "injector", "registers", "hold_wait"})) begin
++    if (!(test_name inside {"workload", "idle", "resets", "deframer", "tracker", "window", "injector", "registers", "discard", "hold_wait"})) begin
        fail($sformatf("unknown test %s", test_name));
        finish_run();
      end
-@@ -1307,5 +1307,13 @@
+@@ -1310,6 +1310,14 @@
        end_run();
      end
    end
@@ -23,11 +32,11 @@ diff -ruN a/tb/kimberlite_tb.sv b/tb/kimberlite_tb.sv
 +    end
 +  end
  
- endmodule
-diff -ruN a/tb/kimberlite_tb_tests.svh b/tb/kimberlite_tb_tests.svh
+   initial begin
+     wait (set_up);
 --- a/tb/kimberlite_tb_tests.svh
 +++ b/tb/kimberlite_tb_tests.svh
-@@ -2561,3 +2561,256 @@
+@@ -2918,3 +2918,256 @@
      end
    end
  endtask
@@ -284,10 +293,9 @@ diff -ruN a/tb/kimberlite_tb_tests.svh b/tb/kimberlite_tb_tests.svh
 +    fail("too few fragments were discarded for the test to judge the bit");
 +  end
 +endtask
-diff -ruN a/tb/kml_model_pkg.sv b/tb/kml_model_pkg.sv
 --- a/tb/kml_model_pkg.sv
 +++ b/tb/kml_model_pkg.sv
-@@ -302,6 +302,7 @@
+@@ -307,6 +307,7 @@
  
      // Global registers
      bit inject;
@@ -295,7 +303,7 @@ diff -ruN a/tb/kml_model_pkg.sv b/tb/kml_model_pkg.sv
      logic [15:0] sweep_interval;
      logic [31:0] lfsr_seed;
      logic [1:0] irq_status;
-@@ -342,6 +343,7 @@
+@@ -347,6 +348,7 @@
      longint unsigned last_flag_edge;
      int class_count [4];
      longint unsigned losses_counted;
@@ -303,7 +311,7 @@ diff -ruN a/tb/kml_model_pkg.sv b/tb/kml_model_pkg.sv
      longint unsigned timeouts_counted;
      bit status_exact;
  
-@@ -369,6 +371,7 @@
+@@ -374,6 +376,7 @@
          line_crc32[c] = 32'hFFFF_FFFF;
        end
        inject = 0;
@@ -311,7 +319,7 @@ diff -ruN a/tb/kml_model_pkg.sv b/tb/kml_model_pkg.sv
        sweep_interval = 16'd4096;
        lfsr_seed = 32'h0000_0001;
        irq_status = '0;
-@@ -711,6 +714,7 @@
+@@ -722,6 +725,7 @@
        int lost;
        int passed;
        int kind;
@@ -319,7 +327,7 @@ diff -ruN a/tb/kml_model_pkg.sv b/tb/kml_model_pkg.sv
        b = frame.bundle;
        window_short[b] = frame.short_format;
        if (sweep_interval != 0) begin
-@@ -718,6 +722,7 @@
+@@ -729,6 +733,7 @@
        end
        kind = CLASS_IN_ORDER;
        lost = 0;
@@ -327,7 +335,7 @@ diff -ruN a/tb/kml_model_pkg.sv b/tb/kml_model_pkg.sv
        if (!window_synchronized[b]) begin
          window_synchronized[b] = 1;
          window_expected_known[b] = 1;
-@@ -749,6 +754,11 @@
+@@ -760,6 +765,11 @@
              end
              window_received[b][d] = 1'b1;
            end
@@ -339,7 +347,7 @@ diff -ruN a/tb/kml_model_pkg.sv b/tb/kml_model_pkg.sv
          end else begin
            passed = int'(distance) - 63;
            if (passed >= 64) begin
-@@ -763,9 +773,13 @@
+@@ -774,9 +784,13 @@
            clear_mark_if_passed(b, old_expected, moved);
          end
        end
@@ -356,7 +364,7 @@ diff -ruN a/tb/kml_model_pkg.sv b/tb/kml_model_pkg.sv
        if (lost > 0) begin
          statistics[b][STAT_LOSSES].add(clock_edge, longint'(lost));
          losses_counted += longint'(lost);
-@@ -916,7 +930,7 @@
+@@ -927,7 +941,7 @@
        case (address)
          ADDRESS_ID: value = ID_VALUE;
          ADDRESS_CONFIG: value = {8'h00, 8'd255, 8'd63, 3'b000, 5'(RULES)};
@@ -365,7 +373,7 @@ diff -ruN a/tb/kml_model_pkg.sv b/tb/kml_model_pkg.sv
          ADDRESS_STATUS: begin
            value = {16'h0000, 5'd0, 10'(hold_count), 1'b1};
            if (!status_exact) begin
-@@ -1041,7 +1055,10 @@
+@@ -1052,7 +1066,10 @@
          return 2'b00;
        end
        case (address)
@@ -377,15 +385,3 @@ diff -ruN a/tb/kml_model_pkg.sv b/tb/kml_model_pkg.sv
          ADDRESS_IRQ_STATUS: irq_status = irq_status & ~data[1:0];
          ADDRESS_IRQ_ENABLE: irq_enable = data[1:0];
          ADDRESS_SWEEP_INTERVAL: sweep_interval = data[15:0];
---- a/design.json
-+++ b/design.json
-@@ -69,7 +69,8 @@
-       "+test=tracker",
-       "+test=window",
-       "+test=injector",
--      "+test=registers"
-+      "+test=registers",
-+      "+test=discard"
-     ]
-   },
-   "spec": "doc/interface.rst",

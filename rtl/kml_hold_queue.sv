@@ -36,8 +36,10 @@ module kml_hold_queue
 
   // Entry layout
   // Q0: [31:24] channel, [23:0] sequence number
-  // Q1: [22] end, [21] begin, [20] short format, [19:14] bundle, [13:0] due tick
+  // Q1: [23] due tick bit 14, [22] end, [21] begin, [20] short format,
+  // [19:14] bundle, [13:0] due tick bits 13:0
   typedef struct packed {
+    logic due_top;
     logic end_flag;
     logic begin_flag;
     logic short_format;
@@ -49,7 +51,7 @@ module kml_hold_queue
 
   // Tick counter
   logic [5:0] prescale;
-  logic [13:0] tick;
+  logic [14:0] tick;
   logic tick_clk;
   logic tick_clear;
 
@@ -72,9 +74,9 @@ module kml_hold_queue
 
   always_ff @(posedge tick_clk) begin
     if (tick_clear) begin
-      tick <= 14'd0;
+      tick <= 15'd0;
     end else begin
-      tick <= tick + 14'd1;
+      tick <= tick + 15'd1;
     end
   end
 
@@ -135,7 +137,7 @@ module kml_hold_queue
   logic write_begin;
   logic write_end;
   logic [12:0] write_delay;
-  logic [13:0] write_due;
+  logic [14:0] write_due;
   logic write_clk;
 
   always_ff @(posedge queue_clk) begin
@@ -167,7 +169,7 @@ module kml_hold_queue
     write_delay <= push_delay;
   end
 
-  assign write_due = tick + {1'b0, write_delay};
+  assign write_due = tick + {2'b0, write_delay};
 
   // SRAMs
   logic read_enable;
@@ -188,7 +190,7 @@ module kml_hold_queue
     .clk(clk),
     .write_enable(write_valid),
     .write_address(write_pointer[8:0]),
-    .write_data({9'd0, write_end, write_begin, write_short, write_bundle, write_due}),
+    .write_data({8'd0, write_due[14], write_end, write_begin, write_short, write_bundle, write_due[13:0]}),
     .read_enable(read_enable),
     .read_address(read_pointer[8:0]),
     .read_data(q1_read_data)
@@ -221,9 +223,12 @@ module kml_hold_queue
   end
 
   // Prefetch buffer
-  // Delays are below 2^13 ticks, so an entry is due when the tick is at or
-  // up to 2^13 - 1 ticks past its due tick, modulo 2^14. Each entry has its
-  // own comparison, which keeps the wide head mux out of the release loop.
+  // An entry is due when the tick is at or up to 2^14 - 1 ticks past its due
+  // tick, modulo 2^15. Delays are below 2^13 ticks, so every entry ahead of
+  // an entry falls due within 2^13 ticks of its due tick, and legal traffic
+  // leaves the link free for the queue's releases within a few hundred ticks
+  // more: an entry stays due until it leaves. Each entry has its own
+  // comparison, which keeps the wide head mux out of the release loop.
   entry_t [PREFETCH-1:0] buffer;
   logic [PREFETCH-1:0] due;
   logic [1:0] land_index;
@@ -244,13 +249,13 @@ module kml_hold_queue
 
     // Read data go straight into the entry, with half a cycle to spare
     always_ff @(posedge buffer_clk[i]) begin
-      stored <= {q1_read_data[22:0], q0_read_data};
+      stored <= {q1_read_data[23:0], q0_read_data};
     end
 
-    logic [13:0] past_due;
+    logic [14:0] past_due;
 
-    assign past_due = tick - stored.due;
-    assign due[i] = ~past_due[13];
+    assign past_due = tick - {stored.due_top, stored.due};
+    assign due[i] = ~past_due[14];
     assign buffer[i] = stored;
   end
 

@@ -1239,7 +1239,7 @@ module kimberlite_tb;
     model = new();
     random = new(64'(seed) * 64'h2545_F491_4F6C_DD1D + 64'd7);
     ready_source = new(64'(seed) + 64'd99);
-    if (!(test_name inside {"workload", "idle", "resets", "deframer", "tracker", "window", "injector", "registers"})) begin
+    if (!(test_name inside {"workload", "idle", "resets", "deframer", "tracker", "window", "injector", "registers", "hold_wait"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1307,6 +1307,14 @@ module kimberlite_tb;
     wait (set_up);
     if (test_name == "registers") begin
       test_registers();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (set_up);
+    if (test_name == "hold_wait") begin
+      test_hold_wait();
       end_run();
     end
   end

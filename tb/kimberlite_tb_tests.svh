@@ -1794,6 +1794,98 @@ task automatic tick_phase(input int wait_before, output int phase);
   round_size = CHANNELS;
 endtask
 
+//----------------------------------------------------------------------
+// Hold wait: an entry stays due however long it waits behind others
+// (interface specification, Injector rules and Hold queue). Forty holds of
+// 8,191 ticks close on channels 16 to 55 on consecutive cycles, and a hold
+// of 0 ticks on channel 1 in the next cycle, so it waits behind them. Just
+// before the forty fall due, closes on the 240 channels 16 to 255 keep the
+// link busy through the tick in which they fall due, so the last of them
+// leaves more than 8,192 ticks after the hold of 0 ticks was due. That one
+// must follow them in the next cycle.
+
+task automatic test_hold_wait();
+  kml_frame frames [CHANNELS];
+  bit present [CHANNELS];
+  int channels[$];
+  kml_frame held_frames[$];
+  int longest;
+  longint unsigned first_close;
+  longint unsigned start;
+  longint unsigned reached;
+  watchdog_cycles = 600000;
+  start_up();
+  write_register(ADDRESS_SWEEP_INTERVAL, 0);
+  channel_entry(1, 1, 1, 1, 0, 0);
+  for (int c = 16; c < CHANNELS; c++) begin
+    channel_entry(c, c % BUNDLES, 1, 1, 0, 0);
+  end
+  write_register(ADDRESS_CONTROL, 1);
+  rule_entry(0, 2, .low(24'h000800), .high(24'h0008FF), .delay(13'h1FFF));
+  rule_entry(1, 2, .channel(1), .delay(0));
+  framer_mode = FRAMER_ROUND;
+  cycles(2 * CHANNELS);
+  framer_mode = FRAMER_SEQUENCE;
+
+  // 41 holds, slots 0 to 40, closing on consecutive cycles
+  release_edges.delete();
+  release_holds.delete();
+  for (int i = 0; i < 40; i++) begin
+    channels.push_back(16 + i);
+    held_frames.push_back(fragment(16 + i, 24'h000800 + 24'(i), 4));
+  end
+  channels.push_back(1);
+  held_frames.push_back(fragment(1, 24'h000100, 4));
+  send_interleaved(channels, held_frames);
+  drain();
+  if (model.releases.size() != 41) begin
+    fail($sformatf("%0d holds, expected 41", model.releases.size()));
+    return;
+  end
+
+  // The burst: one close a cycle on channels 16 to 255, the first of them
+  // 20 cycles before the edge from which the first long hold may leave.
+  // Its closing flags are the last row of rounds that start at channel 0.
+  longest = 0;
+  for (int c = 0; c < CHANNELS; c++) begin
+    present[c] = (c >= 16);
+    frames[c] = fragment(c, 24'h001000 + 24'(c), 4);
+    if (present[c] && frames[c].line().size() > longest) begin
+      longest = frames[c].line().size();
+    end
+  end
+  first_close = model.releases[0].due_first - 20;
+  start = first_close - 16 - 256 * longint'(longest - 1);
+  framer_mode = FRAMER_QUIET;
+  while (cycle + 1 < start) begin
+    @(posedge clk);
+  end
+  round_pointer = 0;
+  send_aligned(frames, present);
+  framer_mode = FRAMER_ROUND;
+  wait_aligned();
+  drain();
+  wait_releases(5000);
+  if (release_edges.size() != 41) begin
+    fail($sformatf("%0d releases for 41 holds", release_edges.size()));
+    return;
+  end
+  reached = release_edges[39] - (release_holds[40].flag_edge + 8);
+  note($sformatf("long holds released %0d to %0d cycles after the first could leave; the hold of 0 ticks reached the head %0d cycles after it was held and left %0d cycles later",
+                 release_edges[0] - release_holds[0].due_first, release_edges[39] - release_holds[0].due_first, reached,
+                 release_edges[40] - release_edges[39]));
+  if (reached < 64 * 8193) begin
+    fail("the hold of 0 ticks reached the head within 8,192 ticks of its hold, so the case shows nothing");
+  end
+  if (release_edges[40] > release_edges[39] + RELEASE_FOLLOW) begin
+    fail($sformatf("release of the hold of 0 ticks at edge %0d, expected right after the long ones at %0d", release_edges[40],
+                   release_edges[39]));
+  end
+  check_register(ADDRESS_STATUS);
+  check_register(ADDRESS_HOLD_OVERFLOW);
+  check_rule_counters();
+endtask
+
 task automatic check_rate(string what, int hits, int trials, real expected);
   real measured;
   real bound;
