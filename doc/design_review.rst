@@ -181,7 +181,7 @@ models after the reviews:
    * - R28
      - minor
      - A repeat of a fragment already received in order is classed late, not duplicate. Fragment E moves E by one, and the same fragment again in the next cycle (d = -1) is late, as is a repeat of E - 10, so a link that repeats its frames shows up in the late counters.
-     - None in this revision, a known limit. The interface specification classes every number below E as late, and the RTL does so. Telling a repeat from a late fragment needs a record of the numbers below E inside the one-cycle window loop, which is the block's critical path (the change order's layout misses setup there by 5 ps), and the RTL is frozen. The integration notes list the limit.
+     - None in this revision, a known limit. The interface specification classes every number below E as late, and the RTL does so. The tracker keeps no record of the numbers below E, and telling a repeat from a late fragment would need one, read and updated inside the one-cycle window loop. That loop is not changed in this revision. The integration notes list the limit.
      - tracker run: repeats of E - 1 spaced and 1 to 5 cycles after the fragment that moved E, of E - 1 and E - 2 after E moved by two across the wrap, and of E - 10, in both formats; all 20 late in the model, the counters and the window
    * - R29
      - serious

@@ -82,6 +82,8 @@ counters). ``STATUS.init_done`` rises when it ends. Until then, and while
 
 * framer bytes are ignored, so a frame in progress at a core reset is lost
   without a verdict;
+* a core reset empties the hold queue, and the fragments held then get no
+  release;
 * ``vd_valid`` is low;
 * the AXI slave holds ``s_axi_awready``, ``s_axi_wready`` and
   ``s_axi_arready`` low. A transfer that the slave had already accepted waits,
@@ -105,7 +107,8 @@ Each channel is deframed as an octet-synchronous HDLC link (RFC 1662):
 
 * ``0x7E`` is a flag. ``0x7D`` escapes the next byte, which is then taken as
   its value XOR ``0x20``.
-* An escape followed by a flag aborts the frame.
+* An escape followed by a flag aborts the frame. The abort gets a verdict
+  even when no data byte came since the previous flag.
 * A frame is the destuffed bytes between two flags. Back-to-back flags and
   flags on an idle channel are dropped without any effect.
 * The last 2 bytes (FCS-16) or 4 bytes (FCS-32) of a frame are its FCS,
@@ -231,7 +234,9 @@ A matching rule fires when, in addition:
 The lowest-numbered firing rule decides: drop, duplicate, or delay. A delay
 gives a hold verdict with the next hold-queue slot. Hold time is counted in
 ticks of 64 cycles by a 15-bit tick counter that starts at 0 when the
-initialization pass ends. A fragment held in tick T becomes due in tick
+initialization pass ends. The initialization pass ends, and tick 0 starts,
+at the 258th rising edge of ``clk`` after ``rst_n`` rises. Tick T starts 64T
+edges later. A fragment held in tick T becomes due in tick
 T + ``delay`` (modulo 2^15), and its release is sent in the first cycle from
 then on in which it is at the head of the queue and the link is free. The
 hold's tick is the tick of the cycle after the verdict is decided. An entry
@@ -241,8 +246,10 @@ and every hold ahead of it falls due within 2^13 ticks of its own due tick,
 after which the traffic that this specification allows leaves the link free
 for the queue's releases within a few hundred ticks. The link is
 free when no verdict is being decided, the verdict queue is empty and the
-output register is empty or being taken. The earliest release comes 4
-cycles after its hold verdict. With no firing rule the fragment passes. A rule's match counter counts its
+output register is empty or being taken. A release is on ``vd_valid`` from
+the edge after the first cycle in which its entry is due, at the head, and
+the link is free. The earliest release comes 4 cycles after its hold
+verdict. With no firing rule the fragment passes. A rule's match counter counts its
 matches and its action counter the fragments whose action it decided (a
 delay passed for a full hold queue included). With ``CONTROL.inject`` clear
 every fragment passes with ``rule_hit`` 0, and the rules still count matches,
@@ -265,7 +272,8 @@ fragment delayed by 1,302 ticks (1.0 ms) and held just after one delayed by
 own hold. A delay that finds the queue full is not held: the fragment passes,
 the verdict has action pass with rule_hit set, no release follows, and
 ``HOLD_OVERFLOW`` counts it. With 512 fragments held, the 513th delay is the
-first to pass this way.
+first to pass this way. A delay decided while 512 fragments are held passes,
+even if a release leaves in the same cycle.
 
 Reorder tracker
 ---------------
@@ -304,7 +312,7 @@ reorder depth of a reordered fragment is the highest received offset in the
 window minus d, and each bundle keeps its maximum.
 
 The sweep. Every ``SWEEP_INTERVAL`` cycles the sweep visits the next bundle
-in order 0, 1, ... 63, 0, ... in a tracker cycle with no fragment. At each
+in order 0, 1, ... 63, 0, ... in a tracker cycle with no closed frame. At each
 visit it records the highest received number in the window (the mark). At
 the next visit, if the mark is still in the window, every number below it
 that has not been received is timed out: each counts as one timeout, and E
@@ -318,9 +326,12 @@ there, so 64N to 128N cycles after it became a hole, with N the interval.
 For example, with E = 7 and a visit, then fragment 8, then a visit, number 7
 became a hole after the first visit and is timed out at the third. A visit
 waits for a free tracker slot, and register accesses take free slots before
-it. The longest wait is 258 cycles, which moves both bounds by that much. A
-visit that falls due while the previous one still waits is merged with it,
-which can only happen for N below 259.
+it. The longest wait is 258 cycles, which moves both bounds by that much.
+These bounds hold for N of 259 or more. A visit that falls due while the
+previous one still waits is dropped, which can only happen for N below 259.
+A dropped visit does not move the sweep on to the next bundle. Under traffic
+with such an N, dropped visits can therefore delay a timeout beyond
+128N + 258 cycles.
 
 N must be chosen above 4L for fragments of L bytes on member channels that
 get one byte every 256 cycles, so that ordinary reordering between links
@@ -330,9 +341,10 @@ A bundle restart (``BUNDLE_COMMAND``) takes effect in its own tracker slot,
 in pipeline order with the fragments and visits around it. It makes the
 bundle unsynchronized and clears its window, its mark and its expected number
 (which then reads 0).
-Its counters are unchanged. The sweep takes the sequence format of the
-bundle's most recent fragment. A window slide that passes over received
-numbers only, and a visit that times nothing out, change no counter.
+Its counters and maximum reorder depth are unchanged. The sweep takes the
+sequence format of the bundle's most recent fragment. A window slide that
+passes over received numbers only, and a visit that times nothing out,
+change no counter.
 
 Statistics
 ----------
@@ -392,8 +404,11 @@ offset   name                type  reset        fields
                                                 saturating
 0x001C   HOLD_OVERFLOW       RC    0            delays passed for a full hold queue,
                                                 saturating
-0x0020   SWEEP_INTERVAL      RW    4096         [15:0] cycles between sweep visits, 0 stops
-                                                the sweep
+0x0020   SWEEP_INTERVAL      RW    4096         [15:0] cycles between sweep visits. A new
+                                                value takes effect when the interval in
+                                                progress ends. 0 stops the sweep at once,
+                                                and a non-zero write while it is stopped
+                                                makes a visit due at once.
 0x0024   LFSR_SEED           RW    0x00000001   writing reloads the LFSR (see below)
 0x0028   BUNDLE_COMMAND      WO                 [5:0] bundle, [8] restart
 =======  ==================  ====  ===========  ==============================================
@@ -463,8 +478,9 @@ the old state: x[t+j] = s[488-j] XOR s[520-j]. Afterwards s[i] = x[t+K-1-i].
 Rule r's draw is the 16-bit value whose bit j is x[t+16r+j]. Writing
 LFSR_SEED with value V sets s[i] = V[i mod 32] XOR C[i] for every i, where
 C[i] is bit 31 of (i + 1) x 0x9E3779B9 modulo 2^32. A seed of 0 is taken as
-1 (the register still reads 0). The LFSR advances only for
-fragments that reach the rules.
+1 (the register still reads 0). A core reset loads the LFSR as a write of 1
+to LFSR_SEED does. The LFSR advances only for fragments that reach the
+rules.
 
 An overflow counted in the same cycle as a read of its counter stays in the
 counter, and an overflow in the same cycle as a write-one-to-clear of its
@@ -476,7 +492,8 @@ AXI4-Lite behaviour
 The slave handles one access at a time. It accepts a write address and its
 data in either order or together, and a read address, whenever it is idle
 and the core has finished its initialization pass. When a write and a read
-are both presented while it is idle, the write goes first. The response comes
+are both presented while it is idle, the write goes first. A write counts as
+presented once its address or its data is. The response comes
 after the core has performed the access. A read of a counter waits for a
 cycle in which that counter's SRAM is free of updates, which within the
 framer stream's limits comes within 256 cycles.
@@ -485,5 +502,5 @@ Interrupt
 ---------
 
 ``irq`` is registered on ``aclk`` and is high while any bit of IRQ_STATUS
-is set whose bit in IRQ_ENABLE is set. Setting a status bit reaches ``irq``
-within 3 ``aclk`` cycles.
+is set whose bit in IRQ_ENABLE is set. Setting or clearing a status bit, or
+writing IRQ_ENABLE, reaches ``irq`` within 3 ``aclk`` cycles.

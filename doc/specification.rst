@@ -208,15 +208,18 @@ Sweep
 A 16-bit counter counts ``SWEEP_INTERVAL`` cycles (N) and then makes a visit
 due. The counter runs on while the visit waits for its slot. A visit that
 falls due while the previous one still waits is dropped, which can happen
-only when N is below 259. A visit goes to bundles 0, 1, ... 63 in turn,
-so each bundle is visited every 64N cycles.
+only when N is below 259. Visits go to bundles 0, 1, ... 63 in turn, and a
+dropped visit does not move the sweep on to the next bundle. For N of 259
+or more each bundle is therefore visited every 64N cycles.
 
 A hole appears when a later number is received. The first visit after that
 comes within 64N cycles and records a mark at or above the later number.
 The next visit, 64N cycles on, times out every hole below the mark. A hole
 is therefore timed out between 64N and 128N cycles after it appeared, and the
 slot wait can move either end by up to 258 cycles. With the default N of
-4096 that is 262,144 to 524,288 cycles, or 3.1 ms to 6.3 ms.
+4096 that is 262,144 to 524,288 cycles, or 3.1 ms to 6.3 ms. The bound holds
+for N of 259 or more. Below that, dropped visits under traffic can delay a
+timeout beyond 128N + 258 cycles.
 
 N must be long enough for ordinary reordering across links. A member channel
 can get one byte in 256 cycles, so a fragment of L bytes can take 256 L
