@@ -321,8 +321,8 @@ a gap. The new mark is taken after these timeouts. A fragment that moves E
 past the mark clears it.
 
 A hole is a number not yet received while a later one has been. A hole that
-is still missing at the next visit after it became a hole is timed out
-there, so 64N to 128N cycles after it became a hole, with N the interval.
+is still missing at the second visit to its bundle after it became a hole is
+timed out there, so 64N to 128N cycles after it became a hole, with N the interval.
 For example, with E = 7 and a visit, then fragment 8, then a visit, number 7
 became a hole after the first visit and is timed out at the third. A visit
 waits for a free tracker slot, and register accesses take free slots before
@@ -407,8 +407,9 @@ offset   name                type  reset        fields
 0x0020   SWEEP_INTERVAL      RW    4096         [15:0] cycles between sweep visits. A new
                                                 value takes effect when the interval in
                                                 progress ends. 0 stops the sweep at once,
-                                                and a non-zero write while it is stopped
-                                                makes a visit due at once.
+                                                though a visit already waiting for its slot
+                                                is still made, and a non-zero write while it
+                                                is stopped makes a visit due at once.
 0x0024   LFSR_SEED           RW    0x00000001   writing reloads the LFSR (see below)
 0x0028   BUNDLE_COMMAND      WO                 [5:0] bundle, [8] restart
 =======  ==================  ====  ===========  ==============================================

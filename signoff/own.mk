@@ -11,7 +11,7 @@ OWN_JSON = python3 -c 'import json, sys; print(eval(sys.argv[1], {"d": json.load
 OWN_OPENROAD = openroad -no_init -no_splash -exit -threads 4
 OWN_ICARUS = iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=\#1
 
-.PHONY: own-checks fourstate scan-shift clock-tree idle-power
+.PHONY: own-checks fourstate scan-shift clock-tree idle-power crossings
 
 # Every check runs, and the first failure does not hide the others. The
 # floorplan check covers the starting utilization.
@@ -90,6 +90,31 @@ clock-tree:
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL clock-tree:$$failed"; exit 1; fi; \
 	echo "clock-tree PASS"
+
+# Paths between core_clk and axi_clk: worst setup and hold slack at each mode
+# and corner on the extracted layout, for the integration notes' offset
+# window. A report, not a check: sign-off judges the slack.
+CROSSING_ODB ?= $(OWN_RESULTS)/6_final.odb
+
+crossings:
+	@test -f "$(CROSSING_ODB)" || { echo "FAIL crossings: no database $(CROSSING_ODB)"; exit 1; }
+	@mkdir -p $(OWN_DIR)/crossing
+	@failed=""; \
+	for mode in func shift; do \
+	  for corner in $(OWN_CORNERS); do \
+	    spef=$(OWN_PARASITICS)/$$corner.spef; \
+	    log=$(OWN_DIR)/crossing/$${mode}_$$corner.log; \
+	    if [ ! $$spef -nt $(CROSSING_ODB) ]; then \
+	      echo "FAIL crossings: no extracted parasitics of $$corner newer than $(CROSSING_ODB)"; \
+	      failed="$$failed $$mode/$$corner"; continue; \
+	    fi; \
+	    MODE=$$mode CORNER=$$corner CROSSING_ODB=$(CROSSING_ODB) CROSSING_SPEF=$$spef \
+	      $(OWN_OPENROAD) scripts/crossing_paths.tcl > $$log 2>&1 && status=0 || status=$$?; \
+	    grep '^crossing: .* worst\|^FAIL' $$log || true; \
+	    if [ $$status != 0 ] || ! grep -q "^crossing: $$mode $$corner done" $$log; then failed="$$failed $$mode/$$corner"; fi; \
+	  done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL crossings:$$failed"; exit 1; fi
 
 # Idle power: the bench's idle and workload runs on the final netlist, traced
 # in the window that each run reports, and timed with extracted parasitics
