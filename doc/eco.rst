@@ -212,12 +212,13 @@ eight hand mutants of the patch                        each caught by
 SAT proof of the patched loop with the bit tied to 0   equal to the base loop
 =====================================================  =====================
 
-The layout ECO (``eco/eco.tcl``) adds 36 cells to the layout of record (33
-for the change and 3 buffers for slew), replaces one and moves none of the
-base's. Its own sign-off run proves every register of the layout against
-the patched RTL's netlist, passes the frozen comparison, the bench on the
-layout netlist, coverage, mutants, the slew limits, routing, antennas, LVS
-and DRC, and misses setup by 5 ps on one tracker loop path of the base
-whose net the change loads. The own scan-shift check passes through the new
-chain position (13,425 flops). The figures and the runs are in the runs
-record Change order layout.
+On the layout of record (release 1.1's trimmed repair layout) the layout
+ECO (``eco/eco.tcl``) adds 36 cells, 32 for the change and 4 buffers for
+slew, and moves none of the base's. Its sign-off run ends ``SIGNOFF PASS
+kimberlite_eco: 30 passed``, with setup at +0.243 ns (slow corner, the
+tracker's count-gate enable) and hold at +0.056 ns. It proves every
+register of the layout against the patched RTL's netlist and passes the
+frozen comparison, the bench on the layout netlist, routing, antennas, LVS
+and DRC. The own scan-shift check passes through the new chain position
+(13,425 flops). The runs are in the runs record Release runs, section
+Fourth release run.

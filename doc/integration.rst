@@ -68,10 +68,15 @@ clk     83.3 MHz      25 MHz        core clock
 aclk    41.7 MHz      25 MHz        ``clk`` divided by 2, same generator
 ======  ============  ============  =======================================
 
-The two clocks must come from one generator, with the rising edges of
-``aclk`` aligned to every other rising edge of ``clk`` at the pins. The block
-times all paths between them as synchronous and has no synchronizer between
-the domains, so an offset between the pins adds directly to those paths.
+The two clocks must come from one generator, with each rising edge of
+``aclk`` at its pin between 0.5 ns before and 1.0 ns after the rising edge
+of ``clk`` that it belongs to, at every corner. The block has no
+synchronizer between the domains. The paths between them (the register
+file's handshake, the read data, the response codes and ``irq``) are timed
+as synchronous with that window added to their clock uncertainty, so a top
+that makes ``aclk`` with a divide-by-two flop needs no deskew while the
+flop's delay and any difference between the two clock routes stay inside
+it.
 
 In the layout of record the eight unit clock gates (``sdlclkp_4``, one at
 the root of each unit's branch) sit beside the ``clk`` pin and take the
@@ -92,9 +97,8 @@ typical corner and 1.07 to 1.25 ns at the fast corner, and the AXI clock's
 latest as 3.26, 1.75 and 1.16 ns at the same corners, with the two means
 0.11 ns apart at the slow corner (runs record Clock tree, section Fourth
 attempt).
-The top should therefore deliver the two pins with their edges aligned
-within its own clock skew budget for synchronous blocks, and allow for that
-insertion where it times paths into the block.
+The top should allow for that insertion where it times paths into the
+block.
 
 Resets
 ------

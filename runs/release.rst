@@ -377,3 +377,38 @@ the change order, skew 0.512 ns) and idle power (7.6%). ``make handoff``
 then wrote the views of both revisions, and the Liberty view of each
 corner equals the development build's byte for byte (``clk`` pin 60.5,
 61.5 and 61.3 fF). Commit 6377b89 is release 1.1.
+
+Fifth release run (19380ed)
+---------------------------
+
+The fifth release run started from a clean checkout of commit 19380ed
+(release 1.2's clock tree) and had reached the repair stage's first pass
+(setup +0.192 ns and hold +0.061 ns before routing) when the machine it ran
+on was replaced. Its build folder did not survive, so it has no result,
+and 19380ed was never tagged.
+
+Sixth release run (26baf63)
+---------------------------
+
+The sixth release run builds the hold queue's mend (commit 26baf63: the
+15-bit tick counter and due tick, and the offset window between ``clk``
+and ``aclk`` in the constraints) with the clock tree of 19380ed. It started
+at 19:55 UTC on 2026-12-29 from a clean checkout with an empty build
+folder, ``make signoff SIGNOFF_FLAGS=--record`` and then ``make handoff``.
+CI of the same commit shared the machine for its first 70 minutes. The
+steps so far, read from the flow's logs:
+
+=====================================  ==========  =====================================
+step                                   end (min)   result
+=====================================  ==========  =====================================
+synthesis, floorplan                   8
+placement                              68
+clock trees                            94          latest sink 3.664 ns at the tree stage; 372 hold buffers
+global route                           119         no overflow
+detailed route, base GDS               180         0 router violations
+closure                                under way   before its repair: setup +0.008 ns, hold +0.031 ns, loop +0.410 ns
+=====================================  ==========  =====================================
+
+At 00:45 UTC the closure was still routing. The repair passes, the trim,
+the change order's layout, both sign-off runs with their own checks and
+the hand-off views were still to come.

@@ -14,9 +14,25 @@ that software reads over AXI4-Lite. The block is a sky130hd hard macro at
 
 ## Targets and results
 
-RTL freeze was declared at commit fb616f0. One change followed it, for a
-failing test: Icarus could not elaborate the injector's write-enable loop, so
-the four-state check could not run (commit 9446a6b, same logic).
+RTL freeze was declared at commit fb616f0. Two changes followed it, each
+for a failing test. Icarus could not elaborate the injector's write-enable
+loop, so the four-state check could not run (commit 9446a6b, same logic).
+The hold queue took an entry that reached the head more than 8,192 ticks
+after its due tick as not due, for up to 8,192 ticks more (commit 26baf63).
+Its tick counter and stored due tick are now 15 bits, compared modulo
+2^15, and the bench's run hold_wait, which fails on the earlier hold queue
+(run by hand on a copy with it), passes. The same commit gives the paths
+between `clk` and `aclk` an offset window in the constraints: `aclk` may
+come 0.5 ns early to 1.0 ns late against `clk` at the pins (integration
+notes, Clocks).
+
+The current RTL has no signed-off layout yet. Its release run, from a
+clean checkout of commit 26baf63 with an empty build folder (`make signoff
+SIGNOFF_FLAGS=--record`, then `make handoff`), started at 19:55 UTC on
+2026-12-29 and was still in its closure stage at 00:45 UTC (runs record
+Release runs, section Sixth release run). Until it ends, every layout
+figure below is release 1.1's, whose hold queue has the lapse, and the
+integration notes' pin, clock and power figures are also release 1.1's.
 
 Release 1.1 is commit 6377b89, whose flow's last repair pass trims the core
 clock tree on the routed database (runs record Clock tree, section Fourth
@@ -31,17 +47,17 @@ development build's of 6377b89 (the release build of dfe1783 continued
 from its third repair pass) by SHA-1, and so are its sign-off figures and
 picture, so the figures below hold for both.
 
-Release 1.2 (commit 19380ed) changes only the clock tree, to take back the
-full-load clock power that release 1.1's tree spent (runs record Clock
-power at full load). Its leaves are grouped by estimated load, every stage
-is sized to the slack of its sinks, and the last repair pass trims again on
-the extraction of its own routed edits. At global route on the release
-placement it draws 33.9 mW of cells under load and 3.84 mW in idle,
-against 52.3 and 3.99 mW for release 1.1's flow, with no clock pin over
-150 ps and a latest sink of 3.524 ns before the trim. Its
-release run from a clean checkout is under way and its results are not in
-yet, so the figures below are still release 1.1's, and HEAD's flow no
-longer builds release 1.1's layout. Release 1.1 builds from its tag v1.1.
+Commit 19380ed changed only the clock tree, to take back the full-load
+clock power that release 1.1's tree spent (runs record Clock power at full
+load). Its leaves are grouped by estimated load, every stage is sized to
+the slack of its sinks, and the last repair pass trims again on the
+extraction of its own routed edits. At global route on the release
+placement it drew 33.9 mW of cells under load and 3.84 mW in idle, against
+52.3 and 3.99 mW for release 1.1's flow, with no clock pin over 150 ps and
+a latest sink of 3.524 ns before the trim. Its release run did not finish
+(runs record Release runs, section Fifth release run), so that flow has no
+signed-off result yet. The release run of 26baf63 uses it. HEAD's flow no
+longer builds release 1.1's layout, which builds from its tag v1.1.
 
 Release 1.0 (commit dfe1783, runs record Release runs, section Third release
 run) is superseded. Its clean-checkout run passed both levels of the
@@ -90,7 +106,12 @@ the same limits, `--record` in the same `make signoff`) ended
 | layout | as the base | routing clean, no antenna miss, LVS passes, DRC clean | met |
 | own checks | as the base | `make eco-own-checks` in the same run: four-state simulation of the patched RTL, scan shift through every chain and the clock-tree check (3.468 ns, skew 0.512 ns) pass; idle power 7.6% of full load on the ECO layout (3.938 against 51.498 mW) | met |
 
-CI (`.ci/run`) passed on a clean clone of commit 4d41dba (release 1.2's
+CI (`.ci/run`) passed on a clean clone of commit 26baf63 in 70 minutes
+(`ci: 4 passed, 0 failed`), beside that commit's release run. Its function
+checks passed with the new run: bench 9 of 9 runs (94 s of runs in all),
+lines 99.84% and branches 98.14%, mutants 30 of 30 and 19 of 20, and the
+tick-clear proof passed on the 15-bit counter in 30 minutes of its lane.
+It passed on a clean clone of commit 4d41dba (release 1.2's
 flow with its records) in 57 minutes (`ci: 4 passed, 0 failed`), beside
 release 1.2's release run. It passed on a clean clone of commit 6377b89 in
 45 minutes (`ci: 4 passed, 0 failed`, the tick-clear
@@ -99,6 +120,10 @@ build's sign-off runs. It passed on dfe1783 in 55 minutes, beside the
 release run's placement, and on 508535c in 37 minutes on an idle machine.
 
 ## Status
+
+Nothing of HEAD's RTL is signed off yet: its release run (commit 26baf63)
+is under way. The sign-off below is release 1.1's, whose RTL has the hold
+queue's lapse.
 
 Signed off, in the release run of 6377b89 (release 1.1): the block
 `kimberlite` on the layout of record above (`SIGNOFF PASS kimberlite: 29
@@ -140,9 +165,33 @@ clock insertion and skew at every corner and mode; the tracker loop's
 margin for the change order; the floorplan, four-state, scan shift and
 idle-power own checks; the change order's RTL, bench and document patches
 and its layout ECO; the release run of both revisions from a clean
-checkout, with the hand-off views of both.
+checkout, with the hand-off views of both (release 1.1). For the current
+RTL: the hold queue's mend with its bench run, the regenerated change
+order bench patch (ten runs pass), the tick-clear proof, the offset window
+in the constraints, and CI.
 
 Open:
+
+* The layout of the current RTL (commit 26baf63) and the sign-off of both
+  revisions on it, with every own check, the hand-off views and the
+  figures in runs/signoff.csv: its release run is under way. Until it
+  ends, the targets table, the integration notes' pin, clock and power
+  figures and the change order document's result are release 1.1's.
+* The worst setup and hold slack of the paths between `clk` and `aclk` at
+  each corner and mode on the new layout (`make crossings`, written for
+  this and tried on the release run's placement only) are not in yet. The
+  window that the integration notes state rests on sign-off's timing of
+  those paths with the window in the constraints, so it is not confirmed
+  until that layout passes.
+* The hold queue's bound that keeps an entry due (every hold ahead falls
+  due within 2^13 ticks, and the link is then free for the releases within
+  a few hundred ticks under the traffic that the interface specification
+  allows) is argued, not checked by a tool or a test. The bench's run
+  hold_wait covers a wait of 8,193 ticks, against the 2^14 that the
+  comparison allows.
+* The bench's runs take 94 s in all, against the sign-off command's aim of
+  40 s, since hold_wait must simulate 8,191 ticks (524,000 cycles, 37 s);
+  gatesim and mutants take longer for it.
 
 * The insertion margin is 33 ps (3.467 ns against 3.5 ns). The trim's own
   timing does not see its edits, and its error against the routed
@@ -224,7 +273,7 @@ Make. `make model` also needs Debian's
 
 ```
 make ci          # the test command: lock, design, bench, coverage and mutants; the change order's bench; the tick-clear proof; the flow through placement, the floorplan check, the early sign-off run
-make prove       # the proof that the hold queue's tick counter needs no reset clear (SymbiYosys, about 3 minutes)
+make prove       # the proof that the hold queue's tick counter needs no reset clear (SymbiYosys, about 6 minutes)
 make bench       # the testbench runs on the RTL
 make model       # the Murphi models (outside CI, about four minutes)
 make signoff     # every stage to GDS with the closure and repair stages, the layout picture, the sign-off run and the own checks, then the change order's layout, sign-off run and own checks
@@ -233,6 +282,7 @@ make eco         # the change order's layout on the layout of record
 make handoff     # GDS, LEF, netlist, SDC, and SPEF and Liberty at each corner, for the layout of record (build/handoff) and the change order (build/handoff-eco)
 make clock-grt   # clock-tree figures and stage table on the global-route parasitics
 make tree-image  # runs/tree.png: cells and the clock nets by tree level on the layout of record, no supply grid or fill
+make crossings   # worst setup and hold slack of the paths between clk and aclk at each mode and corner, on the extracted layout of record
 make feed-points # sign-off's feed points at both ends of every met5 strap, written into both sign-off configurations
 ```
 
