@@ -409,6 +409,6 @@ detailed route, base GDS               180         0 router violations
 closure                                under way   before its repair: setup +0.008 ns, hold +0.031 ns, loop +0.410 ns
 =====================================  ==========  =====================================
 
-At 00:45 UTC the closure was still routing. The repair passes, the trim,
+At 00:42 UTC the closure was still routing. The repair passes, the trim,
 the change order's layout, both sign-off runs with their own checks and
 the hand-off views were still to come.

@@ -29,7 +29,7 @@ notes, Clocks).
 The current RTL has no signed-off layout yet. Its release run, from a
 clean checkout of commit 26baf63 with an empty build folder (`make signoff
 SIGNOFF_FLAGS=--record`, then `make handoff`), started at 19:55 UTC on
-2026-12-29 and was still in its closure stage at 00:45 UTC (runs record
+2026-12-29 and was still in its closure stage at 00:42 UTC (runs record
 Release runs, section Sixth release run). Until it ends, every layout
 figure below is release 1.1's, whose hold queue has the lapse, and the
 integration notes' pin, clock and power figures are also release 1.1's.
