@@ -233,11 +233,10 @@ A matching rule fires when, in addition:
 
 The lowest-numbered firing rule decides: drop, duplicate, or delay. A delay
 gives a hold verdict with the next hold-queue slot. Hold time is counted in
-ticks of 64 cycles by a 15-bit tick counter that starts at 0 when the
-initialization pass ends. The initialization pass ends, and tick 0 starts,
-at the 258th rising edge of ``clk`` after ``rst_n`` rises. Tick T starts 64T
-edges later. A fragment held in tick T becomes due in tick
-T + ``delay`` (modulo 2^15), and its release is sent in the first cycle from
+ticks of 64 cycles by a 15-bit tick counter. Tick 0 starts when the
+initialization pass ends, at the 258th rising edge of ``clk`` after
+``rst_n`` rises, and tick T starts 64T edges later. A fragment held in
+tick T becomes due in tick T + ``delay`` (modulo 2^15), and its release is sent in the first cycle from
 then on in which it is at the head of the queue and the link is free. The
 hold's tick is the tick of the cycle after the verdict is decided. An entry
 stays due from its due tick until it is released, however long it waits
