@@ -406,9 +406,10 @@ placement                              68
 clock trees                            94          latest sink 3.664 ns at the tree stage; 372 hold buffers
 global route                           119         no overflow
 detailed route, base GDS               180         0 router violations
-closure                                under way   before its repair: setup +0.008 ns, hold +0.031 ns, loop +0.410 ns
+closure                                299         +0.077 ns, hold +0.050 ns, 4 slew pins, loop +0.542 ns
 =====================================  ==========  =====================================
 
-At 00:42 UTC the closure was still routing. The repair passes, the trim,
-the change order's layout, both sign-off runs with their own checks and
-the hand-off views were still to come.
+The closure's repair started from setup +0.008 ns, hold +0.031 ns and a
+loop margin of +0.410 ns. At 01:10 UTC the repair stage's first pass was
+running. The trim, the change order's layout, both sign-off runs with their
+own checks and the hand-off views were still to come.

@@ -29,7 +29,7 @@ notes, Clocks).
 The current RTL has no signed-off layout yet. Its release run, from a
 clean checkout of commit 26baf63 with an empty build folder (`make signoff
 SIGNOFF_FLAGS=--record`, then `make handoff`), started at 19:55 UTC on
-2026-12-29 and was still in its closure stage at 00:42 UTC (runs record
+2026-12-29 and was in its repair stage at 01:10 UTC (runs record
 Release runs, section Sixth release run). Until it ends, every layout
 figure below is release 1.1's, whose hold queue has the lapse, and the
 integration notes' pin, clock and power figures are also release 1.1's.
@@ -174,7 +174,9 @@ Open:
 
 * The layout of the current RTL (commit 26baf63) and the sign-off of both
   revisions on it, with every own check, the hand-off views and the
-  figures in runs/signoff.csv: its release run is under way. Until it
+  figures in runs/signoff.csv: its release run is under way (closure
+  passed with setup +0.077 ns and hold +0.050 ns, 4 slew pins left for
+  the repair stage). Until it
   ends, the targets table, the integration notes' pin, clock and power
   figures and the change order document's result are release 1.1's.
 * The worst setup and hold slack of the paths between `clk` and `aclk` at
