@@ -410,6 +410,22 @@ closure                                299         +0.077 ns, hold +0.050 ns, 4 
 =====================================  ==========  =====================================
 
 The closure's repair started from setup +0.008 ns, hold +0.031 ns and a
-loop margin of +0.410 ns. At 01:10 UTC the repair stage's first pass was
-running. The trim, the change order's layout, both sign-off runs with their
-own checks and the hand-off views were still to come.
+loop margin of +0.410 ns. The repair stage's three passes ended at 01:46
+UTC (231 minutes after the closure began) and the trim pass began. Its
+lines, from the repair log::
+
+  Clock trim: latest sink 3.573 ns after 262 rounds (target 3.40 ns)
+  Clock trim: latest sink 3.640 ns (u_injector/g_rule[11].u_rule/seq_high[18]$_DFFE_PP_/CLK) on the extraction of routed round 0 (target 3.40 ns, tolerance 0.03 ns)
+  Clock trim: latest sink 3.640 ns after 300 rounds (target 3.40 ns)
+
+The latest sinks lie in the rule unit, and the trim reports "no edit left"
+for 291 of the injector's sinks (70 of the tracker's, 73 of the
+deframer's), so no delay stage is left to take out ahead of them. The tree
+stage had already put the latest sink at 3.664 ns. On this layout the
+clock insertion therefore misses the 3.5 ns limit by about 0.14 ns at the
+slow corner, unless the sign-off extraction reads it lower, and the own
+clock-tree check will fail. The cause lies ahead of the leaves on the rule
+unit's branch, which the trim cannot shorten; it was not studied further in
+this session. At 02:45 UTC the trim's second routed round was running, and
+the change order's layout, the sign-off runs, the own checks and the
+hand-off views were still to come.

@@ -29,7 +29,7 @@ notes, Clocks).
 The current RTL has no signed-off layout yet. Its release run, from a
 clean checkout of commit 26baf63 with an empty build folder (`make signoff
 SIGNOFF_FLAGS=--record`, then `make handoff`), started at 19:55 UTC on
-2026-12-29 and was in its repair stage at 01:10 UTC (runs record
+2026-12-29 and was in its trim pass at 02:45 UTC (runs record
 Release runs, section Sixth release run). Until it ends, every layout
 figure below is release 1.1's, whose hold queue has the lapse, and the
 integration notes' pin, clock and power figures are also release 1.1's.
@@ -106,7 +106,9 @@ the same limits, `--record` in the same `make signoff`) ended
 | layout | as the base | routing clean, no antenna miss, LVS passes, DRC clean | met |
 | own checks | as the base | `make eco-own-checks` in the same run: four-state simulation of the patched RTL, scan shift through every chain and the clock-tree check (3.468 ns, skew 0.512 ns) pass; idle power 7.6% of full load on the ECO layout (3.938 against 51.498 mW) | met |
 
-CI (`.ci/run`) passed on a clean clone of commit 26baf63 in 70 minutes
+CI (`.ci/run`) passed on a clean clone of commit a349dd4 (the current
+RTL with its records) in 81 minutes (`ci: 4 passed, 0 failed`), beside the
+release run. It passed on a clean clone of commit 26baf63 in 70 minutes
 (`ci: 4 passed, 0 failed`), beside that commit's release run. Its function
 checks passed with the new run: bench 9 of 9 runs (94 s of runs in all),
 lines 99.84% and branches 98.14%, mutants 30 of 30 and 19 of 20, and the
@@ -176,7 +178,14 @@ Open:
   revisions on it, with every own check, the hand-off views and the
   figures in runs/signoff.csv: its release run is under way (closure
   passed with setup +0.077 ns and hold +0.050 ns, 4 slew pins left for
-  the repair stage). Until it
+  the repair stage).
+* On that layout the core clock's latest sink reads 3.640 ns at the slow
+  corner on the trim pass's routed extraction, against the 3.5 ns limit,
+  and the trim has no delay stage left to take out ahead of the rule
+  unit's sinks (runs record Release runs, section Sixth release run). The
+  own clock-tree check is expected to fail there, so this layout is not
+  expected to be signed off, and the clock tree of 19380ed needs a fix on
+  the rule unit's branch before the next layout run. Until it
   ends, the targets table, the integration notes' pin, clock and power
   figures and the change order document's result are release 1.1's.
 * The worst setup and hold slack of the paths between `clk` and `aclk` at
