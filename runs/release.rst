@@ -418,9 +418,9 @@ lines, from the repair log::
   Clock trim: latest sink 3.640 ns (u_injector/g_rule[11].u_rule/seq_high[18]$_DFFE_PP_/CLK) on the extraction of routed round 0 (target 3.40 ns, tolerance 0.03 ns)
   Clock trim: latest sink 3.640 ns after 300 rounds (target 3.40 ns)
 
-The latest sinks lie in the rule unit, and the trim reports "no edit left"
-for 291 of the injector's sinks (70 of the tracker's, 73 of the
-deframer's), so no delay stage is left to take out ahead of them. The tree
+The latest sinks lie in the rule unit. The log has 291 "no edit left"
+lines for the injector's sinks over the pass (70 for the tracker's, 73 for
+the deframer's), so no delay stage is left to take out ahead of them. The tree
 stage had already put the latest sink at 3.664 ns. On this layout the
 clock insertion therefore misses the 3.5 ns limit by about 0.14 ns at the
 slow corner, unless the sign-off extraction reads it lower, and the own
