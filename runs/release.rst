@@ -424,8 +424,16 @@ the deframer's), so no delay stage is left to take out ahead of them. The tree
 stage had already put the latest sink at 3.664 ns. On this layout the
 clock insertion therefore misses the 3.5 ns limit by about 0.14 ns at the
 slow corner, unless the sign-off extraction reads it lower, and the own
-clock-tree check will fail. The cause lies ahead of the leaves on the rule
-unit's branch, which the trim cannot shorten; it was not studied further in
-this session. At 02:45 UTC the trim's second routed round was running, and
+clock-tree check will fail. The tree stage's balance lines show where it
+comes from::
+
+  Clock balance clk: clock_u_injector_u_rules_gate_u_cell_top_321238 mean 3.664 ns
+  Clock balance clk: clock_u_tracker_u_tracker_gate_u_cell_top_820902 mean 3.749 ns
+
+Those top branches of the rule unit's and the tracker's gates are late on
+their own wire and buffer delay, with no delay stage in them, so neither
+the balancing nor the trim can move them. The fix belongs in the tree
+stage (a clone of the gate nearer those sinks, or stronger top buffers on
+those branches) and was not tried in this session. At 02:45 UTC the trim's second routed round was running, and
 the change order's layout, the sign-off runs, the own checks and the
 hand-off views were still to come.
