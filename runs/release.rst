@@ -430,9 +430,10 @@ comes from::
   Clock balance clk: clock_u_injector_u_rules_gate_u_cell_top_321238 mean 3.664 ns
   Clock balance clk: clock_u_tracker_u_tracker_gate_u_cell_top_820902 mean 3.749 ns
 
-Those top branches of the rule unit's and the tracker's gates are late on
-their own wire and buffer delay, with no delay stage in them, so neither
-the balancing nor the trim can move them. The fix belongs in the tree
+Those top branches of the rule unit's and the tracker's gates were late
+at the tree stage, above the balance target, so the balancing added no
+delay to them. The tracker's latest sinks ended at or below 3.640 ns after
+the trim, but the trim has no edit left ahead of the rule unit's. The fix belongs in the tree
 stage (a clone of the gate nearer those sinks, or stronger top buffers on
 those branches) and was not tried in this session. At 02:45 UTC the trim's second routed round was running, and
 the change order's layout, the sign-off runs, the own checks and the
