@@ -417,6 +417,7 @@ lines, from the repair log::
   Clock trim: latest sink 3.573 ns after 262 rounds (target 3.40 ns)
   Clock trim: latest sink 3.640 ns (u_injector/g_rule[11].u_rule/seq_high[18]$_DFFE_PP_/CLK) on the extraction of routed round 0 (target 3.40 ns, tolerance 0.03 ns)
   Clock trim: latest sink 3.640 ns after 300 rounds (target 3.40 ns)
+  Clock trim: latest sink 3.640 ns (u_injector/g_rule[11].u_rule/seq_high[18]$_DFFE_PP_/CLK) on the extraction of routed round 1 (target 3.40 ns, tolerance 0.03 ns)
 
 The latest sinks lie in the rule unit. The log has 291 "no edit left"
 lines for the injector's sinks over the pass (70 for the tracker's, 73 for
@@ -435,6 +436,6 @@ at the tree stage, above the balance target, so the balancing added no
 delay to them. The tracker's latest sinks ended at or below 3.640 ns after
 the trim, but the trim has no edit left ahead of the rule unit's. The fix belongs in the tree
 stage (a clone of the gate nearer those sinks, or stronger top buffers on
-those branches) and was not tried in this session. At 02:45 UTC the trim's second routed round was running, and
-the change order's layout, the sign-off runs, the own checks and the
+those branches) and was not tried in this session. At 03:02 UTC the trim's last round was running, and the change order's
+layout, the sign-off runs, the own checks and the
 hand-off views were still to come.

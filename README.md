@@ -29,7 +29,7 @@ notes, Clocks).
 The current RTL has no signed-off layout yet. Its release run, from a
 clean checkout of commit 26baf63 with an empty build folder (`make signoff
 SIGNOFF_FLAGS=--record`, then `make handoff`), started at 19:55 UTC on
-2026-12-29 and was in its trim pass at 02:45 UTC (runs record
+2026-12-29 and was in its trim pass at 03:02 UTC (runs record
 Release runs, section Sixth release run). Until it ends, every layout
 figure below is release 1.1's, whose hold queue has the lapse, and the
 integration notes' pin, clock and power figures are also release 1.1's.
@@ -180,7 +180,7 @@ Open:
   passed with setup +0.077 ns and hold +0.050 ns, 4 slew pins left for
   the repair stage).
 * On that layout the core clock's latest sink reads 3.640 ns at the slow
-  corner on the trim pass's routed extraction, against the 3.5 ns limit,
+  corner on the extraction of each of the trim pass's routed rounds, against the 3.5 ns limit,
   and the trim has no delay stage left to take out ahead of the rule
   unit's sinks (runs record Release runs, section Sixth release run). The
   own clock-tree check is expected to fail there, so this layout is not
