@@ -434,8 +434,9 @@ comes from::
 Those top branches of the rule unit's and the tracker's gates were late
 at the tree stage, above the balance target, so the balancing added no
 delay to them. The tracker's latest sinks ended at or below 3.640 ns after
-the trim, but the trim has no edit left ahead of the rule unit's. The fix belongs in the tree
-stage (a clone of the gate nearer those sinks, or stronger top buffers on
-those branches) and was not tried in this session. At 03:02 UTC the trim's last round was running, and the change order's
-layout, the sign-off runs, the own checks and the
-hand-off views were still to come.
+the trim, but the trim has no edit left ahead of the rule unit's. The fix
+belongs in the tree stage (a clone of the gate nearer those sinks, or
+stronger top buffers on those branches) and was not tried in this session.
+At 03:02 UTC the trim's last round was running, and the change order's
+layout, the sign-off runs, the own checks and the hand-off views were still
+to come.
