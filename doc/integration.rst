@@ -309,8 +309,8 @@ the slow and fast corners.
 What the top must provide
 -------------------------
 
-* ``clk`` and ``aclk`` from one generator, ``aclk`` = ``clk`` / 2, rising
-  edges aligned at the pins.
+* ``clk`` and ``aclk`` from one generator, ``aclk`` = ``clk`` / 2, each
+  rising edge of ``aclk`` within the window given under Clocks.
 * A clock tree that ends at the ``clk`` pin at (0.40, 1,118.26) on met3 and
   drives its load of about 60 fF.
 * Resets with the minimum low times above, with both clocks running.

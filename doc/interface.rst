@@ -19,7 +19,7 @@ port                    dir    width  clock       function
 ======================  =====  =====  ==========  ============================================
 ``clk``                 in     1                  core clock, 83.3 MHz (12.0 ns)
 ``rst_n``               in     1      (any)       core domain reset, active low
-``aclk``                in     1                  AXI clock, ``clk`` divided by 2, rising edges aligned
+``aclk``                in     1                  AXI clock, ``clk`` divided by 2, same generator
 ``aresetn``             in     1      (any)       AXI domain reset, active low
 ``fr_valid``            in     1      ``clk``     a framer byte is present
 ``fr_chan``             in     8      ``clk``     its channel

@@ -253,8 +253,8 @@ clock          port    period        domain
 =============  ======  ============  ===============================================
 
 In scan shift both clocks are 40.0 ns (25 MHz). The top's clock generator
-divides the core clock by two and delivers both clocks with their rising
-edges aligned at the pins, so ``aclk`` rises on every other ``clk`` edge.
+divides the core clock by two, so ``aclk`` rises on every other ``clk``
+edge, within the offset window that the integration notes give under Clocks.
 The two are timed as synchronous clocks and no synchronizer stands between
 them. The AXI domain holds the slave's channel registers, its response path
 and the ``irq`` register. Configuration, statistics and everything else are
