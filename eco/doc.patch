@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -311,6 +311,35 @@
+@@ -310,6 +310,35 @@
  reorder depth of a reordered fragment is the highest received offset in the
  window minus d, and each bundle keeps its maximum.
  
@@ -36,7 +36,7 @@
  The sweep. Every ``SWEEP_INTERVAL`` cycles the sweep visits the next bundle
  in order 0, 1, ... 63, 0, ... in a tracker cycle with no closed frame. At each
  visit it records the highest received number in the window (the mark). At
-@@ -356,9 +385,11 @@
+@@ -355,9 +384,11 @@
  ==========  ================================================================
  counter     counts
  ==========  ================================================================
@@ -50,7 +50,7 @@
  TIMEOUTS    numbers timed out by the sweep
  FCS         frames with an FCS error or an abort on a mapped channel
  FORMAT      frames with a format error or not MP, on a mapped channel
-@@ -395,7 +426,9 @@
+@@ -394,7 +425,9 @@
  0x0000   ID                  RO    0x4B4D4C01   identification
  0x0004   CONFIG              RO    (build)      [4:0] rules, [15:8] bundles - 1 (63),
                                                  [23:16] channels - 1 (255)
