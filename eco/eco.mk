@@ -41,7 +41,9 @@ ECO_RESULTS := $(FLOW_WORK)/results/sky130hd/kimberlite/eco
 
 eco: eco-synth $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_1_fill.odb: $(REPAIR_RESULTS)/6_final.gds eco/eco.tcl flow/closure_procs.tcl
+eco_inputs := eco/eco.tcl flow/closure_procs.tcl
+
+$(ECO_RESULTS)/6_1_fill.odb: $(REPAIR_RESULTS)/6_final.gds $(STAMPS)/eco.sha256
 	rm -rf $(ECO_RESULTS) $(FLOW_WORK)/logs/sky130hd/kimberlite/eco $(FLOW_WORK)/reports/sky130hd/kimberlite/eco \
 	  $(FLOW_WORK)/objects/sky130hd/kimberlite/eco
 	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run

@@ -1,7 +1,10 @@
 # Physical flow, on OpenROAD-flow-scripts
 #
-# Each stage reruns from the saved database of the stage before whenever its
-# own settings or hooks change. Everything lands under $(BUILD)/flow.
+# Each stage reruns from the saved database of the stage before whenever the
+# content of its settings or hooks changes. Stages follow checksums of their
+# inputs rather than file dates, so a new checkout on a build folder that holds
+# finished stages goes on from the first stage whose inputs differ. Everything
+# lands under $(BUILD)/flow.
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
@@ -34,33 +37,66 @@ route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.gds
 layout: repair
 
-$(SRAM_VIEWS) &: scripts/sram_views.tcl
+# Input stamps
+#
+# A stage waits on $(STAMPS)/NAME.sha256, the checksums of the files in
+# NAME_inputs, which is replaced only when the sums differ. A new stamp takes
+# the date of its newest input, so that a build folder from before the stamps
+# is judged by dates once rather than rebuilt. The + lets make -n and make -q
+# refresh the stamps too, and the scratch file is named by the shell's id
+# because both sign-off lanes can check one stamp at once.
+STAMPS := $(BUILD)/stamps
+
+$(STAMPS)/%.sha256: FORCE
+	+@mkdir -p $(@D)
+	+@sums=$@.$$$$; \
+	sha256sum $(or $($*_inputs),$(error no input list for stamp $*)) > $$sums || { rm -f $$sums; exit 1; }; \
+	if [ ! -e $@ ]; then \
+	  touch -d @$$(stat -c %.9Y $($*_inputs) | sort -n | tail -n 1) $$sums; \
+	  mv $$sums $@; \
+	elif cmp -s $$sums $@; then \
+	  rm $$sums; \
+	else \
+	  mv $$sums $@; \
+	fi
+
+FORCE:
+
+views_inputs := scripts/sram_views.tcl
+
+$(SRAM_VIEWS) &: $(STAMPS)/views.sha256
 	tclsh scripts/sram_views.tcl $(BUILD)/views
 
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) design.json constraints/kimberlite_flow.sdc \
-    flow/config.mk flow/synth.mk $(SRAM_VIEWS)
+synth_inputs := $(FLOW_RTL) design.json constraints/kimberlite_flow.sdc flow/config.mk flow/synth.mk
+
+$(FLOW_RESULTS)/1_synth.odb: $(STAMPS)/synth.sha256 $(SRAM_VIEWS)
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb flow/floorplan.mk \
-    flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl flow/fastroute.tcl
+floorplan_inputs := flow/floorplan.mk flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl flow/fastroute.tcl
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha256
 	$(ORFS) clean_floorplan
 	$(ORFS) floorplan
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb flow/place.mk flow/pins.tcl flow/scan_stitch.tcl flow/padding.tcl \
-    flow/global_connect.tcl
+place_inputs := flow/place.mk flow/pins.tcl flow/scan_stitch.tcl flow/padding.tcl flow/global_connect.tcl
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(STAMPS)/place.sha256
 	$(ORFS_PLACE) clean_place
 	$(ORFS_PLACE) place
 
 # Later stages start from the saved database with ORFS's do- targets, so
 # that a stage never reruns the ones before it on its own account.
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/closure_procs.tcl \
-    flow/clock_tree.tcl flow/clock_size.tcl flow/clock_balance.tcl flow/clock_procs.tcl flow/clock_parasitics.tcl flow/padding.tcl
+cts_inputs := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/closure_procs.tcl flow/clock_tree.tcl flow/clock_size.tcl \
+  flow/clock_balance.tcl flow/clock_procs.tcl flow/clock_parasitics.tcl flow/padding.tcl
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/cts.sha256
 	$(ORFS_PLACE) clean_cts
 	$(ORFS_PLACE) do-cts
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow/route.mk flow/route_global.tcl \
-    flow/route_post.tcl flow/route_repair.tcl
+route_inputs := flow/route.mk flow/route_global.tcl flow/route_post.tcl flow/route_repair.tcl
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/route.sha256
 	$(ORFS_PLACE) clean_route
 	$(ORFS_PLACE) do-route
 
@@ -76,7 +112,9 @@ CLOSURE_RESULTS := $(FLOW_WORK)/results/sky130hd/kimberlite/closure
 
 closure: $(CLOSURE_RESULTS)/6_final.gds
 
-$(CLOSURE_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.gds flow/closure.tcl flow/closure_procs.tcl flow/clock_procs.tcl
+closure_inputs := flow/closure.tcl flow/closure_procs.tcl flow/clock_procs.tcl
+
+$(CLOSURE_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.gds $(STAMPS)/closure.sha256
 	rm -rf $(CLOSURE_RESULTS) $(FLOW_WORK)/logs/sky130hd/kimberlite/closure $(FLOW_WORK)/reports/sky130hd/kimberlite/closure \
 	  $(FLOW_WORK)/objects/sky130hd/kimberlite/closure
 	$(ORFS_PLACE) FLOW_VARIANT=closure RUN_SCRIPT=$(CURDIR)/flow/closure.tcl RUN_LOG_NAME_STEM=6_0_closure run
@@ -109,7 +147,9 @@ define repair_pass
 	KML_REPAIR_VARIANT=$(1) $(ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/flow/repair_report.tcl RUN_LOG_NAME_STEM=6_0_repair_report run
 endef
 
-$(REPAIR_FIRST_RESULTS)/6_1_fill.odb: $(CLOSURE_RESULTS)/6_final.gds flow/repair.tcl flow/repair_report.tcl flow/closure_procs.tcl
+repair_first_inputs := flow/repair.tcl flow/repair_report.tcl flow/closure_procs.tcl
+
+$(REPAIR_FIRST_RESULTS)/6_1_fill.odb: $(CLOSURE_RESULTS)/6_final.gds $(STAMPS)/repair_first.sha256
 	$(call repair_pass,repair_first,closure)
 
 $(REPAIR_SECOND_RESULTS)/6_1_fill.odb: $(REPAIR_FIRST_RESULTS)/6_1_fill.odb
@@ -118,7 +158,9 @@ $(REPAIR_SECOND_RESULTS)/6_1_fill.odb: $(REPAIR_FIRST_RESULTS)/6_1_fill.odb
 $(REPAIR_THIRD_RESULTS)/6_1_fill.odb: $(REPAIR_SECOND_RESULTS)/6_1_fill.odb
 	$(call repair_pass,repair_third,repair_second)
 
-$(REPAIR_RESULTS)/6_1_fill.odb: $(REPAIR_THIRD_RESULTS)/6_1_fill.odb flow/clock_trim.tcl
+repair_inputs := flow/clock_trim.tcl
+
+$(REPAIR_RESULTS)/6_1_fill.odb: $(REPAIR_THIRD_RESULTS)/6_1_fill.odb $(STAMPS)/repair.sha256
 	$(call repair_pass,repair,repair_third,KML_CLOCK_TRIM=1)
 
 $(REPAIR_RESULTS)/6_final.gds: $(REPAIR_RESULTS)/6_1_fill.odb
