@@ -1,8 +1,9 @@
 # Kimberlite-MLM, functional mode
 
 # Clocks
-# aclk is clk divided by two outside the block, with rising edges aligned, so
-# the two clocks are timed together as one synchronous system.
+# aclk is clk divided by two outside the block from the same generator, each
+# rising edge within the offset window below, so the two clocks are timed
+# together as one synchronous system.
 create_clock -name core_clk -period 12.0 [get_ports clk]
 create_clock -name axi_clk -period 24.0 [get_ports aclk]
 set_clock_uncertainty -setup 0.36 [get_clocks core_clk]

@@ -117,6 +117,51 @@ proc size_report {stage counts} {
 
 set ::block [ord::get_db_block]
 
+# The latest top wires each move to a clone of their unit gate beside it.
+# A unit gate drives all its top buffers at the root, and on the rule
+# unit's and the tracker's gates (six and nine clkbuf_16) that stage took
+# 0.61 to 0.66 ns, ahead of a haul of 2,200 um to their farthest registers,
+# which then sat up to 0.17 ns over the insertion limit whatever the sizes
+# below. A clone alone drives its top buffer in about 0.35 ns. It loads the
+# clock pin by 4 fF, which makes every sink later by some 0.02 ns, so only
+# the few latest wires get one: the four latest above the 90th percentile
+# of all top wires' latest sinks. A clone's name holds no top buffer's name,
+# since the balance finds the top buffers by theirs.
+set ::clone_limit 4
+set ::clone_margin 0.0
+set tops [top_arrivals clk max]
+set late_target [expr {[percentile [dict values $tops] 0.9] + $::clone_margin}]
+set late {}
+dict for {top latest} $tops {
+  if {$latest <= $late_target} continue
+  set gate [[[[$::block findInst $top] findITerm A] getNet] getFirstOutput]
+  if {$gate eq "NULL" || ![string match *__sdlclkp_* [[[$gate getInst] getMaster] getName]]} continue
+  lappend late [list $top $latest [$gate getInst]]
+}
+set late [lrange [lsort -real -decreasing -index 1 $late] 0 [expr {$::clone_limit - 1}]]
+set index 0
+foreach entry $late {
+  lassign $entry top latest gate
+  regsub -all {[^A-Za-z0-9]+} [$gate getName] _ name
+  set name gate_clone_${name}_[incr index]
+  set clone [odb::dbInst_create $::block [$gate getMaster] $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  foreach pin {CLK GATE SCE} {
+    [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  [$clone findITerm GCLK] connect $net
+  set input [[$::block findInst $top] findITerm A]
+  $input disconnect
+  $input connect $net
+  $clone setLocation {*}[$gate getLocation]
+  $clone setPlacementStatus PLACED
+  utl::report [format "Clock tree: %s cloned for %s (latest %.3f ns, target %.3f ns)" [$gate getName] $top $latest $late_target]
+}
+source $::env(KML_FLOW)/padding.tcl
+detailed_placement
+estimate_parasitics -placement
+
 # Target: the core clock's 90th percentile, less a margin, with every
 # stage at its largest cell; the balance brings earlier sinks up to about
 # that point with delay stages. The AXI tree is sized within the

@@ -16,11 +16,15 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 
 # Thread counts are pinned by stage, since placement, the tree, routing and
 # repair give the same result again only at the same count: synthesis, the
-# floorplan, the repair passes and the change order at NUM_CORES (8, in
-# flow/config.mk), placement through closure at six. These are the counts
-# that the layout of record was built with.
+# floorplan and the change order at NUM_CORES (8, in flow/config.mk),
+# placement and the tree at six, as in CI, and routing, closure and the
+# repair passes at twelve. Placement and the tree run mostly on one thread
+# whatever the count, while detailed routing, most of the later stages' time,
+# scales with it.
 PLACE_CORES := 6
 ORFS_PLACE = $(ORFS) NUM_CORES=$(PLACE_CORES)
+ROUTE_CORES := 12
+ORFS_ROUTE = $(ORFS) NUM_CORES=$(ROUTE_CORES)
 
 FLOW_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SRAM_VIEWS := $(foreach sram,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8,\
@@ -97,13 +101,13 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/cts.sha256
 route_inputs := flow/route.mk flow/route_global.tcl flow/route_post.tcl flow/route_repair.tcl
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/route.sha256
-	$(ORFS_PLACE) clean_route
-	$(ORFS_PLACE) do-route
+	$(ORFS_ROUTE) clean_route
+	$(ORFS_ROUTE) do-route
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
-	$(ORFS_PLACE) clean_finish
-	$(ORFS_PLACE) do-finish
-	$(ORFS_PLACE) do-gds
+	$(ORFS_ROUTE) clean_finish
+	$(ORFS_ROUTE) do-finish
+	$(ORFS_ROUTE) do-gds
 
 # Closure: the repair of the routed base with extracted parasitics, and a
 # new route of every signal net, written as the fill stage of its own
@@ -117,12 +121,12 @@ closure_inputs := flow/closure.tcl flow/closure_procs.tcl flow/clock_procs.tcl
 $(CLOSURE_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.gds $(STAMPS)/closure.sha256
 	rm -rf $(CLOSURE_RESULTS) $(FLOW_WORK)/logs/sky130hd/kimberlite/closure $(FLOW_WORK)/reports/sky130hd/kimberlite/closure \
 	  $(FLOW_WORK)/objects/sky130hd/kimberlite/closure
-	$(ORFS_PLACE) FLOW_VARIANT=closure RUN_SCRIPT=$(CURDIR)/flow/closure.tcl RUN_LOG_NAME_STEM=6_0_closure run
+	$(ORFS_ROUTE) FLOW_VARIANT=closure RUN_SCRIPT=$(CURDIR)/flow/closure.tcl RUN_LOG_NAME_STEM=6_0_closure run
 	test -f $@
 
 $(CLOSURE_RESULTS)/6_final.gds: $(CLOSURE_RESULTS)/6_1_fill.odb
-	$(ORFS_PLACE) FLOW_VARIANT=closure do-6_report
-	$(ORFS_PLACE) FLOW_VARIANT=closure do-gds
+	$(ORFS_ROUTE) FLOW_VARIANT=closure do-6_report
+	$(ORFS_ROUTE) FLOW_VARIANT=closure do-gds
 
 # Repair: the last misses of the closure layout fixed by ECO on its routing,
 # only the changed nets routed again, in four passes, each from the one
@@ -142,9 +146,9 @@ repair: $(REPAIR_RESULTS)/6_final.gds
 define repair_pass
 	rm -rf $(FLOW_WORK)/results/sky130hd/kimberlite/$(1) $(FLOW_WORK)/logs/sky130hd/kimberlite/$(1) \
 	  $(FLOW_WORK)/reports/sky130hd/kimberlite/$(1) $(FLOW_WORK)/objects/sky130hd/kimberlite/$(1)
-	KML_REPAIR_SOURCE=$(2) $(3) $(ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/flow/repair.tcl RUN_LOG_NAME_STEM=6_0_repair run
+	KML_REPAIR_SOURCE=$(2) $(3) $(ORFS_ROUTE) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/flow/repair.tcl RUN_LOG_NAME_STEM=6_0_repair run
 	test -f $(FLOW_WORK)/results/sky130hd/kimberlite/$(1)/6_1_fill.odb
-	KML_REPAIR_VARIANT=$(1) $(ORFS) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/flow/repair_report.tcl RUN_LOG_NAME_STEM=6_0_repair_report run
+	KML_REPAIR_VARIANT=$(1) $(ORFS_ROUTE) FLOW_VARIANT=$(1) RUN_SCRIPT=$(CURDIR)/flow/repair_report.tcl RUN_LOG_NAME_STEM=6_0_repair_report run
 endef
 
 repair_first_inputs := flow/repair.tcl flow/repair_report.tcl flow/closure_procs.tcl
@@ -164,8 +168,8 @@ $(REPAIR_RESULTS)/6_1_fill.odb: $(REPAIR_THIRD_RESULTS)/6_1_fill.odb $(STAMPS)/r
 	$(call repair_pass,repair,repair_third,KML_CLOCK_TRIM=1)
 
 $(REPAIR_RESULTS)/6_final.gds: $(REPAIR_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=repair do-6_report
-	$(ORFS) FLOW_VARIANT=repair do-gds
+	$(ORFS_ROUTE) FLOW_VARIANT=repair do-6_report
+	$(ORFS_ROUTE) FLOW_VARIANT=repair do-gds
 
 # Full sign-off on the routed layout, both modes and every corner
 # (SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed)
