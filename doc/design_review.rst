@@ -43,7 +43,7 @@ marks), injector (rules, hold queue and verdict queue) and registers.
    * - R3
      - serious
      - A sweep step in every empty cycle visits each bundle every 64 to 77 cycles and ages a hole in under 2 us, while a member channel gets one byte in 256 cycles. A 100-byte fragment overtaken by a 40-byte one is timed out, then classed late.
-     - The sweep visits one bundle every N cycles (a register). A hole ages out after two visits, 64N to 128N cycles.
+     - The sweep visits one bundle every N cycles (a register). A hole ages out after two visits, 64N to 128N cycles for N of 259 or more; below that, dropped visits can delay timeouts further (interface specification, The sweep).
      - tracker run: cross-link reordering at the default N with no timeout, and a real hole aging out at the stated time; rules model
    * - R4
      - serious

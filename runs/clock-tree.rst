@@ -719,3 +719,39 @@ The release run of 6377b89 (runs record Release runs, section Fourth
 release run) rebuilt this layout from a clean checkout: the trim pass wrote
 the same 115 lines and the same database, and the own check gives the same
 figures.
+
+Unit gate clones at the tree stage
+----------------------------------
+
+On the placement of the sixth release run (commit 26baf63) the tree stage
+put the latest core sink at 3.664 ns, on the top wires of the rule unit's
+and the tracker's gates, and the trim found no delay stage ahead of them.
+The far path read, stage by stage at the slow corner with the placement
+estimate: clock pin 0.24 ns, unit gate 0.61 ns (nine ``clkbuf_16`` top
+buffers on one gate output), top buffer 0.62 ns, repeater 0.70 ns, level 1
+0.61 ns, level 0 0.42 ns, leaf gate 0.47 ns. The wires are dominated by
+capacitance (met3, 0.215 fF/um). Trials, each the tree stage alone
+(``KML_CTS_STOP=1``) from that placement in a scratch folder, with six
+threads:
+
+=====================================================  ========  ========  ========  ============
+trial                                                  earliest  median    latest    delay stages
+=====================================================  ========  ========  ========  ============
+sixth release run's tree (26baf63)                     3.206     3.331     3.664
+latest paths' cells upsized, no clone                                      3.638
+one clone per gate for its late tops (tracker top 8,   3.096     3.239     3.539     1492
+rule unit top 3), sizing target p90 - 0.05 ns
+the same, sizing target p90 - 0.15 ns                  3.095     3.229     3.539     1926
+one clone per late top, four latest, target p90        stopped: the balance took the clones for
+                                                       top buffers (their names held the tops')
+one clone per late top, three latest                   stopped, as above
+=====================================================  ========  ========  ========  ============
+
+With two clones the two wires then latest were the rule unit's top 0
+(3.539 ns) and the statistics unit's top 4 (3.523 ns), the next two in
+line, so ``flow/clock_size.tcl`` at commit a2ccad8 clones the gate for each
+of the four latest top wires above the 90th percentile of the top wires'
+latest sinks, and names the clones apart from the top buffers. The lower
+sizing target gave no earlier latest sink and 434 more delay stages, so
+the target stays at the 90th percentile less 0.05 ns. The seventh release
+run (runs record Release runs) is the first to build that tree.

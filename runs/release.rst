@@ -439,4 +439,26 @@ belongs in the tree stage (a clone of the gate nearer those sinks, or
 stronger top buffers on those branches) and was not tried in this session.
 At 03:02 UTC the trim's last round was running, and the change order's
 layout, the sign-off runs, the own checks and the hand-off views were still
-to come.
+to come. The run was stopped there, with the session that had started it,
+so it has no sign-off result and 26baf63 was never tagged.
+
+Seventh release run (a2ccad8)
+-----------------------------
+
+The seventh release run builds commit a2ccad8: the RTL and constraints of
+26baf63 with unit gate clones for the four latest top wires at the tree
+stage (runs record Clock tree, section Unit gate clones at the tree stage),
+routing and the later stages at twelve threads, and stages that follow the
+checksums of their inputs. It started at 19:12 UTC on 2026-12-30 from a
+clean checkout with ``make signoff SIGNOFF_FLAGS=--record`` and then
+``make handoff``.
+
+Its build folder was not empty. Synthesis, the floorplan and placement
+were taken over from the sixth release run's build folder (results, logs,
+reports and objects of those stages, and the SRAM views), and their input
+stamps were written from the checkout and dated before those results, so
+that the flow started at the tree stage. Their inputs are the same files
+as at 26baf63 except for the implementation constraints, whose clock
+comment changed in a2ccad8; the comment is not read by synthesis. Every
+stage from the tree on ran in this run. CI of a2ccad8 shared the machine
+for its first hour.

@@ -58,3 +58,6 @@ clock-power,second structure (step 0.27 ns): core latest 3.545 ns; 773 clock pin
 clock-power,third structure (leaf wire 24 fF; free branch four top wires): core latest 3.582 ns; 72 clock pins over 150 ps; cells 34.458 mW under load 3.818 mW idle,grt,-0.04,,0.10,0,,
 clock-power,fourth structure (leaf 42 fF with the pins): core latest 3.580 ns skew 0.494 ns; 28 clock pins over 150 ps; cells 32.414 mW under load 3.831 mW idle,grt,0.01,,0.10,0,,
 clock-power,fifth structure (leaf 36 fF with the pins; leaf gate slew 0.18 ns; release 1.2's tree at 19380ed): core latest 3.524 ns skew 0.433 ns; no clock pin over 150 ps (worst 141 ps); cells 33.912 mW under load 3.842 mW idle,grt,-0.01,,0.10,0,,
+clock-tree,tree stage on the 26baf63 placement with the latest paths' cells upsized: core latest 3.638 ns,cts,,,,,,
+clock-tree,tree stage on the 26baf63 placement with one unit gate clone each for the tracker's top 8 and the rule unit's top 3 (sizing target p90 - 0.05 ns): core earliest 3.096 median 3.239 latest 3.539 ns; 1492 delay stages,cts,,,,,,
+clock-tree,tree stage on the 26baf63 placement with the same clones and sizing target p90 - 0.15 ns: core latest 3.539 ns; 1926 delay stages,cts,,,,,,
