@@ -26,13 +26,17 @@ between `clk` and `aclk` an offset window in the constraints: `aclk` may
 come 0.5 ns early to 1.0 ns late against `clk` at the pins (integration
 notes, Clocks).
 
-The current RTL has no signed-off layout yet. Its release run, from a
-clean checkout of commit 26baf63 with an empty build folder (`make signoff
-SIGNOFF_FLAGS=--record`, then `make handoff`), started at 19:55 UTC on
-2026-12-29 and was in its trim pass at 03:02 UTC (runs record
-Release runs, section Sixth release run). Until it ends, every layout
-figure below is release 1.1's, whose hold queue has the lapse, and the
-integration notes' pin, clock and power figures are also release 1.1's.
+The current RTL has no signed-off layout yet. Its sixth release run
+(commit 26baf63) was stopped in its trim pass, with the core clock's latest
+sink at 3.640 ns against the 3.5 ns limit. Its seventh release run, of
+commit a2ccad8 (the same RTL and constraints, with unit gate clones for the
+four latest top wires of the core clock tree), started at 19:12 UTC on
+2026-12-30 from a clean checkout with `make signoff SIGNOFF_FLAGS=--record`,
+then `make handoff`, on the sixth run's synthesis, floorplan and placement
+(runs record Release runs, section Seventh release run). Until it ends,
+every layout figure below is release 1.1's, whose hold queue has the lapse,
+and the integration notes' pin, clock and power figures are also release
+1.1's.
 
 Release 1.1 is commit 6377b89, whose flow's last repair pass trims the core
 clock tree on the routed database (runs record Clock tree, section Fourth
@@ -56,7 +60,8 @@ placement it drew 33.9 mW of cells under load and 3.84 mW in idle, against
 52.3 and 3.99 mW for release 1.1's flow, with no clock pin over 150 ps and
 a latest sink of 3.524 ns before the trim. Its release run did not finish
 (runs record Release runs, section Fifth release run), so that flow has no
-signed-off result yet. The release run of 26baf63 uses it. HEAD's flow no
+signed-off result yet. The release runs of 26baf63 and a2ccad8 use it, the latter with
+unit gate clones for the latest top wires. HEAD's flow no
 longer builds release 1.1's layout, which builds from its tag v1.1.
 
 Release 1.0 (commit dfe1783, runs record Release runs, section Third release
@@ -123,7 +128,7 @@ release run's placement, and on 508535c in 37 minutes on an idle machine.
 
 ## Status
 
-Nothing of HEAD's RTL is signed off yet: its release run (commit 26baf63)
+Nothing of HEAD's RTL is signed off yet: its release run (commit a2ccad8)
 is under way. The sign-off below is release 1.1's, whose RTL has the hold
 queue's lapse.
 
@@ -174,20 +179,13 @@ in the constraints, and CI.
 
 Open:
 
-* The layout of the current RTL (commit 26baf63) and the sign-off of both
-  revisions on it, with every own check, the hand-off views and the
-  figures in runs/signoff.csv: its release run is under way (closure
-  passed with setup +0.077 ns and hold +0.050 ns, 4 slew pins left for
-  the repair stage).
-* On that layout the core clock's latest sink reads 3.640 ns at the slow
-  corner on the extraction of each of the trim pass's routed rounds, against the 3.5 ns limit,
-  and the trim has no delay stage left to take out ahead of the rule
-  unit's sinks (runs record Release runs, section Sixth release run). The
-  own clock-tree check is expected to fail there, so this layout is not
-  expected to be signed off, and the clock tree of 19380ed needs a fix on
-  the rule unit's branch before the next layout run. Until it
-  ends, the targets table, the integration notes' pin, clock and power
-  figures and the change order document's result are release 1.1's.
+* The layout of the current RTL and the sign-off of both revisions on it,
+  with every own check, the hand-off views and the figures in
+  runs/signoff.csv: the release run of a2ccad8 is under way. Its tree
+  stage put the core clock's latest sink at 3.484 ns (3.664 ns on the
+  sixth run's tree), 16 ps under the limit before routing, so the limit
+  rests on the trim pass again (runs record Clock tree, section Unit gate
+  clones at the tree stage).
 * The worst setup and hold slack of the paths between `clk` and `aclk` at
   each corner and mode on the new layout (`make crossings`, written for
   this and tried on the release run's placement only) are not in yet. The
@@ -299,3 +297,9 @@ make feed-points # sign-off's feed points at both ends of every met5 strap, writ
 
 `make signoff-run SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` after a
 change that moves the figures.
+
+A stage runs again when the checksums of its input files change
+(`build/stamps`), not their dates. Thread counts are pinned by stage, since
+a stage gives the same result again only at the same count: synthesis, the
+floorplan and the change order at eight, placement and the clock trees at
+six, and routing, the closure and the repair passes at twelve.
