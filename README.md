@@ -111,7 +111,9 @@ the same limits, `--record` in the same `make signoff`) ended
 | layout | as the base | routing clean, no antenna miss, LVS passes, DRC clean | met |
 | own checks | as the base | `make eco-own-checks` in the same run: four-state simulation of the patched RTL, scan shift through every chain and the clock-tree check (3.468 ns, skew 0.512 ns) pass; idle power 7.6% of full load on the ECO layout (3.938 against 51.498 mW) | met |
 
-CI (`.ci/run`) passed on a clean clone of commit a349dd4 (the current
+CI (`.ci/run`) passed on a clean clone of commit a2ccad8 in 80 minutes
+(`ci: 4 passed, 0 failed`), beside that commit's release run through its
+tree stage, routing and closure. It passed on a clean clone of commit a349dd4 (the current
 RTL with its records) in 81 minutes (`ci: 4 passed, 0 failed`), beside the
 release run. It passed on a clean clone of commit 26baf63 in 70 minutes
 (`ci: 4 passed, 0 failed`), beside that commit's release run. Its function
