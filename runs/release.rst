@@ -461,4 +461,38 @@ that the flow started at the tree stage. Their inputs are the same files
 as at 26baf63 except for the implementation constraints, whose clock
 comment changed in a2ccad8; the comment is not read by synthesis. Every
 stage from the tree on ran in this run. CI of a2ccad8 shared the machine
-for its first hour.
+for its first 80 minutes. The steps, read from the flow's logs:
+
+=====================================  ==========  ==========================================
+step                                   end (UTC)   result
+=====================================  ==========  ==========================================
+clock trees                            19:35       latest sink 3.484 ns at the tree stage (four gate clones); 324 hold buffers
+global route                           19:55       no overflow
+detailed route, base GDS               20:37       0 router violations
+closure                                21:49       setup +0.301 ns, hold +0.054 ns, no slew or capacitance miss; loop +0.451 ns
+repair passes 1 to 3                   22:26       no edit; loop +0.574, +0.480, +0.494 ns; core latest sink 3.520 ns
+trim pass, routed rounds 0 and 1       23:18       latest sink 3.543 and 3.542 ns (the rule unit's)
+=====================================  ==========  ==========================================
+
+The closure's repair started from setup -0.186 ns, hold +0.039 ns, one slew
+pin and a loop of +0.499 ns. The trim's lines, from the repair log::
+
+  Clock trim: latest sink 3.520 ns after 70 rounds (target 3.40 ns)
+  Clock trim: latest sink 3.543 ns (u_injector/g_rule[11].u_rule/seq_high[18]$_DFFE_PP_/CLK) on the extraction of routed round 0 (target 3.40 ns, tolerance 0.03 ns)
+  Clock trim: latest sink 3.542 ns (u_injector/g_rule[11].u_rule/seq_high[18]$_DFFE_PP_/CLK) on the extraction of routed round 1 (target 3.40 ns, tolerance 0.03 ns)
+
+The trim cloned the verdict queue's gate, its one clone of the pass, and
+then had no edit left ahead of the rule unit's sinks. Their path, traced on
+the third repair pass's database with its slow extraction: clock pin to the
+rule unit's gate clone 0.28 ns, clone 0.43 ns, top buffer 0.55 ns, repeater
+0.75 ns (26 level-one loads on a 1,100 um net), level-one ``clkbuf_4``
+0.64 ns (240 um, input slew 0.54 ns), level 0 0.41 ns, leaf gate 0.46 ns.
+With that level-one buffer as ``clkbuf_16`` and the same extracted wires,
+the sink read 3.316 ns instead of 3.520 ns. Commit 1882984 lets the trim
+size up such a buffer (flow/clock_trim.tcl). The run was stopped at 23:19
+UTC in the trim's third routed round, its checkout was brought to 1882984,
+and ``make signoff SIGNOFF_FLAGS=--record`` and ``make handoff`` started
+again at 23:20 UTC. The input stamps of every stage before the trim pass
+were unchanged, so only the trim pass and what follows it ran again. This
+run's layout is thus that of commit 1882984, built from a2ccad8's stages up
+to the third repair pass, whose inputs are the same files at both commits.
