@@ -32,8 +32,9 @@ sink at 3.640 ns against the 3.5 ns limit. Its seventh release run, of
 commit a2ccad8 (the same RTL and constraints, with unit gate clones for the
 four latest top wires of the core clock tree), started at 19:12 UTC on
 2026-12-30 from a clean checkout with `make signoff SIGNOFF_FLAGS=--record`,
-then `make handoff`, on the sixth run's synthesis, floorplan and placement
-(runs record Release runs, section Seventh release run). Until it ends,
+then `make handoff`, on the sixth run's synthesis, floorplan and placement,
+and was restarted at its trim pass on commit 1882984 (runs record Release
+runs, section Seventh release run). Until it ends,
 every layout figure below is release 1.1's, whose hold queue has the lapse,
 and the integration notes' pin, clock and power figures are also release
 1.1's.
@@ -130,8 +131,8 @@ release run's placement, and on 508535c in 37 minutes on an idle machine.
 
 ## Status
 
-Nothing of HEAD's RTL is signed off yet: its release run (commit a2ccad8)
-is under way. The sign-off below is release 1.1's, whose RTL has the hold
+Nothing of HEAD's RTL is signed off yet: its release run (commits a2ccad8
+and 1882984) is under way. The sign-off below is release 1.1's, whose RTL has the hold
 queue's lapse.
 
 Signed off, in the release run of 6377b89 (release 1.1): the block
@@ -183,11 +184,18 @@ Open:
 
 * The layout of the current RTL and the sign-off of both revisions on it,
   with every own check, the hand-off views and the figures in
-  runs/signoff.csv: the release run of a2ccad8 is under way. Its tree
-  stage put the core clock's latest sink at 3.484 ns (3.664 ns on the
-  sixth run's tree), 16 ps under the limit before routing, so the limit
-  rests on the trim pass again (runs record Clock tree, section Unit gate
-  clones at the tree stage).
+  runs/signoff.csv: the seventh release run is under way. Its tree stage
+  (commit a2ccad8) put the core clock's latest sink at 3.484 ns (3.664 ns
+  on the sixth run's tree), and the closure passed with setup +0.301 ns
+  and hold +0.054 ns, but the trim pass ended routed rounds at 3.542 ns on
+  the rule unit's sinks, with no delay stage ahead of them. The run was
+  restarted at its trim pass on commit 1882984, whose trim also sizes up
+  the slowest buffer of such a path (runs record Release runs, section
+  Seventh release run).
+* The tracker loop's margin read +0.451 to +0.574 ns in the closure's and
+  repair passes' reports of the seventh release run, below the 0.6 ns kept
+  for the change order (review table R7); the change order's own sign-off
+  on that layout judges whether it still meets timing.
 * The worst setup and hold slack of the paths between `clk` and `aclk` at
   each corner and mode on the new layout (`make crossings`, written for
   this and tried on the release run's placement only) are not in yet. The
