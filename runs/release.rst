@@ -496,3 +496,20 @@ again at 23:20 UTC. The input stamps of every stage before the trim pass
 were unchanged, so only the trim pass and what follows it ran again. This
 run's layout is thus that of commit 1882984, built from a2ccad8's stages up
 to the third repair pass, whose inputs are the same files at both commits.
+
+In the restarted trim pass (1882984) the trim sized up sixteen of the rule
+unit's level-one buffers, one of the free branch's and two of the channel
+table's level-two buffers, each read 0.09 to 0.20 ns earlier at its sink
+in the trim's own timing, took out two delay stages, and ended its rounds
+at 3.498 ns. The extraction of its routed rounds read otherwise::
+
+  Clock trim: latest sink 3.498 ns after 85 rounds (target 3.40 ns)
+  Clock trim: latest sink 3.565 ns (u_injector/g_rule[11].u_rule/seq_high[18]$_DFFE_PP_/CLK) on the extraction of routed round 0 (target 3.40 ns, tolerance 0.03 ns)
+  Clock trim: latest sink 3.564 ns (u_injector/g_rule[11].u_rule/seq_high[18]$_DFFE_PP_/CLK) on the extraction of routed round 1 (target 3.40 ns, tolerance 0.03 ns)
+
+The same sink that the trim read at 3.316 ns after its first sizing reads
+3.565 ns routed, 0.02 ns later than before the sizing. The trim's own
+timing keeps each sized buffer's extracted wires and counts the larger
+input on the repeater's net, so the difference lies in what routing the
+edits changed; it is not yet traced. The run went on to the sign-off lanes.
+
