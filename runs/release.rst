@@ -508,8 +508,29 @@ at 3.498 ns. The extraction of its routed rounds read otherwise::
   Clock trim: latest sink 3.564 ns (u_injector/g_rule[11].u_rule/seq_high[18]$_DFFE_PP_/CLK) on the extraction of routed round 1 (target 3.40 ns, tolerance 0.03 ns)
 
 The same sink that the trim read at 3.316 ns after its first sizing reads
-3.565 ns routed, 0.02 ns later than before the sizing. The trim's own
-timing keeps each sized buffer's extracted wires and counts the larger
-input on the repeater's net, so the difference lies in what routing the
-edits changed; it is not yet traced. The run went on to the sign-off lanes.
+3.565 ns routed, 0.02 ns later than before the sizing. Its path, traced on
+the repair layout with the pass's slow extraction, against the trace
+before the trim:
+
+=====================================  ==========  ==========
+stage                                  before      after
+=====================================  ==========  ==========
+clock pin to the gate clone's input    0.281       0.296
+gate clone                             0.432       0.438
+top buffer                             0.548       0.555
+repeater (26 level-one loads)          0.745       0.892
+level-one buffer                       0.638       0.575
+level 0                                0.414       0.346
+leaf gate                              0.462       0.462
+sink                                   3.520       3.564
+=====================================  ==========  ==========
+
+The sixteen sized level-one buffers all hang on the one repeater's
+1,100 um net, and their larger inputs raised the slew at its loads from
+0.54 to 0.77 ns and its stage by 0.15 ns, more than the level-one and
+level-zero stages gained. The trim read each sizing alone, with the
+repeater's load of that moment, and its readings did not add up to that
+rise. The sizing edit therefore does not help this branch; the repeater's
+net itself needs splitting at the tree stage, which was not tried in this
+session. The run went on to the sign-off lanes.
 

@@ -192,10 +192,12 @@ Open:
   restarted at its trim pass on commit 1882984, whose trim also sizes up
   the slowest buffer of such a path. Its own timing read 3.498 ns, but the
   extraction of its routed rounds read 3.565 and 3.564 ns, later than
-  before the sizing, for a cause not yet traced (runs record Release runs,
+  before the sizing: the sixteen sized buffers load one repeater's
+  1,100 um net, whose stage grew by 0.15 ns (runs record Release runs,
   section Seventh release run). The own clock-tree check is therefore
-  expected to fail on this layout, and the sizing edit of 1882984 is
-  not shown to help.
+  expected to fail on this layout. The sizing edit of 1882984 does not
+  help this branch and stays in the flow only because this run built it;
+  the fix is to split that repeater's net at the tree stage, not tried yet.
 * The tracker loop's margin read +0.451 to +0.574 ns in the closure's and
   repair passes' reports of the seventh release run, below the 0.6 ns kept
   for the change order (review table R7); the change order's own sign-off
