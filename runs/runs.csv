@@ -61,3 +61,8 @@ clock-power,fifth structure (leaf 36 fF with the pins; leaf gate slew 0.18 ns; r
 clock-tree,tree stage on the 26baf63 placement with the latest paths' cells upsized: core latest 3.638 ns,cts,,,,,,
 clock-tree,tree stage on the 26baf63 placement with one unit gate clone each for the tracker's top 8 and the rule unit's top 3 (sizing target p90 - 0.05 ns): core earliest 3.096 median 3.239 latest 3.539 ns; 1492 delay stages,cts,,,,,,
 clock-tree,tree stage on the 26baf63 placement with the same clones and sizing target p90 - 0.15 ns: core latest 3.539 ns; 1926 delay stages,cts,,,,,,
+release,seventh release run (a2ccad8 from the sixth run's placement): tree stage with four unit gate clones: core latest 3.484 ns,cts,0.01,,0.10,,,
+release,seventh release run (a2ccad8): global route,grt,,,,0,,
+release,seventh release run (a2ccad8): closure: loop +0.451 ns; no slew or capacitance miss,closure,0.301,,0.054,,0,
+release,seventh release run (a2ccad8): trim pass routed rounds 0 and 1: core latest 3.543 and 3.542 ns,repair,,,,,,
+release,seventh release run restarted at the trim pass (1882984; level-one buffers sized up): core latest 3.565 and 3.564 ns on the routed rounds; loop +0.541 ns,repair,0.275,,0.040,,,
