@@ -534,3 +534,14 @@ rise. The sizing edit therefore does not help this branch; the repeater's
 net itself needs splitting at the tree stage, which was not tried in this
 session. The run went on to the sign-off lanes.
 
+The base lane's sign-off run ended ``SIGNOFF PASS kimberlite: 29 passed``
+(not applicable: frozen, rebuilt, levels, faults, record), and its own
+clock-tree check failed at the slow corner::
+
+  FAIL clock_tree: core_clk func ss_100C_1v60: insertion, latest 3.564 ns over the limit of 3.5 ns
+  FAIL clock_tree: core_clk shift ss_100C_1v60: insertion, latest 3.564 ns over the limit of 3.5 ns
+
+At 01:55 UTC on 2026-12-31 the change order's lane (its ECO read setup
++0.243 ns and hold +0.023 ns after its slew step) and the hand-off views
+were still running; their results are not in this record.
+

@@ -195,7 +195,12 @@ Open:
   before the sizing: the sixteen sized buffers load one repeater's
   1,100 um net, whose stage grew by 0.15 ns (runs record Release runs,
   section Seventh release run). The own clock-tree check is therefore
-  expected to fail on this layout. The sizing edit of 1882984 does not
+  expected to fail on this layout. It did: the sign-off run of the
+  seventh release run ended `SIGNOFF PASS kimberlite: 29 passed` on that
+  layout, and the own clock-tree check failed at the slow corner in func
+  and shift (latest 3.564 ns against 3.5 ns). The change order's lane and
+  the hand-off views were still running when this was written, and
+  runs/signoff.csv is not renewed from this run. The sizing edit of 1882984 does not
   help this branch and stays in the flow only because this run built it;
   the fix is to split that repeater's net at the tree stage, not tried yet.
 * The tracker loop's margin read +0.451 to +0.574 ns in the closure's and
