@@ -146,7 +146,7 @@ eco-sources       copies ``rtl/``, ``tb/``, ``models/``, ``doc/`` and
                   without fuzz, so a hunk that does not apply exactly fails;
                   then writes ``build/eco/src/kimberlite_eco.json``
 eco-bench         builds and runs the patched bench inside the copy with the
-                  frozen ``tb/bench.mk`` (nine runs)
+                  frozen ``tb/bench.mk`` (ten runs)
 eco-synth         synthesizes the patched RTL as flow variant ``eco`` into
                   ``build/eco/flow/results/sky130hd/kimberlite/eco/1_2_yosys.v``
 ================  ==========================================================
@@ -202,7 +202,7 @@ It discards 183 fragments, and fails if fewer than 100 are discarded.
 =====================================================  =====================
 run                                                    result
 =====================================================  =====================
-``make eco-bench``, nine runs on the patched RTL       all BENCH PASS
+``make eco-bench``, ten runs on the patched RTL        all BENCH PASS
 ``signoff run ... --only lock,design,bench``           lock, design and bench
                                                        PASS (SIGNOFF PARTIAL)
 patched bench on the base RTL                          discard and registers
