@@ -23,7 +23,12 @@ set ::leaf_load 36.0
 set ::wire_cap 0.17
 set ::root_inset 20.0
 set ::top_nodes 12
-set ::free_top_nodes 4
+# Settings for tree-stage trials only (runs record Clock tree, section Far
+# wires at the tree stage); the flow runs with the defaults: no far node is
+# split, repeaters past 1,800 um, four top wires on the free branch.
+set ::far_loads [expr {[info exists ::env(KML_FAR_LOADS)] ? $::env(KML_FAR_LOADS) : 1000}]
+set ::repeater_distance [expr {[info exists ::env(KML_REPEATER_DISTANCE)] ? $::env(KML_REPEATER_DISTANCE) : 1800.0}]
+set ::free_top_nodes [expr {[info exists ::env(KML_FREE_TOPS)] ? $::env(KML_FREE_TOPS) : 4}]
 set ::level0_size 10
 set ::level0_extent 160.0
 set ::level_size 16
@@ -208,6 +213,21 @@ proc drive_node {node location name} {
   return [[$driver getInst] findITerm A]
 }
 
+# Groups of at most far_loads items, halved along the longer side
+proc far_groups {items} {
+  if {[llength $items] <= $::far_loads} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [far_groups [lrange $sorted 0 [expr {$half - 1}]]] [far_groups [lrange $sorted $half end]]]
+}
+
 # Distribution from the root point to the leaves. The bottom level drives
 # groups of at most 10 leaves within 160 um. Above it, every buffer drives a
 # single wire to one node of the level below and stands at the centre of its
@@ -222,13 +242,14 @@ proc build_distribution {net name root} {
   set count 0
   foreach group [clusters [net_loads $net] $::level0_size $::level0_extent] {
     if {[llength $group] == 1} {
-      lappend nodes [list [list [lindex [lindex $group 0] 0]] {*}[lrange [lindex $group 0] 1 2]]
+      set location [lrange [lindex $group 0] 1 2]
+      lappend nodes [list [list [lindex [lindex $group 0] 0]] {*}$location [list $location]]
       continue
     }
     set location [centre $group]
     set input [lindex [add_buffer $::tree_cell $group ${name}_level0_$count] 0]
     incr ::tree_count
-    lappend nodes [list [list $input] {*}$location]
+    lappend nodes [list [list $input] {*}$location [list $location]]
     incr count
   }
   set level 1
@@ -246,27 +267,58 @@ proc build_distribution {net name root} {
       }
       set location [centre $group]
       set inputs {}
+      set kids {}
       foreach node $group {
         lappend inputs [drive_node $node $location ${name}_level${level}_$count]
+        lappend kids [lrange $node 1 2]
       }
-      lappend next [list $inputs {*}$location]
+      lappend next [list $inputs {*}$location $kids]
       incr count
     }
     set nodes $next
     set extent [expr {$extent * 2.0}]
     incr level
   }
+  # A far top node whose buffers drive more than far_loads wires below it is
+  # split by the places of those wires' ends into groups of at most
+  # far_loads, each group's buffers moved to the centre of its ends and given
+  # a top wire of its own.
+  set split {}
+  foreach node $nodes {
+    lassign $node inputs x y kids
+    set distance [expr {abs($x - [lindex $root 0]) + abs($y - [lindex $root 1])}]
+    if {$distance <= 1800.0 || [llength $inputs] <= $::far_loads} {
+      lappend split $node
+      continue
+    }
+    set items {}
+    foreach input $inputs kid $kids {
+      lappend items [list $input {*}$kid]
+    }
+    set parts [far_groups $items]
+    foreach part $parts {
+      set location [centre $part]
+      foreach item $part {
+        place_at [[lindex $item 0] getInst] $location
+      }
+      lappend split [list [lmap item $part {lindex $item 0}] {*}$location [lmap item $part {lrange $item 1 2}]]
+    }
+    utl::report [format "Clock tree %s: far node at (%.0f, %.0f) with %d wires split into %d" $name $x $y [llength $inputs] [llength $parts]]
+  }
+  set nodes $split
   utl::report "Clock tree $name: $level levels, [llength $nodes] wires from the root point"
   # A wire longer than 1800 um gets a repeater halfway, since one clkbuf_16
   # drove a free-branch wire across the die with a slew of 1.3 ns
   set count 0
   foreach node $nodes {
     set distance [expr {abs([lindex $node 1] - [lindex $root 0]) + abs([lindex $node 2] - [lindex $root 1])}]
-    if {$distance > 1800.0} {
+    set loads [llength [lindex $node 0]]
+    if {$distance > $::repeater_distance} {
       set middle [list [expr {([lindex $node 1] + [lindex $root 0]) / 2.0}] [expr {([lindex $node 2] + [lindex $root 1]) / 2.0}]]
       set input [drive_node $node $middle ${name}_repeater_$count]
       set node [list [list $input] {*}$middle]
     }
+    utl::report [format "Clock tree %s: top wire %d, %.0f um from the root, %d loads at its end" $name $count $distance $loads]
     drive_node $node $root ${name}_top_$count
     incr count
   }

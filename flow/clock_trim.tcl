@@ -12,11 +12,9 @@
 # stage, so their unit gate gets a clone beside it that takes the late top
 # buffers. A clone loads the clock port's net, which made every sink 0.045 ns
 # later once routed (0.068 ns with two), so only one gate is cloned and the
-# target leaves room for it. Where no delay stage is left and the clone is
-# spent, the path's slowest buffer below clkbuf_16 is sized up, once.
-# Removing the rule unit's level-one buffers, which drive a single load
-# each, was tried too: it loads their driver's 1,100 um net further and
-# made the remaining branches 0.08 ns later.
+# target leaves room for it. Removing the rule unit's level-one buffers,
+# which drive a single load each, was tried too: it loads their driver's
+# 1,100 um net further and made the remaining branches 0.08 ns later.
 source $::env(KML_FLOW)/clock_procs.tcl
 set trim_target 3.40
 set trim_allowance 0.1
@@ -81,10 +79,6 @@ set skipped {}
 if {![info exists cloned]} {
   set cloned {}
 }
-# Tree buffers sized up, or tried, in the pass: each once
-if {![info exists upsized]} {
-  set upsized {}
-}
 for {set round 0} {$round < 300} {incr round} {
   set latest 0
   set worst ""
@@ -137,44 +131,6 @@ for {set round 0} {$round < 300} {incr round} {
   set next [lindex $path [expr {[lsearch -exact $path $gate] + 1}]]
   if {[llength $stages] > 0 || $gate eq "" || $next eq "" || [dict size $cloned] > 0 ||
       [llength [[[$gate findITerm GCLK] getNet] getITerms]] <= 2} {
-    # A path without delay stages once the clone is spent: its slowest
-    # buffer below clkbuf_16 takes clkbuf_16, kept only where the sink then
-    # reads at least 0.01 ns earlier and no sink below it falls under the
-    # floor. The sizing at the tree stage judged each buffer on the
-    # placement estimate; a routed level-one wire of the rule unit
-    # (clkbuf_4, 240 um, fed with a 0.54 ns slew from its repeater's
-    # 1,100 um net) took 0.64 ns.
-    set slowest ""
-    set slowest_delay 0.0
-    if {[llength $stages] == 0} {
-      foreach inst $path {
-        set cell [[$inst getMaster] getName]
-        if {![regexp {__clkbuf_(1|2|4|8)$} $cell] || [string match *clock_delay_* [$inst getName]] ||
-            [dict exists $upsized [$inst getName]]} continue
-        set delay [trim_delay $inst]
-        if {$delay > $slowest_delay} {
-          set slowest $inst
-          set slowest_delay $delay
-        }
-      }
-    }
-    if {$slowest ne ""} {
-      set name [$slowest getName]
-      set cell [[$slowest getMaster] getName]
-      dict set upsized $name 1
-      $slowest swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-      set reading [get_property $worst arrival_max_rise]
-      set earliest [tcl::mathfunc::min {*}[trim_arrivals $slowest]]
-      if {$reading <= $latest - 0.01 && $earliest >= $trim_floor} {
-        utl::report [format "Clock trim: %s at %.3f ns, tree buffer %s (%s, %.3f ns) sized to clkbuf_16, %.3f ns" \
-          [get_full_name $worst] $latest $name [string map {sky130_fd_sc_hd__ {}} $cell] $slowest_delay $reading]
-        continue
-      }
-      $slowest swapMaster [[ord::get_db] findMaster $cell]
-      utl::report [format "Clock trim: %s at %.3f ns, tree buffer %s kept at %s (clkbuf_16 read %.3f ns)" \
-        [get_full_name $worst] $latest $name [string map {sky130_fd_sc_hd__ {}} $cell] $reading]
-      continue
-    }
     foreach pin [get_pins -of_objects [get_nets -of_objects $worst]] {
       lappend skipped [get_full_name $pin]
     }

@@ -1,3 +1,6 @@
+if {![info exists ::env(KML_GROUP_SIZING)] || $::env(KML_GROUP_SIZING)} {
+  source $::env(KML_FLOW)/clock_group.tcl
+}
 source $::env(KML_FLOW)/clock_balance.tcl
 if {[info exists ::env(KML_CTS_STOP)]} {
   return

@@ -91,7 +91,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 
 # Later stages start from the saved database with ORFS's do- targets, so
 # that a stage never reruns the ones before it on its own account.
-cts_inputs := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/closure_procs.tcl flow/clock_tree.tcl flow/clock_size.tcl \
+cts_inputs := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/closure_procs.tcl flow/clock_tree.tcl flow/clock_size.tcl flow/clock_group.tcl \
   flow/clock_balance.tcl flow/clock_procs.tcl flow/clock_parasitics.tcl flow/padding.tcl
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/cts.sha256
