@@ -10,10 +10,11 @@
 # every level-one buffer below a repeater as clkbuf_8, 3.390 ns as
 # clkbuf_16 (verdict queue 3.484, 3.422 and 3.478 ns). The loads of one
 # repeater or top buffer share its wire, so they are sized here together:
-# where the latest sink below such a wire lies above the sizing target, its
-# level buffers (not delay stages or repeaters) all take the one of
-# clkbuf_4, clkbuf_8 and clkbuf_16 that puts that sink earliest, read on the
-# legal placement with the placement estimate, as the balance reads it.
+# where the latest sink below such a wire lies above the sizing target and
+# above the top wires' 90th percentile, its level buffers (not delay stages
+# or repeaters) all take the one of clkbuf_4, clkbuf_8 and clkbuf_16 that
+# puts that sink earliest, read on the legal placement with the placement
+# estimate, as the balance reads it.
 source $::env(KML_FLOW)/padding.tcl
 detailed_placement
 source $::env(KML_FLOW)/clock_parasitics.tcl
@@ -29,6 +30,12 @@ proc below_latest {net} {
 if {![info exists ::size_target] || ![info exists ::axi_insts]} {
   utl::error FLW 942 "Clock group sizing: no sizing target from flow/clock_size.tcl"
 }
+# Only wires above the 90th percentile of the top wires' latest sinks, which
+# the balance brings the others up to: an earlier sink below that point
+# would only get more delay stages. Each reading estimates the whole block
+# again (about 20 s).
+set group_target [expr {max($::size_target, [percentile [dict values [top_arrivals clk max]] 0.9])}]
+utl::report [format "Clock group sizing: wires whose latest sink lies above %.3f ns" $group_target]
 set group_counts {}
 set group_block [ord::get_db_block]
 foreach inst [$group_block getInsts] {
@@ -46,7 +53,7 @@ foreach inst [$group_block getInsts] {
   }
   if {[llength $loads] == 0} continue
   set latest [below_latest $net]
-  if {$latest <= $::size_target} continue
+  if {$latest <= $group_target} continue
   set masters [lmap load $loads {$load getMaster}]
   set best ""
   set best_latest $latest
