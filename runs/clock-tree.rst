@@ -742,9 +742,8 @@ latest paths' cells upsized, no clone                                      3.638
 one clone per gate for its late tops (tracker top 8,   3.096     3.239     3.539     1492
 rule unit top 3), sizing target p90 - 0.05 ns
 the same, sizing target p90 - 0.15 ns                  3.095     3.229     3.539     1926
-one clone per late top, four latest, target p90        stopped: the balance took the clones for
-                                                       top buffers (their names held the tops')
-one clone per late top, three latest                   stopped, as above
+one clone per late top, four latest, target p90                                          stopped: the balance took the clones for top buffers (their names held the tops')
+one clone per late top, three latest                                                     stopped, as above
 =====================================================  ========  ========  ========  ============
 
 With two clones the two wires then latest were the rule unit's top 0
@@ -755,3 +754,82 @@ latest sinks, and names the clones apart from the top buffers. The lower
 sizing target gave no earlier latest sink and 434 more delay stages, so
 the target stays at the 90th percentile less 0.05 ns. The seventh release
 run (runs record Release runs) is the first to build that tree.
+
+Far wires at the tree stage
+---------------------------
+
+The seventh release run's routed trace (runs record Release runs, section
+Seventh release run) put the rule unit's latest sink behind one repeater
+whose net carried its level-one buffers. The tree stage of the eighth
+release run's placement (commit 0f38050's flow) reads the same tree as the
+seventh run's: latest core sink 3.484 ns (the verdict queue's top 1),
+with the rule unit's top 3 at 2,188 um from the root and 16 level-one
+buffers at its repeater's end (the routed trace counted 26 loads on that
+net, which then also carried the hold and repair cells added after the
+tree). The far paths at the slow corner with the placement estimate
+(``scripts/clock_stages.tcl``):
+
+============================================  =====  =====  =====  =====  =====  =====  =====
+path (ns)                                     gate   top    rep.   lvl 1  lvl 0  leaf   sink
+============================================  =====  =====  =====  =====  =====  =====  =====
+verdict queue, top 1 (16 loads at 300 fF)     0.498  0.562  0.726  0.561  0.368  0.470  3.484
+rule unit, top 3 via its clone (287 fF)       0.446  0.522  0.702  0.614  0.418  0.466  3.467
+free branch, top 3 to the hold queue tick     0.402  0.519  0.663  0.692  0.455  0.450  3.480
+============================================  =====  =====  =====  =====  =====  =====  =====
+
+(Each stage is its delay and wire; the clock pin takes about 0.30 ns before
+the gate. The free branch's gate column is its stand-in buffer, its fourth
+column its level-two buffer, 273 fF on four loads, and its fifth its
+level-one buffer.) Every level-one buffer on
+these repeaters' nets was a ``clkbuf_4`` fed with a 0.45 to 0.47 ns slew.
+On the same database, with every level-one buffer below a repeater (123)
+swapped and estimated again, the rule unit's sink read 3.359 ns as
+``clkbuf_8`` and 3.390 ns as ``clkbuf_16`` against 3.467 ns, and the
+verdict queue's 3.422 and 3.478 ns against 3.484 ns. The stage sizing had
+let those buffers slow their sinks up to its target of 3.290 ns, but the
+sinks read up to 0.18 ns above it once the placement was legal.
+
+Trials, each the tree stage alone (``KML_CTS_STOP=1``) from the eighth
+release run's placement in a scratch folder, six threads, figures from
+the balance's last line (placement estimate, slow corner):
+
+==================================================  ========  ========  ========  ============
+trial                                               earliest  median    latest    delay stages
+==================================================  ========  ========  ========  ============
+flow of 0f38050                                     3.123     3.258     3.484     1457
+far nodes split into groups of at most 8 wires,     3.140     3.298     3.594     1551
+each group with a top wire of its own
+the same, groups of at most 13                      3.181     3.325     3.520     1569
+no repeater up to 2,400 um                          2.993     3.130     3.352     757
+no repeater up to 3,200 um                          2.976     3.106     3.321     629
+six top wires on the free branch                    3.123     3.258     3.484     1457
+far wires' loads sized together (commit d0d867e)    3.108     3.251     3.480     1369
+the same, twelve top wires on the free branch       3.094     3.251     3.461     1115
+==================================================  ========  ========  ========  ============
+
+Splitting a far node adds top buffers to its unit gate, whose stage then
+slowed every wire of the unit (the top wires' 90th percentile went from
+3.402 to 3.494 ns with groups of 8 and to 3.469 ns with groups of 13), so no node is split. Without repeaters the
+far wires' loads read slews of up to 0.85 ns (2,400 um) and 0.91 ns
+(3,200 um) on the placement estimate, against the constraints' 1.0 ns; the
+routed slews of such wires came out about a third above their global-route
+figures (the repair stage's notes in ``flow/repair.tcl``: 1.03 to 1.08 ns
+against 0.76 ns on the wires of an earlier tree without repeaters), and the repair passes would then put the repeaters back half way
+on the routed database, after the balance. That was not run to a routed
+layout, so the repeater distance stays at 1,800 um. Six top wires on the
+free branch built the same tree as four (its first level left more than
+six nodes).
+
+``flow/clock_group.tcl`` (commits e382bc3 and d0d867e) sizes the level
+buffers of each repeater's and top buffer's wire together, after the tree
+builder and on the legal placement, where the latest sink below that wire
+lies above the top wires' 90th percentile: three wires changed (the
+verdict queue's and the rule unit's repeaters' loads to ``clkbuf_8``,
+3.484 to 3.422 ns and 3.467 to 3.404 ns; the hold queue's to
+``clkbuf_16``, 3.443 to 3.437 ns). The latest sink is then the free
+branch's hold-queue tick register at 3.480 ns, whose path has no level
+buffer on a repeater's or top buffer's wire; its level-two wire (273 fF)
+is the cause there. Twelve top wires on the free branch took that path
+to level one, and the latest sink was then the verdict queue's second
+wire at 3.461 ns. That setting was tried after the eighth release run had
+started its tree stage with the free branch at four top wires.

@@ -314,8 +314,8 @@ with the record check passing against runs/signoff.csv. The change order's
 configuration, run the same way at 8 threads, ended::
 
   SIGNOFF PASS kimberlite_eco: 31 passed; not applicable: rebuilt, levels, faults
- The sign-off
-command does not read the project's own key, so its verdict says nothing
+
+The sign-off command does not read the project's own key, so its verdict says nothing
 about the clock-tree check, and the design stays not signed off as a whole.
 Its mutants check reported the same three survivors as the recorded run
 (README, Status).
@@ -545,3 +545,38 @@ At 01:55 UTC on 2026-12-31 the change order's lane (its ECO read setup
 +0.243 ns and hold +0.023 ns after its slew step) and the hand-off views
 were still running; their results are not in this record.
 
+
+Eighth release run (d0d867e)
+----------------------------
+
+The eighth release run builds commit d0d867e: the RTL and constraints of
+26baf63, the tree of a2ccad8 with the far wires' loads sized together
+(runs record Clock tree, section Far wires at the tree stage), and the trim
+without 1882984's buffer sizing. Its checkout started from an empty build
+folder: ``make place`` ran from 06:44 UTC on 2026-12-31 at commit 0f38050,
+whose synthesis, floorplan and placement inputs are the same files as at
+d0d867e, and the checkout was then brought to e382bc3, whose ``make signoff
+SIGNOFF_FLAGS=--record`` (then ``make handoff``) started at 09:06 UTC. It
+was stopped at 09:22 in its tree stage, since the group sizing read every
+wire above the sizing target at about 75 s a wire, and started again at
+09:24 on d0d867e, which reads only the wires above the top wires' 90th
+percentile. The input stamps of synthesis, the floorplan and placement did
+not change between these commits, so every run began at the tree stage
+from that placement. Tree-stage trials ran beside it in scratch folders,
+and CI of d0d867e from 10:14. The steps, read from the flow's logs:
+
+=====================================  ==========  ==========================================
+step                                   end (UTC)   result
+=====================================  ==========  ==========================================
+placement (0f38050)                    08:04       3_place.odb
+clock trees                            09:48       latest sink 3.480 ns at the tree stage, before repair; 313 hold buffers; setup -0.07 ns, hold +0.10 ns; loop +0.213 ns
+global route                           10:07       no overflow
+=====================================  ==========  ==========================================
+
+The tree stage's group sizing changed three wires' loads (the verdict
+queue's and the rule unit's repeaters' to ``clkbuf_8``, the hold queue's
+to ``clkbuf_16``), and its balance ended::
+
+  Clock balance: 1369 delay stages, 8 AXI root stages, mean arrivals 0.157 ns apart
+  Clock balance clk sinks: earliest 3.108 ns, median 3.251 ns, latest 3.480 ns
+  Clock balance aclk sinks: earliest 3.008 ns, median 3.087 ns, latest 3.170 ns

@@ -15,59 +15,37 @@ that software reads over AXI4-Lite. The block is a sky130hd hard macro at
 ## Targets and results
 
 RTL freeze was declared at commit fb616f0. Two changes followed it, each
-for a failing test. Icarus could not elaborate the injector's write-enable
-loop, so the four-state check could not run (commit 9446a6b, same logic).
-The hold queue took an entry that reached the head more than 8,192 ticks
-after its due tick as not due, for up to 8,192 ticks more (commit 26baf63).
-Its tick counter and stored due tick are now 15 bits, compared modulo
-2^15, and the bench's run hold_wait, which fails on the earlier hold queue
-(run by hand on a copy with it), passes. The same commit gives the paths
-between `clk` and `aclk` an offset window in the constraints: `aclk` may
-come 0.5 ns early to 1.0 ns late against `clk` at the pins (integration
-notes, Clocks).
+for a failing test: commit 9446a6b, the same logic in a form that Icarus
+elaborates, so that the four-state check runs; and commit 26baf63, which
+mends the hold queue. Its tick counter and stored due tick are 15 bits,
+and an entry is due while their difference modulo 2^15 is below 2^14, so
+an entry that reaches the head 8,192 or more ticks after its due tick is
+released at once. The bench's run hold_wait fails on the earlier hold
+queue (run by hand on a copy with it) and passes on the mended one. The
+same commit gives the paths between `clk` and `aclk` an offset window in
+the constraints: `aclk` may come 0.5 ns early to 1.0 ns late against `clk`
+at the pins (integration notes, Clocks).
 
-The current RTL has no signed-off layout yet. Its sixth release run
-(commit 26baf63) was stopped in its trim pass, with the core clock's latest
-sink at 3.640 ns against the 3.5 ns limit. Its seventh release run, of
-commit a2ccad8 (the same RTL and constraints, with unit gate clones for the
-four latest top wires of the core clock tree), started at 19:12 UTC on
-2026-12-30 from a clean checkout with `make signoff SIGNOFF_FLAGS=--record`,
-then `make handoff`, on the sixth run's synthesis, floorplan and placement,
-and was restarted at its trim pass on commit 1882984 (runs record Release
-runs, section Seventh release run). Until it ends,
-every layout figure below is release 1.1's, whose hold queue has the lapse,
-and the integration notes' pin, clock and power figures are also release
-1.1's.
+The current RTL has no signed-off layout. Its release run, of commit
+d0d867e, is under way (runs record Release runs, section Eighth release
+run). The last finished, signed-off layout is release 1.1 (commit 6377b89,
+tag v1.1), whose hold queue still has the lapse that 26baf63 mends: an
+entry that reached the head 8,192 or more ticks after its due tick waited
+up to 8,192 ticks more. Every layout figure below, and the integration
+notes' pin, clock and power figures, are release 1.1's. Its release run
+(runs record Release runs, section Fourth release run) started from a
+clean checkout with an empty build folder, ran `make signoff
+SIGNOFF_FLAGS=--record` and then `make handoff`, and ended `SIGNOFF PASS
+kimberlite: 29 passed` and `SIGNOFF PASS kimberlite_eco: 30 passed`, with
+every own check of both revisions passing. HEAD's flow no longer builds
+that layout, which builds from its tag.
 
-Release 1.1 is commit 6377b89, whose flow's last repair pass trims the core
-clock tree on the routed database (runs record Clock tree, section Fourth
-attempt). Its release run (runs record Release runs, section Fourth
-release run) started from a clean checkout with an empty build folder and
-ran `make signoff SIGNOFF_FLAGS=--record`, then `make handoff`, in 4 h 24
-min. It ended `SIGNOFF PASS kimberlite: 29 passed` and `SIGNOFF PASS
-kimberlite_eco: 30 passed`, and every own check of both revisions passed,
-the clock-tree check at every corner and mode included. The layout of
-record is that run's repair layout. Its database and netlist are the
-development build's of 6377b89 (the release build of dfe1783 continued
-from its third repair pass) by SHA-1, and so are its sign-off figures and
-picture, so the figures below hold for both.
-
-Commit 19380ed changed only the clock tree, to take back the full-load
-clock power that release 1.1's tree spent (runs record Clock power at full
-load). Its leaves are grouped by estimated load, every stage is sized to
-the slack of its sinks, and the last repair pass trims again on the
-extraction of its own routed edits. At global route on the release
-placement it drew 33.9 mW of cells under load and 3.84 mW in idle, against
-52.3 and 3.99 mW for release 1.1's flow, with no clock pin over 150 ps and
-a latest sink of 3.524 ns before the trim. Its release run did not finish
-(runs record Release runs, section Fifth release run), so that flow has no
-signed-off result yet. The release runs of 26baf63 and a2ccad8 use it, the latter with
-unit gate clones for the latest top wires. HEAD's flow no
-longer builds release 1.1's layout, which builds from its tag v1.1.
-
-Release 1.0 (commit dfe1783, runs record Release runs, section Third release
-run) is superseded. Its clean-checkout run passed both levels of the
-sign-off command but failed the own clock-tree check at 3.589 ns.
+HEAD's flow builds the clock tree of commit 19380ed (leaves grouped by
+estimated load, every stage sized to the slack of its sinks), with unit
+gate clones for the four latest top wires (a2ccad8) and the loads of each
+far wire sized together (d0d867e), and its last repair pass trims the core
+clock on the routed database (runs record Clock tree, sections Unit gate
+clones at the tree stage and Far wires at the tree stage).
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -113,58 +91,25 @@ the same limits, `--record` in the same `make signoff`) ended
 | own checks | as the base | `make eco-own-checks` in the same run: four-state simulation of the patched RTL, scan shift through every chain and the clock-tree check (3.468 ns, skew 0.512 ns) pass; idle power 7.6% of full load on the ECO layout (3.938 against 51.498 mW) | met |
 
 CI (`.ci/run`) passed on a clean clone of commit a2ccad8 in 80 minutes
-(`ci: 4 passed, 0 failed`), beside that commit's release run through its
-tree stage, routing and closure. It passed on a clean clone of commit a349dd4 (the current
-RTL with its records) in 81 minutes (`ci: 4 passed, 0 failed`), beside the
-release run. It passed on a clean clone of commit 26baf63 in 70 minutes
 (`ci: 4 passed, 0 failed`), beside that commit's release run. Its function
-checks passed with the new run: bench 9 of 9 runs (94 s of runs in all),
-lines 99.84% and branches 98.14%, mutants 30 of 30 and 19 of 20, and the
-tick-clear proof passed on the 15-bit counter in 30 minutes of its lane.
-It passed on a clean clone of commit 4d41dba (release 1.2's
-flow with its records) in 57 minutes (`ci: 4 passed, 0 failed`), beside
-release 1.2's release run. It passed on a clean clone of commit 6377b89 in
-45 minutes (`ci: 4 passed, 0 failed`, the tick-clear
-proof included), beside the release run of 6377b89 and the development
-build's sign-off runs. It passed on dfe1783 in 55 minutes, beside the
-release run's placement, and on 508535c in 37 minutes on an idle machine.
+checks on the current RTL: bench 9 of 9 runs (94 s of runs in all), lines
+99.84% and branches 98.14%, mutants 30 of 30 and 19 of 20, and the
+tick-clear proof on the 15-bit counter.
 
 ## Status
 
-Nothing of HEAD's RTL is signed off yet: its release run (commits a2ccad8
-and 1882984) is under way. The sign-off below is release 1.1's, whose RTL has the hold
-queue's lapse.
-
-Signed off, in the release run of 6377b89 (release 1.1): the block
-`kimberlite` on the layout of record above (`SIGNOFF PASS kimberlite: 29
-passed`, with `--record`, figures in runs/signoff.csv) with every own check,
-and the change order on it (`SIGNOFF PASS kimberlite_eco: 30 passed`) with
-every own check. `make handoff` in the same run wrote the views of both
-revisions (every corner's session reported its views written; the `clk`
-pin is 60.5, 61.5 and 61.3 fF at the slow, typical and fast corners, and
-the fast view gives `vd_valid` 1.464 ns after `clk` against 4.187 ns in the
-slow view). They are not committed. `signoff run --release`, run on the
-development build of the same layout with output folders of its own, ended
-`SIGNOFF PASS kimberlite: 30 passed` and `SIGNOFF PASS kimberlite_eco: 31
-passed`.
-
-What changed in the flow since release 1.0, with the evidence in the runs
-record Clock tree, section Fourth attempt:
-
-* A fourth repair pass trims the core clock on the routed database. It
-  takes out the delay stage with the least delay that covers each late
-  sink's excess over 3.40 ns and 0.1 ns more, keeps every branch above
-  2.9 ns, and gives the rule unit's gate one clone for its three far top
-  buffers. On the layout of record it removed 113 delay stages and moved
-  the latest sink from 3.589 to 3.467 ns, and the skew from 0.478 to
-  0.512 ns. Setup went from +0.238 to +0.302 ns and hold from +0.052 to
-  +0.056 ns.
-* CI also runs the proof that the hold queue's tick counter needs no reset
-  clear (`make prove`, SymbiYosys), beside the function checks.
-
-The changes before release 1.0 (placement density 0.40, the repair stage's
-buffering and its passes, thread counts pinned by stage) are in the runs
-record Release runs.
+Signed off, in the release run of 6377b89 (release 1.1, whose hold queue
+has the lapse): the block `kimberlite` on its layout of record
+(`SIGNOFF PASS kimberlite: 29 passed`, with `--record`, figures in
+runs/signoff.csv) with every own check, and the change order on it
+(`SIGNOFF PASS kimberlite_eco: 30 passed`) with every own check. `make
+handoff` in the same run wrote the views of both revisions, each corner in
+a session of its own (the `clk` pin is 60.5, 61.5 and 61.3 fF at the slow,
+typical and fast corners, and the fast view gives `vd_valid` 1.464 ns
+after `clk` against 4.187 ns in the slow view). They are not committed.
+`signoff run --release`, run on the development build of the same layout
+with output folders of its own, ended `SIGNOFF PASS kimberlite: 30 passed`
+and `SIGNOFF PASS kimberlite_eco: 31 passed`.
 
 Closed: the RTL at full size with its bench, coverage and mutants; the
 Murphi models; constraints by mode; the flow through placement with the
@@ -183,30 +128,20 @@ in the constraints, and CI.
 Open:
 
 * The layout of the current RTL and the sign-off of both revisions on it,
-  with every own check, the hand-off views and the figures in
-  runs/signoff.csv: the seventh release run is under way. Its tree stage
-  (commit a2ccad8) put the core clock's latest sink at 3.484 ns (3.664 ns
-  on the sixth run's tree), and the closure passed with setup +0.301 ns
-  and hold +0.054 ns, but the trim pass ended routed rounds at 3.542 ns on
-  the rule unit's sinks, with no delay stage ahead of them. The run was
-  restarted at its trim pass on commit 1882984, whose trim also sizes up
-  the slowest buffer of such a path. Its own timing read 3.498 ns, but the
-  extraction of its routed rounds read 3.565 and 3.564 ns, later than
-  before the sizing: the sixteen sized buffers load one repeater's
-  1,100 um net, whose stage grew by 0.15 ns (runs record Release runs,
-  section Seventh release run). The own clock-tree check is therefore
-  expected to fail on this layout. It did: the sign-off run of the
-  seventh release run ended `SIGNOFF PASS kimberlite: 29 passed` on that
-  layout, and the own clock-tree check failed at the slow corner in func
-  and shift (latest 3.564 ns against 3.5 ns). The change order's lane and
-  the hand-off views were still running when this was written, and
-  runs/signoff.csv is not renewed from this run. The sizing edit of 1882984 does not
-  help this branch and stays in the flow only because this run built it;
-  the fix is to split that repeater's net at the tree stage, not tried yet.
+  with every own check, the hand-off views, the figures in
+  runs/signoff.csv, the integration notes' pin, clock and power figures and
+  the change order document's result paragraph: the eighth release run
+  (commit d0d867e) is under way. Its tree stage put the core clock's
+  latest sink at 3.480 ns on the placement estimate (the free branch's
+  hold-queue tick register). On the last routed layout of the current RTL
+  (seventh release run) the latest sink read 0.036 ns later once extracted
+  than at its tree stage, and the rule unit's 0.053 ns later, against the
+  3.5 ns limit. The state of the run is in the runs
+  record Release runs, section Eighth release run.
 * The tracker loop's margin read +0.451 to +0.574 ns in the closure's and
   repair passes' reports of the seventh release run, below the 0.6 ns kept
   for the change order (review table R7); the change order's own sign-off
-  on that layout judges whether it still meets timing.
+  on the new layout judges whether it still meets timing.
 * The worst setup and hold slack of the paths between `clk` and `aclk` at
   each corner and mode on the new layout (`make crossings`, written for
   this and tried on the release run's placement only) are not in yet. The
@@ -222,8 +157,7 @@ Open:
 * The bench's runs take 94 s in all, against the sign-off command's aim of
   40 s, since hold_wait must simulate 8,191 ticks (524,000 cycles, 37 s);
   gatesim and mutants take longer for it.
-
-* The insertion margin is 33 ps (3.467 ns against 3.5 ns). The trim's own
+* Release 1.1's insertion margin is 33 ps (3.467 ns against 3.5 ns). The trim's own
   timing does not see its edits, and its error against the routed
   extraction runs from -0.12 to +0.12 ns, so the pass meets the limit on
   this layout but does not guarantee it. Its result is judged by the own
