@@ -212,7 +212,9 @@ eight hand mutants of the patch                        each caught by
 SAT proof of the patched loop with the bit tied to 0   equal to the base loop
 =====================================================  =====================
 
-On the layout of record (release 1.1's trimmed repair layout) the layout
+On release 1.1's layout of record (the trimmed repair layout of commit
+6377b89, whose hold queue has the lapse that commit 26baf63 mends; the
+current RTL has no signed-off layout yet) the layout
 ECO (``eco/eco.tcl``) adds 36 cells, 32 for the change and 4 buffers for
 slew, and moves none of the base's. Its sign-off run ends ``SIGNOFF PASS
 kimberlite_eco: 30 passed``, with setup at +0.243 ns (slow corner, the

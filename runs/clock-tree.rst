@@ -805,6 +805,8 @@ no repeater up to 3,200 um                          2.976     3.106     3.321   
 six top wires on the free branch                    3.123     3.258     3.484     1457
 far wires' loads sized together (commit d0d867e)    3.108     3.251     3.480     1369
 the same, twelve top wires on the free branch       3.094     3.251     3.461     1115
+the same, five gate clones (the fifth the verdict   3.103     3.252     3.451     1012
+queue's top 1); six allowed made the same five
 ==================================================  ========  ========  ========  ============
 
 Splitting a far node adds top buffers to its unit gate, whose stage then
@@ -831,5 +833,14 @@ branch's hold-queue tick register at 3.480 ns, whose path has no level
 buffer on a repeater's or top buffer's wire; its level-two wire (273 fF)
 is the cause there. Twelve top wires on the free branch took that path
 to level one, and the latest sink was then the verdict queue's second
-wire at 3.461 ns. That setting was tried after the eighth release run had
-started its tree stage with the free branch at four top wires.
+wire at 3.461 ns. A fifth gate clone, which took the verdict queue's top 1
+(3.426 ns before sizing against a target of 3.400 ns), moved that wire to
+3.411 ns, but the clock pin's net, one load heavier, made the rule unit's
+far wire later (3.451 ns, the latest). These settings were tried after the
+eighth release run had started its tree stage with the free branch at four
+top wires and four clones. The free branch's top wires are a trial
+setting of ``flow/clock_tree.tcl`` (``KML_FREE_TOPS``), and the clone limit
+was changed in the trial's scratch copy of ``flow/clock_size.tcl``; the
+flow's defaults are unchanged. Each of them
+moved the latest sink by 0.01 to 0.02 ns: with this structure the far
+paths come to about 3.45 ns on the placement estimate.
