@@ -571,6 +571,8 @@ step                                   end (UTC)   result
 placement (0f38050)                    08:04       3_place.odb
 clock trees                            09:48       latest sink 3.480 ns at the tree stage, before repair; 313 hold buffers; setup -0.07 ns, hold +0.10 ns; loop +0.213 ns
 global route                           10:07       no overflow
+detailed route, base GDS               10:44       0 router violations
+closure                                11:55       setup +0.047 ns, hold +0.042 ns, no slew or capacitance miss; loop +0.584 ns; 0 router violations
 =====================================  ==========  ==========================================
 
 The tree stage's group sizing changed three wires' loads (the verdict
@@ -580,3 +582,19 @@ to ``clkbuf_16``), and its balance ended::
   Clock balance: 1369 delay stages, 8 AXI root stages, mean arrivals 0.157 ns apart
   Clock balance clk sinks: earliest 3.108 ns, median 3.251 ns, latest 3.480 ns
   Clock balance aclk sinks: earliest 3.008 ns, median 3.087 ns, latest 3.170 ns
+
+The closure's repair started from setup -0.208 ns, hold +0.034 ns, one
+slew pin and a loop of +0.266 ns. On the base route, read with the flow's
+own extraction (``6_final.spef``, not sign-off's) and the own check's
+script at the slow corner, the core clock's latest sink was 3.421 ns (the
+channel table's), the skew 0.581 ns, and the far paths came out earlier
+than on the tree stage's estimate (verdict queue 3.336 against 3.422 ns,
+free branch 3.383 against 3.480 ns); the global-route parasitics read
+3.505 ns (the hold queue's tick register). These are readings for the
+run's own guidance; the own clock-tree check runs on sign-off's extraction
+after the trim.
+
+CI (``.ci/run``) of d0d867e, on a clean clone at the lowest priority
+beside this run from 10:14, passed in 97 minutes (``ci: 4 passed, 0
+failed``).
+

@@ -68,3 +68,4 @@ release,seventh release run (a2ccad8): trim pass routed rounds 0 and 1: core lat
 release,seventh release run restarted at the trim pass (1882984; level-one buffers sized up): core latest 3.565 and 3.564 ns on the routed rounds; loop +0.541 ns,repair,0.275,,0.040,,,
 release,eighth release run (d0d867e from the placement of 0f38050): tree stage with far wires' loads sized together: core latest 3.480 ns; loop +0.213 ns,cts,-0.07,,0.10,,,
 release,eighth release run (d0d867e): global route,grt,,,,0,,
+release,eighth release run (d0d867e): closure: loop +0.584 ns; no slew or capacitance miss,closure,0.047,,0.042,,0,

@@ -90,9 +90,9 @@ the same limits, `--record` in the same `make signoff`) ended
 | layout | as the base | routing clean, no antenna miss, LVS passes, DRC clean | met |
 | own checks | as the base | `make eco-own-checks` in the same run: four-state simulation of the patched RTL, scan shift through every chain and the clock-tree check (3.468 ns, skew 0.512 ns) pass; idle power 7.6% of full load on the ECO layout (3.938 against 51.498 mW) | met |
 
-CI (`.ci/run`) passed on a clean clone of commit a2ccad8 in 80 minutes
+CI (`.ci/run`) passed on a clean clone of commit d0d867e in 97 minutes
 (`ci: 4 passed, 0 failed`), beside that commit's release run. Its function
-checks on the current RTL: bench 9 of 9 runs (94 s of runs in all), lines
+checks in that run: bench 9 of 9 runs (88 s of runs in all), lines
 99.84% and branches 98.14%, mutants 30 of 30 and 19 of 20, and the
 tick-clear proof on the 15-bit counter.
 
@@ -131,7 +131,8 @@ Open:
   with every own check, the hand-off views, the figures in
   runs/signoff.csv, the integration notes' pin, clock and power figures and
   the change order document's result paragraph: the eighth release run
-  (commit d0d867e) is under way. Its tree stage put the core clock's
+  (commit d0d867e) is under way. Its closure passed with setup +0.047 ns,
+  hold +0.042 ns and no slew or capacitance miss. Its tree stage put the core clock's
   latest sink at 3.480 ns on the placement estimate (the free branch's
   hold-queue tick register). On the last routed layout of the current RTL
   (seventh release run) the latest sink read 0.036 ns later once extracted
@@ -139,9 +140,10 @@ Open:
   3.5 ns limit. The state of the run is in the runs
   record Release runs, section Eighth release run.
 * The tracker loop's margin read +0.451 to +0.574 ns in the closure's and
-  repair passes' reports of the seventh release run, below the 0.6 ns kept
-  for the change order (review table R7); the change order's own sign-off
-  on the new layout judges whether it still meets timing.
+  repair passes' reports of the seventh release run and +0.584 ns in the
+  eighth run's closure, below the 0.6 ns kept for the change order (review
+  table R7); the change order's own sign-off on the new layout judges
+  whether it still meets timing.
 * The worst setup and hold slack of the paths between `clk` and `aclk` at
   each corner and mode on the new layout (`make crossings`, written for
   this and tried on the release run's placement only) are not in yet. The
@@ -154,7 +156,7 @@ Open:
   allows) is argued, not checked by a tool or a test. The bench's run
   hold_wait covers a wait of 8,193 ticks, against the 2^14 that the
   comparison allows.
-* The bench's runs take 94 s in all, against the sign-off command's aim of
+* The bench's runs take 88 to 94 s in all, against the sign-off command's aim of
   40 s, since hold_wait must simulate 8,191 ticks (524,000 cycles, 37 s);
   gatesim and mutants take longer for it.
 * Release 1.1's insertion margin is 33 ps (3.467 ns against 3.5 ns). The trim's own
