@@ -573,6 +573,7 @@ clock trees                            09:48       latest sink 3.480 ns at the t
 global route                           10:07       no overflow
 detailed route, base GDS               10:44       0 router violations
 closure                                11:55       setup +0.047 ns, hold +0.042 ns, no slew or capacitance miss; loop +0.584 ns; 0 router violations
+first repair pass                      12:19       setup +0.069 ns, hold +0.042 ns; loop +0.607 ns; core latest sink 3.513 ns, earliest 2.954 ns
 =====================================  ==========  ==========================================
 
 The tree stage's group sizing changed three wires' loads (the verdict
@@ -597,4 +598,26 @@ after the trim.
 CI (``.ci/run``) of d0d867e, on a clean clone at the lowest priority
 beside this run from 10:14, passed in 97 minutes (``ci: 4 passed, 0
 failed``).
+
+The first repair pass's report, on sign-off's extraction at the slow
+corner, put the core clock's latest sink at 3.513 ns, over the 3.5 ns
+limit, and its earliest at 2.954 ns (skew 0.559 ns); the AXI clock's
+latest at 3.052 ns. The latest sink is the free branch's hold-queue tick
+register, traced on that pass's database and extraction::
+
+  clock_clk_free20711                clkbuf_16   4   36.4 fF  slew 0.364  delay 0.391  wire 0.002  at 0.671
+  clock_clk_free_top_220789          clkbuf_16   2  268.7 fF  slew 0.092  delay 0.382  wire 0.233  at 1.055
+  clock_clk_free_repeater_220788     clkbuf_16   4  335.9 fF  slew 0.588  delay 0.778  wire 0.080  at 2.067
+  clock_clk_free_level2_220782       clkbuf_16   5  173.0 fF  slew 0.538  delay 0.609  wire 0.032  at 2.755
+  clock_clk_free_level1_620767       clkbuf_16   2   36.6 fF  slew 0.291  delay 0.359  wire 0.002  at 3.147
+  u_hold_queue/u_tick_gate clone     sdlclkp_4   4   16.5 fF  slew 0.091  delay 0.363  wire 0.000  at 3.512
+
+The next latest units were the channel table's (3.486 ns, a branch with
+delay stages) and the register file's (3.421 ns). The free branch's path
+has no delay stage and no unit gate, so the trim pass, which removes delay
+stages and clones unit gates, has no edit for it, and the own clock-tree
+check is expected to fail on this layout unless the later passes move that
+sink. Its top wire reads 0.233 ns of wire delay on 268.7 fF (0.027 ns on
+the tree stage's estimate), which points at that net's route; its route
+was not read in this session.
 

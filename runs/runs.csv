@@ -69,3 +69,4 @@ release,seventh release run restarted at the trim pass (1882984; level-one buffe
 release,eighth release run (d0d867e from the placement of 0f38050): tree stage with far wires' loads sized together: core latest 3.480 ns; loop +0.213 ns,cts,-0.07,,0.10,,,
 release,eighth release run (d0d867e): global route,grt,,,,0,,
 release,eighth release run (d0d867e): closure: loop +0.584 ns; no slew or capacitance miss,closure,0.047,,0.042,,0,
+release,eighth release run (d0d867e): first repair pass: core latest 3.513 ns (free branch's hold-queue tick); loop +0.607 ns,repair,0.069,,0.042,,,

@@ -132,7 +132,11 @@ Open:
   runs/signoff.csv, the integration notes' pin, clock and power figures and
   the change order document's result paragraph: the eighth release run
   (commit d0d867e) is under way. Its closure passed with setup +0.047 ns,
-  hold +0.042 ns and no slew or capacitance miss. Its tree stage put the core clock's
+  hold +0.042 ns and no slew or capacitance miss, and its first repair
+  pass read the core clock's latest sink at 3.513 ns on sign-off's
+  extraction, over the 3.5 ns limit: the free branch's hold-queue tick
+  register, whose path has no delay stage or unit gate for the trim pass to
+  edit. Its tree stage put the core clock's
   latest sink at 3.480 ns on the placement estimate (the free branch's
   hold-queue tick register). On the last routed layout of the current RTL
   (seventh release run) the latest sink read 0.036 ns later once extracted
