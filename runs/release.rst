@@ -618,6 +618,16 @@ has no delay stage and no unit gate, so the trim pass, which removes delay
 stages and clones unit gates, has no edit for it, and the own clock-tree
 check is expected to fail on this layout unless the later passes move that
 sink. Its top wire reads 0.233 ns of wire delay on 268.7 fF (0.027 ns on
-the tree stage's estimate), which points at that net's route; its route
-was not read in this session.
+the tree stage's estimate). Its route, read from the DEF of each stage:
+on the base route it ran 1,097 um on met3, 231 um on met4 and 6 um on
+met1; the closure's new route ran it 703 um on met3, 54 um on met4,
+403 um on met1 and 175 um on met2. The rule unit's top 3 went from 2 um
+to 241 um of met2 the same way. Over every clock net (``USE CLOCK`` in the
+DEF), 294 of 497 mm of wire lay on met1 and met2 in both the base route and
+the closure's, 2,721 and 2,703 nets with more than 50 um there, although
+the flow sets the clock nets' layers to met3 and met4
+(``MIN_CLK_ROUTING_LAYER``, and ``set_routing_layers -clock`` in
+``flow/route_global.tcl``). Why the routers do not keep that range was not
+found in this session; which long wire lands on met1 then varies from one
+route to the next, and with it the far paths' routed delay.
 

@@ -136,7 +136,10 @@ Open:
   pass read the core clock's latest sink at 3.513 ns on sign-off's
   extraction, over the 3.5 ns limit: the free branch's hold-queue tick
   register, whose path has no delay stage or unit gate for the trim pass to
-  edit. Its tree stage put the core clock's
+  edit. Its top wire ran 403 um on met1 in the closure's new route (6 um
+  on the base route), and 294 of 497 mm of clock wire lie on met1 and met2
+  in both routes, though the flow restricts clock nets to met3 and met4;
+  the cause is not found yet. Its tree stage put the core clock's
   latest sink at 3.480 ns on the placement estimate (the free branch's
   hold-queue tick register). On the last routed layout of the current RTL
   (seventh release run) the latest sink read 0.036 ns later once extracted
