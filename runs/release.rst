@@ -574,6 +574,7 @@ global route                           10:07       no overflow
 detailed route, base GDS               10:44       0 router violations
 closure                                11:55       setup +0.047 ns, hold +0.042 ns, no slew or capacitance miss; loop +0.584 ns; 0 router violations
 first repair pass                      12:19       setup +0.069 ns, hold +0.042 ns; loop +0.607 ns; core latest sink 3.513 ns, earliest 2.954 ns
+repair passes 2 and 3                  12:53       setup +0.241 ns, hold +0.042 ns; loop +0.588 and +0.607 ns; core latest sink 3.513 ns, earliest 2.954 ns; AXI latest 3.052 ns
 =====================================  ==========  ==========================================
 
 The tree stage's group sizing changed three wires' loads (the verdict
