@@ -629,6 +629,13 @@ the closure's, 2,721 and 2,703 nets with more than 50 um there, although
 the flow sets the clock nets' layers to met3 and met4
 (``MIN_CLK_ROUTING_LAYER``, and ``set_routing_layers -clock`` in
 ``flow/route_global.tcl``). Why the routers do not keep that range was not
-found in this session; which long wire lands on met1 then varies from one
-route to the next, and with it the far paths' routed delay.
+found in this session. One case read in full: on the base route the
+statistics unit's top 0 (``net20977``) leaves the root on a 547 um met2
+run up the west edge at x = 21.4 um, from y = 1,049 to 502 um, and then
+crosses on met3, while its global-route guide (``route.guide``) holds
+91 um each of li1, met1 and met2 (pin access) and its length on met3 and
+met4. The detailed router thus leaves the guide's layers near the root,
+where every top wire and unit gate of the core clock starts beside the
+pin. Which long wire lands on met1 or met2 then varies from one route to
+the next, and with it the far paths' routed delay.
 
