@@ -139,8 +139,9 @@ Open:
   edit. Its top wire ran 403 um on met1 in the closure's new route (6 um
   on the base route), and 294 of 497 mm of clock wire lie on met1 and met2
   in both routes, though the flow restricts clock nets to met3 and met4
-  and the global-route guides keep them there: the detailed router leaves
-  the guides' layers, as read on one top wire beside the root (runs record
+  and the base route's guides of the four far top wires that were read
+  keep them there: the detailed router leaves the guides' layers, as read
+  in full on one top wire beside the root (runs record
   Release runs, section Eighth release run). The cause is not found yet. Its tree stage put the core clock's
   latest sink at 3.480 ns on the placement estimate (the free branch's
   hold-queue tick register). On the last routed layout of the current RTL
