@@ -575,6 +575,7 @@ detailed route, base GDS               10:44       0 router violations
 closure                                11:55       setup +0.047 ns, hold +0.042 ns, no slew or capacitance miss; loop +0.584 ns; 0 router violations
 first repair pass                      12:19       setup +0.069 ns, hold +0.042 ns; loop +0.607 ns; core latest sink 3.513 ns, earliest 2.954 ns
 repair passes 2 and 3                  12:53       setup +0.241 ns, hold +0.042 ns; loop +0.588 and +0.607 ns; core latest sink 3.513 ns, earliest 2.954 ns; AXI latest 3.052 ns
+trim pass, routed round 0              13:18       latest sink 3.513 ns (the hold queue's tick register); one delay stage removed
 =====================================  ==========  ==========================================
 
 The tree stage's group sizing changed three wires' loads (the verdict
@@ -638,4 +639,21 @@ met4. The detailed router thus leaves the guide's layers near the root,
 where every top wire and unit gate of the core clock starts beside the
 pin. Which long wire lands on met1 or met2 then varies from one route to
 the next, and with it the far paths' routed delay.
+
+That top wire was routed again alone on a copy of the third repair pass's
+layout, in a scratch folder (its wire destroyed, incremental global route
+with the flow's clock layers, detailed route, sign-off's extraction; the
+script is not committed). The new route again left the root on met1, about
+355 um east along y = 1,121 um, then 171 um of met2, before met3 and
+met4, and the sink read 3.515 ns against 3.513 ns. A route of that one net
+therefore does not mend it; the layers that the routers give the wires
+leaving the root, where the core clock's top buffers, unit gates and
+clones all stand, are the cause to work on.
+
+The trim pass read 3.513 ns in its own timing after 43 rounds, with one
+delay stage removed (``clock_delay_unit21872``, ahead of the register
+file's ``reg_address[7]``, 3.421 ns), and 3.513 ns on the extraction of
+its routed round 0, on the hold-queue tick register. It has no edit for
+that path, so the own clock-tree check will fail on this layout at the
+slow corner (3.513 ns against 3.5 ns) when the sign-off lanes run.
 

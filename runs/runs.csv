@@ -71,3 +71,4 @@ release,eighth release run (d0d867e): global route,grt,,,,0,,
 release,eighth release run (d0d867e): closure: loop +0.584 ns; no slew or capacitance miss,closure,0.047,,0.042,,0,
 release,eighth release run (d0d867e): first repair pass: core latest 3.513 ns (free branch's hold-queue tick); loop +0.607 ns,repair,0.069,,0.042,,,
 release,eighth release run (d0d867e): repair passes 2 and 3: core latest 3.513 ns; loop +0.588 and +0.607 ns,repair,0.241,,0.042,,,
+release,eighth release run (d0d867e): trim pass routed round 0: core latest 3.513 ns (free branch's hold-queue tick),repair,,,,,,
