@@ -133,16 +133,18 @@ Open:
   the change order document's result paragraph: the eighth release run
   (commit d0d867e) is under way. Its closure passed with setup +0.047 ns,
   hold +0.042 ns and no slew or capacitance miss, and its first repair
-  pass read the core clock's latest sink at 3.513 ns on sign-off's
-  extraction, over the 3.5 ns limit: the free branch's hold-queue tick
-  register, whose path has no delay stage or unit gate for the trim pass to
-  edit. Its top wire ran 403 um on met1 in the closure's new route (6 um
+  pass and its trim pass read the core clock's latest sink at 3.513 ns on
+  sign-off's extraction, over the 3.5 ns limit: the free branch's
+  hold-queue tick register, whose path has no delay stage or unit gate for
+  the trim pass to edit. The own clock-tree check will therefore fail on
+  this layout, and the current RTL needs another layout. Its top wire ran 403 um on met1 in the closure's new route (6 um
   on the base route), and 294 of 497 mm of clock wire lie on met1 and met2
   in both routes, though the flow restricts clock nets to met3 and met4
   and the base route's guides of the four far top wires that were read
   keep them there: the detailed router leaves the guides' layers, as read
   in full on one top wire beside the root (runs record
-  Release runs, section Eighth release run). The cause is not found yet. Its tree stage put the core clock's
+  Release runs, section Eighth release run). Routing that top wire again
+  alone gave the same route. The cause is not found yet. Its tree stage put the core clock's
   latest sink at 3.480 ns on the placement estimate (the free branch's
   hold-queue tick register). On the last routed layout of the current RTL
   (seventh release run) the latest sink read 0.036 ns later once extracted
