@@ -130,27 +130,22 @@ Open:
 * The layout of the current RTL and the sign-off of both revisions on it,
   with every own check, the hand-off views, the figures in
   runs/signoff.csv, the integration notes' pin, clock and power figures and
-  the change order document's result paragraph: the eighth release run
-  (commit d0d867e) is under way. Its closure passed with setup +0.047 ns,
-  hold +0.042 ns and no slew or capacitance miss, and its first repair
-  pass and its trim pass read the core clock's latest sink at 3.513 ns on
-  sign-off's extraction, over the 3.5 ns limit: the free branch's
-  hold-queue tick register, whose path has no delay stage or unit gate for
-  the trim pass to edit. The own clock-tree check will therefore fail on
-  this layout, and the current RTL needs another layout. Its top wire ran 403 um on met1 in the closure's new route (6 um
-  on the base route), and 294 of 497 mm of clock wire lie on met1 and met2
-  in both routes, though the flow restricts clock nets to met3 and met4
-  and the base route's guides of the four far top wires that were read
-  keep them there: the detailed router leaves the guides' layers, as read
-  in full on one top wire beside the root (runs record
-  Release runs, section Eighth release run). Routing that top wire again
-  alone gave the same route. The cause is not found yet. Its tree stage put the core clock's
-  latest sink at 3.480 ns on the placement estimate (the free branch's
-  hold-queue tick register). On the last routed layout of the current RTL
-  (seventh release run) the latest sink read 0.036 ns later once extracted
-  than at its tree stage, and the rule unit's 0.053 ns later, against the
-  3.5 ns limit. The state of the run is in the runs
-  record Release runs, section Eighth release run.
+  the change order document's result paragraph. The eighth release run
+  (commit d0d867e, runs record Release runs, section Eighth release run)
+  passed its closure (setup +0.047 ns, hold +0.042 ns, no slew or
+  capacitance miss) and its repair passes (setup +0.241 ns), but its repair
+  and trim passes read the core clock's latest sink at 3.513 ns on
+  sign-off's extraction, over the 3.5 ns limit (tree stage 3.480 ns on the
+  placement estimate). That sink is the free branch's hold-queue tick
+  register, whose path has no delay stage or unit gate for the trim pass to
+  edit, so the own clock-tree check will fail on this layout and the
+  current RTL needs another one. The path's top wire leaves the root on
+  403 um of met1 and 175 um of met2 after the closure's route (6 um of met1
+  on the base route), and routing it again alone gave the same route. Over
+  all clock nets, 294 of 497 mm of wire lie on met1 and met2 in both
+  routes, though the flow restricts clock nets to met3 and met4 and the
+  guides that were read keep them there. Why the routers leave those layers
+  beside the root is not found yet.
 * The tracker loop's margin read +0.451 to +0.574 ns in the closure's and
   repair passes' reports of the seventh release run and +0.584 ns in the
   eighth run's closure, below the 0.6 ns kept for the change order (review
