@@ -144,11 +144,12 @@ Open:
   on the base route), and routing it again alone gave the same route. Over
   all clock nets, 294 of 497 mm of wire lie on met1 and met2 in both
   routes, though the flow restricts clock nets to met3 and met4 and the
-  guides that were read keep them there. Why the routers leave those layers
+  base route's guides that were read keep them there. Why the routers leave those layers
   beside the root is not found yet.
 * The tracker loop's margin read +0.451 to +0.574 ns in the closure's and
-  repair passes' reports of the seventh release run and +0.584 ns in the
-  eighth run's closure, below the 0.6 ns kept for the change order (review
+  repair passes' reports of the seventh release run, and +0.584 ns in the
+  eighth run's closure and +0.588 to +0.607 ns in its repair passes,
+  against the 0.6 ns kept for the change order (review
   table R7); the change order's own sign-off on the new layout judges
   whether it still meets timing.
 * The worst setup and hold slack of the paths between `clk` and `aclk` at
