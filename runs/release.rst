@@ -648,7 +648,13 @@ script is not committed). The new route again left the root on met1, about
 met4, and the sink read 3.515 ns against 3.513 ns. A route of that one net
 therefore does not mend it; the layers that the routers give the wires
 leaving the root, where the core clock's top buffers, unit gates and
-clones all stand, are the cause to work on.
+clones all stand, are the cause to work on. About forty top wires leave
+that one point beside the pin, most of them eastwards along the same few
+rows, which a met3 track pitch of 0.68 um fits into only by spilling onto
+met1 and met2 over the first few hundred microns. Spreading the top
+buffers along the west edge, each towards its wire's end, so that the
+wires leave on different rows, is the next change to try; it was not
+tried in this session.
 
 The trim pass read 3.513 ns in its own timing after 43 rounds, with one
 delay stage removed (``clock_delay_unit21872``, ahead of the register
