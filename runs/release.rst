@@ -650,8 +650,9 @@ therefore does not mend it; the layers that the routers give the wires
 leaving the root, where the core clock's top buffers, unit gates and
 clones all stand, are the cause to work on. About forty top wires leave
 that one point beside the pin, most of them eastwards along the same few
-rows, which a met3 track pitch of 0.68 um fits into only by spilling onto
-met1 and met2 over the first few hundred microns. Spreading the top
+rows; at a met3 track pitch of 0.68 um they may fit there only by
+spilling onto met1 and met2 over the first few hundred microns. That is
+reasoned from the two routes read, not measured on a congestion map. Spreading the top
 buffers along the west edge, each towards its wire's end, so that the
 wires leave on different rows, is the next change to try; it was not
 tried in this session.
