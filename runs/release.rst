@@ -575,7 +575,7 @@ detailed route, base GDS               10:44       0 router violations
 closure                                11:55       setup +0.047 ns, hold +0.042 ns, no slew or capacitance miss; loop +0.584 ns; 0 router violations
 first repair pass                      12:19       setup +0.069 ns, hold +0.042 ns; loop +0.607 ns; core latest sink 3.513 ns, earliest 2.954 ns
 repair passes 2 and 3                  12:53       setup +0.241 ns, hold +0.042 ns; loop +0.588 and +0.607 ns; core latest sink 3.513 ns, earliest 2.954 ns; AXI latest 3.052 ns
-trim pass, routed round 0              13:18       latest sink 3.513 ns (the hold queue's tick register); one delay stage removed
+trim pass, routed rounds 0 and 1       13:36       latest sink 3.513 ns both (the hold queue's tick register); one delay stage removed
 =====================================  ==========  ==========================================
 
 The tree stage's group sizing changed three wires' loads (the verdict
@@ -663,4 +663,8 @@ file's ``reg_address[7]``, 3.421 ns), and 3.513 ns on the extraction of
 its routed round 0, on the hold-queue tick register. It has no edit for
 that path, so the own clock-tree check will fail on this layout at the
 slow corner (3.513 ns against 3.5 ns) when the sign-off lanes run.
+
+At 13:46 UTC the trim pass was in the detailed route of its next round,
+and the sign-off lanes and the hand-off views had not started; their
+results are not in this record.
 
