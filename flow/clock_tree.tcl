@@ -319,7 +319,8 @@ proc build_distribution {net name root} {
       set node [list [list $input] {*}$middle]
     }
     utl::report [format "Clock tree %s: top wire %d, %.0f um from the root, %d loads at its end" $name $count $distance $loads]
-    drive_node $node $root ${name}_top_$count
+    set input [drive_node $node $root ${name}_top_$count]
+    lappend ::top_wires [list [$input getInst] [lindex $node 1] [lindex $node 2]]
     incr count
   }
 }
@@ -383,6 +384,36 @@ proc build_clock {port} {
   utl::report [format "Clock tree %s: %d unit gates, root point (%.0f, %.0f)" $port [llength $units] {*}$root]
 }
 
+# Top buffers spread along the west edge (KML_TOP_SPREAD = 1). Every top
+# wire of the core clock otherwise leaves the one root point beside the pin,
+# at the west end of the deframer channel, and in the eighth release run
+# the routers put long runs of several of them on met1 and met2 there
+# (runs record, Release runs, section Eighth release run). Here the top
+# buffers stand in a column at the root point's x, one slot per GCell row
+# (6.9 um) centred on the root point, in the order of their wires' ends
+# from south to north, so that each wire leaves on a row of its own and no
+# two wires cross at the root. The unit gates and the stand-in stay at the
+# root point and reach their top buffers upwards or downwards.
+proc spread_tops {port} {
+  set root [pin_point $port]
+  set tops [lsort -real -index 2 $::top_wires]
+  set count [llength $tops]
+  set pitch 6.9
+  set index 0
+  foreach top $tops {
+    set y [expr {[lindex $root 1] + ($index - ($count - 1) / 2.0) * $pitch}]
+    place_at [lindex $top 0] [list [lindex $root 0] $y]
+    incr index
+  }
+  utl::report [format "Clock tree %s: %d top buffers spread from y = %.1f to %.1f um at x = %.1f um" $port $count \
+    [expr {[lindex $root 1] - ($count - 1) / 2.0 * $pitch}] [expr {[lindex $root 1] + ($count - 1) / 2.0 * $pitch}] [lindex $root 0]]
+}
+
+set ::top_wires {}
 build_clock clk
+if {[info exists ::env(KML_TOP_SPREAD)] && $::env(KML_TOP_SPREAD)} {
+  spread_tops clk
+}
+set ::top_wires {}
 build_clock aclk
 utl::report "Clock trees: $::clone_count gate clones, $::leaf_count leaf buffers, $::tree_count tree buffers"

@@ -29,4 +29,7 @@ source $::env(KML_FLOW)/clock_parasitics.tcl
 report_worst_slack -max
 report_worst_slack -min
 report_loop cts "after repair"
+if {$::env(KML_CLOCK_NDR)} {
+  source $::env(KML_FLOW)/clock_ndr.tcl
+}
 global_connect

@@ -17,12 +17,15 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 # Thread counts are pinned by stage, since placement, the tree, routing and
 # repair give the same result again only at the same count: synthesis, the
 # floorplan and the change order at NUM_CORES (8, in flow/config.mk),
-# placement and the tree at six, as in CI, and routing, closure and the
-# repair passes at twelve. Placement and the tree run mostly on one thread
-# whatever the count, while detailed routing, most of the later stages' time,
-# scales with it.
+# placement and the tree at six, as in CI, the base route at seven, so that
+# two trees of one placement can route side by side on fifteen cores, and
+# the closure and the repair passes at twelve. Placement and the tree run
+# mostly on one thread whatever the count, while detailed routing, most of
+# the later stages' time, scales with it.
 PLACE_CORES := 6
 ORFS_PLACE = $(ORFS) NUM_CORES=$(PLACE_CORES)
+BASE_ROUTE_CORES := 7
+ORFS_BASE_ROUTE = $(ORFS) NUM_CORES=$(BASE_ROUTE_CORES)
 ROUTE_CORES := 12
 ORFS_ROUTE = $(ORFS) NUM_CORES=$(ROUTE_CORES)
 
@@ -92,7 +95,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 # Later stages start from the saved database with ORFS's do- targets, so
 # that a stage never reruns the ones before it on its own account.
 cts_inputs := flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/closure_procs.tcl flow/clock_tree.tcl flow/clock_size.tcl flow/clock_group.tcl \
-  flow/clock_balance.tcl flow/clock_procs.tcl flow/clock_parasitics.tcl flow/padding.tcl
+  flow/clock_ndr.tcl flow/clock_balance.tcl flow/clock_procs.tcl flow/clock_parasitics.tcl flow/padding.tcl
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/cts.sha256
 	$(ORFS_PLACE) clean_cts
@@ -101,13 +104,13 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(STAMPS)/cts.sha256
 route_inputs := flow/route.mk flow/route_global.tcl flow/route_post.tcl flow/route_repair.tcl
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(STAMPS)/route.sha256
-	$(ORFS_ROUTE) clean_route
-	$(ORFS_ROUTE) do-route
+	$(ORFS_BASE_ROUTE) clean_route
+	$(ORFS_BASE_ROUTE) do-route
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
-	$(ORFS_ROUTE) clean_finish
-	$(ORFS_ROUTE) do-finish
-	$(ORFS_ROUTE) do-gds
+	$(ORFS_BASE_ROUTE) clean_finish
+	$(ORFS_BASE_ROUTE) do-finish
+	$(ORFS_BASE_ROUTE) do-gds
 
 # Closure: the repair of the routed base with extracted parasitics, and a
 # new route of every signal net, written as the fill stage of its own

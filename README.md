@@ -26,9 +26,11 @@ same commit gives the paths between `clk` and `aclk` an offset window in
 the constraints: `aclk` may come 0.5 ns early to 1.0 ns late against `clk`
 at the pins (integration notes, Clocks).
 
-The current RTL has no signed-off layout. Its release run, of commit
-d0d867e, is under way (runs record Release runs, section Eighth release
-run). The last finished, signed-off layout is release 1.1 (commit 6377b89,
+The current RTL has no signed-off layout. Its last finished attempt, the
+eighth release run (commit d0d867e; runs record Release runs, section
+Eighth release run), stopped in the trim pass with the core clock's latest
+sink at 3.513 ns on sign-off's extraction at the slow corner, over the
+3.5 ns limit; its sign-off lanes and hand-off views did not run. The last finished, signed-off layout is release 1.1 (commit 6377b89,
 tag v1.1), whose hold queue still has the lapse that 26baf63 mends: an
 entry that reached the head 8,192 or more ticks after its due tick waited
 up to 8,192 ticks more. Every layout figure below, and the integration
@@ -198,9 +200,10 @@ Open:
   check's cells draw 51.498 mW in the workload run (27.614 mW on dcd9a84's
   layout) and sign-off's power figure is 116.0 mW (96.9 mW). The rise is
   all clock power (runs record Idle power, section Where the clock power
-  goes under load). Release 1.2 aims at 36 mW with idle at most 3.938 mW
-  and every other target kept; it has been judged at global route only, and
-  its release run is under way. The channel table's sub-gating and wider
+  goes under load). Release 1.2 aimed at 36 mW with idle at most 3.938 mW
+  and every other target kept; it was judged at global route only, and its
+  release run (the fifth, commit 19380ed) has no result, since its build
+  folder did not survive. The channel table's sub-gating and wider
   clock wires were not tried (review table R55).
 * Setup has 0.302 ns of margin at the slow corner and hold 0.056 ns at the
   fast corner; the typical corner's clock pin slew is 118 ps against 150 ps.
@@ -267,4 +270,5 @@ A stage runs again when the checksums of its input files change
 (`build/stamps`), not their dates. Thread counts are pinned by stage, since
 a stage gives the same result again only at the same count: synthesis, the
 floorplan and the change order at eight, placement and the clock trees at
-six, and routing, the closure and the repair passes at twelve.
+six, the base route at seven, and the closure and the repair passes at
+twelve.
