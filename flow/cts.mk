@@ -19,5 +19,5 @@ export HOLD_SLACK_MARGIN = 0.1
 # Tree settings that a release run fixes by its commit: the long wires'
 # double width and spacing (flow/clock_ndr.tcl) and the top buffers spread
 # along the west edge (flow/clock_tree.tcl)
-export KML_CLOCK_NDR ?= 0
+export KML_CLOCK_NDR ?= 1
 export KML_TOP_SPREAD ?= 0
