@@ -34,7 +34,7 @@ SRAM_VIEWS := $(foreach sram,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyt
   $(BUILD)/views/$(sram).lef $(BUILD)/views/$(sram)_TT_1p8V_25C.lib)
 
 .PHONY: synth floorplan place cts route final closure repair layout signoff-run feed-points check-floorplan placed-timing placement-image clock-grt \
-  layout-image tree-image early ci-flow handoff
+  layout-image tree-image early ci-flow handoff route-clock
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -269,6 +269,28 @@ clock-grt: $(FLOW_RESULTS)/5_1_grt.odb
 	  openroad -no_init -no_splash -exit -threads 4 scripts/clock_stages.tcl 2>&1 | grep -v '^\[' > $(CLOCK_GRT_DIR)/stages.log; \
 	if [ -n "$$failed" ]; then echo "FAIL clock-grt:$$failed"; exit 1; fi; \
 	echo "clock-grt PASS"
+
+# Clock-tree figures of the routed base (or ROUTE_CLOCK_ODB), as the runs
+# record gives them for a tree's first route: the slow corner's extraction
+# with the closure's rules, the own clock-tree check and stage table on it,
+# and the clock wire by layer (scripts/clock_layers.py)
+ROUTE_CLOCK_ODB ?= $(FLOW_RESULTS)/5_route.odb
+ROUTE_CLOCK_DIR := $(BUILD)/own/route-clock
+
+route-clock: $(ROUTE_CLOCK_ODB)
+	@rm -rf $(ROUTE_CLOCK_DIR)
+	@mkdir -p $(ROUTE_CLOCK_DIR)
+	EXTRACT_ODB=$(ROUTE_CLOCK_ODB) EXTRACT_OUT=$(ROUTE_CLOCK_DIR) openroad -no_init -no_splash -exit -threads 4 scripts/route_extract.tcl \
+	  > $(ROUTE_CLOCK_DIR)/extract.log 2>&1 || { tail -5 $(ROUTE_CLOCK_DIR)/extract.log; echo "FAIL route-clock: extraction"; exit 1; }
+	grep -q '^route_extract: ' $(ROUTE_CLOCK_DIR)/extract.log || { echo "FAIL route-clock: extraction did not finish"; exit 1; }
+	MODE=func CORNER=ss_100C_1v60 CLOCK_ODB=$(ROUTE_CLOCK_ODB) CLOCK_SPEF=$(ROUTE_CLOCK_DIR)/slow.spef \
+	  openroad -no_init -no_splash -exit -threads 4 scripts/clock_tree.tcl > $(ROUTE_CLOCK_DIR)/clock_tree.log 2>&1 || true
+	grep -v '^\[' $(ROUTE_CLOCK_DIR)/clock_tree.log
+	grep -q '^clock_tree: [0-9]* clock buffers' $(ROUTE_CLOCK_DIR)/clock_tree.log \
+	  || { echo "FAIL route-clock: the clock-tree figures did not finish"; exit 1; }
+	MODE=func CORNER=ss_100C_1v60 CLOCK_UNITS=1 CLOCK_ODB=$(ROUTE_CLOCK_ODB) CLOCK_SPEF=$(ROUTE_CLOCK_DIR)/slow.spef \
+	  openroad -no_init -no_splash -exit -threads 4 scripts/clock_stages.tcl 2>&1 | grep -v '^\[' > $(ROUTE_CLOCK_DIR)/stages.log
+	python3 scripts/clock_layers.py $(ROUTE_CLOCK_DIR)/route.def $(ROUTE_CLOCK_DIR)/trunks.txt | tee $(ROUTE_CLOCK_DIR)/layers.txt
 
 # Sign-off's feed points for the static drop, from the floorplan's met5
 # straps, spliced into both sign-off configurations
