@@ -668,3 +668,35 @@ At 13:46 UTC the trim pass was in the detailed route of its next round,
 and the sign-off lanes and the hand-off views had not started; their
 results are not in this record.
 
+
+Ninth release run (a312a2b)
+---------------------------
+
+The ninth release run builds commit a312a2b: the RTL and constraints of
+26baf63, the flow of d0d867e, and the clock trunk rule
+(``flow/clock_ndr.tcl``): the tree's top, repeater and upper level nets
+at double width and spacing. It started at 22:35 UTC on 2026-12-31 on a
+new machine, from a clean checkout of b00ea8e with an empty build folder,
+with ``make place`` (synthesis, the floorplan and placement; commits
+a685eef and a312a2b change none of their inputs). At 23:36 the checkout
+moved to a312a2b and ran ``make signoff SIGNOFF_FLAGS=--record`` and then
+``make handoff``. A second checkout, of c13f873 (the top buffers spread
+along the west edge in place of the rule), took a copy of that build
+folder and ran the same commands beside it up to its base route, which
+the runs record Clock tree, section The clock trunk rule against spread
+top buffers, compares; it was stopped at 01:21, at the start of its
+closure. CI of a685eef ran from 23:37 on a clean clone at the lowest
+priority. The steps, read from the flow's logs:
+
+=====================================  ==========  ==========================================
+step                                   end (UTC)   result
+=====================================  ==========  ==========================================
+synthesis, floorplan                   22:40
+placement (b00ea8e)                    23:33       3_place.odb
+clock trees                            23:56       latest sink 3.480 ns at the tree stage, before repair; 494 nets under the trunk rule; 313 hold buffers; setup -0.07 ns, hold +0.10 ns; loop +0.213 ns
+global route                           00:22       no overflow on the first route; its four later incremental routes ended with congestion (GRT-0115), which B's did not
+detailed route (7 threads), base GDS   01:33       0 router violations; core latest sink 3.584 ns, earliest 2.792 ns (``make route-clock``)
+=====================================  ==========  ==========================================
+
+At 01:43 the closure had rebalanced the core clock's top wires (two delay
+stages removed, three wires delayed) and its leaves, and was routing.
