@@ -696,7 +696,13 @@ placement (b00ea8e)                    23:33       3_place.odb
 clock trees                            23:56       latest sink 3.480 ns at the tree stage, before repair; 494 nets under the trunk rule; 313 hold buffers; setup -0.07 ns, hold +0.10 ns; loop +0.213 ns
 global route                           00:22       no overflow on the first route; its four later incremental routes ended with congestion (GRT-0115), which B's did not
 detailed route (7 threads), base GDS   01:33       0 router violations; core latest sink 3.584 ns, earliest 2.792 ns (``make route-clock``)
+closure                                03:12       setup +0.101 ns, hold +0.025 ns, no slew or capacitance miss; loop +0.632 ns; 0 router violations after three antenna rounds; core latest sink 3.350 ns, earliest 2.922 ns, skew 0.429 ns; AXI latest 3.046 ns
 =====================================  ==========  ==========================================
 
-At 01:43 the closure had rebalanced the core clock's top wires (two delay
-stages removed, three wires delayed) and its leaves, and was routing.
+The closure's rebalance on the base route's extraction took two delay
+stages from the register file's late top wires and delayed three early
+ones, and delayed 124 leaf wires. Its clock figures above are the own
+clock-tree check's script run by hand on the closure's own extraction
+(``closure_slow.spef``, the rules of sign-off's deck, func mode, slow
+corner); the latest sink is the channel table's, behind delay stages, and
+the free branch's and the register file's wires are no longer the latest.

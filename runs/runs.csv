@@ -72,3 +72,6 @@ release,eighth release run (d0d867e): closure: loop +0.584 ns; no slew or capaci
 release,eighth release run (d0d867e): first repair pass: core latest 3.513 ns (free branch's hold-queue tick); loop +0.607 ns,repair,0.069,,0.042,,,
 release,eighth release run (d0d867e): repair passes 2 and 3: core latest 3.513 ns; loop +0.588 and +0.607 ns,repair,0.241,,0.042,,,
 release,eighth release run (d0d867e): trim pass routed round 0: core latest 3.513 ns (free branch's hold-queue tick),repair,,,,,,
+clock-tree,ninth release run base route A (a312a2b): clock trunk rule; core latest 3.584 ns (register file) skew 0.792 ns; free branch 3.254 ns,route,,,,0,0,
+clock-tree,ninth release run base route B (c13f873): top buffers spread; core latest 3.524 ns (free branch's hold-queue tick) skew 0.625 ns,route,,,,0,0,
+release,ninth release run (a312a2b): closure: core latest 3.350 ns earliest 2.922 ns; loop +0.632 ns,closure,0.101,,0.025,,0,
