@@ -615,6 +615,19 @@ report_state "after the slew step"
 # ---------------------------------------------------------------------------
 # Routing: only the nets whose pins changed lose their wires
 
+# Nets under a non-default rule (the clock trunk rule) lose theirs too and
+# are routed again whole from their guides: left with their wires, an
+# incremental detailed route reworked parts of 228 of them in the ninth
+# release run's first repair pass and left them open. Their cells and
+# connections stay as they are.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getNonDefaultRule] ne "NULL" && $net ni $eco_nets} {
+    lappend eco_nets $net
+    incr ndr_nets
+  }
+}
+utl::report "ECO: $ndr_nets nets under a non-default rule routed again whole"
 foreach net $eco_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -257,6 +257,16 @@ proc finish_pass {before trimmed_nets} {
       }
     }
   }
+  # Nets under a non-default rule (the clock trunk rule, flow/clock_ndr.tcl)
+  # are routed again whole, from their guides, as the closure routes them.
+  # Left with their wires, they were reworked in part by the first pass's
+  # detailed route in the ninth release run, which left 228 of them open
+  # (their loads unconnected in the extraction) with no router violation.
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getNonDefaultRule] ne "NULL" && $net ni $nets} {
+      lappend nets $net
+    }
+  }
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

@@ -15,6 +15,17 @@ source $::env(KML_FLOW)/closure_procs.tcl
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/../$::env(KML_REPAIR_VARIANT)/repair_$corner.spef
 }
+# Every driver's loads must hang on its extracted wire. A wire left open by
+# the router reads here as a partially unannotated driver (228 clock trunk
+# nets after the first pass of the ninth release run), and the pass stops.
+sta::with_output_to_variable annotation { report_parasitic_annotation }
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  utl::error FLW 961 "Repair report: no parasitic annotation figure"
+}
+if {$partial > 0} {
+  utl::error FLW 962 "Repair report: $partial drivers whose loads the extracted wires do not reach (open routes)"
+}
+utl::report "Repair report: every driver's loads reached by its extracted wire"
 report_state repair "after"
 report_loop repair "after"
 
