@@ -697,6 +697,7 @@ clock trees                            23:56       latest sink 3.480 ns at the t
 global route                           00:22       no overflow on the first route; its four later incremental routes ended with congestion (GRT-0115), which B's did not
 detailed route (7 threads), base GDS   01:33       0 router violations; core latest sink 3.584 ns, earliest 2.792 ns (``make route-clock``)
 closure                                03:12       setup +0.101 ns, hold +0.025 ns, no slew or capacitance miss; loop +0.632 ns; 0 router violations after three antenna rounds; core latest sink 3.350 ns, earliest 2.922 ns, skew 0.429 ns; AXI latest 3.046 ns
+first repair pass                      04:02       setup +0.099 ns, hold -0.138 ns; loop +0.419 ns; core earliest sink 2.119 ns, latest 3.319 ns: 228 clock trunk nets left open by the pass's detailed route
 =====================================  ==========  ==========================================
 
 The closure's rebalance on the base route's extraction took two delay
@@ -706,3 +707,20 @@ clock-tree check's script run by hand on the closure's own extraction
 (``closure_slow.spef``, the rules of sign-off's deck, func mode, slow
 corner); the latest sink is the channel table's, behind delay stages, and
 the free branch's and the register file's wires are no longer the latest.
+
+The first repair pass changed 9 cells and routed 25 nets again, but its
+report read hold at -0.138 ns and the core clock's earliest sink at
+2.119 ns (skew 1.199 ns), below a tracker top wire whose extracted load
+read 7.9 fF. The pass's detailed route, which keeps every other net's
+wires, had reworked parts of the nets under the clock trunk rule and left
+228 of them open: its DEF shows the level-one wire of the hold queue's
+tick gate in two pieces 13.8 um apart, ``report_parasitic_annotation``
+found 228 partially unannotated drivers on the pass's extraction and on a
+fresh one of its database, and none on the closure's. The router reported
+no violation. The run was stopped at 04:13 in the second pass. Commit
+c03e047 has each repair pass and the change order route every net under
+a non-default rule again whole from its guide, as the closure does, and
+the repair report stop on any driver whose loads its extracted wire does
+not reach (it fails on that first pass's layout with 228 and passes on the
+closure's). The run went on at 04:16 from the closure on c03e047, whose
+changes touch no stage before the repair passes.

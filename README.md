@@ -26,11 +26,15 @@ same commit gives the paths between `clk` and `aclk` an offset window in
 the constraints: `aclk` may come 0.5 ns early to 1.0 ns late against `clk`
 at the pins (integration notes, Clocks).
 
-The current RTL has no signed-off layout. Its last finished attempt, the
-eighth release run (commit d0d867e; runs record Release runs, section
-Eighth release run), stopped in the trim pass with the core clock's latest
-sink at 3.513 ns on sign-off's extraction at the slow corner, over the
-3.5 ns limit; its sign-off lanes and hand-off views did not run. The last finished, signed-off layout is release 1.1 (commit 6377b89,
+The current RTL has no signed-off layout. Its ninth release run (commit
+a312a2b, which puts the clock tree's long wires under a rule of double
+width and spacing; runs record Release runs, section Ninth release run)
+reached a closure layout with setup at +0.101 ns, hold at +0.025 ns, and
+the core clock from 2.922 to 3.350 ns at the slow corner on the closure's
+own extraction (skew 0.429 ns). Its first repair pass left 228 of the
+rule's nets open, so the run was stopped and went on from the closure on
+commit c03e047, which routes those nets again whole; no layout of it is
+signed off yet. The last finished, signed-off layout is release 1.1 (commit 6377b89,
 tag v1.1), whose hold queue still has the lapse that 26baf63 mends: an
 entry that reached the head 8,192 or more ticks after its due tick waited
 up to 8,192 ticks more. Every layout figure below, and the integration
@@ -44,10 +48,12 @@ that layout, which builds from its tag.
 
 HEAD's flow builds the clock tree of commit 19380ed (leaves grouped by
 estimated load, every stage sized to the slack of its sinks), with unit
-gate clones for the four latest top wires (a2ccad8) and the loads of each
-far wire sized together (d0d867e), and its last repair pass trims the core
-clock on the routed database (runs record Clock tree, sections Unit gate
-clones at the tree stage and Far wires at the tree stage).
+gate clones for the four latest top wires (a2ccad8), the loads of each
+far wire sized together (d0d867e) and the top, repeater and upper level
+wires at double width and spacing (a312a2b), and its last repair pass
+trims the core clock on the routed database (runs record Clock tree,
+sections Unit gate clones at the tree stage, Far wires at the tree stage
+and The clock trunk rule against spread top buffers).
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -92,11 +98,15 @@ the same limits, `--record` in the same `make signoff`) ended
 | layout | as the base | routing clean, no antenna miss, LVS passes, DRC clean | met |
 | own checks | as the base | `make eco-own-checks` in the same run: four-state simulation of the patched RTL, scan shift through every chain and the clock-tree check (3.468 ns, skew 0.512 ns) pass; idle power 7.6% of full load on the ECO layout (3.938 against 51.498 mW) | met |
 
-CI (`.ci/run`) passed on a clean clone of commit d0d867e in 97 minutes
-(`ci: 4 passed, 0 failed`), beside that commit's release run. Its function
-checks in that run: bench 9 of 9 runs (88 s of runs in all), lines
-99.84% and branches 98.14%, mutants 30 of 30 and 19 of 20, and the
-tick-clear proof on the 15-bit counter.
+CI (`.ci/run`) passed on a clean clone of commit a685eef in 81 minutes
+(`ci: 4 passed, 0 failed`), at the lowest priority beside the ninth
+release run. The commits after it change the tree's default (the clock
+trunk rule on), the repair and change order scripts and the repair
+report, none of which CI runs, add a target to `flow/flow.mk` that CI
+does not call, and change documents. Its function checks in that
+run: bench 13 of 13 items (72 s of runs in all), lines 99.84% and
+branches 98.14%, mutants 30 of 30 and 19 of 20, and the tick-clear proof
+on the 15-bit counter.
 
 ## Status
 
@@ -133,25 +143,26 @@ Open:
   with every own check, the hand-off views, the figures in
   runs/signoff.csv, the integration notes' pin, clock and power figures and
   the change order document's result paragraph. The eighth release run
-  (commit d0d867e, runs record Release runs, section Eighth release run)
-  passed its closure (setup +0.047 ns, hold +0.042 ns, no slew or
-  capacitance miss) and its repair passes (setup +0.241 ns), but its repair
-  and trim passes read the core clock's latest sink at 3.513 ns on
-  sign-off's extraction, over the 3.5 ns limit (tree stage 3.480 ns on the
-  placement estimate). That sink is the free branch's hold-queue tick
-  register, whose path has no delay stage or unit gate for the trim pass to
-  edit, so the own clock-tree check will fail on this layout and the
-  current RTL needs another one. The path's top wire leaves the root on
-  403 um of met1 and 175 um of met2 after the closure's route (6 um of met1
-  on the base route), and routing it again alone gave the same route. Over
-  all clock nets, 294 of 497 mm of wire lie on met1 and met2 in both
-  routes, though the flow restricts clock nets to met3 and met4 and the
-  base route's guides that were read keep them there. Why the routers leave those layers
-  beside the root is not found yet.
+  (d0d867e) read the core clock's latest sink at 3.513 ns after its repair
+  passes, over the 3.5 ns limit, on a free-branch top wire that left the
+  root on 403 um of met1. Under the clock trunk rule (a312a2b) that wire
+  ran on met3 and met4 alone and the free branch's latest sink came to
+  3.254 ns on the base route, while spreading the top buffers at the root
+  left it on met1 (runs record Clock tree, section The clock trunk rule
+  against spread top buffers); why the detailed router leaves the guide's
+  layers for met1 on that wire without the rule is not found. The ninth
+  release run's closure met every figure that its own reports give, but
+  its first repair pass's incremental detailed route left 228 of the
+  rule's nets open, with no router violation. Commit c03e047 routes those
+  nets again whole in each repair pass and in the change order, and the
+  repair report now stops on an open route; the run goes on from the
+  closure on that commit (runs record Release runs, section Ninth release
+  run), and its later steps are recorded there as they end.
 * The tracker loop's margin read +0.451 to +0.574 ns in the closure's and
   repair passes' reports of the seventh release run, and +0.584 ns in the
-  eighth run's closure and +0.588 to +0.607 ns in its repair passes,
-  against the 0.6 ns kept for the change order (review
+  eighth run's closure and +0.588 to +0.607 ns in its repair passes, and
+  +0.632 ns in the ninth run's closure, against the 0.6 ns kept for the
+  change order (review
   table R7); the change order's own sign-off on the new layout judges
   whether it still meets timing.
 * The worst setup and hold slack of the paths between `clk` and `aclk` at
