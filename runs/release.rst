@@ -699,6 +699,7 @@ detailed route (7 threads), base GDS   01:33       0 router violations; core lat
 closure                                03:12       setup +0.101 ns, hold +0.025 ns, no slew or capacitance miss; loop +0.632 ns; 0 router violations after three antenna rounds; core latest sink 3.350 ns, earliest 2.922 ns, skew 0.429 ns; AXI latest 3.046 ns
 first repair pass                      04:02       setup +0.099 ns, hold -0.138 ns; loop +0.419 ns; core earliest sink 2.119 ns, latest 3.319 ns: 228 clock trunk nets left open by the pass's detailed route
 first repair pass (c03e047)            04:50       9 cells changed, 520 nets routed again (494 under the trunk rule); every driver's loads reached; setup +0.078 ns, hold +0.056 ns, no slew or capacitance miss; loop +0.721 ns; core earliest sink 2.918 ns, latest 3.365 ns; AXI latest 3.046 ns
+second repair pass (c03e047)           05:27       1 cell changed, 497 nets routed again; every driver's loads reached; setup +0.207 ns, hold +0.056 ns, no slew or capacitance miss; loop +0.721 ns; core earliest sink 2.918 ns, latest 3.369 ns
 =====================================  ==========  ==========================================
 
 The closure's rebalance on the base route's extraction took two delay
