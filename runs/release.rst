@@ -700,7 +700,26 @@ closure                                03:12       setup +0.101 ns, hold +0.025 
 first repair pass                      04:02       setup +0.099 ns, hold -0.138 ns; loop +0.419 ns; core earliest sink 2.119 ns, latest 3.319 ns: 228 clock trunk nets left open by the pass's detailed route
 first repair pass (c03e047)            04:50       9 cells changed, 520 nets routed again (494 under the trunk rule); every driver's loads reached; setup +0.078 ns, hold +0.056 ns, no slew or capacitance miss; loop +0.721 ns; core earliest sink 2.918 ns, latest 3.365 ns; AXI latest 3.046 ns
 second repair pass (c03e047)           05:27       1 cell changed, 497 nets routed again; every driver's loads reached; setup +0.207 ns, hold +0.056 ns, no slew or capacitance miss; loop +0.721 ns; core earliest sink 2.918 ns, latest 3.369 ns
+third repair pass (c03e047)            05:58       no cell changed, 495 nets routed again; every driver's loads reached; setup +0.213 ns, hold +0.048 ns, no slew or capacitance miss; loop +0.721 ns; core earliest sink 2.918 ns, latest 3.399 ns; AXI latest 3.046 ns
 =====================================  ==========  ==========================================
+
+Each pass routes the 494 trunk nets again, and the core clock's latest
+sink moved with them from 3.365 to 3.369 and 3.399 ns over the three
+passes (pass reports, the passes' own extraction, slow corner), against
+the trim pass's target of 3.40 ns and the 3.5 ns limit. At 06:05 the
+trim pass, the last repair pass, was running; the layout of record, the
+sign-off lanes of both revisions, ``make crossings`` and the hand-off
+views had not run, so this run has no sign-off result yet. Its build
+folder holds every stage up to the third repair pass, from which ``make
+signoff SIGNOFF_FLAGS=--record`` and ``make handoff`` on c03e047 go on.
+
+The change order's script with the same change (c03e047) was run once on
+a copy of the first repair pass's layout of c03e047, in a scratch folder
+at three threads beside the run: it added its change and 8 slew buffers
+and routed the 495 nets under the rule again whole. Its detailed route
+had not ended at 06:05, so whether it leaves those nets closed is not
+known; the change order's sign-off run judges that on the layout of
+record.
 
 The closure's rebalance on the base route's extraction took two delay
 stages from the register file's late top wires and delayed three early

@@ -33,8 +33,11 @@ reached a closure layout with setup at +0.101 ns, hold at +0.025 ns, and
 the core clock from 2.922 to 3.350 ns at the slow corner on the closure's
 own extraction (skew 0.429 ns). Its first repair pass left 228 of the
 rule's nets open, so the run was stopped and went on from the closure on
-commit c03e047, which routes those nets again whole; no layout of it is
-signed off yet. The last finished, signed-off layout is release 1.1 (commit 6377b89,
+commit c03e047, which routes those nets again whole: its three repair
+passes ended with setup at +0.213 ns, hold at +0.048 ns and the core
+clock from 2.918 to 3.399 ns on the passes' own extraction. Its trim pass
+had not ended, and its sign-off lanes and hand-off views had not run, when
+this was written, so no layout of the current RTL is signed off yet. The last finished, signed-off layout is release 1.1 (commit 6377b89,
 tag v1.1), whose hold queue still has the lapse that 26baf63 mends: an
 entry that reached the head 8,192 or more ticks after its due tick waited
 up to 8,192 ticks more. Every layout figure below, and the integration
@@ -155,14 +158,20 @@ Open:
   its first repair pass's incremental detailed route left 228 of the
   rule's nets open, with no router violation. Commit c03e047 routes those
   nets again whole in each repair pass and in the change order, and the
-  repair report now stops on an open route; the run goes on from the
-  closure on that commit (runs record Release runs, section Ninth release
-  run), and its later steps are recorded there as they end.
+  repair report now stops on an open route. On that commit the run's three
+  repair passes left no open route (setup +0.213 ns, hold +0.048 ns, core
+  clock 2.918 to 3.399 ns on their own extraction); its trim pass, the
+  sign-off of both revisions, the own checks, `make crossings` and the
+  hand-off views are still to run, from the third pass's layout (runs
+  record Release runs, section Ninth release run). The change order's
+  script with the same change was tried once on a copy of a repair pass's
+  layout, and its route had not ended, so the change order on the trunk
+  rule is not shown to route clean yet.
 * The tracker loop's margin read +0.451 to +0.574 ns in the closure's and
   repair passes' reports of the seventh release run, and +0.584 ns in the
   eighth run's closure and +0.588 to +0.607 ns in its repair passes, and
-  +0.632 ns in the ninth run's closure, against the 0.6 ns kept for the
-  change order (review
+  +0.632 ns in the ninth run's closure and +0.721 ns in its repair passes
+  on c03e047, against the 0.6 ns kept for the change order (review
   table R7); the change order's own sign-off on the new layout judges
   whether it still meets timing.
 * The worst setup and hold slack of the paths between `clk` and `aclk` at
