@@ -706,7 +706,7 @@ third repair pass (c03e047)            05:58       no cell changed, 495 nets rou
 Each pass routes the 494 trunk nets again, and the core clock's latest
 sink moved with them from 3.365 to 3.369 and 3.399 ns over the three
 passes (pass reports, the passes' own extraction, slow corner), against
-the trim pass's target of 3.40 ns and the 3.5 ns limit. At 06:05 the
+the trim pass's target of 3.40 ns and the 3.5 ns limit. At 06:00 the
 trim pass, the last repair pass, was running; the layout of record, the
 sign-off lanes of both revisions, ``make crossings`` and the hand-off
 views had not run, so this run has no sign-off result yet. Its build
@@ -717,7 +717,7 @@ The change order's script with the same change (c03e047) was run once on
 a copy of the first repair pass's layout of c03e047, in a scratch folder
 at three threads beside the run: it added its change and 8 slew buffers
 and routed the 495 nets under the rule again whole. Its detailed route
-had not ended at 06:05, so whether it leaves those nets closed is not
+had not ended at 06:00, so whether it leaves those nets closed is not
 known; the change order's sign-off run judges that on the layout of
 record.
 
