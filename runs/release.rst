@@ -701,17 +701,19 @@ first repair pass                      04:02       setup +0.099 ns, hold -0.138 
 first repair pass (c03e047)            04:50       9 cells changed, 520 nets routed again (494 under the trunk rule); every driver's loads reached; setup +0.078 ns, hold +0.056 ns, no slew or capacitance miss; loop +0.721 ns; core earliest sink 2.918 ns, latest 3.365 ns; AXI latest 3.046 ns
 second repair pass (c03e047)           05:27       1 cell changed, 497 nets routed again; every driver's loads reached; setup +0.207 ns, hold +0.056 ns, no slew or capacitance miss; loop +0.721 ns; core earliest sink 2.918 ns, latest 3.369 ns
 third repair pass (c03e047)            05:58       no cell changed, 495 nets routed again; every driver's loads reached; setup +0.213 ns, hold +0.048 ns, no slew or capacitance miss; loop +0.721 ns; core earliest sink 2.918 ns, latest 3.399 ns; AXI latest 3.046 ns
+trim pass, layout of record            06:10       no trim edit (latest 3.399 ns against the target of 3.40 ns), no cell changed, 495 nets routed again; routed round 0: latest 3.399 ns (the channel table's); every driver's loads reached; setup +0.213 ns, hold +0.048 ns; loop +0.721 ns
 =====================================  ==========  ==========================================
 
 Each pass routes the 494 trunk nets again, and the core clock's latest
 sink moved with them from 3.365 to 3.369 and 3.399 ns over the three
 passes (pass reports, the passes' own extraction, slow corner), against
-the trim pass's target of 3.40 ns and the 3.5 ns limit. At 06:00 the
-trim pass, the last repair pass, was running; the layout of record, the
-sign-off lanes of both revisions, ``make crossings`` and the hand-off
-views had not run, so this run has no sign-off result yet. Its build
-folder holds every stage up to the third repair pass, from which ``make
-signoff SIGNOFF_FLAGS=--record`` and ``make handoff`` on c03e047 go on.
+the trim pass's target of 3.40 ns and the 3.5 ns limit. At 06:16 the
+trim pass had written the layout of record and its final report was
+running; the sign-off lanes of both revisions, ``make crossings`` and the
+hand-off views had not run, so this run has no sign-off result yet. Its
+build folder holds every stage up to the layout of record, from which
+``make signoff SIGNOFF_FLAGS=--record`` and ``make handoff`` on c03e047 go
+on.
 
 The change order's script with the same change (c03e047) was run once on
 a copy of the first repair pass's layout of c03e047, in a scratch folder

@@ -79,3 +79,4 @@ release,ninth release run (a312a2b): first repair pass: 228 clock trunk nets ope
 release,ninth release run (c03e047 from a312a2b's closure): first repair pass: trunk nets routed again whole; core 2.918 to 3.365 ns; loop +0.721 ns,repair,0.078,,0.056,,0,
 release,ninth release run (c03e047 from a312a2b's closure): second repair pass: core 2.918 to 3.369 ns; loop +0.721 ns,repair,0.207,,0.056,,0,
 release,ninth release run (c03e047 from a312a2b's closure): third repair pass: core 2.918 to 3.399 ns; loop +0.721 ns,repair,0.213,,0.048,,0,
+release,ninth release run (c03e047 from a312a2b's closure): trim pass (layout of record): no trim edit; routed round 0 core latest 3.399 ns; loop +0.721 ns,repair,0.213,,0.048,,0,

@@ -35,9 +35,10 @@ own extraction (skew 0.429 ns). Its first repair pass left 228 of the
 rule's nets open, so the run was stopped and went on from the closure on
 commit c03e047, which routes those nets again whole: its three repair
 passes ended with setup at +0.213 ns, hold at +0.048 ns and the core
-clock from 2.918 to 3.399 ns on the passes' own extraction. Its trim pass
-had not ended, and its sign-off lanes and hand-off views had not run, when
-this was written, so no layout of the current RTL is signed off yet. The last finished, signed-off layout is release 1.1 (commit 6377b89,
+clock from 2.918 to 3.399 ns on the passes' own extraction, and its trim
+pass wrote the layout of record with no trim edit (3.399 ns). Its sign-off
+lanes and hand-off views had not run when this was written, so no layout
+of the current RTL is signed off yet. The last finished, signed-off layout is release 1.1 (commit 6377b89,
 tag v1.1), whose hold queue still has the lapse that 26baf63 mends: an
 entry that reached the head 8,192 or more ticks after its due tick waited
 up to 8,192 ticks more. Every layout figure below, and the integration
@@ -160,10 +161,12 @@ Open:
   nets again whole in each repair pass and in the change order, and the
   repair report now stops on an open route. On that commit the run's three
   repair passes left no open route (setup +0.213 ns, hold +0.048 ns, core
-  clock 2.918 to 3.399 ns on their own extraction); its trim pass, the
-  sign-off of both revisions, the own checks, `make crossings` and the
-  hand-off views are still to run, from the third pass's layout (runs
-  record Release runs, section Ninth release run). The change order's
+  clock 2.918 to 3.399 ns on their own extraction), and its trim pass
+  wrote the layout of record with no edit; the sign-off of both
+  revisions, the own checks (the clock-tree check on sign-off's
+  extraction among them), `make crossings` and the hand-off views are
+  still to run on it (runs record Release runs, section Ninth release
+  run). The change order's
   script with the same change was tried once on a copy of a repair pass's
   layout, and its route had not ended, so the change order on the trunk
   rule is not shown to route clean yet.
